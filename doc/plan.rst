@@ -1,0 +1,299 @@
+Serandite-RPO plan
+==================
+
+Serandite-RPO solves a road profile for every stereo frame. The stereo
+matcher streams disparities for four lateral road strips. Each strip-row is
+voted into a window of ``W`` candidate disparities around a prior, the costs
+are smoothed down the frame and back up it by a semi-global recursion, and the
+four strips are then smoothed across the road. The result is one 16-bit entry
+(12-bit disparity in 8.4, 4-bit confidence) per strip and row. It goes to the
+planner interface and is kept as the prior of a later frame.
+
+The block runs at 135 MHz on IHP SG13G2. It is built as a top level,
+``rpo_top``, and one hardened partition, ``rpo_strip``, which is placed four
+times (``u_strip0`` to ``u_strip3``, strip 0 the westmost). The ports,
+registers and rules seen from outside are in *Serandite-RPO interface*. This
+page is the specification of the function, the pipeline, the memories, the
+clocking and the floorplan.
+
+Function
+--------
+
+All arithmetic is on unsigned integers. Each width below is chosen so that no
+sum can exceed it, which the bounds column shows, so every sum saturates in
+the sense that it never wraps.
+
+Window base
+~~~~~~~~~~~
+
+A row's prior ``p`` is 8.4. Its window base is
+
+.. code-block:: text
+
+   b = clamp(((p + 8) >> 4) - floor(W / 2), 0, 256 - W)
+
+Candidate ``k`` (0 to W - 1) of the row stands for the integer disparity
+``b + k``.
+
+Votes and costs
+~~~~~~~~~~~~~~~
+
+A pixel ``d`` of the strip votes for candidate ``k = ((d + 8) >> 4) - b`` if
+the pixel is inside the strip's columns and ``0 <= k < W``. Each candidate's
+count ``n(k)`` is 10 bits and holds at 1023. The row's cost is
+
+.. code-block:: text
+
+   C(r, k) = cost_map[min(n(k) >> vote_shift, 15)]          (6 bits)
+
+A strip-row in which no pixel voted is marked *no-vote*.
+
+Vertical recursion
+~~~~~~~~~~~~~~~~~~
+
+One step takes the path costs ``L'`` of the row before (base ``b'``) to the
+row's own costs (base ``b``). The previous row is aligned by the change of
+base: candidate ``k`` of this row meets candidate ``j = k + b - b'`` of the
+previous one. A term whose index falls outside 0 to W - 1 is left out.
+
+.. code-block:: text
+
+   m'      = min over all j of L'(j)
+   S(k)    = min( L'(j), L'(j - 1) + P1, L'(j + 1) + P1, m' + P2 )
+   L(r, k) = C(r, k) + S(k) - m'
+
+The term ``m' + P2`` is always present, so ``S(k) - m'`` lies in 0 to P2 and
+``L`` is at most 63 + 255 = 318, in a 10-bit field.
+
+- The down pass runs the step from row 0 to row 255 with ``P1 = p1_vert``,
+  ``P2 = p2_vert``, starting from ``Ldown(0, k) = C(0, k)``.
+- The up pass runs it from row 255 to row 0, starting from
+  ``Lup(255, k) = C(255, k)``.
+- The combined vertical cost is
+  ``V(r, k) = Ldown(r, k) + Lup(r, k) - C(r, k)``, at most 573, sent in
+  11 bits.
+
+Lateral recursion
+~~~~~~~~~~~~~~~~~
+
+For every row the same step runs across the strips, with the strip's base in
+place of the row's and ``P1 = p1_lat``, ``P2 = p2_lat``:
+
+- left to right, ``Llr(0, k) = V(0, k)``, then strips 1 to 3;
+- right to left, ``Lrl(3, k) = V(3, k)``, then strips 2 to 0;
+- ``T(s, k) = Llr(s, k) + Lrl(s, k) - V(s, k)``.
+
+``Llr`` and ``Lrl`` are at most 573 + 255 = 828 (12-bit fields), and ``T`` at
+most 1,083 (12 bits).
+
+Disparity and confidence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each strip, ``k*`` is the candidate of least ``T``; the lowest candidate
+wins a tie. With ``a = T(k* - 1)``, ``m = T(k*)`` and ``c = T(k* + 1)``:
+
+.. code-block:: text
+
+   if 0 < k* < W - 1:
+       num = a - c                      (signed)
+       den = 2 * (a + c - 2 * m)        (at least 2, since a > m)
+       off = sign(num) * floor(16 * |num| / den)      (-8 to 8)
+   else:
+       off = 0
+   disparity = 16 * (b + k*) + off      (0 to 4,088)
+
+A minimum at either end of the window gets no offset, and so does a flat row,
+whose minimum is candidate 0. The confidence compares the best candidate with
+the best one that is not its neighbour:
+
+.. code-block:: text
+
+   m2   = min over k with |k - k*| >= 2 of T(k)
+   conf = 0                                    if the strip-row is no-vote
+          min(15, (m2 - m) >> conf_shift)      otherwise
+
+The solved row is written into the profile store, and its disparities are the
+priors of the frame two frames later.
+
+Priors
+~~~~~~
+
+The profile store has two banks. Complete frames are numbered from 0 after
+reset. Frame N is solved into bank N mod 2, and reads its priors from the same
+bank, which holds frame N - 2's solution. A bank is valid once a whole frame
+has been solved into it; until then, priors come from the default priors of
+the frame's configuration set. During frame N's up pass the top re-reads each
+row's prior from bank N mod 2 just before the solved row replaces it, and
+sends it to the partitions on ``upr_``, so that the up pass can rebuild the
+row's base.
+
+Frame N + 1 can need row 0 of frame N - 1's solution, which is solved last.
+It is written by cycle 1,078 after frame N - 1 ends, and frame N + 1 can start
+no sooner than cycle 1,152, because frame N takes at least 1,024 cycles and
+two blankings of 64 lie between.
+
+Units and pipeline
+------------------
+
+============== ========= ====================================================
+Unit           Level     Job
+============== ========= ====================================================
+front end      top       registers the stream, collects configuration packets,
+                         counts columns, rows and quiet cycles, accepts or
+                         drops frames, fetches each row's prior, and sends each
+                         strip its pixels
+vote and cost  partition histograms one strip-row into W bins around the
+                         prior, double-buffered, and maps counts to costs
+down pass      partition the vertical recursion, rows 0 to 255, as rows arrive;
+                         writes C and Ldown of each row as one word
+up pass        partition after the frame, reads rows 255 to 0, runs the
+                         recursion, and sends V on ``vsum_``
+lateral stage  top       both lateral recursions, T, minimum, subbin offset and
+                         confidence
+profile store  top       two banks, ping-pong
+output         top       reads solved rows from the store, valid/ready, with a
+                         skid buffer
+============== ========= ====================================================
+
+Each vertical pass advances one row every four cycles. The recursion is a
+four-cycle row-to-row loop: align the previous row, take the three-way and P2
+minimum, subtract the previous minimum and add the cost, and find the new
+row's minimum. The up pass runs at exactly that rate, so the solve latency is
+fixed.
+
+Slot counter
+~~~~~~~~~~~~
+
+A four-phase slot counter runs freely from reset in every partition. All
+partitions leave reset in the same cycle, so their counters agree. The up
+pass reads a bank on phase 0 and the down pass writes on phase 2.
+
+Partition banks
+~~~~~~~~~~~~~~~
+
+Each partition has four banks, ``u_bank0`` to ``u_bank3``, of
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``RM_IHPSG13_1P_256x48_c2_bm_bist`` at
+W = 12). A row's word holds the W candidates packed from bit 0, 16 bits each:
+
+============== ==============================================================
+Bits of k      Content
+============== ==============================================================
+5:0            C(r, k)
+15:6           Ldown(r, k)
+============== ==============================================================
+
+Candidate k is in bits 16k+15 to 16k of the 256-bit word, and bank b holds
+bits 64b+63 to 64b (48b+47 to 48b at W = 12). Ldown is at most 318, so bit 9
+of its field is always zero; bit 9 of candidate 0's field (word bit 15) holds
+the row's no-vote mark instead.
+
+The address order alternates with every complete frame: row r at address r
+in even frames and at 255 - r in odd ones. The up pass of frame N reads row
+255 first, from the address that frame N + 1's down pass writes last, so the
+next frame's down pass writes each address after the up pass has read it.
+A dropped frame keeps the order.
+
+Every bank interface moves its 64-bit words in four 16-bit beats over a row's
+four cycles, through registers beside the bank, so that the upper banks'
+traffic fits the gaps beside the bank column (see `Floorplan`_). The SRAM's
+``A_DLY`` is tied high, its BIST inputs are inactive and its bit masks are
+all ones. Its read data goes straight into a register, because the macro's
+clock-to-output is 5.15 ns at the slow corner.
+
+Profile store
+~~~~~~~~~~~~~
+
+Two banks, ``u_store0`` and ``u_store1``, of
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. A row's word holds the four strips'
+entries as ``prof_data`` does, at address r. The slots are in *Serandite-RPO
+interface*, section *Shared resources*.
+
+Solve latency
+~~~~~~~~~~~~~
+
+================================================================ ==========
+Step (from the last beat of row 255)                             Cycles
+================================================================ ==========
+front end to the partition's vote unit, equal for all strips     4
+close histogram, map costs                                       3
+down pass of row 255, wait for the write slot                    7
+four-beat transfer and bank write                                5
+first up-pass read, four-beat transfer, registered               7
+up pass, rows 255 to 1                                           1,020
+row 0, combine, partition output register                        6
+transfer to the lateral stage                                    3
+lateral steps, both directions in parallel                       13
+sum, minimum, subbin offset, confidence                          8
+store write slot, output read, output register                   4
+total (requirement: 1,100)                                       1,080
+================================================================ ==========
+
+The testbench measures the latency of every frame (last pixel beat to the
+``prof_last`` beat, with the planner ready).
+
+Clocking, reset and test
+------------------------
+
+One clock, ``clk``, and no crossings. The clock enters at the middle of the
+south edge into the top's band. The top's tree drives the four partition clock
+pins, which lie at four distances from the port along the band, and the top's
+own flops and store SRAMs. The partition is one abstract with one internal
+insertion, so the top delivers the clock to the four partition pins with
+equal latency, and builds its own sinks to the partition's internal insertion.
+Flops and SRAM pins of both levels then fall within the 0.7 ns skew target,
+and insertion stays under 5.1 ns.
+
+``rst_n`` is synchronous to ``clk``. It is registered once at the top and
+again at each partition boundary, with as many stages as ``pix_``, and the
+pipeline drives the flops' reset pins. The interface gives the minimum reset.
+
+Full scan: plain flops are swapped for ``sg13g2_sdfrbpq_1`` after the
+floorplan and stitched by location after global placement, four chains per
+partition and four at the top. Chains 0 to 15 run through the partitions
+(strip s owns chains 4s to 4s + 3), 16 to 19 through the top. Every scan port
+has a top-level flop beside it, in its chain. Clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``rpo_clock_gate``, with the test
+enable on ``scan_en``, on the vote bins, the up pass, the lateral stage and
+the configuration registers.
+
+Floorplan
+---------
+
+The die is 2:1, wider than tall. The four partitions stand side by side across
+its northern part, west to east in strip order, with channels of at most
+40 um between them. The top's logic fills a band along the whole south edge,
+so no top logic lies between partitions.
+
+============ ============ ============
+Instance     Place        Orientation
+============ ============ ============
+``u_strip0`` west         R0
+``u_strip1`` centre-west  R0
+``u_strip2`` centre-east  MY
+``u_strip3`` east         MY
+============ ============ ============
+
+Every partition pin is on its south edge, facing the band. The ``vsum_`` pins
+sit at the abstract's east end, so with the mirrored eastern pair all four
+buses land toward the die centre, where the lateral stage sits. The front end
+holds the west end of the band, and the profile store and output the east
+end. The two store SRAMs lie side by side along the south edge of the band,
+pins facing north.
+
+Inside the partition the four banks stack in a column at the north end, all
+in R0, pins facing south. Bank 0 faces the logic directly. Banks 1 to 3 each
+face a channel of at least 60 um above the bank below, which holds that
+bank's interface registers. Their traffic reaches the logic through the side
+gaps between the banks and the partition's east and west edges.
+
+Power
+-----
+
+The partition has Metal1 rails, Metal5 straps that also cross the banks'
+Metal4 supply pins, and TopMetal1 straps that are its supply pins. Its signals
+stay on Metal1 to Metal5. The top has Metal1 rails, vertical TopMetal1 straps
+over its band, Metal5 straps across both supply-pin bands of each store SRAM,
+and horizontal TopMetal2 straps across the die, joined to the partitions'
+TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1. The
+static IR-drop limit of 3% per rail is shared, 1.5% for each level, because
+the drops of the two levels add.

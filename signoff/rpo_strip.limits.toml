@@ -1,0 +1,29 @@
+# Serandite-RPO strip partition: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# twice the planned 17,000 cells of one partition
+cells = 34000
+
+[limits]
+# half of the 3% per rail; the top level takes the other half
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# scan shift from the tester, 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+# functional, 135 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.22]
