@@ -1,0 +1,187 @@
+Serandite-RPO constraints
+=========================
+
+Serandite-RPO has one clock, ``clk``, at both levels, and two timing modes.
+Each level has one SDC file for each mode in ``constraints/``, and the
+sign-off configuration of each level names them. The port budgets of the top
+are the specification's (*Serandite-RPO interface*, section *Port timing*).
+The budgets of the ``rpo_strip`` partition are the project's own, and this
+page derives them.
+
+Clocks and modes
+----------------
+
+======== ========== ============= =============== ======================================
+Mode     ``clk``    ``scan_en``   ``test_mode``   Use
+======== ========== ============= =============== ======================================
+func     7.407 ns   0             0               functional operation at 135 MHz
+shift    40.0 ns    1             1               scan shift from the tester at 25 MHz
+======== ========== ============= =============== ======================================
+
+Both modes use a setup uncertainty of 0.22 ns and a hold uncertainty of
+0.05 ns. On-chip variation is modelled by derates of 5% on cell and net
+delays, early (0.95) and late (1.05). Every register, SRAM and partition has a
+slow, a typical and a fast view, so no instance needs the wider derate of a
+typical-only view.
+
+The two case-analysis settings in each file are the only exceptions. In
+``func`` they keep the scan multiplexers and the reset bypass inactive. In
+``shift`` every scan flop takes its scan input, and the reset pins are held
+inactive while the chains shift. ``scan_en`` and ``test_mode`` therefore take
+a different value in each mode, and ``rst_n`` is left free in both. Note that
+neither mode times the change of ``scan_en`` between shift and capture.
+
+Every input except ``clk`` is driven by ``sg13g2_buf_4``, ``clk`` by
+``sg13g2_buf_8``, and every output drives 20 fF. The fanout limit is 8,
+because the Liberty default of the standard cells is 8.
+
+Port budgets
+------------
+
+A budget counts from the mean clock arrival at the registers of the level.
+Each SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` and sets its
+port delays with ``at_mean_arrival clk``. Before the clock tree is built this
+gives the plain ``-clock clk``. Once ``::clock_tree_built`` is 1, it adds the
+register closest to the mean arrival as the reference pin. Source the SDC
+again after clock tree synthesis, so that the reference pin is found.
+
+Set the drivers, the loads and the case analysis before the port delays,
+because the mean arrival is measured with them in place.
+
+Top level
+~~~~~~~~~
+
+================================================== ============== ==============
+Ports                                              Input          Output
+================================================== ============== ==============
+``disp_*``, ``rst_n``                              0.1, 3.3 ns
+``prof_ready``                                     0.1, 4.0 ns
+``prof_*`` outputs, ``stat_*``                                    0.0, 3.7 ns
+``scan_en``, ``test_mode``, ``scan_in`` in func    0.1, 3.3 ns
+``scan_out`` in func                                              0.0, 3.7 ns
+every port in shift                                1.0, 10.0 ns   0.0, 10.0 ns
+================================================== ============== ==============
+
+The first figure of each pair is the minimum delay (hold), the second the
+maximum (setup).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input comes straight from a top register and goes straight
+into a partition register, and every output runs the same way back. A
+boundary path therefore has a top side and a partition side, and the two
+budgets split one period between them. The same abstract is placed four
+times (``u_strip0`` and ``u_strip1`` in R0, ``u_strip2`` and ``u_strip3`` in
+MY), so each budget must hold for the longest top-side path of the four
+placements.
+
+The figures below are for the slow corner with the 5% late derate. The wire
+delay was measured on a test placement of two flops in the router's timer,
+with placement parasitics from the kit's layer values and ``sg13g2_buf_4``
+repeaters every 400 um. It gave 0.51 ns of clock-to-output, 0.98 ns of wire
+for 1,400 um and 2.69 ns for 3,700 um, so about 0.72 ns/mm. The scan flop's
+setup time is 0.35 ns.
+
+The period left after the setup uncertainty is
+
+.. code-block:: text
+
+   7.407 - 0.22 = 7.187 ns
+
+The top side of the worst functional input is the front end at the west end
+of the band driving a partition about 1.4 mm away along the band:
+
+.. code-block:: text
+
+   top register clock to output                  0.51 ns
+   1.4 mm of buffered wire                       0.98 ns
+   launch register later than the partition's
+   mean arrival (half the 0.7 ns skew target)    0.35 ns
+   top side                                      1.84 ns
+
+The partition side of an input is its port buffer, up to about 300 um of
+wire to the first register, that register's setup, and the register clocked
+up to 0.3 ns before the partition's mean:
+
+.. code-block:: text
+
+   port buffer                                   0.20 ns
+   300 um of wire                                0.21 ns
+   setup                                         0.35 ns
+   capture register earlier than the mean        0.30 ns
+   partition side                                1.06 ns
+
+Together they need 2.90 ns of the 7.187 ns. The input budget is set to half
+the period, 3.7 ns, which leaves the top 1.86 ns of margin and the partition
+``7.187 - 3.7 - 1.06 = 2.43`` ns.
+
+The ``vsum_`` outputs leave at the east end of the abstract. With the eastern
+pair mirrored, all four buses land toward the die centre, where the lateral
+stage sits. The outer partitions are the farthest, at about 1.0 mm along the
+band plus the descent into the band, so 1.4 mm covers them too:
+
+.. code-block:: text
+
+   partition side: clock to output 0.51, wire 0.21, port buffer 0.20,
+                   launch later than the mean 0.30            1.22 ns
+   top side:       1.4 mm of wire 0.98, setup 0.35,
+                   capture earlier than the mean 0.35         1.68 ns
+
+The output budget is also 3.7 ns.
+
+The scan pins are the exception to the 1.4 mm bound. Each partition chain
+starts and ends at a top flop beside the chain's top-level port, on the west
+edge for ``scan_in`` and on the east edge for ``scan_out``, so one wire can
+cross nearly the whole die, about 4.0 mm. In ``func`` the scan flops' setup
+at their scan input is still timed, so these wires need more of the period:
+
+.. code-block:: text
+
+   top side of scan_in:  0.51 + 4.0 x 0.72 + 0.35             3.74 ns
+   top side of scan_out: 4.0 x 0.72 + 0.35 + 0.35             3.58 ns
+
+The scan pins get 5.0 ns, which leaves the partition 2.19 ns for one buffer,
+a short wire and one register, against about 1.1 ns needed.
+
+The minimum input delay assumes that no input changes earlier than 0.1 ns
+after the partition's mean clock arrival, at the fast corner. The minimum
+output delay of 0.0 ns asks the partition to hold every output until its own
+mean clock arrival. The top must meet both, by its hold repair where needed.
+
+==================================== ============== ==============
+Partition pins                       Input          Output
+==================================== ============== ==============
+``scan_in``, ``scan_out``            0.1, 5.0 ns    0.0, 5.0 ns
+every other pin except ``clk``       0.1, 3.7 ns    0.0, 3.7 ns
+==================================== ============== ==============
+
+The same figures apply in ``shift``, because the wires are the same in both
+modes. Every input is driven by ``sg13g2_buf_4``, ``clk`` by
+``sg13g2_buf_8``, and every output drives 20 fF, as at the top.
+
+Timing views
+------------
+
+The partition's Liberty views must be written from its SDC without the
+driving cells, because ``write_timing_model`` counts a port's driver into
+every arc and the top then adds its own. Set the environment variable
+``RPO_ABSTRACT`` in the session that writes the views, and the partition's
+SDC leaves out ``set_driving_cell``. Write each corner's view in a session of
+its own.
+
+Checking the constraints
+------------------------
+
+You can hold the SDC of either level to its limits before routing with the
+early run of the sign-off command, on a netlist or a placed DEF:
+
+.. code-block:: text
+
+   make strip-early
+   make top-early
+
+The early run judges the periods, uncertainty, derates, port budgets,
+drivers, loads and case analysis, the written reason of every exception, and
+whether every endpoint is constrained. It judges neither slack nor the
+reference pins, which need a whole run with a built clock tree.
