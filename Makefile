@@ -1,0 +1,192 @@
+# Serandite-RPO build
+
+-include tools/tools.mk
+-include flow/top.mk
+
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+
+# process kit
+# The flow platform's copies of the kit views are used, because sign-off reads those.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BANK := RM_IHPSG13_1P_256x48_c2_bm_bist
+STORE := RM_IHPSG13_1P_256x64_c2_bm_bist
+CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell
+MACRO_LIBS = $(foreach macro,$(BANK) $(STORE),$(PLATFORM)/lib/$(macro)_$(1).lib)
+
+export FLOW_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export FLOW_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export FLOW_MACRO_LEFS := $(PLATFORM)/lef/$(BANK).lef $(PLATFORM)/lef/$(STORE).lef
+export FLOW_LIBS_SLOW := $(CELL_LIB)_slow_1p08V_125C.lib $(call MACRO_LIBS,slow_1p08V_125C)
+export FLOW_LIBS_TYP := $(CELL_LIB)_typ_1p20V_25C.lib $(call MACRO_LIBS,typ_1p20V_25C)
+export FLOW_LIBS_FAST := $(CELL_LIB)_fast_1p32V_m40C.lib $(call MACRO_LIBS,fast_1p32V_m55C)
+export FLOW_RC := $(PLATFORM)/setRC.tcl
+export FLOW_THREADS := $(PNR_THREADS)
+
+# cells kept out of synthesis
+# Flops with QN, drive 2 and scan, latches and three-state cells stay out, so the scan swap meets one flop kind.
+SYNTH_DONT_USE ?= sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
+  sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*
+
+# strip partition sources
+STRIP := rpo_strip
+STRIP_DESIGN := designs/$(STRIP).json
+STRIP_RTL ?= $(if $(wildcard $(STRIP_DESIGN)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(STRIP_DESIGN)),$(wildcard rtl/*.v rtl/*.sv))
+STRIP_INCLUDE ?= rtl
+STRIP_DEFINES ?=
+STRIP_SDC ?= constraints/$(STRIP).func.sdc
+
+# folders that constraints may read, for the sign-off SDC procedures
+export SYNTH_SDC_DIRS ?= /opt/signoff
+STRIP_DIR := $(BUILD)/$(STRIP)
+STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl)
+
+.PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
+  strip-detail-place strip-groute strip-views strip-pictures strip-early equiv-strip \
+  check-floorplan check-floorplan-fails equiv-strip-fails ci-flow strip-record strip-clean
+
+help:
+	@echo "strip stages: strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place"
+	@echo "              strip-scan-stitch strip-detail-place strip-groute strip-views strip-pictures"
+	@echo "checks:       ci-flow check-floorplan check-floorplan-fails equiv-strip equiv-strip-fails strip-early"
+	@echo "records:      strip-record RUN=name"
+
+# synthesis
+$(STRIP_DIR)/synth/$(STRIP).v: $(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "synthesis: $(STRIP)"
+	DESIGN_TOP=$(STRIP) SYNTH_OUT=$(@D) SYNTH_SDC=$(STRIP_SDC) \
+	SYNTH_LIBS="$(FLOW_LIBS_SLOW)" SYNTH_LEF="$(FLOW_TECH_LEF)" \
+	SYNTH_FILES="$(STRIP_RTL)" SYNTH_INCLUDE="$(STRIP_INCLUDE)" SYNTH_DEFINES="$(STRIP_DEFINES)" \
+	SYNTH_BLACKBOX= SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(call synth_run,$(@D)/synth.log)
+strip-synth: $(STRIP_DIR)/synth/$(STRIP).v
+
+# layout stages, each from the checkpoint before it
+# $(call strip_stage,STAGE,INPUT)
+define strip_stage
+$(STRIP_DIR)/$(1)/$(STRIP).odb: $(2) flow/strip/$(1).tcl $(STRIP_FLOW) $(STRIP_SDC)
+	@mkdir -p $$(@D)
+	@echo "layout: $(STRIP) $(1)"
+	FLOW_IN=$(2) FLOW_OUT=$$(@D) FLOW_SDC=$(STRIP_SDC) \
+	$$(call pnr_run,flow/strip/$(1).tcl,$$(@D)/$(1).log)
+endef
+
+$(eval $(call strip_stage,floorplan,$(STRIP_DIR)/synth/$(STRIP).v))
+$(eval $(call strip_stage,pdn,$(STRIP_DIR)/floorplan/$(STRIP).odb))
+$(eval $(call strip_stage,scan_swap,$(STRIP_DIR)/pdn/$(STRIP).odb))
+$(eval $(call strip_stage,place,$(STRIP_DIR)/scan_swap/$(STRIP).odb))
+$(eval $(call strip_stage,scan_stitch,$(STRIP_DIR)/place/$(STRIP).odb))
+$(eval $(call strip_stage,detail_place,$(STRIP_DIR)/scan_stitch/$(STRIP).odb))
+$(eval $(call strip_stage,groute,$(STRIP_DIR)/detail_place/$(STRIP).odb))
+
+strip-floorplan: $(STRIP_DIR)/floorplan/$(STRIP).odb
+strip-pdn: $(STRIP_DIR)/pdn/$(STRIP).odb
+strip-scan-swap: $(STRIP_DIR)/scan_swap/$(STRIP).odb
+strip-place: $(STRIP_DIR)/place/$(STRIP).odb
+strip-scan-stitch: $(STRIP_DIR)/scan_stitch/$(STRIP).odb
+strip-detail-place: $(STRIP_DIR)/detail_place/$(STRIP).odb
+strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
+
+# abstract views of the placed partition, one session per corner
+STRIP_VIEWS := $(STRIP_DIR)/views/$(STRIP).lef $(foreach corner,slow typ fast,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib)
+$(STRIP_DIR)/views/$(STRIP).lef: $(STRIP_DIR)/detail_place/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW)
+	@mkdir -p $(@D)
+	@echo "views: $(STRIP) abstract"
+	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=abstract \
+	$(call pnr_run,flow/strip/views.tcl,$(@D)/abstract.log)
+$(STRIP_DIR)/views/$(STRIP)_%.lib: $(STRIP_DIR)/detail_place/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW)
+	@mkdir -p $(@D)
+	@echo "views: $(STRIP) $*"
+	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=$* \
+	$(call pnr_run,flow/strip/views.tcl,$(@D)/$*.log)
+strip-views: $(STRIP_VIEWS)
+
+# pictures of the placed partition
+strip-pictures: $(STRIP_DIR)/groute/$(STRIP).odb flow/common/pictures.tcl
+	@mkdir -p $(STRIP_DIR)/pictures
+	FLOW_DEF=$(STRIP_DIR)/groute/$(STRIP).def FLOW_OUT=$(STRIP_DIR)/pictures \
+	FLOW_ROUTE_LAYERS=Metal2-Metal5 \
+	$(call picture_run,flow/common/pictures.tcl,$(STRIP_DIR)/pictures/pictures.log)
+
+# own floorplan check
+CHECK_STAGE ?= scan_stitch
+check-floorplan: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_floorplan.tcl
+	@echo "check: floorplan and scan of $(STRIP) $(CHECK_STAGE)"
+	FLOW_DEF=$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def FLOW_REPORT=$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.rpt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log 2>&1; \
+	status=$$?; grep -h '^check' $(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log; exit $$status
+
+# placement checks of the stitched partition
+$(STRIP_DIR)/checks/checks.rpt: $(STRIP_DIR)/scan_stitch/$(STRIP).odb flow/strip/checks.tcl $(STRIP_FLOW) $(STRIP_SDC)
+	@mkdir -p $(@D)
+	@echo "checks: $(STRIP) after global placement"
+	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) \
+	$(call pnr_run,flow/strip/checks.tcl,$(@D)/checks.log)
+
+# the floorplan check must fail on a turned bank and on a cut chain
+BAD_DIR := $(STRIP_DIR)/check_bad
+check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_floorplan.tcl
+	@mkdir -p $(BAD_DIR)
+	@echo "check: the floorplan check on bad layouts"
+	sed -E '/^ *- u_bank1[^ ]* $(BANK) /s/\) N ;/) S ;/' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/turned.def
+	sed -E '/^ *- scan_in\[1\] /s/\( [^ ]+ SCD \)//' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/cut.def
+	@for case in turned:orientation cut:chains; do \
+	  name=$${case%%:*}; expect=$${case##*:}; \
+	  if cmp -s $(BAD_DIR)/$$name.def $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def; then \
+	    echo "check: FAIL the $$name layout equals the good one"; exit 1; fi; \
+	  FLOW_DEF=$(BAD_DIR)/$$name.def FLOW_REPORT=$(BAD_DIR)/$$name.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check $$expect *FAIL" $(BAD_DIR)/$$name.rpt; then \
+	    echo "check: the $$name layout fails $$expect, as it must"; \
+	  else \
+	    echo "check: FAIL the $$name layout did not fail $$expect (exit $$status)"; exit 1; fi; \
+	done
+
+# partition through global placement and scan stitch, with its checks
+ci-flow: $(STRIP_DIR)/checks/checks.rpt check-floorplan check-floorplan-fails
+	@cat $(STRIP_DIR)/checks/checks.rpt
+
+# equivalence of the stitched netlist with the RTL
+EQUIV_STAGE ?= scan_stitch
+equiv-strip: $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).odb
+	@echo "equivalence: $(STRIP) $(EQUIV_STAGE) netlist against the RTL"
+	EQUIV_RTL="$(STRIP_RTL)" EQUIV_INCLUDE="$(STRIP_INCLUDE)" EQUIV_DEFINES="$(STRIP_DEFINES)" \
+	EQUIV_LIBS="$(FLOW_LIBS_SLOW)" EQUIV_REMOVE_PORTS=scan_out \
+	$(call equiv_run,$(STRIP),$(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).v,$(STRIP_DIR)/synth/stages,$(STRIP_DIR)/equiv_$(EQUIV_STAGE),$(STRIP_DIR)/equiv_$(EQUIV_STAGE).log)
+	@tail -5 $(STRIP_DIR)/equiv_$(EQUIV_STAGE).log
+
+# the proof must fail on a netlist with one gate changed
+equiv-strip-fails: $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).odb
+	@mkdir -p $(STRIP_DIR)/equiv_bad
+	@echo "equivalence: $(STRIP) with one NAND turned into a NOR, which must fail"
+	awk 'done == 0 && /^ sg13g2_nand2_1 /{sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1} {print}' \
+	  $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).v > $(STRIP_DIR)/equiv_bad/$(STRIP).v
+	@if cmp -s $(STRIP_DIR)/equiv_bad/$(STRIP).v $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).v; then \
+	  echo "equivalence: FAIL no gate was changed"; exit 1; fi
+	@EQUIV_RTL="$(STRIP_RTL)" EQUIV_INCLUDE="$(STRIP_INCLUDE)" EQUIV_DEFINES="$(STRIP_DEFINES)" \
+	EQUIV_LIBS="$(FLOW_LIBS_SLOW)" EQUIV_REMOVE_PORTS=scan_out \
+	$(call equiv_try,$(STRIP),$(STRIP_DIR)/equiv_bad/$(STRIP).v,$(STRIP_DIR)/synth/stages,$(STRIP_DIR)/equiv_bad/work,$(STRIP_DIR)/equiv_bad/prove.log); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence: the changed netlist is not equal, as it must be"; \
+	else echo "equivalence: FAIL the changed netlist ended with exit $$status, not 1 (not equal)"; exit 1; fi
+
+# early sign-off of the placed partition
+strip-early: $(STRIP_DIR)/detail_place/$(STRIP).odb
+	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(BUILD)/h-flow/early
+
+# append this run to the run records: make strip-record RUN=name
+RECORD_STAGE ?= groute
+strip-record:
+	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
+	tclsh flow/common/record.tcl "$(RUN)" $(STRIP) $(STRIP_DIR) $(RECORD_STAGE) runs/runs.csv \
+	  "$$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test -z "$$(git status --porcelain 2>/dev/null)" || echo +local)"
+
+strip-clean:
+	rm -rf $(STRIP_DIR)

@@ -1,0 +1,49 @@
+# strip partition settings
+
+# session
+set design rpo_strip
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set site CoreSite
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# floorplan
+set utilization 0.52
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set bank_side_gap 120.0
+set bank_channel 60.48
+set bank_north_gap 7.56
+set core_margin 3.78
+set macro_halo 2.0
+set scan_master sg13g2_sdfrbpq_1
+set pin_layer Metal4
+set pin_east_prefix vsum_
+set pin_east_share 0.62
+set pin_corner_gap 10.0
+
+# power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.2
+set strap_pitch 45.36
+set top_layer TopMetal1
+set top_width 5.0
+set top_pitch 75.6
+
+# placement
+set place_density 0.60
+set place_timing_driven 1
+set place_seed 1
+
+# scan
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_band 30.24
+
+# detailed placement and timing
+set derate 0.05
+set setup_uncertainty 0.22
+set hold_uncertainty 0.05
+set max_displacement 300

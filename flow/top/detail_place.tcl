@@ -1,0 +1,81 @@
+# top level detailed placement
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/top/settings.tcl
+source $flow_dir/common/session.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/scan.tcl
+flow_open slow
+set out [flow_env FLOW_OUT]
+file mkdir $out
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# buffer the ports and repair
+# The long scan and boundary wires along the band get their repeaters here.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legalize
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+if {[llength [flow_check_supplies {VDD VSS} 1]] > 0} {
+  flow_fail "supply problems after repair"
+}
+
+# follow a scan port through its buffers to its flop
+proc port_flop {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact [scan_masters] $master] >= 0} {
+        return $inst
+      }
+      if {[string match *_buf_* $master]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+            set next [$pin getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# check a flop beside every scan port
+set far 0
+set stream [open $out/beside.rpt w]
+foreach port [lsort -dictionary [lmap port [get_ports "${scan_in_port}* ${scan_out_port}*"] {get_full_name $port}]] {
+  set inst [port_flop $port]
+  if {$inst eq ""} {
+    flow_step "FAIL $port reaches no scan flop"
+    incr far
+    continue
+  }
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  lassign [scan_center $inst] x y
+  set gap [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+  puts $stream [format "%s %s %.1f um" $port [$inst getName] $gap]
+  if {$gap > $scan_beside_limit} {
+    flow_step [format "FAIL %s is %.1f um from its flop %s" $port $gap [$inst getName]]
+    incr far
+  }
+}
+close $stream
+if {$far > 0} {
+  flow_fail "$far scan ports have no flop within $scan_beside_limit um"
+}
+flow_step "every scan port has its flop within $scan_beside_limit um"
+
+# time at the slow corner
+estimate_parasitics -placement
+flow_report_timing $out
+flow_report_floorplan $out/floorplan.rpt
+flow_save detail_place

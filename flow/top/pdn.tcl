@@ -1,0 +1,89 @@
+# top level power grid
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/top/settings.tcl
+source $flow_dir/common/session.tcl
+source $flow_dir/common/reports.tcl
+flow_open slow
+
+# connect the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# keep the band straps off the partitions
+# The TopMetal1 straps feed the band's rails. Blockages over the partitions keep them off the
+# partitions' own TopMetal1 pins while the band's grid is built, so they run on up only in
+# the channels, where they join the TopMetal2 straps over the partitions to the band.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set keepouts {}
+set strips [lsort -command flow_compare_names [flow_insts_of_master $strip_master]]
+foreach inst $strips {
+  set box [$inst getBBox]
+  lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $band_strap_layer] \
+    [$box xMin] [$box yMin] [$box xMax] [[$block getDieArea] yMax]]
+}
+
+# fit the strap pitch to the partition pitch
+# A whole number of strap pitches spans one partition and its channel, and the offset puts
+# one VDD and VSS pair in the middle of each channel. The offset is to the first strap's centre.
+set first [[[lindex $strips 0] getBBox] xMax]
+set strip_pitch [expr {double([[[lindex $strips 1] getBBox] xMin] - [[[lindex $strips 0] getBBox] xMin]) / $dbu}]
+set channel_w [expr {double([[[lindex $strips 1] getBBox] xMin] - $first) / $dbu}]
+set pair_w [expr {3 * $band_strap_width}]
+if {$channel_w < $pair_w + 2.0} {
+  flow_fail [format "channel of %.2f um is too narrow for a strap pair of %.2f um" $channel_w $pair_w]
+}
+set strap_pitch [expr {$strip_pitch / round($strip_pitch / $band_strap_pitch)}]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set pair_x [expr {double($first) / $dbu + ($channel_w - $pair_w + $band_strap_width) / 2}]
+set strap_offset [expr {fmod($pair_x - $core_x0, $strap_pitch)}]
+flow_step [format "band straps every %.3f um from %.3f um, channel pair at %.2f um" $strap_pitch $strap_offset $pair_x]
+
+# build the rails and band straps
+define_pdn_grid -name band -voltage_domains CORE
+add_pdn_stripe -grid band -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid band -layer $band_strap_layer -width $band_strap_width -pitch $strap_pitch \
+  -spacing $band_strap_width -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid band -layers [list Metal1 $band_strap_layer]
+
+# cross the store banks with Metal5 straps
+# The banks' supply pins run upright on Metal4 in two bands, VDD! by the pin edge and
+# VDDARRAY! beyond it, and the strap pitch puts VDD straps over both.
+define_pdn_grid -name stores -macro -cells $store_master -grid_over_boundary
+add_pdn_stripe -grid stores -layer $store_strap_layer -width $store_strap_width -pitch $store_strap_pitch \
+  -offset [expr {$store_strap_pitch / 4}]
+add_pdn_connect -grid stores -layers [list Metal4 $store_strap_layer]
+add_pdn_connect -grid stores -layers [list $store_strap_layer $band_strap_layer]
+# Build untrimmed, or the straps in the channels are cut back to the last rail and never
+# reach the die straps over the partitions.
+pdngen -dont_add_pins -skip_trim
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+pdngen -reset
+
+# add the die straps as supply pins
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name die -voltage_domains CORE -pins $die_strap_layer
+add_pdn_stripe -grid die -layer $die_strap_layer -width $die_strap_width -pitch $die_strap_pitch \
+  -offset [expr {$die_strap_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid die -layers [list $band_strap_layer $die_strap_layer]
+
+# join the partitions to the die straps
+define_pdn_grid -name strips -macro -cells $strip_master
+add_pdn_connect -grid strips -layers [list $band_strap_layer $die_strap_layer]
+pdngen
+
+# check every supply
+set problems [flow_check_supplies {VDD VSS} 0]
+if {[llength $problems] > 0} {
+  flow_fail "[llength $problems] supply problems"
+}
+flow_save pdn
