@@ -130,3 +130,19 @@ run that shows the case.
      - serious
      - The stream's input register has no reset.
      - ``reset``.
+   * - A1
+     - (Architecture change after the trial synthesis.) Six lateral steps of
+       four stages came to about 50,000 cells at the top.
+     - change
+     - One three-stage step per direction, shared by the three strip steps
+       of a row, which fall on different cycles of the row period.
+     - Every run compares every row with the model; the lateral stage's
+       assertion that ``vsum_`` beats are at least four cycles apart.
+   * - A2
+     - (Size after the trial synthesis.) At a window of 16 the design
+       synthesized to about 127,000 cells against about 82,000 planned.
+     - change
+     - The window is set to 12, the nearest accepted window to the planned
+       size; the banks become 256x48.
+     - The window sizing record in ``runs/``; every bench run at the built
+       window.

@@ -9,7 +9,7 @@ check the block. The algorithm, the pipeline and the floorplan are in the
 plan (*Serandite-RPO plan*).
 
 ``W`` below is the candidate window, the Verilog define ``RPO_WINDOW``
-(16 as built, 12 to 16 accepted).
+(12 as built, 12 to 16 accepted).
 
 Top-level ports
 ---------------

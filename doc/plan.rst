@@ -161,6 +161,14 @@ minimum, subtract the previous minimum and add the cost, and find the new
 row's minimum. The up pass runs at exactly that rate, so the solve latency is
 fixed.
 
+The lateral stage runs both directions in parallel. Each direction has one
+three-stage step that serves its three strip steps in turn, because the three
+steps of a row fall on different cycles of the four-cycle row period. Six
+separate steps of four stages, as first planned, came to about 50,000 cells
+in a trial synthesis, twice the top's own size. The shared step needs
+``vsum_`` beats at least four cycles apart, which the partitions guarantee
+and an assertion in the lateral stage checks.
+
 Slot counter
 ~~~~~~~~~~~~
 
@@ -172,8 +180,9 @@ Partition banks
 ~~~~~~~~~~~~~~~
 
 Each partition has four banks, ``u_bank0`` to ``u_bank3``, of
-``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``RM_IHPSG13_1P_256x48_c2_bm_bist`` at
-W = 12). A row's word holds the W candidates packed from bit 0, 16 bits each:
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` at the built window of 12
+(``RM_IHPSG13_1P_256x64_c2_bm_bist`` from 13 to 16). A row's word holds the W
+candidates packed from bit 0, 16 bits each:
 
 ============== ==============================================================
 Bits of k      Content
@@ -182,18 +191,22 @@ Bits of k      Content
 15:6           Ldown(r, k)
 ============== ==============================================================
 
-Candidate k is in bits 16k+15 to 16k of the 256-bit word, and bank b holds
-bits 64b+63 to 64b (48b+47 to 48b at W = 12). Ldown is at most 318, so bit 9
+Candidate k is in bits 16k+15 to 16k of the word. At W = 12 the word is
+192 bits and bank b holds bits 48b+47 to 48b, three candidates. From 13 to 16
+bank b holds bits 64b+63 to 64b. Ldown is at most 318, so bit 9
 of its field is always zero; bit 9 of candidate 0's field (word bit 15) holds
 the row's no-vote mark instead.
 
 The address order alternates with every complete frame: row r at address r
 in even frames and at 255 - r in odd ones. The up pass of frame N reads row
-255 first, from the address that frame N + 1's down pass writes last, so the
-next frame's down pass writes each address after the up pass has read it.
+255 first, from the address that frame N + 1's down pass writes first, and
+both then move through the addresses in the same direction. The up pass
+starts as soon as the frame ends and the next frame's first row comes at
+least 64 cycles later, so the next frame's down pass writes each address
+after the up pass has read it.
 A dropped frame keeps the order.
 
-Every bank interface moves its 64-bit words in four 16-bit beats over a row's
+Every bank interface moves its words in four beats of a quarter word over a row's
 four cycles, through registers beside the bank, so that the upper banks'
 traffic fits the gaps beside the bank column (see `Floorplan`_). The SRAM's
 ``A_DLY`` is tied high, its BIST inputs are inactive and its bit masks are
