@@ -14,9 +14,11 @@ module rpo_config_group #(
 
     wire gated_clk;
 
+    // Run the gated clock while the reset is asserted too, so that a simulator that only
+    // reacts to edges resets the group from any start state.
     rpo_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
