@@ -72,14 +72,14 @@ run that shows the case.
    * - m1
      - The latency budget was 8 cycles short.
      - minor
-     - Recounted to 1,080 cycles.
+     - Recounted to 1,080 cycles; the built design takes 1,068.
      - ``workload`` latency figure.
    * - m2
      - A registered ``prof_ready`` loses or repeats a row.
      - minor
      - ``prof_ready`` drives only load enables; a skid buffer holds the
        reads in flight.
-     - ``ready`` (random ``prof_ready``).
+     - ``random`` (``prof_ready`` high 40% to 100% of the time) and ``slots``.
    * - m3
      - Scan ports wired to partition pins miss the port window.
      - minor

@@ -78,7 +78,8 @@ A frame is exactly 256 rows, numbered 0 (top of the image, far away) to 255
 ``disp_eol`` the last pixel beat of every row. A row is at least 4 pixel
 beats long and may have gaps (``disp_valid`` low) anywhere. The column of a
 pixel beat is its position in the row, counted from 0 and held at 1023 from
-there on.
+there on. A strip's column range includes both ends, and a first column
+above the last selects no column.
 
 The front end counts *quiet cycles*: cycles without a pixel beat, restarted at
 zero by every pixel beat and held at 64. It is at 64 after reset.
@@ -103,7 +104,8 @@ A pixel beat while no frame is in intake,        bit 1    beat ignored; no
 blanking or after a drop)
 =============================================== ======== =====================
 
-A dropped frame leaves no trace: the partitions get an abort, no row of it is
+Every pixel beat that follows a drop, until the next accepted start of
+frame, sets bit 1 again. A dropped frame leaves no trace: the partitions get an abort, no row of it is
 solved or output, and the configuration set, the bank address order, the
 profile store's ping-pong pointer and its bank-valid flags stay as they were.
 A start inside the blanking reaches no partition, so it can't disturb the
@@ -140,7 +142,8 @@ planner. The output reads frame F from the bank that frame F + 2 will be
 solved into. When the solver is about to write a row of frame F + 2 that the
 output has not yet read from frame F, frame F is cut:
 
-1. a beat already offered is completed as usual;
+1. a beat already offered is completed as usual, and rows of frame F that
+   were read but not yet offered are discarded;
 2. if rows of frame F were sent, one closing beat follows that repeats the
    last sent row's number and data with ``prof_last`` high;
 3. the output goes on with row 255 of frame F + 1, the oldest complete
@@ -203,8 +206,11 @@ Where requests meet:
   frame, even if some of its words came before.
 - Words of a packet that is never ended stay in the staging copy and are
   committed with the next packet that ends.
-- Two words to one register in a packet: the later one wins.
-- A word to a register number from 11 to 15 is ignored.
+- Two words to one register in a packet: the later one wins. So a later
+  word to register 10 with the clear bit at 0 cancels an earlier clear in the
+  same packet, and a packet without a register 10 word clears nothing.
+- A word to a register number from 11 to 15 writes nothing, but its LAST
+  still ends the packet.
 
 Registers
 ~~~~~~~~~
