@@ -7,6 +7,7 @@ module rpo_bank_sram #(
     parameter BITS   = (WINDOW == 12) ? 48 : 64
 ) (
     input  wire            clk,
+    input  wire            reset_n,
     input  wire            enable,
     input  wire            read,
     input  wire            write,
@@ -15,12 +16,23 @@ module rpo_bank_sram #(
     output wire [BITS-1:0] read_data
 );
 
-    // Check that the up pass's reads and the down pass's writes stay in their slots.
-    // The check samples mid-cycle, after the reset has cleared the pins, which leaves out
-    // the first edge after power-up.
-    always @(negedge clk) begin
-        assert (!(read === 1'b1 && write === 1'b1));
+`ifndef SYNTHESIS
+    // Arm the checks once the reset has been seen, because the state is unknown before
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
     end
+
+    // Check that the up pass's reads and the down pass's writes stay in their slots.
+    // The check samples mid-cycle, once the partition is out of reset, because the bank
+    // pins hold their power-up state until the reset reaches the partition.
+    always @(negedge clk) begin
+        assert (!(reset_seen && reset_n === 1'b1 && read === 1'b1 && write === 1'b1));
+    end
+`endif
 
     generate
         if (BITS == 48) begin : memory

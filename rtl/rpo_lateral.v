@@ -103,9 +103,18 @@ module rpo_lateral #(
     end
 
 `ifndef SYNTHESIS
-    // Check the row spacing
+    // Arm the checks once the reset has been seen, because the state is unknown before
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (row_present && (timing[2] || timing[3] || timing[4])) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Check the row spacing once out of reset
+    always @(posedge clk) begin
+        if (reset_seen && reset_n && row_present && (timing[2] || timing[3] || timing[4])) begin
             $error("%m: lateral rows closer than four cycles");
         end
     end

@@ -217,12 +217,21 @@ module rpo_output (
     endgenerate
 
 `ifndef SYNTHESIS
-    // Check the frame bookkeeping
+    // Arm the checks once the reset has been seen, because the state is unknown before
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (lag == 2'd3) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Check the frame bookkeeping once out of reset
+    always @(posedge clk) begin
+        if (reset_seen && reset_n && (lag == 2'd3)) begin
             $error("%m: the output fell three frames behind");
         end
-        if (push && (count == DEPTH)) begin
+        if (reset_seen && reset_n && push && (count == DEPTH)) begin
             $error("%m: skid buffer overflow");
         end
     end

@@ -183,6 +183,7 @@ module rpo_store (
 
     rpo_store_sram u_store0 (
         .clk          (clk),
+        .reset_n      (reset_n),
         .read_enable  (read_enable[0]),
         .write_enable (write_enable[0]),
         .address      (address[7:0]),
@@ -192,6 +193,7 @@ module rpo_store (
 
     rpo_store_sram u_store1 (
         .clk          (clk),
+        .reset_n      (reset_n),
         .read_enable  (read_enable[1]),
         .write_enable (write_enable[1]),
         .address      (address[15:8]),
@@ -260,15 +262,24 @@ module rpo_store (
     endgenerate
 
 `ifndef SYNTHESIS
-    // Check the slot plan
+    // Arm the checks once the reset has been seen, because the state is unknown before
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (even_slot && prior_needed && !prior_served && prior_pending) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Check the slot plan once out of reset
+    always @(posedge clk) begin
+        if (reset_seen && reset_n && even_slot && prior_needed && !prior_served && prior_pending) begin
             $error("%m: a prior read waited a second slot");
         end
-        if (solved_valid && write_pending) begin
+        if (reset_seen && reset_n && solved_valid && write_pending) begin
             $error("%m: a solved row arrived before the last one was written");
         end
-        if (frame_complete && (upr_active || solving)) begin
+        if (reset_seen && reset_n && frame_complete && (upr_active || solving)) begin
             $error("%m: a frame completed before the last one was solved");
         end
     end

@@ -2,6 +2,7 @@
 
 module rpo_store_sram (
     input  wire        clk,
+    input  wire        reset_n,
     input  wire        read_enable,
     input  wire        write_enable,
     input  wire [7:0]  address,
@@ -30,9 +31,18 @@ module rpo_store_sram (
     );
 
 `ifndef SYNTHESIS
-    // Check the slot plan
+    // Arm the checks once the reset has been seen, because the state is unknown before
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (read_enable && write_enable) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Check the slot plan once out of reset
+    always @(posedge clk) begin
+        if (reset_seen && reset_n && read_enable && write_enable) begin
             $error("%m: a read and a write in one cycle");
         end
     end

@@ -233,6 +233,7 @@ module rpo_strip (
 
     rpo_bank_sram u_bank0 (
         .clk        (clk),
+        .reset_n    (reset_n),
         .enable     (sram_enable[0]),
         .read       (sram_read[0]),
         .write      (sram_write[0]),
@@ -262,6 +263,7 @@ module rpo_strip (
 
     rpo_bank_sram u_bank1 (
         .clk        (clk),
+        .reset_n    (reset_n),
         .enable     (sram_enable[1]),
         .read       (sram_read[1]),
         .write      (sram_write[1]),
@@ -291,6 +293,7 @@ module rpo_strip (
 
     rpo_bank_sram u_bank2 (
         .clk        (clk),
+        .reset_n    (reset_n),
         .enable     (sram_enable[2]),
         .read       (sram_read[2]),
         .write      (sram_write[2]),
@@ -320,6 +323,7 @@ module rpo_strip (
 
     rpo_bank_sram u_bank3 (
         .clk        (clk),
+        .reset_n    (reset_n),
         .enable     (sram_enable[3]),
         .read       (sram_read[3]),
         .write      (sram_write[3]),
