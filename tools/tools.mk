@@ -9,6 +9,7 @@ SYNTH_KEEP_CELLS ?= sg13g2_slgcp_1
 # place and route
 PNR ?= laypnr
 PNR_THREADS ?= 8
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # simulation and equivalence
 SIM ?= poppy
@@ -25,10 +26,13 @@ SIGNOFF ?= signoff
 synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # run one layout script: $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+pnr_run = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # draw pictures: $(call picture_run,SCRIPT,LOG)
 picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# stream a layout to GDS: $(call gds_run,SCRIPT,LOG)
+gds_run = $(KLAYOUT) -zz -r $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # prove a netlist against the RTL: $(call equiv_run,TOP,NETLIST,STAGES,WORKDIR,LOG)
 equiv_try = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) \
