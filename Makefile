@@ -25,6 +25,7 @@ export FLOW_LIBS_SLOW := $(CELL_LIB)_slow_1p08V_125C.lib $(call MACRO_LIBS,slow_
 export FLOW_LIBS_TYP := $(CELL_LIB)_typ_1p20V_25C.lib $(call MACRO_LIBS,typ_1p20V_25C)
 export FLOW_LIBS_FAST := $(CELL_LIB)_fast_1p32V_m40C.lib $(call MACRO_LIBS,fast_1p32V_m55C)
 export FLOW_RC := $(PLATFORM)/setRC.tcl
+export FLOW_RCX := $(PLATFORM)/rcx_patterns.rules
 export FLOW_THREADS := $(PNR_THREADS)
 
 # cells kept out of synthesis
@@ -43,20 +44,34 @@ STRIP_SDC ?= constraints/$(STRIP).func.sdc
 # folders that constraints may read, for the sign-off SDC procedures
 export SYNTH_SDC_DIRS ?= /opt/signoff
 STRIP_DIR := $(BUILD)/$(STRIP)
-STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl)
+STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 .PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
-  strip-detail-place strip-groute strip-views strip-pictures strip-early equiv-strip \
-  check-floorplan check-floorplan-fails equiv-strip-fails ci-flow strip-record strip-clean
+  strip-detail-place strip-cts strip-groute strip-route strip-final strip-gds strip-views strip-pictures \
+  strip-signoff strip-early equiv-strip check-floorplan check-floorplan-fails check-hold-share \
+  check-hold-share-fails equiv-strip-fails ci-flow strip-record strip-clean
 
 help:
 	@echo "strip stages: strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place"
-	@echo "              strip-scan-stitch strip-detail-place strip-groute strip-views strip-pictures"
-	@echo "checks:       ci-flow check-floorplan check-floorplan-fails equiv-strip equiv-strip-fails strip-early"
+	@echo "              strip-scan-stitch strip-detail-place strip-cts strip-groute strip-route"
+	@echo "              strip-final strip-gds strip-views strip-pictures"
+	@echo "checks:       ci-flow check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails"
+	@echo "              equiv-strip equiv-strip-fails strip-early strip-signoff [ONLY=checks]"
 	@echo "records:      strip-record RUN=name"
 
+# content stamps
+# Rules depend on the stamps of their inputs, which are rewritten only when an input's content changes.
+# A touched file, or a stage that gives the same result again, then reruns nothing after it.
+STAMP_DIR := $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+.PHONY: FORCE
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+
 # synthesis
-$(STRIP_DIR)/synth/$(STRIP).v: $(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(STRIP_DIR)/synth/$(STRIP).v: $(call stamped,$(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D)
 	@echo "synthesis: $(STRIP)"
 	DESIGN_TOP=$(STRIP) SYNTH_OUT=$(@D) SYNTH_SDC=$(STRIP_SDC) \
@@ -70,7 +85,7 @@ strip-synth: $(STRIP_DIR)/synth/$(STRIP).v
 # layout stages, each from the checkpoint before it
 # $(call strip_stage,STAGE,INPUT)
 define strip_stage
-$(STRIP_DIR)/$(1)/$(STRIP).odb: $(2) flow/strip/$(1).tcl $(STRIP_FLOW) $(STRIP_SDC)
+$(STRIP_DIR)/$(1)/$(STRIP).odb: $(call stamped,$(2) flow/strip/$(1).tcl $(STRIP_FLOW) $(STRIP_SDC))
 	@mkdir -p $$(@D)
 	@echo "layout: $(STRIP) $(1)"
 	FLOW_IN=$(2) FLOW_OUT=$$(@D) FLOW_SDC=$(STRIP_SDC) \
@@ -83,7 +98,22 @@ $(eval $(call strip_stage,scan_swap,$(STRIP_DIR)/pdn/$(STRIP).odb))
 $(eval $(call strip_stage,place,$(STRIP_DIR)/scan_swap/$(STRIP).odb))
 $(eval $(call strip_stage,scan_stitch,$(STRIP_DIR)/place/$(STRIP).odb))
 $(eval $(call strip_stage,detail_place,$(STRIP_DIR)/scan_stitch/$(STRIP).odb))
-$(eval $(call strip_stage,groute,$(STRIP_DIR)/detail_place/$(STRIP).odb))
+$(eval $(call strip_stage,cts,$(STRIP_DIR)/detail_place/$(STRIP).odb))
+$(eval $(call strip_stage,groute,$(STRIP_DIR)/cts/$(STRIP).odb))
+$(eval $(call strip_stage,route,$(STRIP_DIR)/groute/$(STRIP).odb))
+$(eval $(call strip_stage,final,$(STRIP_DIR)/route/$(STRIP).odb))
+
+# files written beside each checkpoint
+$(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;
+
+# GDS of the final layout, cells drawn from the kit's GDS
+$(STRIP_DIR)/final/$(STRIP).gds: $(call stamped,$(STRIP_DIR)/final/$(STRIP).def flow/common/stream_gds.py)
+	@echo "gds: $(STRIP)"
+	FLOW_DEF=$(STRIP_DIR)/final/$(STRIP).def FLOW_GDS=$@ \
+	FLOW_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)" \
+	FLOW_CELL_GDS="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(BANK) $(STORE),$(PLATFORM)/gds/$(macro).gds)" \
+	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	$(call gds_run,flow/common/stream_gds.py,$(STRIP_DIR)/final/gds.log)
 
 strip-floorplan: $(STRIP_DIR)/floorplan/$(STRIP).odb
 strip-pdn: $(STRIP_DIR)/pdn/$(STRIP).odb
@@ -91,27 +121,31 @@ strip-scan-swap: $(STRIP_DIR)/scan_swap/$(STRIP).odb
 strip-place: $(STRIP_DIR)/place/$(STRIP).odb
 strip-scan-stitch: $(STRIP_DIR)/scan_stitch/$(STRIP).odb
 strip-detail-place: $(STRIP_DIR)/detail_place/$(STRIP).odb
+strip-cts: $(STRIP_DIR)/cts/$(STRIP).odb
 strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
+strip-route: $(STRIP_DIR)/route/$(STRIP).odb
+strip-final: $(STRIP_DIR)/final/$(STRIP).odb
+strip-gds: $(STRIP_DIR)/final/$(STRIP).gds
 
-# abstract views of the placed partition, one session per corner
+# abstract views of the routed partition, one session per corner
 STRIP_VIEWS := $(STRIP_DIR)/views/$(STRIP).lef $(foreach corner,slow typ fast,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib)
-$(STRIP_DIR)/views/$(STRIP).lef: $(STRIP_DIR)/detail_place/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW)
+STRIP_VIEW_INPUTS := $(call stamped,$(STRIP_DIR)/final/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW) $(STRIP_SDC))
+$(STRIP_DIR)/views/$(STRIP).lef: $(STRIP_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views: $(STRIP) abstract"
-	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=abstract \
+	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=abstract \
 	$(call pnr_run,flow/strip/views.tcl,$(@D)/abstract.log)
-$(STRIP_DIR)/views/$(STRIP)_%.lib: $(STRIP_DIR)/detail_place/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW)
+$(STRIP_DIR)/views/$(STRIP)_%.lib: $(STRIP_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views: $(STRIP) $*"
-	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=$* \
+	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=$* \
 	$(call pnr_run,flow/strip/views.tcl,$(@D)/$*.log)
 strip-views: $(STRIP_VIEWS)
 
-# pictures of the placed partition
-strip-pictures: $(STRIP_DIR)/groute/$(STRIP).odb flow/common/pictures.tcl
+# pictures of the routed partition
+strip-pictures: $(STRIP_DIR)/final/$(STRIP).odb flow/common/pictures.tcl
 	@mkdir -p $(STRIP_DIR)/pictures
-	FLOW_DEF=$(STRIP_DIR)/groute/$(STRIP).def FLOW_OUT=$(STRIP_DIR)/pictures \
-	FLOW_ROUTE_LAYERS=Metal2-Metal5 \
+	FLOW_DEF=$(STRIP_DIR)/final/$(STRIP).def FLOW_OUT=$(STRIP_DIR)/pictures \
 	$(call picture_run,flow/common/pictures.tcl,$(STRIP_DIR)/pictures/pictures.log)
 
 # own floorplan check
@@ -149,8 +183,8 @@ check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_fl
 	    echo "check: FAIL the $$name layout did not fail $$expect (exit $$status)"; exit 1; fi; \
 	done
 
-# partition through global placement and scan stitch, with its checks
-ci-flow: $(STRIP_DIR)/checks/checks.rpt check-floorplan check-floorplan-fails
+# partition through routing, with its checks
+ci-flow: $(STRIP_DIR)/checks/checks.rpt check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails
 	@cat $(STRIP_DIR)/checks/checks.rpt
 
 # equivalence of the stitched netlist with the RTL
@@ -177,12 +211,34 @@ equiv-strip-fails: $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).odb
 	if [ $$status -eq 1 ]; then echo "equivalence: the changed netlist is not equal, as it must be"; \
 	else echo "equivalence: FAIL the changed netlist ended with exit $$status, not 1 (not equal)"; exit 1; fi
 
+# hold buffers against cell area, on the final netlist
+HOLD_SHARE_LIMIT ?= 10
+check-hold-share: $(STRIP_DIR)/final/$(STRIP).v scripts/hold_share.py
+	@echo "check: hold buffer share of $(STRIP)"
+	$(PYTHON) scripts/hold_share.py --limit-pct $(HOLD_SHARE_LIMIT) $< $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) \
+	  | tee $(STRIP_DIR)/final/hold_share.rpt; exit $${PIPESTATUS[0]}
+
+# the share check must fail on a netlist that is half hold cells
+check-hold-share-fails: scripts/hold_share.py tests/cases/hold_share_heavy.v
+	@echo "check: the hold share check on a hold-heavy netlist"
+	@$(PYTHON) scripts/hold_share.py --limit-pct $(HOLD_SHARE_LIMIT) tests/cases/hold_share_heavy.v $(FLOW_CELL_LEF); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check: the hold-heavy netlist fails, as it must"; \
+	else echo "check: FAIL the hold-heavy netlist ended with exit $$status, not 1"; exit 1; fi
+
+# sign-off of the routed partition: make strip-signoff [ONLY=slack,electrical] [RECORD=1]
+SIGNOFF_JOBS ?= 8
+STRIP_SIGNOFF_INPUTS := $(STRIP_DIR)/synth/$(STRIP).v $(STRIP_DIR)/final/$(STRIP).def $(STRIP_DIR)/final/$(STRIP).gds
+strip-signoff: $(STRIP_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/$(STRIP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(STRIP).only,--out $(BUILD)/signoff/$(STRIP))
+
 # early sign-off of the placed partition
 strip-early: $(STRIP_DIR)/detail_place/$(STRIP).odb
-	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(BUILD)/h-flow/early
+	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(BUILD)/signoff/$(STRIP).early
 
 # append this run to the run records: make strip-record RUN=name
-RECORD_STAGE ?= groute
+RECORD_STAGE ?= final
 strip-record:
 	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
 	tclsh flow/common/record.tcl "$(RUN)" $(STRIP) $(STRIP_DIR) $(RECORD_STAGE) runs/runs.csv \

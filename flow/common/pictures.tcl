@@ -14,7 +14,6 @@ foreach lef [flow_env FLOW_MACRO_LEFS] {
 read_def [flow_env FLOW_DEF]
 set block [ord::get_db_block]
 set height [expr {[[$block getBBox] getDY] / double([$block getDbUnitsPerMicron])}]
-set resolution [expr {$height / 1200.0}]
 
 proc view_plain {} {
   gui::clear_highlights -1
@@ -30,15 +29,16 @@ proc view_plain {} {
   gui::fit
 }
 
-proc draw {name} {
-  save_image -resolution $::resolution $::out/$name.png
+proc draw {name {pixels 1200}} {
+  save_image -resolution [expr {$::height / double($pixels)}] $::out/$name.png
   puts "pictures: $::out/$name.png"
 }
 
 proc draw_all {} {
-  # layout with the grid
+  # layout with the grid, full and small
   view_plain
   draw layout
+  draw layout_small 480
 
   # cells alone
   gui::set_display_controls "Nets/Power" visible false

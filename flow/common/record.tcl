@@ -25,6 +25,10 @@ proc figure {figures key} {
 lassign $argv run level folder stage csv commit
 set timing [read_figures $folder/$stage/timing.rpt]
 set routes [read_figures $folder/$stage/routes.rpt]
+if {![dict exists $routes overflow]} {
+  set routes [read_figures $folder/groute/routes.rpt]
+}
+set wires [read_figures $folder/$stage/route.rpt]
 set area [read_figures $folder/$stage/floorplan.rpt]
 if {![dict exists $area cells]} {
   set area [read_figures $folder/detail_place/floorplan.rpt]
@@ -43,7 +47,7 @@ if {$fresh} {
 }
 set row [list $run [clock format [clock seconds] -format %Y-%m-%d -gmt 1] $commit $level $stage \
   [figure $timing setup_wns_ns] [figure $timing setup_tns_ns] [figure $timing hold_wns_ns] \
-  [figure $routes overflow] "not run" [figure $area cell_area_um2] [figure $area cells] [figure $area utilization_pct]]
+  [figure $routes overflow] [figure $wires drc] [figure $area cell_area_um2] [figure $area cells] [figure $area utilization_pct]]
 puts $stream [join $row ,]
 close $stream
 puts "record: [join $row ,]"

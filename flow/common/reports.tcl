@@ -147,6 +147,15 @@ proc flow_report_timing {out} {
   puts $stream [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
   puts $stream "setup_failing_ends $setup_ends"
   puts $stream "hold_failing_ends $hold_ends"
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      puts $stream [format "setup_wns_ns_%s %.3f" $corner [sta::worst_slack -max -scene $corner]]
+      puts $stream [format "setup_tns_ns_%s %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+      puts $stream [format "hold_wns_ns_%s %.3f" $corner [sta::worst_slack -min -scene $corner]]
+      puts $stream [format "hold_tns_ns_%s %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+    }
+  }
   close $stream
   set stream [open $out/timing.rpt r]
   puts [read $stream]
@@ -268,5 +277,46 @@ proc flow_report_routes {log file} {
   close $stream
   set stream [open $file r]
   puts [read $stream]
+  close $stream
+}
+
+# clock arrival at every register and bank clock pin, one line per corner
+# Insertion runs from the earliest early to the latest late arrival, with derates, and its mean is
+# midway between them at each pin. Skew is the spread of the late arrivals alone.
+proc flow_report_clock {clock corners file} {
+  set block [ord::get_db_block]
+  set head "($clock ^) r "
+  set stream [open $file w]
+  foreach corner $corners {
+    set early_times {}
+    set late_times {}
+    set bank_times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      tee -quiet -variable text [list report_arrival -scene $corner -digits 4 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        close $stream
+        flow_fail "no rising arrival of $clock at [get_full_name $pin] in $corner"
+      }
+      lappend early_times $early
+      lappend late_times $late
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {[[$inst getMaster] isBlock]} {
+        lappend bank_times $late
+      }
+    }
+    set least [tcl::mathfunc::min {*}$early_times]
+    set most [tcl::mathfunc::max {*}$late_times]
+    set mean [expr {([tcl::mathop::+ {*}$early_times] + [tcl::mathop::+ {*}$late_times]) / (2.0 * [llength $late_times])}]
+    set skew [expr {$most - [tcl::mathfunc::min {*}$late_times]}]
+    set line [format "clock %s corner %s sinks %d insertion_min_ns %.3f insertion_max_ns %.3f insertion_mean_ns %.3f skew_ns %.3f spread_ns %.3f" \
+      $clock $corner [llength $late_times] $least $most $mean $skew [expr {$most - $least}]]
+    if {[llength $bank_times] > 0} {
+      append line [format " banks_min_ns %.3f banks_max_ns %.3f" \
+        [tcl::mathfunc::min {*}$bank_times] [tcl::mathfunc::max {*}$bank_times]]
+    }
+    puts $stream $line
+    puts "flow: $line"
+  }
   close $stream
 }

@@ -11,16 +11,21 @@ proc flow_step {text} {
   puts "flow: $text"
 }
 
-# libraries of one corner
-proc flow_read_libraries {corner} {
+# libraries of one corner, or of several in one session
+proc flow_read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef [flow_env FLOW_TECH_LEF]
   read_lef [flow_env FLOW_CELL_LEF]
   foreach lef [flow_env FLOW_MACRO_LEFS] {
     read_lef $lef
   }
-  set variable FLOW_LIBS_[string toupper $corner]
-  foreach lib [flow_env $variable] {
-    read_liberty $lib
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [flow_env FLOW_LIBS_[string toupper $corner]] {
+      read_liberty {*}$options $lib
+    }
   }
 }
 
@@ -43,15 +48,37 @@ proc flow_read_constraints {sdc} {
   }
 }
 
+# hooks of the layout tool, where the make include names a file
+if {[info exists ::env(FLOW_HOOKS)] && [string trim $::env(FLOW_HOOKS)] ne ""} {
+  source [string trim $::env(FLOW_HOOKS)]
+}
+
+# run a hook if the tool has one
+proc flow_hook {name args} {
+  if {[info procs ::hook_$name] eq ""} {
+    return 0
+  }
+  uplevel #0 [list ::hook_$name {*}$args]
+  return 1
+}
+
+# constraints again once the tree is built and the wires are estimated or extracted
+# The port budgets then count from the register nearest the mean clock arrival.
+proc flow_read_built_constraints {} {
+  set ::clock_tree_built 1
+  flow_read_constraints [flow_env FLOW_SDC]
+}
+
 # parasitics estimate
 proc flow_read_rc {} {
   source [flow_env FLOW_RC]
+  flow_hook read_rc
 }
 
 # open a saved stage
-proc flow_open {corner} {
+proc flow_open {corners} {
   set_thread_count $::threads
-  flow_read_libraries $corner
+  flow_read_libraries $corners
   read_db [flow_env FLOW_IN]
   flow_read_constraints [flow_env FLOW_SDC]
   flow_read_rc

@@ -1,20 +1,45 @@
-# strip partition global route for judgement
+# strip partition global route
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/strip/settings.tcl
 source $flow_dir/common/session.tcl
 source $flow_dir/common/reports.tcl
-flow_open slow
+flow_open $corners
 set out [flow_env FLOW_OUT]
 file mkdir $out
+set_dont_use $dont_use
 
 # route on the signal layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-tee -variable route_log [list global_route -allow_congestion -verbose \
-  -congestion_report_file $out/congestion.rpt]
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 
-# timing on the routes
+# time on the routes before repair
 estimate_parasitics -global_routing
+flow_read_built_constraints
+flow_report_timing $out
+
+# repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+tee -variable route_log {global_route -end_incremental -verbose}
+
+# protect gates from long wires
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+set antennas [check_antennas -report_file $out/antenna.rpt]
+flow_step "antenna violations after repair: $antennas"
+check_placement -verbose
+global_connect
+
+# time at both corners
+estimate_parasitics -global_routing
+flow_report_clock clk $corners $out/clock.rpt
 flow_report_timing $out
 flow_report_routes $route_log $out/routes.rpt
+flow_report_floorplan $out/floorplan.rpt
 flow_save groute

@@ -47,3 +47,25 @@ set derate 0.05
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
+
+# clock tree and repairs after it
+# Clock gates and the cells kept out of synthesis stay out of the tree and the repairs.
+set corners {slow fast}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfbbp_1
+  sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# Hold is repaired to 0.15 ns, because sign-off times the fast corner with 12% less wire capacitance
+# than the extraction here. A margin of 0.1 ns left 0.017 ns there, on a scan path between clock-gate branches.
+set hold_margin 0.15
+set setup_margin 0.0
+
+# global route and antennas
+# Metal2 and Metal3 carry the cells' pin access, so the router is told to leave more of them free.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and fill
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,8 +23,11 @@ set ::env(RPO_ABSTRACT) 1
 set_thread_count $threads
 flow_read_libraries $corner
 read_db [flow_env FLOW_IN]
-flow_read_constraints [flow_env FLOW_SDC]
 flow_read_rc
-estimate_parasitics -placement
+
+# time on extracted wires
+extract_parasitics -for_timing -ext_model_file [flow_env FLOW_RCX]
+flow_read_built_constraints
+report_clock_latency -digits 3
 write_timing_model -library_name ${design}_${corner} -cell_name $design $out/${design}_${corner}.lib
 flow_step "wrote $out/${design}_${corner}.lib"

@@ -1,0 +1,43 @@
+# strip partition fill and final database
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/strip/settings.tcl
+source $flow_dir/common/session.tcl
+source $flow_dir/common/reports.tcl
+flow_open $corners
+set out [flow_env FLOW_OUT]
+file mkdir $out
+
+# fill the rows
+# Decap cells are left out, because they break the kit's Metal1 spacing rule.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {[llength [flow_check_supplies {VDD VSS} 1]] > 0} {
+  flow_fail "supply pins or grid not connected"
+}
+
+# check the wires with the fill in place
+tee -variable check_log [list detailed_route -check_only -output_drc $out/drc.rpt]
+set found [regexp -all -inline {Number of violations = ([0-9]+)} $check_log]
+if {[llength $found] == 0} {
+  flow_fail "no violation count in the router's check"
+}
+set violations [lindex $found end]
+set antennas [check_antennas -report_file $out/antenna.rpt]
+set stream [open $out/route.rpt w]
+puts $stream "drc $violations"
+puts $stream "antenna $antennas"
+close $stream
+flow_step "router violations $violations, antenna violations $antennas"
+
+# save before extraction
+# Extraction drops the router's patches from the database, so the layout is written first.
+flow_report_floorplan $out/floorplan.rpt
+flow_save final
+
+# time on extracted wires
+extract_parasitics -for_timing -ext_model_file [flow_env FLOW_RCX]
+flow_read_built_constraints
+flow_report_clock clk $corners $out/clock.rpt
+flow_report_timing $out
