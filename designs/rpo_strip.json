@@ -55,7 +55,17 @@
     "seconds": 10,
     "instance": "dut.u_strip0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slots",
+      "+test=framing",
+      "+test=stall",
+      "+test=planner",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=corners",
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },

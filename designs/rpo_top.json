@@ -58,6 +58,7 @@
       "+test=slots",
       "+test=framing",
       "+test=stall",
+      "+test=planner",
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",

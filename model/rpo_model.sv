@@ -332,6 +332,9 @@ package rpo_model_pkg;
     bit bank_valid[2];
     int bank_prior[2][ROWS][STRIPS];
     logic [1:0] errors;
+    logic [1:0] fresh_errors;
+    logic [1:0] late_errors;
+    bit clear_now;
 
     // Events of the last edges, read by the testbench
     rpo_frame solved[$];
@@ -365,11 +368,14 @@ package rpo_model_pkg;
       bank_valid[0] = 0;
       bank_valid[1] = 0;
       errors = '0;
+      fresh_errors = '0;
+      late_errors = '0;
+      clear_now = 0;
       solved.delete();
     endfunction
 
     function void flag(int bit_index);
-      errors[bit_index] = 1'b1;
+      fresh_errors[bit_index] = 1'b1;
       last_error_cycle = cycle;
     endfunction
 
@@ -395,7 +401,7 @@ package rpo_model_pkg;
           shadow[index] = staging[index];
         end
         if (clear_staged) begin
-          errors = '0;
+          clear_now = 1;
           last_clear_cycle = cycle;
           clears++;
         end
@@ -478,12 +484,18 @@ package rpo_model_pkg;
     endfunction
 
     // Sampled inputs of one rising edge
+    // A framing error reaches the flags one edge after a clear committed by the same beat would,
+    // so the error of the beat just before a packet's last word falls in the cycle of the clear
+    // and survives it.
     function void edge_sample(bit rst_n, bit valid, bit cfg, bit sof, bit eol, logic [47:0] data);
       cycle++;
       if (!rst_n) begin
         reset();
         return;
       end
+      late_errors = fresh_errors;
+      fresh_errors = '0;
+      clear_now = 0;
       if (valid && !cfg) begin
         pixel(data, sof, eol);
         quiet = 0;
@@ -495,6 +507,7 @@ package rpo_model_pkg;
           configure(data);
         end
       end
+      errors = (clear_now ? 2'b00 : errors) | late_errors;
     endfunction
   endclass
 

@@ -89,6 +89,27 @@ module rpo_tb;
   int frames_solved;
   int resets_seen;
   bit overrun_since_clear;
+  longint release_cycle;
+  logic [1:0] error_history[$];
+  bit intake_history[$];
+
+  // Frames that the output left unfinished, each to be matched with the frame that overwrote it
+  typedef struct {
+    int frame;
+    int row;
+    longint cycle;
+  } leave_t;
+
+  leave_t leaves[$];
+
+  // Fixed timing of the RTL, as every run measured it
+  // stat_done comes 1,063 cycles after a frame's last beat, plus a wait of 0 to 3 cycles for the
+  // partitions' write slot, whose phase counts from the reset release.
+  localparam int DONE_LATENCY = 1063;
+  // Solved rows are written four cycles apart, row 0 last. The margin covers the cycles from the
+  // last write to stat_done and from a cut to the beat that shows it.
+  localparam int ROW_CYCLES = 4;
+  localparam int OVERWRITE_MARGIN = 8;
 
   // Config words placed inside the next frame
   typedef struct {
@@ -113,6 +134,7 @@ module rpo_tb;
   function automatic void check_output(longint cycle);
     int overruns_before;
     int retired_before;
+    int cut_before;
     if ($isunknown({prof_valid, stat_busy, stat_done, stat_error})) begin
       fail("unknown value on prof_valid or stat_*");
     end
@@ -127,11 +149,12 @@ module rpo_tb;
     if (prof_valid && prof_ready) begin
       overruns_before = board.overruns();
       retired_before = board.frames_out + board.frames_cut;
+      cut_before = board.frames_cut;
       if (!board.beat(prof_data, int'(prof_row), prof_last, cycle)) begin
         fail(board.failure);
       end
-      if (board.frames_out + board.frames_cut > retired_before && (board.last_skipped > 0 || board.last_after_cut)) begin
-        check_oldest(board.last_number, board.last_first_cycle);
+      if (board.frames_out + board.frames_cut > retired_before) begin
+        note_leaves(board.frames_cut > cut_before, cycle);
       end
       if (board.overruns() > overruns_before) begin
         overrun_since_clear = 1;
@@ -151,15 +174,53 @@ module rpo_tb;
   endfunction
 
   // Resume after an overrun
-  // The frame sent next must be solved, and the one before it must already be under overwrite,
-  // which holds once the frame after next has ended its intake.
-  function automatic void check_oldest(int number, longint first_cycle);
-    if (!done_cycle_of.exists(number) || done_cycle_of[number] > first_cycle) begin
-      fail($sformatf("frame %0d sent after an overrun before it was solved", number));
+  // A frame cut at a closing beat, and every frame skipped before the next one sent, must
+  // already be under overwrite by the second complete frame after it, at a row that was not sent.
+  // That frame's stat_done tells when each of its rows was written, so the check waits for it.
+  function automatic void note_leaves(bit cut, longint cycle);
+    leave_t leave;
+    if (cut) begin
+      leave.frame = board.last_number;
+      leave.row = int'(prof_row);
+      leave.cycle = cycle;
+      leaves.push_back(leave);
     end
-    if (!end_cycle_of.exists(number + 1) || end_cycle_of[number + 1] > first_cycle) begin
-      fail($sformatf("frame %0d skipped after an overrun although it was not yet overwritten", number - 1));
+    for (int skipped = 1; skipped <= board.last_skipped; skipped++) begin
+      leave.frame = board.last_number - skipped;
+      leave.row = 256;
+      leave.cycle = board.last_first_cycle;
+      leaves.push_back(leave);
     end
+    foreach (done_cycle_of[frame]) begin
+      check_leaves(frame, done_cycle_of[frame]);
+    end
+    if (board.last_skipped > 0 || board.last_after_cut) begin
+      if (!done_cycle_of.exists(board.last_number) || done_cycle_of[board.last_number] > board.last_first_cycle) begin
+        fail($sformatf("frame %0d sent after an overrun before it was solved", board.last_number));
+      end
+    end
+  endfunction
+
+  function automatic void check_leaves(int frame, longint cycle);
+    leave_t kept[$];
+    longint written;
+    foreach (leaves[index]) begin
+      written = cycle - ROW_CYCLES * (leaves[index].row - 1) - OVERWRITE_MARGIN;
+      if (leaves[index].frame + 2 != frame) begin
+        kept.push_back(leaves[index]);
+      end else if (written > leaves[index].cycle) begin
+        fail($sformatf("frame %0d left before row %0d at cycle %0d, but frame %0d wrote no row below it before cycle %0d",
+                       leaves[index].frame, leaves[index].row, leaves[index].cycle, frame, written));
+      end
+    end
+    leaves = kept;
+  endfunction
+
+  // Cycle of a frame's stat_done
+  function automatic longint done_cycle(longint end_cycle);
+    longint wait_slots;
+    wait_slots = ((release_cycle - end_cycle) % 4 + 4) % 4;
+    return end_cycle + DONE_LATENCY + wait_slots;
   endfunction
 
   function automatic void check_done(longint cycle);
@@ -169,20 +230,22 @@ module rpo_tb;
       end
       if (done_due.size() == 0) begin
         fail("stat_done without a complete frame");
+      end else if (cycle != done_cycle(done_due[0])) begin
+        fail($sformatf("stat_done of frame %0d at cycle %0d, expected %0d", done_count, cycle, done_cycle(done_due[0])));
       end else begin
         void'(done_due.pop_front());
       end
       done_cycle_of[done_count] = cycle;
+      check_leaves(done_count, cycle);
       done_count++;
       last_done_cycle = cycle;
-    end
-    if (done_due.size() > 0 && cycle - done_due[0] > 1500) begin
-      fail("no stat_done within 1,500 cycles of a frame's end");
+    end else if (done_due.size() > 0 && cycle >= done_cycle(done_due[0])) begin
+      fail($sformatf("no stat_done for frame %0d at cycle %0d", done_count, done_cycle(done_due[0])));
     end
   endfunction
 
+  // Framing flags follow the model two edges behind it, the overrun flag the scoreboard
   function automatic void check_error(longint cycle);
-    bit settled;
     bit recent_clear;
     if (stat_error[3]) begin
       fail("stat_error bit 3: partition row numbers disagreed");
@@ -190,20 +253,10 @@ module rpo_tb;
     if (stat_error[2] && !board.allow_overrun) begin
       fail("stat_error bit 2 without a planner stall");
     end
-    // Allow 16 cycles for an input event or a clear to reach stat_error
-    recent_clear = cycle - model.last_clear_cycle <= 16;
-    settled = cycle - model.last_error_cycle > 16 && !recent_clear;
-    for (int index = 0; index < 2; index++) begin
-      if (stat_error[index] && !prev_error[index] && !model.errors[index]) begin
-        fail($sformatf("stat_error bit %0d set without cause", index));
-      end
-      if (!stat_error[index] && prev_error[index] && !recent_clear) begin
-        fail($sformatf("stat_error bit %0d cleared without a clear command", index));
-      end
-      if (settled && stat_error[index] != model.errors[index]) begin
-        fail($sformatf("stat_error bit %0d is %0d, expected %0d", index, stat_error[index], model.errors[index]));
-      end
+    if (stat_error[1:0] !== error_history[0]) begin
+      fail($sformatf("stat_error bits 1:0 are %02b, expected %02b", stat_error[1:0], error_history[0]));
     end
+    recent_clear = cycle - model.last_clear_cycle <= 16;
     if (stat_error[2] && !prev_error[2]) begin
       $display("[%0d] stat_error bit 2 set", cycle);
     end
@@ -212,23 +265,13 @@ module rpo_tb;
     end
   endfunction
 
+  // stat_busy follows the model's intake three edges behind it, and stays high until the
+  // stat_done of every complete frame
   function automatic void check_busy(longint cycle);
-    bit intake;
-    bit solving;
-    bit quiet;
-    // Allow 8 cycles for a start, a drop or a stat_done to reach stat_busy
-    intake = model.in_intake && cycle - model.last_accept_cycle >= 8;
-    solving = done_due.size() > 0 && cycle - last_done_cycle > 2;
-    quiet = !model.in_intake && done_due.size() == 0 && cycle - model.last_end_cycle >= 8
-            && cycle - last_done_cycle >= 8 && cycle - model.last_accept_cycle >= 8;
-    if (intake && !stat_busy) begin
-      fail("stat_busy low while a frame is in intake");
-    end
-    if (solving && !stat_busy) begin
-      fail("stat_busy low while a frame is being solved");
-    end
-    if (quiet && stat_busy) begin
-      fail("stat_busy high with no frame in intake or being solved");
+    bit expected;
+    expected = intake_history[0] || done_due.size() > 0;
+    if (stat_busy !== expected) begin
+      fail($sformatf("stat_busy is %0d, expected %0d", stat_busy, expected));
     end
   endfunction
 
@@ -244,6 +287,7 @@ module rpo_tb;
       end_cycle_of.delete();
       done_cycle_of.delete();
       done_count = 0;
+      leaves.delete();
       checks_on = 0;
       low_count = 0;
       return;
@@ -252,6 +296,14 @@ module rpo_tb;
     // Advance the model and collect solved frames
     model.edge_sample(rst_n, disp_valid, disp_cfg, disp_sof, disp_eol, disp_data);
     cycle = model.cycle;
+    error_history.push_back(model.errors);
+    intake_history.push_back(model.in_intake);
+    while (error_history.size() > 3) begin
+      void'(error_history.pop_front());
+    end
+    while (intake_history.size() > 4) begin
+      void'(intake_history.pop_front());
+    end
     while (model.solved.size() > 0) begin
       frame = model.solved.pop_front();
       board.add(frame);
@@ -274,6 +326,7 @@ module rpo_tb;
       done_cycle_of.delete();
       done_count = 0;
       overrun_since_clear = 0;
+      leaves.delete();
       if (low_count >= 6) begin
         checks_on = 1;
         if (prof_valid || stat_busy || stat_done || stat_error != 4'b0000) begin
@@ -285,6 +338,9 @@ module rpo_tb;
       prev_error = '0;
       return;
     end
+    if (low_count > 0) begin
+      release_cycle = cycle;
+    end
     low_count = 0;
     if (!checks_on) begin
       return;
@@ -294,9 +350,9 @@ module rpo_tb;
     end
 
     check_output(cycle);
+    check_busy(cycle);
     check_done(cycle);
     check_error(cycle);
-    check_busy(cycle);
 
     prev_valid = prof_valid;
     prev_ready = prof_ready;
@@ -535,6 +591,9 @@ module rpo_tb;
     if (stat_error[1:0] !== model.errors || stat_error[2] !== overrun_since_clear || stat_error[3]) begin
       fail($sformatf("final stat_error %04b, expected %01b%02b", stat_error, overrun_since_clear, model.errors));
     end
+    if (leaves.size() > 0) begin
+      fail($sformatf("frame %0d was left unfinished, but no frame overwrote it", leaves[0].frame));
+    end
     if (board.frames_out < min_frames) begin
       fail($sformatf("%0d frames out, expected at least %0d", board.frames_out, min_frames));
     end
@@ -618,7 +677,7 @@ module rpo_tb;
   // Framing errors, each followed by two good frames
   task automatic test_framing();
     frame_style style;
-    start_run(20000);
+    start_run(26000);
     good_frames(2, 10);
     expect_errors("two good frames", 4'b0000);
 
@@ -679,7 +738,35 @@ module rpo_tb;
     expect_errors("stray pixel beat", 4'b0010);
     clear_errors();
     expect_errors("clear", 4'b0000);
-    finish_run(12);
+
+    // The flag of a beat just before a packet's last word lands in the cycle of its clear
+    $display("[%0d] framing: stray beats next to a clear", model.cycle);
+    drive(1, 0, 0, 0, 48'h0);
+    send_word(config_word(10, 40'd1, 1));
+    expect_errors("stray beat in the cycle of the clear", 4'b0010);
+    drive(1, 0, 0, 0, 48'h0);
+    idle(1);
+    send_word(config_word(10, 40'd1, 1));
+    expect_errors("stray beat a cycle before the clear", 4'b0000);
+    send_word(config_word(10, 40'd1, 1));
+    drive(1, 0, 0, 0, 48'h0);
+    expect_errors("stray beat right after the clear", 4'b0010);
+    clear_errors();
+
+    $display("[%0d] framing: short row in the cycle of a clear", model.cycle);
+    idle(64);
+    style = road(10);
+    style.short_row = 0;
+    style.short_beats = 2;
+    style.last_row = 0;
+    send_frame(style, 10);
+    send_word(config_word(10, 40'd1, 1));
+    expect_errors("short row in the cycle of the clear", 4'b0001);
+    clear_errors();
+    idle(64);
+    good_frames(2, 70);
+    expect_errors("clear", 4'b0000);
+    finish_run(14);
   endtask
 
   // Planner stalls of one frame, 2,000 cycles, two frames and 10,000 cycles
@@ -734,6 +821,28 @@ module rpo_tb;
     clear_errors();
     expect_errors("clear", 4'b0000);
     finish_run(12);
+  endtask
+
+  // Slow planner
+  // Frames are cut while read rows wait in the skid buffer, and the output resumes at the oldest
+  // complete frame.
+  task automatic test_planner();
+    int percent[8] = '{12, 4, 25, 3, 15, 6, 2, 12};
+    start_run(24000);
+    board.allow_overrun = 1;
+    ready_mode = 1;
+    for (int frame = 0; frame < 8; frame++) begin
+      ready_percent = percent[frame];
+      $display("[%0d] planner: frame %0d, prof_ready %0d%%", model.cycle, frame, ready_percent);
+      send_frame(road(frame), seed * 1000 + frame);
+      idle(64);
+    end
+    ready_percent = 20;
+    wait_cycles(2000);
+    if (board.frames_cut < 3) begin
+      fail($sformatf("%0d frames cut by a slow planner, expected at least 3", board.frames_cut));
+    end
+    finish_run(2);
   endtask
 
   task automatic wait_frames(int frames, int rows);
@@ -825,7 +934,24 @@ module rpo_tb;
     idle(64);
     send_frame(road(106), 106);
     idle(64);
-    finish_run(6);
+
+    $display("[%0d] config: reserved addresses whose LAST ends the packet", model.cycle);
+    words.delete();
+    words.push_back(config_word(0, penalties(12, 70, 3, 25, 1, 1), 0));
+    words.push_back(config_word(2, cost_word(2, 50, -3), 0));
+    words.push_back(config_word(13, 40'h55_5555_5555, 1));
+    send_packet(words);
+    idle(64);
+    send_frame(road(107), 107);
+    idle(64);
+    drive(1, 0, 0, 0, 48'h0);
+    idle(20);
+    words.delete();
+    words.push_back(config_word(10, 40'd1, 0));
+    words.push_back(config_word(15, 40'hff_ffff_ffff, 1));
+    send_packet(words);
+    expect_errors("clear ended by a reserved address", 4'b0000);
+    finish_run(7);
   endtask
 
   task automatic test_random();
@@ -900,8 +1026,8 @@ module rpo_tb;
   task automatic test_corners();
     frame_style style;
     logic [47:0] words[$];
-    start_run(20000);
-    words.push_back(config_word(8, priors(0, 4095), 0));
+    start_run(24000);
+    words.push_back(config_word(8, priors(3000, 4095), 0));
     words.push_back(config_word(9, priors(0, 2048), 0));
     words.push_back(config_word(0, penalties(255, 255, 255, 255, 0, 0), 1));
     send_packet(words);
@@ -948,7 +1074,20 @@ module rpo_tb;
     style.outlier_percent = 0;
     send_frame(style, 207);
     idle(64);
-    finish_run(8);
+
+    // Vote counts past the cost map's last entry
+    $display("[%0d] corners: a 300-beat row at vote shift 1", model.cycle);
+    words.delete();
+    words.push_back(config_word(0, penalties(6, 40, 10, 60, 1, 2), 0));
+    words.push_back(config_word(5, columns(0, 1023), 1));
+    send_packet(words);
+    idle(64);
+    style = road(8);
+    style.long_row = 40;
+    style.long_beats = 300;
+    send_frame(style, 208);
+    idle(64);
+    finish_run(9);
   endtask
 
   // Resets in traffic, at the minimum length, and after test mode
@@ -1077,6 +1216,7 @@ module rpo_tb;
       "random": test_random();
       "corners": test_corners();
       "reset": test_reset();
+      "planner": test_planner();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -1,0 +1,282 @@
+Serandite-RPO verification
+==========================
+
+The block is verified against a reference model that solves every frame from
+the stream it sees. The model (``model/rpo_model.sv``) follows the
+specification's function bit for bit, together with the stream's framing,
+configuration and prior rules and the profile store's bank use. The
+testbench (``tb/rpo_tb.sv`` and ``tb/rpo_tb_pkg.sv``) drives ``rpo_top``,
+feeds every sampled input edge to the model, and compares every output row
+with the model's solution. The same bench tests the partition
+``rpo_strip`` where it stands, as ``u_strip0`` to ``u_strip3`` of the top.
+Two own checks cover what the bench can't see: a scan shift simulation of
+the routed netlists and a four-state simulation of the RTL from an unknown
+start.
+
+Everything on this page was run at the built window of 12.
+
+Testbench
+---------
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+The monitor samples the ports at every rising edge and checks the following
+in every run.
+
+- Every output row against the model's solution for that frame and row,
+  with rows leaving from 255 down to 0 and ``prof_last`` on row 0 only.
+- An offered beat holds until ``prof_ready`` takes it, and carries no
+  unknown bit.
+- ``stat_error`` bits 0 and 1 equal the model's flags two edges after the
+  model sets them, every cycle. The model lets an error reach the flags one
+  edge after a clear committed by the same beat would, so the error of the
+  beat just before a packet's last word survives its clear.
+- ``stat_busy`` equals the model's intake three edges behind the model,
+  or-ed with any complete frame whose ``stat_done`` has not yet come.
+- ``stat_done`` comes exactly 1,063 cycles after a frame's last beat, plus
+  the wait for the partitions' write slot. That wait is 0 to 3 cycles and
+  follows from the frame's end counted from the reset release. A second
+  pulse, a pulse for no frame or a missing pulse fails.
+- Bit 2 of ``stat_error`` is set when the output cuts or skips a frame, and
+  never in a run without a planner stall. Bit 3 is never set.
+- After an overrun, a frame that the output leaves, whether cut at a
+  closing beat or skipped, must already be under overwrite by the second
+  complete frame after it, at a row that was not sent. The bench tells the
+  write cycle of each row from that frame's ``stat_done``, because solved
+  rows are written four cycles apart. The frame sent next must be solved.
+- ``prof_valid`` and every ``stat_*`` bit are zero from the sixth edge of
+  any reset.
+- The RTL's own assertions: no bank sees a read and a write together,
+  ``vsum_`` beats reach the lateral stage at least four cycles apart, and the
+  store and output keep their slot plans and frame bookkeeping.
+
+The exact cycles above are those of the RTL as every run measured them on
+23 December. The plan calls the solve latency fixed, and the bench holds the
+design to it, so a change of the pipeline depth must change
+``DONE_LATENCY`` in the bench too.
+
+Runs
+~~~~
+
+The bench has eleven runs, selected by ``+test=NAME``. In the last column, I
+names a section of *Serandite-RPO interface* and P one of *Serandite-RPO
+plan*, and the findings are those of *Serandite-RPO design review*.
+
+============== ================================================ ==================
+Run            Stimulus                                         Rules and findings
+============== ================================================ ==================
+``workload``   Eight frames at the sustained load, 4-beat rows  P Solve latency,
+               and 64 quiet cycles (1,088 cycles a frame).      m1
+               Prints the latency and frame-interval figures.
+``slots``      Eight frames of 4- and 5-beat rows with 64 and   R1
+               65 idle cycles, ``prof_ready`` 90%.
+``framing``    A short row 255, a one-beat row 0, a start       I Frames, I
+               during intake, starts 3 and 63 quiet cycles      Status, R3, 3
+               after a frame, a stray beat, stray beats and a
+               short row next to a clear. Two good frames
+               follow each case.
+``stall``      ``prof_ready`` low for 1,088, 2,000, 2,176 and   I Overrun, R4,
+               10,000 cycles under the sustained load.          4, 5
+``planner``    ``prof_ready`` high 2% to 25% of the time over   I Overrun, R4,
+               eight frames, so frames are cut while read rows  4, m2
+               wait in the skid buffer.
+``config``     A cost map split by a start of frame, a packet   I Configuration,
+               one beat before a start, unfinished packets,     R5, 2
+               two words to one register, reserved registers
+               with and without LAST, clear commands.
+``random``     Three seeds. Random packets inside and between   m2
+               frames, row gaps, 4- to 8-beat rows, random row
+               kinds, junk on idle inputs, ``prof_ready`` 40%
+               to 100%.
+``corners``    Penalties at 255, default priors of 0, 2,048,    m4, 1
+               3,000 and 4,095, rows at the window ends, a
+               flat cost map, rows without votes, a 1,300-beat
+               row, empty and one-column ranges, a 300-beat
+               row at vote shift 1.
+``reset``      A beat in the last reset cycle and a start in    I Reset, 6, m4
+               the first cycle after it, the minimum reset in
+               mid-frame, a long reset with a beat waiting,
+               scan shift in test mode followed by the minimum
+               reset.
+============== ================================================ ==================
+
+Own checks
+----------
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan_shift.py`` copies the routed netlists, traces every chain from
+its ``scan_in`` port through buffers, inverters and partition pins to its
+``scan_out`` port, and fails on a chain that forks, ends elsewhere or misses
+a scan flop. It then builds the bench ``tests/scan_shift_tb.sv`` in
+Verilator with cell models written from the kit's typical Liberty by Yosys,
+the clock gate model ``tests/models/sg13g2_slgcp_1.v`` and SRAM stubs. The
+bench holds ``test_mode`` and ``scan_en`` high and ``rst_n`` low, shifts a
+pattern for the longest chain plus 256 cycles, and compares every
+``scan_out`` bit with the pattern delayed by the traced chain length. The
+top is simulated with the partition's netlist in all four places.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/four_state_tb.sv`` runs the RTL top in the four-state simulator from
+an unknown start, with unknown inputs until the minimum reset and unknown
+``disp_data`` whenever no beat is present. From the sixth reset edge on it
+fails on any unknown ``prof_valid``, ``prof_last``, ``stat_busy``,
+``stat_done``, ``stat_error`` bit or partition ``vsum_valid``, and on unknown
+data of an offered beat. It then sends a packet and one frame and requires
+all 256 rows, one ``prof_last`` and one ``stat_done``. The kit's cell and
+SRAM models are used where they lie. The runner, which holds the simulator's
+own options, is ``tools/sim/four_state.sh``.
+
+Running the checks
+------------------
+
+Run the bench, coverage, mutants and gate-level simulation through sign-off
+from the project's root, one check at a time:
+
+.. code-block:: text
+
+   signoff run signoff/rpo_top.toml --only design,bench
+   signoff run signoff/rpo_top.toml --only coverage
+   signoff run signoff/rpo_top.toml --only mutants
+   signoff run signoff/rpo_top.toml --only gatesim
+
+Use ``signoff/rpo_strip.toml`` for the partition. To repeat one run by hand,
+take the ``.cmd`` file beside its log in the sign-off folder.
+
+The own checks are make targets in ``tests/tests.mk``:
+
+============================ ===============================================
+Target                       Does
+============================ ===============================================
+``scan-shift``               shift through the 4 partition and 20 top chains
+``scan-shift-fails``         the shift check on a netlist with one scan
+                             enable tied low and on one with a cut chain,
+                             both of which must fail
+``four-state``               the four-state reset run
+``four-state-fails``         the same on RTL copies without the reset of
+                             ``stat_busy`` and of the slot counters, both of
+                             which must fail
+``verif``                    all of the above
+============================ ===============================================
+
+The scan targets read ``build/rpo_strip/final/rpo_strip.v`` and
+``build/rpo_top/final/rpo_top.v``, and use 4 threads.
+
+Results
+-------
+
+All figures are from runs of 23 December on the working copy over commit
+``78d1293``, with sign-off 1.6d and 4 cores, unless a row says otherwise.
+
+============================ =================================================
+Check                        Result
+============================ =================================================
+bench, top                   11 of 11 runs pass, 2.3 s of simulation; solve
+                             latency 1,068 cycles, frame interval 1,088
+bench, partition             the same 11 runs pass through the top
+coverage, top                lines 100% (876 of 876), branches 99.7%
+                             (377 of 378)
+coverage, partition          lines 100% (363 of 363), branches 100%
+                             (141 of 141)
+gate-level, top              all 11 runs pass on the synthesized and the
+                             final netlist, from three random starts and
+                             from all ones
+gate-level, partition        all 11 runs pass on the synthesized netlist,
+                             and 10 on the final one, where ``reset`` fails
+                             from every start (see below)
+scan shift, partition        4 chains of 747, 747, 747 and 748 flops, none
+                             inverting, every bit right
+scan shift, top              16 chains of 749 or 750 flops through the
+                             partitions, 4 of 1,288, every bit right
+four-state                   2,291 edges, no unknown control output, 256
+                             rows, one ``stat_done``
+============================ =================================================
+
+The only uncovered branch is ``rtl/rpo_subbin.v`` line 121. At a window of
+12 the fourth group of candidates holds only padding at the largest value,
+so it never wins the minimum. No exclusion was written for it.
+
+The partition's final netlist fails the ``reset`` run in its scan phase. The
+partition chains shift through the ``vsum_valid`` registers while
+``test_mode`` is high, and the top's lateral stage, which is RTL in that
+run, stops on its row-spacing assertion (``rtl/rpo_lateral.v``, line 118).
+The assertion is armed once the reset has been seen and stays armed in test
+mode. The RTL alone does not shift, so the bench passes there.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules, of which 26 must be caught, and
+20 in control logic, of which 14 must be caught. Before is the bench as first
+written, run on the RTL before commit ``f5d15ed``, when the partition's bench
+had only the ``workload`` run.
+
+============ ============== ============== ============== ==============
+Level        All, before    All, after     Control,       Control,
+                                           before         after
+============ ============== ============== ============== ==============
+top          27 of 30       28 of 30       18 of 20       19 of 20
+partition    26 of 30       30 of 30       16 of 20       16 of 20
+============ ============== ============== ============== ==============
+
+The new checks caught these former survivors: a window base bit stuck at 0
+(default prior 3,000 in ``corners``), the store's slot counter without reset
+(exact ``stat_done`` cycle), and at the partition a staged cost-map and a
+penalty write enable and the vote unit's column keep (the full run list).
+The mutants that still survive need no test that could exist, for these
+reasons.
+
+- Top 2, ``u_config.committed`` in ``rpo_strip_config`` never reset. Its
+  gated clock runs during reset and loads the staged registers, which are
+  reset, so any reset of one cycle or more gives the same value.
+- Top 24, ``flight_killed[0]`` in ``rpo_output`` stuck at 0. A cut never
+  meets a read of the cut frame in flight. A read lowers ``read_row``, and
+  the writer, one row every four cycles, had not reached the row read, so
+  the next write can't be at or below it. The three ``flight_killed`` terms
+  are unreachable, and so are mutants of the other two.
+- Top 105 and partition 102, ``clear`` ignored in the down pass's
+  ``sum_valid`` and ``tail_valid``. After an abort the extra stage writes
+  the aborted row to the address that row would have taken. The frame
+  before has already read it, and the next accepted frame, which keeps the
+  address order, writes it again before its up pass.
+- Partition 94, the up pass's ceiling loaded every cycle. It only differs
+  when ``P2`` changes, at a pass start, and the first row of a pass does not
+  use the ceiling.
+- Partition 95, the down pass's write address loaded every cycle. Rows are
+  issued on phase 3 and written on phase 0, so the address still holds the
+  issued row when it is used.
+- Partition 110, the down pass's neighbour terms loaded every cycle. They
+  only differ when ``P1`` changes, at a frame start, and row 0 of a frame
+  does not use them.
+
+Not checked, or weak
+--------------------
+
+- Only the built window of 12 is simulated. Windows 13 to 16 and their
+  64-bit banks are not.
+- The exact cycles of ``stat_done``, ``stat_busy`` and ``stat_error`` are
+  those of this RTL. The specification gives only the order of events, so a
+  legitimate change of pipeline depth fails the bench until the constants
+  follow it.
+- Bit 2 of ``stat_error`` is checked when the scoreboard sees an overrun,
+  not to the cycle. Bit 3 is never provoked, because the partitions can't be
+  made to disagree from the ports.
+- The overwrite check after an overrun has a margin of 8 cycles and takes
+  the write cycle of each row from ``stat_done``. A cut up to about two rows
+  early would pass.
+- The model and the RTL share the readings of the interface that its last
+  commit settled. A misreading common to both is not found.
+- The four-state run is one frame with one configuration. An unknown in an
+  ``if`` condition reads as false, so an unknown can vanish instead of
+  reaching an output. The copy without the slot counter's reset shows this,
+  as it fails by losing the frame, with no unknown output.
+- The scan shift run checks shift only, with zero delays and typical cell
+  functions. Capture, the change of ``scan_en`` between shift and capture,
+  and the SRAMs are not simulated. The clock gate model is the project's own.
+- In the top's gate-level runs the partitions are their RTL, and in the
+  partition's runs the top is RTL. The two netlists are not simulated
+  together in functional mode.
