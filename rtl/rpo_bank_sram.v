@@ -8,6 +8,7 @@ module rpo_bank_sram #(
 ) (
     input  wire            clk,
     input  wire            reset_n,
+    input  wire            scan_en,
     input  wire            enable,
     input  wire            read,
     input  wire            write,
@@ -17,11 +18,14 @@ module rpo_bank_sram #(
 );
 
 `ifndef SYNTHESIS
-    // Arm the checks once the reset has been seen, because the state is unknown before
+    // Arm the checks once the reset has been seen, because the state is unknown before.
+    // Scan shift fills the flops with test data, so it disarms them until the next reset.
     reg reset_seen = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (!reset_n) begin
             reset_seen <= 1'b1;
         end
     end

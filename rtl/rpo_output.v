@@ -3,6 +3,7 @@
 module rpo_output (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        prof_ready,
     output reg         prof_valid,
     output reg  [63:0] prof_data,
@@ -217,11 +218,14 @@ module rpo_output (
     endgenerate
 
 `ifndef SYNTHESIS
-    // Arm the checks once the reset has been seen, because the state is unknown before
+    // Arm the checks once the reset has been seen, because the state is unknown before.
+    // Scan shift fills the flops with test data, so it disarms them until the next reset.
     reg reset_seen = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (!reset_n) begin
             reset_seen <= 1'b1;
         end
     end

@@ -3,6 +3,7 @@
 module rpo_store (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        prior_request,
     input  wire [7:0]  prior_row,
     input  wire        prior_bank,
@@ -184,6 +185,7 @@ module rpo_store (
     rpo_store_sram u_store0 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .read_enable  (read_enable[0]),
         .write_enable (write_enable[0]),
         .address      (address[7:0]),
@@ -194,6 +196,7 @@ module rpo_store (
     rpo_store_sram u_store1 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .read_enable  (read_enable[1]),
         .write_enable (write_enable[1]),
         .address      (address[15:8]),
@@ -262,11 +265,14 @@ module rpo_store (
     endgenerate
 
 `ifndef SYNTHESIS
-    // Arm the checks once the reset has been seen, because the state is unknown before
+    // Arm the checks once the reset has been seen, because the state is unknown before.
+    // Scan shift fills the flops with test data, so it disarms them until the next reset.
     reg reset_seen = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (!reset_n) begin
             reset_seen <= 1'b1;
         end
     end

@@ -3,6 +3,7 @@
 module rpo_store_sram (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        read_enable,
     input  wire        write_enable,
     input  wire [7:0]  address,
@@ -31,11 +32,14 @@ module rpo_store_sram (
     );
 
 `ifndef SYNTHESIS
-    // Arm the checks once the reset has been seen, because the state is unknown before
+    // Arm the checks once the reset has been seen, because the state is unknown before.
+    // Scan shift fills the flops with test data, so it disarms them until the next reset.
     reg reset_seen = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (!reset_n) begin
             reset_seen <= 1'b1;
         end
     end

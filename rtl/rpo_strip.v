@@ -234,6 +234,7 @@ module rpo_strip (
     rpo_bank_sram u_bank0 (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .enable     (sram_enable[0]),
         .read       (sram_read[0]),
         .write      (sram_write[0]),
@@ -264,6 +265,7 @@ module rpo_strip (
     rpo_bank_sram u_bank1 (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .enable     (sram_enable[1]),
         .read       (sram_read[1]),
         .write      (sram_write[1]),
@@ -294,6 +296,7 @@ module rpo_strip (
     rpo_bank_sram u_bank2 (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .enable     (sram_enable[2]),
         .read       (sram_read[2]),
         .write      (sram_write[2]),
@@ -324,6 +327,7 @@ module rpo_strip (
     rpo_bank_sram u_bank3 (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .enable     (sram_enable[3]),
         .read       (sram_read[3]),
         .write      (sram_write[3]),

@@ -303,6 +303,7 @@ module rpo_top (
 
     rpo_store u_store (
         .clk            (clk),
+        .scan_en        (scan_en),
         .reset_n        (reset_n),
         .prior_request  (prior_request),
         .prior_row      (prior_row),
@@ -335,6 +336,7 @@ module rpo_top (
 
     rpo_output u_output (
         .clk         (clk),
+        .scan_en     (scan_en),
         .reset_n     (reset_n),
         .prof_ready  (prof_ready),
         .prof_valid  (prof_valid),
