@@ -5,3 +5,19 @@
 proc hook_read_rc {} {
   set_extraction_rules_file [flow_env FLOW_RCX]
 }
+
+# clock tree with a skew bound
+# The tree builder spends skew on slack unless -max_skew bounds it.
+proc hook_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# the router's own check of the routed wires
+proc hook_route_violations {report} {
+  tee -variable check_log [list detailed_route -check_only -output_drc $report]
+  set found [regexp -all -inline {Number of violations = ([0-9]+)} $check_log]
+  if {[llength $found] == 0} {
+    flow_fail "no violation count in the router's check"
+  }
+  return [lindex $found end]
+}
