@@ -2,6 +2,7 @@
 
 -include tools/tools.mk
 -include flow/top.mk
+-include tests/tests.mk
 
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
@@ -246,3 +247,53 @@ strip-record:
 
 strip-clean:
 	rm -rf $(STRIP_DIR)
+
+# continuous integration: the README's test command
+# Function checks of both levels, the partition's flow with its own checks and proof,
+# and the early sign-off of both levels.
+CI_DIR := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: ci signoff handoff
+ci:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/$(STRIP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(STRIP)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(TOP)
+	$(MAKE) ci-flow equiv-strip equiv-strip-fails
+	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(CI_DIR)/$(STRIP).early
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v --out $(CI_DIR)/$(TOP).early
+	@echo "ci: PASS"
+
+# every level from the RTL to GDS, its sign-off and the project's own checks
+# Every step runs even after a failure, and the target fails at the end if any did.
+SIGNOFF_STEPS := strip-gds strip-views strip-pictures strip-signoff top-gds top-picture top-signoff \
+  top-flat-timing top-clock-table top-budgets top-channels top-channels-case top-flat-case \
+  check-hold-share check-hold-share-fails check-floorplan check-floorplan-fails verif handoff
+top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff:
+	@mkdir -p $(HANDOFF)
+	cp $(STRIP_DIR)/final/$(STRIP).gds $(STRIP_DIR)/final/$(STRIP).v $(HANDOFF)/
+	cp $(STRIP_DIR)/views/$(STRIP).lef $(STRIP_DIR)/views/$(STRIP)_slow.lib \
+	  $(STRIP_DIR)/views/$(STRIP)_typ.lib $(STRIP_DIR)/views/$(STRIP)_fast.lib $(HANDOFF)/
+	cp $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).v $(HANDOFF)/
+	for level in $(STRIP) $(TOP); do \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(TOP_FLAT_DIR)/clock_slow.rpt $(TOP_FLAT_DIR)/clock_fast.rpt $(HANDOFF)/
+	@ls $(HANDOFF)

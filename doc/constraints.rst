@@ -170,6 +170,47 @@ every arc and the top then adds its own. Set the environment variable
 SDC leaves out ``set_driving_cell``. Write each corner's view in a session of
 its own.
 
+Budget views
+------------
+
+The partition's Liberty views time each boundary path by what the partition
+needs inside, which is usually less than its budget. A top that meets them can
+still take more than 3.7 ns on its side, and the partition's own sign-off,
+which assumes 3.7 ns, would no longer hold. The top's flow therefore times the
+partitions by budget views, which ``flow/top/budget_view.tcl`` writes from the
+partition's views for the slow and fast corners. Each boundary table is moved,
+keeping its slope, so that its entry at zero slew is the budget:
+
+=========================== ==================================================
+Arc                         Entry at zero slew
+=========================== ==================================================
+input setup                 7.407 - 0.22 - 3.7 - ins (5.0 for ``scan_in``)
+input hold                  ins + 0.1 - 0.05
+output delay, late          (ins + 7.407 - 0.22 - 3.7) / 1.05
+                            (5.0 for ``scan_out``)
+output delay, early         (ins + 0.0 + 0.05) / 0.95
+=========================== ==================================================
+
+Here ``ins`` is the partition's mean internal clock insertion at the corner,
+taken from the partition's clock report, or from the clock tree paths of its
+view where no report is given. The output delays are divided by the derates,
+because the top's derates act on them again. Until the top's tree is built,
+every register is timed as ideal, so the views used before the tree take
+``ins`` as zero. Those used from the tree on carry it, and the tree builder
+reads the same insertion from the clock tree paths, so it brings the
+partition pins forward by that much.
+
+With these views, a path into or out of a partition misses only if the top
+takes more than the partition's budget. Each stage from the clock tree on
+writes ``budgets.rpt`` with the worst setup and hold slack of every pin group
+of every partition (``pix_*``, ``cfg_*``, ``upr_*``, ``rst_n``, ``scan_in``,
+``vsum_*`` and ``scan_out``), so all four placements are checked. ``make
+top-budgets`` repeats this on the final layout's extracted wires and fails on
+any miss, and ``make top-budgets-case`` confirms that it fails once the pixel
+registers of ``u_strip3`` stand at the west edge. The sign-off command times
+the top by the partition's own views, and the flat timing (``make
+top-flat-timing``) times both levels cell by cell.
+
 Checking the constraints
 ------------------------
 

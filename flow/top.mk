@@ -1,6 +1,8 @@
 # top level build
 
 # This file is read before the main settings, so it sets what its rule targets need.
+# Its rules come first, so the default goal is set to the main file's help.
+.DEFAULT_GOAL := help
 BUILD ?= build
 PYTHON ?= python3
 
@@ -12,7 +14,7 @@ TOP_INCLUDE ?= rtl
 TOP_DEFINES ?=
 TOP_SDC ?= constraints/$(TOP).func.sdc
 TOP_DIR := $(BUILD)/$(TOP)
-TOP_FLOW := flow/top/settings.tcl $(wildcard flow/common/*.tcl)
+TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 # partition views, from the partition's own flow unless given
 TOP_STRIP_VIEWS ?= $(BUILD)/rpo_strip/views
@@ -23,11 +25,38 @@ top_libs = $(FLOW_LIBS_$(1)) $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib
 TOP_LIBS = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_LIBS_SLOW="$(call top_libs,SLOW,slow)" \
   FLOW_LIBS_TYP="$(call top_libs,TYP,typ)" FLOW_LIBS_FAST="$(call top_libs,FAST,fast)"
 
+# budget views of the partition, which the top's own stages time against
+# The ideal views serve until the top's tree is built, the built ones after it.
+TOP_STRIP_CLOCKS ?= $(BUILD)/rpo_strip/final/clock.rpt
+TOP_BUDGET := $(TOP_DIR)/budget
+define top_budget
+$(TOP_BUDGET)/$(1)/rpo_strip_$(2).lib: $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib flow/top/budget_view.tcl flow/top/settings.tcl $(wildcard $(TOP_STRIP_CLOCKS))
+	@mkdir -p $$(@D)
+	tclsh flow/top/budget_view.tcl $$< $$@ $(2) $(TOP_STRIP_CLOCKS) $(1)
+endef
+$(foreach kind,ideal built,$(foreach corner,slow fast,$(eval $(call top_budget,$(kind),$(corner)))))
+top_budget_libs = $(foreach corner,slow fast,$(TOP_BUDGET)/$(1)/rpo_strip_$(corner).lib)
+top_budget_views = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  FLOW_LIBS_SLOW="$(FLOW_LIBS_SLOW) $(TOP_BUDGET)/$(1)/rpo_strip_slow.lib" \
+  FLOW_LIBS_TYP="$(call top_libs,TYP,typ)" \
+  FLOW_LIBS_FAST="$(FLOW_LIBS_FAST) $(TOP_BUDGET)/$(1)/rpo_strip_fast.lib"
+
+# the budget view must refuse a view without early output delays
+top-budget-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib flow/top/budget_view.tcl
+	@mkdir -p $(TOP_BUDGET)/case
+	@echo "budget case: the fast view without its early output groups"
+	sed '/sdf_cond/d' $< > $(TOP_BUDGET)/case/no_early.lib
+	@if tclsh flow/top/budget_view.tcl $(TOP_BUDGET)/case/no_early.lib $(TOP_BUDGET)/case/rpo_strip_fast.lib fast \
+	  $(TOP_STRIP_CLOCKS) built; then echo "budget case: FAIL the view was accepted"; exit 1; \
+	else echo "budget case: the view was refused, as it must be"; fi
+
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
-  top-picture top-channels top-channels-case top-early top-clean
+  top-cts top-groute top-route top-final top-gds top-picture \
+  top-flat-timing top-clock-table top-flat-case top-budget-case top-budgets top-budgets-case \
+  top-channels top-channels-case top-early top-record top-clean
 
 # synthesis, the partition a black box
-$(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	@mkdir -p $(@D)
 	@echo "synthesis: $(TOP)"
 	DESIGN_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) \
@@ -39,21 +68,25 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk 
 top-synth: $(TOP_DIR)/synth/$(TOP).v
 
 # layout stages, each from the checkpoint before it
-# $(call top_stage,STAGE,INPUT)
+# $(call top_stage,STAGE,INPUT,BUDGET)
 define top_stage
-$(TOP_DIR)/$(1)/$(TOP).odb: $(2) flow/top/$(1).tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(TOP_STRIP_LIBS)
+$(TOP_DIR)/$(1)/$(TOP).odb: $(2) flow/top/$(1).tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,$(3))
 	@mkdir -p $$(@D)
 	@echo "layout: $(TOP) $(1)"
-	FLOW_IN=$(2) FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_SDC) $$(TOP_LIBS) \
+	FLOW_IN=$(2) FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_SDC) $$(call top_budget_views,$(3)) \
 	$$(call pnr_run,flow/top/$(1).tcl,$$(@D)/$(1).log)
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_DIR)/synth/$(TOP).v))
-$(eval $(call top_stage,scan_swap,$(TOP_DIR)/floorplan/$(TOP).odb))
-$(eval $(call top_stage,pdn,$(TOP_DIR)/scan_swap/$(TOP).odb))
-$(eval $(call top_stage,place,$(TOP_DIR)/pdn/$(TOP).odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/place/$(TOP).odb))
-$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch/$(TOP).odb))
+$(eval $(call top_stage,floorplan,$(TOP_DIR)/synth/$(TOP).v,ideal))
+$(eval $(call top_stage,scan_swap,$(TOP_DIR)/floorplan/$(TOP).odb,ideal))
+$(eval $(call top_stage,pdn,$(TOP_DIR)/scan_swap/$(TOP).odb,ideal))
+$(eval $(call top_stage,place,$(TOP_DIR)/pdn/$(TOP).odb,ideal))
+$(eval $(call top_stage,scan_stitch,$(TOP_DIR)/place/$(TOP).odb,ideal))
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch/$(TOP).odb,ideal))
+$(eval $(call top_stage,cts,$(TOP_DIR)/detail_place/$(TOP).odb,built))
+$(eval $(call top_stage,groute,$(TOP_DIR)/cts/$(TOP).odb,built))
+$(eval $(call top_stage,route,$(TOP_DIR)/groute/$(TOP).odb,built))
+$(eval $(call top_stage,final,$(TOP_DIR)/route/$(TOP).odb,built))
 
 top-floorplan: $(TOP_DIR)/floorplan/$(TOP).odb
 top-scan-swap: $(TOP_DIR)/scan_swap/$(TOP).odb
@@ -61,11 +94,27 @@ top-pdn: $(TOP_DIR)/pdn/$(TOP).odb
 top-place: $(TOP_DIR)/place/$(TOP).odb
 top-scan-stitch: $(TOP_DIR)/scan_stitch/$(TOP).odb
 top-detail-place: $(TOP_DIR)/detail_place/$(TOP).odb
+top-cts: $(TOP_DIR)/cts/$(TOP).odb
+top-groute: $(TOP_DIR)/groute/$(TOP).odb
+top-route: $(TOP_DIR)/route/$(TOP).odb
+top-final: $(TOP_DIR)/final/$(TOP).odb
 
-# picture of the placed top
-top-picture: $(TOP_DIR)/detail_place/$(TOP).odb flow/top/picture.tcl
+# GDS of the final layout, cells, store banks and partitions drawn from their GDS
+# The paths are absolute, because the stream reader takes relative ones from the DEF's folder.
+TOP_STRIP_GDS ?= $(BUILD)/rpo_strip/final/rpo_strip.gds
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py
+	@echo "gds: $(TOP)"
+	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_GDS=$@ \
+	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \
+	FLOW_CELL_GDS="$(abspath $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(STORE).gds $(TOP_STRIP_GDS))" \
+	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	$(call gds_run,flow/common/stream_gds.py,$(TOP_DIR)/final/gds.log)
+top-gds: $(TOP_DIR)/final/$(TOP).gds
+
+# picture of the final top
+top-picture: $(TOP_DIR)/final/$(TOP).odb flow/top/picture.tcl
 	@mkdir -p $(TOP_DIR)/pictures
-	FLOW_DEF=$(TOP_DIR)/detail_place/$(TOP).def FLOW_OUT=$(TOP_DIR)/pictures $(TOP_LIBS) \
+	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_OUT=$(TOP_DIR)/pictures $(TOP_LIBS) \
 	$(call picture_run,flow/top/picture.tcl,$(TOP_DIR)/pictures/picture.log)
 
 # channels between the placed partitions
@@ -86,9 +135,90 @@ top-channels-case: $(TOP_DIR)/floorplan/$(TOP).odb scripts/check_channels.tcl te
 	  cat $(TOP_DIR)/channels_case/channels.rpt; echo "channels: the check failed on the wide channel, as it must"; \
 	fi
 
+# flat timing and clock table of both levels
+# Each level's netlist and extracted parasitics come from its own sign-off run, and each
+# corner is timed in a session of its own.
+STA ?= sta
+TOP_FLAT_TOP ?= $(BUILD)/signoff/$(TOP)
+TOP_FLAT_STRIP ?= $(BUILD)/signoff/rpo_strip
+TOP_FLAT_DIR := $(TOP_DIR)/flat
+flat_corner_slow := slow_1p08V_125C
+flat_corner_fast := fast_1p32V_m40C
+# $(call flat_env,CORNER)
+flat_env = FLAT_TOP=$(TOP) FLAT_STRIP=rpo_strip FLAT_CORNER=$(1) \
+  FLAT_TOP_NETLIST=$(TOP_FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(TOP_FLAT_TOP)/parasitics/$(flat_corner_$(1)).spef \
+  FLAT_STRIP_NETLIST=$(TOP_FLAT_STRIP)/layout/final.v FLAT_STRIP_SPEF=$(TOP_FLAT_STRIP)/parasitics/$(flat_corner_$(1)).spef
+
+top-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
+	@mkdir -p $(TOP_FLAT_DIR)
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  echo "flat timing: $$mode at $$corner"; \
+	  if [ $$corner = slow ]; then env="$(call flat_env,slow)"; else env="$(call flat_env,fast)"; fi; \
+	  env $$env FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP).$$mode.sdc FLAT_REPORT=$(TOP_FLAT_DIR)/$${mode}_$$corner.rpt \
+	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(TOP_FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -h '^check' $(TOP_FLAT_DIR)/$${mode}_$$corner.log || { tail -5 $(TOP_FLAT_DIR)/$${mode}_$$corner.log; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+top-clock-table: scripts/clock_table.tcl scripts/flat_design.tcl
+	@mkdir -p $(TOP_FLAT_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "clock table: $$corner"; \
+	  if [ $$corner = slow ]; then env="$(call flat_env,slow)"; else env="$(call flat_env,fast)"; fi; \
+	  env $$env FLAT_SDC=$(TOP_SDC) FLAT_REPORT=$(TOP_FLAT_DIR)/clock_$$corner.rpt \
+	    $(STA) -no_init -no_splash -exit scripts/clock_table.tcl > $(TOP_FLAT_DIR)/clock_$$corner.log 2>&1 || failed=1; \
+	  grep -h '^check' $(TOP_FLAT_DIR)/clock_$$corner.log || { tail -5 $(TOP_FLAT_DIR)/clock_$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# partition budgets of the final top, on its extracted wires
+top-budgets: $(TOP_DIR)/final/$(TOP).odb scripts/check_budgets.tcl
+	@echo "check: partition budgets of $(TOP)"
+	FLOW_IN=$< FLOW_SDC=$(TOP_SDC) FLOW_SPEF=$(TOP_DIR)/final/$(TOP).spef FLOW_REPORT=$(TOP_DIR)/final/budgets_check.rpt \
+	$(call top_budget_views,built) $(call pnr_run,scripts/check_budgets.tcl,$(TOP_DIR)/final/check_budgets.log)
+	@grep -h '^check' $(TOP_DIR)/final/check_budgets.log | tail -1
+
+# the budget check must fail with u_strip3's pixel registers at the west edge
+top-budgets-case: $(TOP_DIR)/cts/$(TOP).odb scripts/check_budgets.tcl tests/cases/budget_far.tcl
+	@mkdir -p $(TOP_DIR)/budget_case
+	FLOW_IN=$< FLOW_OUT=$(TOP_DIR)/budget_case FLOW_SDC=$(TOP_SDC) $(call top_budget_views,built) \
+	$(call pnr_run,tests/cases/budget_far.tcl,$(TOP_DIR)/budget_case/move.log)
+	@if FLOW_IN=$(TOP_DIR)/budget_case/$(TOP).odb FLOW_SDC=$(TOP_SDC) FLOW_REPORT=$(TOP_DIR)/budget_case/budgets.rpt \
+	  $(call top_budget_views,built) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init scripts/check_budgets.tcl > $(TOP_DIR)/budget_case/check.log 2>&1; then \
+	  echo "budgets: FAIL the check passed the far pixel registers"; exit 1; \
+	else \
+	  grep -h 'MISS' $(TOP_DIR)/budget_case/budgets.rpt; echo "budgets: the check failed on the far pixel registers, as it must"; \
+	fi
+
+# both checks must fail on partitions whose wires load ten times as much
+TOP_FLAT_CASE := $(TOP_DIR)/flat_case
+top-flat-case: scripts/flat_timing.tcl scripts/clock_table.tcl scripts/flat_design.tcl
+	@mkdir -p $(TOP_FLAT_CASE)
+	@echo "flat case: the partition's parasitics with ten times the capacitance"
+	awk '/^\*C_UNIT/ {$$2 = $$2 * 10} {print}' $(TOP_FLAT_STRIP)/parasitics/$(flat_corner_slow).spef > $(TOP_FLAT_CASE)/heavy.spef
+	@if cmp -s $(TOP_FLAT_CASE)/heavy.spef $(TOP_FLAT_STRIP)/parasitics/$(flat_corner_slow).spef; then \
+	  echo "flat case: FAIL the heavy parasitics equal the real ones"; exit 1; fi
+	@for script in flat_timing clock_table; do \
+	  $(call flat_env,slow) FLAT_STRIP_SPEF=$(TOP_FLAT_CASE)/heavy.spef FLAT_MODE=func FLAT_SDC=$(TOP_SDC) \
+	    FLAT_REPORT=$(TOP_FLAT_CASE)/$$script.rpt $(STA) -no_init -no_splash -exit scripts/$$script.tcl > $(TOP_FLAT_CASE)/$$script.log 2>&1; \
+	  status=$$?; grep -h '^check' $(TOP_FLAT_CASE)/$$script.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL$$' $(TOP_FLAT_CASE)/$$script.rpt; then \
+	    echo "flat case: $$script fails on the heavy partition, as it must"; \
+	  else echo "flat case: FAIL $$script ended with exit $$status on the heavy partition"; exit 1; fi; \
+	done
+
 # early sign-off of the placed top
 top-early: $(TOP_DIR)/detail_place/$(TOP).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/detail_place/$(TOP).def --out $(BUILD)/h-top-flow/early
+
+# append this run to the run records: make top-record RUN=name
+TOP_RECORD_STAGE ?= final
+top-record:
+	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
+	tclsh flow/common/record.tcl "$(RUN)" $(TOP) $(TOP_DIR) $(TOP_RECORD_STAGE) runs/runs.csv \
+	  "$$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test -z "$$(git status --porcelain 2>/dev/null)" || echo +local)"
 
 top-clean:
 	rm -rf $(TOP_DIR)

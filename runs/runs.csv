@@ -2,3 +2,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2
 strip-p1,2026-12-22,324b5f8+local,rpo_strip,groute,0.896,0.000,-0.720,0,not run,438703.8,28490,53.18
 strip-p2,2026-12-22,324b5f8+local,rpo_strip,groute,0.936,0.000,-0.702,0,not run,451707.6,28111,53.45
 strip-p3,2026-12-22,324b5f8+local,rpo_strip,groute,0.968,0.000,-0.731,0,not run,446645.4,27977,53.35
+top-r1,2026-12-22,1b001de+local,rpo_top,final,0.760,0.000,0.053,942,0,568462.4,31172,84.66
+top-r2,2026-12-23,1b001de+local,rpo_top,final,0.363,0.000,0.038,2587,0,566513.7,31411,89.59
+top-r3,2026-12-23,1b001de+local,rpo_top,final,0.423,0.000,0.093,2174,0,567479.0,31380,89.60
+top-r4,2026-12-23,9626f66+local,rpo_top,final,0.565,0.000,0.060,6686,0,570158.9,31636,89.64
+strip-r1,2026-12-23,9626f66+local,rpo_strip,final,0.673,0.000,0.140,751,0,373289.2,22769,54.86
+top-r5,2026-12-23,9626f66+local,rpo_top,final,0.527,0.000,0.039,8437,0,571445.3,31423,89.66

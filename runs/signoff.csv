@@ -22,7 +22,7 @@ rpo_top,excepted_endpoints,0
 rpo_top,exceptions,4
 rpo_top,hold_slack_ns,0.012955
 rpo_top,period_ns,7.407
-rpo_top,power_mw,40.1789
+rpo_top,power_mw,164.36
 rpo_top,setup_slack_ns,0.348366
 rpo_top,synth_cells,23835
 rpo_top,timed_endpoints,22556

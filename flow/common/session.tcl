@@ -62,6 +62,23 @@ proc flow_hook {name args} {
   return 1
 }
 
+# build the clock tree, with the tool's skew bound where it has one
+proc flow_clock_tree {max_skew args} {
+  if {[flow_hook clock_tree $max_skew {*}$args]} {
+    return
+  }
+  clock_tree_synthesis {*}$args
+}
+
+# count the router's violations on the routed wires
+# Only the layout tool's own check can count them, so a tool without one fails here.
+proc flow_route_violations {report} {
+  if {[info procs ::hook_route_violations] eq ""} {
+    flow_fail "the layout tool has no route check"
+  }
+  return [::hook_route_violations $report]
+}
+
 # constraints again once the tree is built and the wires are estimated or extracted
 # The port budgets then count from the register nearest the mean clock arrival.
 proc flow_read_built_constraints {} {

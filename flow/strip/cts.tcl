@@ -12,7 +12,7 @@ set_dont_use $dont_use
 # build the tree
 # Leaf clusters stay at the kit's fanout limit of 8, and the skew bound keeps the builder from trading skew for slack.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+flow_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -no_gate_clones
 report_cts -out_file $out/cts.rpt
 
 # port budgets from the built tree

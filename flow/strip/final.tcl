@@ -18,12 +18,7 @@ if {[llength [flow_check_supplies {VDD VSS} 1]] > 0} {
 }
 
 # check the wires with the fill in place
-tee -variable check_log [list detailed_route -check_only -output_drc $out/drc.rpt]
-set found [regexp -all -inline {Number of violations = ([0-9]+)} $check_log]
-if {[llength $found] == 0} {
-  flow_fail "no violation count in the router's check"
-}
-set violations [lindex $found end]
+set violations [flow_route_violations $out/drc.rpt]
 set antennas [check_antennas -report_file $out/antenna.rpt]
 set stream [open $out/route.rpt w]
 puts $stream "drc $violations"

@@ -17,12 +17,7 @@ lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 # count what the router left
-tee -variable check_log [list detailed_route -check_only -output_drc $out/drc_check.rpt]
-set found [regexp -all -inline {Number of violations = ([0-9]+)} $check_log]
-if {[llength $found] == 0} {
-  flow_fail "no violation count in the router's check"
-}
-set violations [lindex $found end]
+set violations [flow_route_violations $out/drc_check.rpt]
 set antennas [check_antennas -report_file $out/antenna.rpt]
 set stream [open $out/route.rpt w]
 puts $stream "drc $violations"

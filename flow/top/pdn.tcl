@@ -33,6 +33,7 @@ foreach inst $strips {
 # fit the strap pitch to the partition pitch
 # A whole number of strap pitches spans one partition and its channel, and the offset puts
 # one VDD and VSS pair in the middle of each channel. The offset is to the first strap's centre.
+# The count nearest the nominal pitch whose pitch lies on the manufacturing grid is taken.
 set first [[[lindex $strips 0] getBBox] xMax]
 set strip_pitch [expr {double([[[lindex $strips 1] getBBox] xMin] - [[[lindex $strips 0] getBBox] xMin]) / $dbu}]
 set channel_w [expr {double([[[lindex $strips 1] getBBox] xMin] - $first) / $dbu}]
@@ -40,10 +41,23 @@ set pair_w [expr {3 * $band_strap_width}]
 if {$channel_w < $pair_w + 2.0} {
   flow_fail [format "channel of %.2f um is too narrow for a strap pair of %.2f um" $channel_w $pair_w]
 }
-set strap_pitch [expr {$strip_pitch / round($strip_pitch / $band_strap_pitch)}]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set pitch_dbu [expr {round($strip_pitch * $dbu)}]
+set count 0
+foreach step {0 1 -1 2 -2 3 -3} {
+  set try [expr {round($strip_pitch / $band_strap_pitch) + $step}]
+  if {$try > 0 && $pitch_dbu % ($try * $grid) == 0} {
+    set count $try
+    break
+  }
+}
+if {$count == 0} {
+  flow_fail [format "no strap pitch near %.2f um divides the partition pitch of %.2f um on the grid" $band_strap_pitch $strip_pitch]
+}
+set strap_pitch [expr {$strip_pitch / $count}]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set pair_x [expr {double($first) / $dbu + ($channel_w - $pair_w + $band_strap_width) / 2}]
-set strap_offset [expr {fmod($pair_x - $core_x0, $strap_pitch)}]
+set strap_offset [expr {round(fmod($pair_x - $core_x0, $strap_pitch) * $dbu / $grid) * $grid / double($dbu)}]
 flow_step [format "band straps every %.3f um from %.3f um, channel pair at %.2f um" $strap_pitch $strap_offset $pair_x]
 
 # build the rails and band straps

@@ -17,7 +17,7 @@ set channel 20.16
 set channel_limit 40.0
 set strip_halo 7.56
 set band_min 245.70
-set band_utilization 0.50
+set band_utilization 0.60
 set scan_master sg13g2_sdfrbpq_1
 set store_orientation MX
 set store_gap 10.08
@@ -32,6 +32,17 @@ set west_scan_ports {scan_in*}
 set east_ports {prof_* stat_*}
 set east_scan_ports {scan_out*}
 set south_ports {clk rst_n}
+
+# partition budgets
+# These are the partition's own port delays, and its constraints must say the same.
+set strip_clock_pin clk
+set strip_period 7.407
+set strip_input_budget 3.7
+set strip_output_budget 3.7
+set strip_scan_budget 5.0
+set strip_scan_pins {scan_in* scan_out*}
+set strip_input_hold 0.1
+set strip_output_hold 0.0
 
 # power grid
 set rail_width 0.44
@@ -59,8 +70,31 @@ set scan_enable_port scan_en
 set scan_band 30.0
 set scan_beside_limit 60.0
 
+# clock tree
+# Clock gates and the cells kept out of synthesis stay out of the tree and the repairs.
+set corners {slow fast}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfbbp_1
+  sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.25
+set clock_insertion_limit 5.1
+set clock_skew_limit 0.7
+
 # detailed placement and timing
 set derate 0.05
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
+set hold_margin 0.1
+set setup_margin 0.0
+
+# global route and antennas
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and fill
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,57 @@
+# Flat design of both levels
+
+# read both levels' netlists and parasitics at one corner
+# The partition's Liberty view is left out, so that every partition instance links to its
+# own netlist and is timed cell by cell.
+proc flat_read {corner} {
+  foreach lib [flow_env FLOW_LIBS_[string toupper $corner]] {
+    read_liberty $lib
+  }
+  puts "flat: netlists [flow_env FLAT_TOP_NETLIST] [flow_env FLAT_STRIP_NETLIST]"
+  read_verilog [flow_env FLAT_STRIP_NETLIST]
+  read_verilog [flow_env FLAT_TOP_NETLIST]
+  link_design [flow_env FLAT_TOP]
+
+  # check that every partition is its netlist
+  set strips [get_cells -quiet -filter "ref_name == [flow_env FLAT_STRIP]" *]
+  if {[llength $strips] != 4} {
+    flow_fail "[llength $strips] instances of [flow_env FLAT_STRIP] found, 4 expected"
+  }
+  foreach strip $strips {
+    if {![get_property $strip is_hierarchical]} {
+      flow_fail "[get_full_name $strip] is a leaf cell, not the partition's netlist"
+    }
+  }
+
+  # annotate each level's extracted wires
+  puts "flat: parasitics [flow_env FLAT_TOP_SPEF]"
+  read_spef [flow_env FLAT_TOP_SPEF]
+  foreach strip $strips {
+    puts "flat: parasitics [flow_env FLAT_STRIP_SPEF] on [get_full_name $strip]"
+    read_spef -path [get_full_name $strip] [flow_env FLAT_STRIP_SPEF]
+  }
+  with_output_to_variable text {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    puts $text
+    flow_fail "no annotation summary from the timer"
+  }
+  if {$bare > 0 || $partial > 0} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    puts [join [lrange [split $text "\n"] 0 20] "\n"]
+    flow_fail "$bare drivers without parasitics and $partial only in part"
+  }
+  puts "flat: every driver annotated"
+  return $strips
+}
+
+# read the constraints of one mode against the built tree, failing on any finding
+proc flat_read_constraints {sdc} {
+  set ::clock_tree_built 1
+  with_output_to_variable text [list read_sdc $sdc]
+  set findings [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $text]
+  if {[llength $findings] > 0} {
+    puts $text
+    flow_fail "[llength $findings] findings while reading $sdc"
+  }
+  puts "flat: constraints $sdc"
+}
