@@ -159,7 +159,7 @@ Each vertical pass advances one row every four cycles. The recursion is a
 four-cycle row-to-row loop: align the previous row, take the three-way and P2
 minimum, subtract the previous minimum and add the cost, and find the new
 row's minimum. The up pass runs at exactly that rate, so the solve latency is
-fixed.
+fixed to within the wait of up to three cycles for a bank slot.
 
 The lateral stage runs both directions in parallel. Each direction has one
 three-stage step that serves its three strip steps in turn, because the three
@@ -242,7 +242,10 @@ total (requirement: 1,100)                                       1,080
 ================================================================ ==========
 
 The testbench measures the latency of every frame (last pixel beat to the
-``prof_last`` beat, with the planner ready).
+``prof_last`` beat, with the planner ready). The built design takes 1,068
+cycles in the ``workload`` run and up to 1,070 in the ``reset`` run, where
+the slot phase differs. The lateral stage's shared step takes one cycle
+less than the table gives.
 
 Clocking, reset and test
 ------------------------
