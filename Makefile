@@ -219,6 +219,12 @@ check-hold-share: $(STRIP_DIR)/final/$(STRIP).v scripts/hold_share.py
 	$(PYTHON) scripts/hold_share.py --limit-pct $(HOLD_SHARE_LIMIT) $< $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) \
 	  | tee $(STRIP_DIR)/final/hold_share.rpt; exit $${PIPESTATUS[0]}
 
+# the top's own hold cells, the partitions counted at their own level
+top-hold-share: $(TOP_DIR)/final/$(TOP).v scripts/hold_share.py
+	@echo "check: hold buffer share of $(TOP)"
+	$(PYTHON) scripts/hold_share.py --limit-pct $(HOLD_SHARE_LIMIT) $< $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(STRIP_DIR)/views/$(STRIP).lef \
+	  | tee $(TOP_DIR)/final/hold_share.rpt; exit $${PIPESTATUS[0]}
+
 # the share check must fail on a netlist that is half hold cells
 check-hold-share-fails: scripts/hold_share.py tests/cases/hold_share_heavy.v
 	@echo "check: the hold share check on a hold-heavy netlist"
@@ -268,7 +274,7 @@ ci:
 # Every step runs even after a failure, and the target fails at the end if any did.
 SIGNOFF_STEPS := strip-gds strip-views strip-pictures strip-signoff top-gds top-picture top-signoff \
   top-flat-timing top-clock-table top-budgets top-channels top-channels-case top-flat-case \
-  check-hold-share check-hold-share-fails check-floorplan check-floorplan-fails verif handoff
+  check-hold-share top-hold-share check-hold-share-fails check-floorplan check-floorplan-fails verif handoff
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))

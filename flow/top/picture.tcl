@@ -15,10 +15,15 @@ read_def [flow_env FLOW_DEF]
 
 # draw the whole die
 # The picture is drawn from within the viewer's own event loop, which save_image needs.
-file delete -force $out/rpo_top.png
-set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 1000.0}]
-gui::show "gui::fit; save_image -resolution $resolution $out/rpo_top.png" false
-if {![file exists $out/rpo_top.png]} {
-  flow_fail "no picture written"
+# A small copy of 450 pixels in height goes into the documents.
+file delete -force $out/rpo_top.png $out/rpo_top_small.png
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+set resolution [expr {$height / 1000.0}]
+set small [expr {$height / 450.0}]
+gui::show "gui::fit; save_image -resolution $resolution $out/rpo_top.png; save_image -resolution $small $out/rpo_top_small.png" false
+foreach picture {rpo_top.png rpo_top_small.png} {
+  if {![file exists $out/$picture]} {
+    flow_fail "no picture $picture written"
+  }
+  flow_step "picture $out/$picture"
 }
-flow_step "picture $out/rpo_top.png"
