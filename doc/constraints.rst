@@ -39,7 +39,7 @@ Port budgets
 ------------
 
 A budget counts from the mean clock arrival at the registers of the level.
-Each SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` and sets its
+Each SDC sources the sign-off command's procedures in ``/opt/signoff/sdc.tcl`` and sets its
 port delays with ``at_mean_arrival clk``. Before the clock tree is built this
 gives the plain ``-clock clk``. Once ``::clock_tree_built`` is 1, it adds the
 register closest to the mean arrival as the reference pin. Source the SDC
