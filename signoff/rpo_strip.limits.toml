@@ -27,3 +27,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
+
+# outline at the specification's 52% utilization: routed cells (373,289 um2)
+# and four 256x48 banks (283,400 um2) need a core of 1.263 mm2, plus margins
+[[goal]]
+figure = "die_area_um2"
+max = 1300000

@@ -89,3 +89,9 @@ max = 1100
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1088
+
+# smallest 2:1 outline holding four partitions at 52% utilization, channels
+# of 20.16 um and a band for the top's cells and store SRAMs: 6.38 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6500000
