@@ -10,21 +10,11 @@ work=$1
 include=$2
 bench=$3
 shift 3
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sim=${SIM:-poppy}
 mkdir -p "$work"
 
-# Kit models in place, the clock gate from the cell library and the SRAMs in their functional form
-models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-for model in $models; do
-    if [ ! -f "$model" ]; then
-        echo "sim: FAIL missing kit model $model"
-        exit 1
-    fi
-done
+# Read the kit models in place
+. "$(dirname "$0")/kit_models.sh"
 
 # Run in four states from X, one thread, fixed seed
 echo "sim: four-state run of $bench, log $work/run.log"
