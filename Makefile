@@ -49,7 +49,7 @@ STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 .PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
   strip-detail-place strip-cts strip-groute strip-route strip-final strip-gds strip-views strip-pictures \
-  strip-signoff strip-early equiv-strip check-floorplan check-floorplan-fails check-hold-share \
+  strip-signoff strip-early equiv-strip check-floorplan check-floorplan-routed check-floorplan-fails check-hold-share \
   check-hold-share-fails equiv-strip-fails ci-flow strip-record strip-clean
 
 help:
@@ -150,12 +150,23 @@ strip-pictures: $(STRIP_DIR)/final/$(STRIP).odb flow/common/pictures.tcl
 	$(call picture_run,flow/common/pictures.tcl,$(STRIP_DIR)/pictures/pictures.log)
 
 # own floorplan check
+# The placed partition is held to the utilization that the floorplan predicted for it, and the
+# routed one to the target.
 CHECK_STAGE ?= scan_stitch
+CHECK_PLACED_TOLERANCE ?= 0.5
+CHECK_ROUTED_TOLERANCE ?= 1.0
+floorplan_key = $$(awk '/^$(1) / {print $$2}' $(STRIP_DIR)/floorplan/floorplan.rpt)
+# $(call floorplan_check,DEF,REPORT,LOG,KEY,TOLERANCE)
+floorplan_check = FLOW_DEF=$(1) FLOW_REPORT=$(2) CHECK_UTILIZATION=$(call floorplan_key,$(4)) \
+  CHECK_TOLERANCE=$(5) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(3) 2>&1
 check-floorplan: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_floorplan.tcl
 	@echo "check: floorplan and scan of $(STRIP) $(CHECK_STAGE)"
-	FLOW_DEF=$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def FLOW_REPORT=$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.rpt \
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log 2>&1; \
+	$(call floorplan_check,$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def,$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.rpt,$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log,predicted_placed_pct,$(CHECK_PLACED_TOLERANCE)); \
 	status=$$?; grep -h '^check' $(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log; exit $$status
+check-floorplan-routed: $(STRIP_DIR)/final/$(STRIP).odb scripts/check_floorplan.tcl
+	@echo "check: floorplan and scan of the routed $(STRIP)"
+	$(call floorplan_check,$(STRIP_DIR)/final/$(STRIP).def,$(STRIP_DIR)/final/check_floorplan.rpt,$(STRIP_DIR)/final/check_floorplan.log,target_routed_pct,$(CHECK_ROUTED_TOLERANCE)); \
+	status=$$?; grep -h '^check' $(STRIP_DIR)/final/check_floorplan.log; exit $$status
 
 # placement checks of the stitched partition
 $(STRIP_DIR)/checks/checks.rpt: $(STRIP_DIR)/scan_stitch/$(STRIP).odb flow/strip/checks.tcl $(STRIP_FLOW) $(STRIP_SDC)
@@ -164,22 +175,29 @@ $(STRIP_DIR)/checks/checks.rpt: $(STRIP_DIR)/scan_stitch/$(STRIP).odb flow/strip
 	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) \
 	$(call pnr_run,flow/strip/checks.tcl,$(@D)/checks.log)
 
-# the floorplan check must fail on a turned bank and on a cut chain
+# the floorplan check must fail on a turned bank, a cut chain and cells grown past the target
 BAD_DIR := $(STRIP_DIR)/check_bad
-check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_floorplan.tcl
+check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb $(STRIP_DIR)/final/$(STRIP).odb scripts/check_floorplan.tcl
 	@mkdir -p $(BAD_DIR)
 	@echo "check: the floorplan check on bad layouts"
 	sed -E '/^ *- u_bank1[^ ]* $(BANK) /s/\) N ;/) S ;/' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/turned.def
 	sed -E '/^ *- scan_in\[1\] /s/\( [^ ]+ SCD \)//' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/cut.def
-	@for case in turned:orientation cut:chains; do \
-	  name=$${case%%:*}; expect=$${case##*:}; \
-	  if cmp -s $(BAD_DIR)/$$name.def $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def; then \
+	sed -E 's/ sg13g2_buf_1 / sg13g2_buf_8 /' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/grown.def
+	sed -E 's/ sg13g2_buf_1 / sg13g2_buf_8 /' $(STRIP_DIR)/final/$(STRIP).def > $(BAD_DIR)/grown_routed.def
+	@for case in turned:orientation:$(CHECK_STAGE) cut:chains:$(CHECK_STAGE) grown:utilization:$(CHECK_STAGE) \
+	  grown_routed:utilization:final; do \
+	  name=$${case%%:*}; rest=$${case#*:}; expect=$${rest%%:*}; stage=$${rest#*:}; \
+	  if cmp -s $(BAD_DIR)/$$name.def $(STRIP_DIR)/$$stage/$(STRIP).def; then \
 	    echo "check: FAIL the $$name layout equals the good one"; exit 1; fi; \
+	  if [ $$stage = final ]; then key=target_routed_pct; tolerance=$(CHECK_ROUTED_TOLERANCE); \
+	  else key=predicted_placed_pct; tolerance=$(CHECK_PLACED_TOLERANCE); fi; \
 	  FLOW_DEF=$(BAD_DIR)/$$name.def FLOW_REPORT=$(BAD_DIR)/$$name.rpt \
+	  CHECK_UTILIZATION=$$(awk -v key=$$key '$$1 == key {print $$2}' $(STRIP_DIR)/floorplan/floorplan.rpt) \
+	  CHECK_TOLERANCE=$$tolerance \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^check $$expect *FAIL" $(BAD_DIR)/$$name.rpt; then \
-	    echo "check: the $$name layout fails $$expect, as it must"; \
+	    echo "check: the $$name layout fails $$expect ($$(grep "^check $$expect" $(BAD_DIR)/$$name.rpt | cut -c20-)), as it must"; \
 	  else \
 	    echo "check: FAIL the $$name layout did not fail $$expect (exit $$status)"; exit 1; fi; \
 	done

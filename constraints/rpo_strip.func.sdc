@@ -43,9 +43,8 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 3.7 $test_inputs
 set_input_delay {*}$outside -min 0.1 $test_inputs
 
-# Give the scan pins 5.0 ns, because their top flops stand beside the top's
-# scan ports and the wire can cross the whole die.
-set_input_delay {*}$outside -max 5.0 [get_ports scan_in[*]]
+# scan chains, whose top flops stand along each chain's way to and from the partition
+set_input_delay {*}$outside -max 3.7 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0.1 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 5.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 3.7 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]

@@ -130,19 +130,13 @@ band plus the descent into the band, so 1.4 mm covers them too:
 
 The output budget is also 3.7 ns.
 
-The scan pins are the exception to the 1.4 mm bound. Each partition chain
-starts and ends at a top flop beside the chain's top-level port, on the west
-edge for ``scan_in`` and on the east edge for ``scan_out``, so one wire can
-cross nearly the whole die, about 4.0 mm. In ``func`` the scan flops' setup
-at their scan input is still timed, so these wires need more of the period:
-
-.. code-block:: text
-
-   top side of scan_in:  0.51 + 4.0 x 0.72 + 0.35             3.74 ns
-   top side of scan_out: 4.0 x 0.72 + 0.35 + 0.35             3.58 ns
-
-The scan pins get 5.0 ns, which leaves the partition 2.19 ns for one buffer,
-a short wire and one register, against about 1.1 ns needed.
+The scan pins take the same budget. Each chain through a partition takes top
+flops at even steps along its way from the west edge to the partition and
+from the partition to the east edge (*Serandite-RPO top-level floorplan*,
+section *Scan chains*), so the top flop next to a partition scan pin lies
+within a few hundred um of it, well inside the 1.4 mm bound. In ``func``
+the scan flops' setup at their scan input is still timed, so the budget
+holds in both modes.
 
 The minimum input delay assumes that no input changes earlier than 0.1 ns
 after the partition's mean clock arrival, at the fast corner. The minimum
@@ -152,8 +146,7 @@ mean clock arrival. The top must meet both, by its hold repair where needed.
 ==================================== ============== ==============
 Partition pins                       Input          Output
 ==================================== ============== ==============
-``scan_in``, ``scan_out``            0.1, 5.0 ns    0.0, 5.0 ns
-every other pin except ``clk``       0.1, 3.7 ns    0.0, 3.7 ns
+every pin except ``clk``             0.1, 3.7 ns    0.0, 3.7 ns
 ==================================== ============== ==============
 
 The same figures apply in ``shift``, because the wires are the same in both
@@ -184,10 +177,9 @@ keeping its slope, so that its entry at zero slew is the budget:
 =========================== ==================================================
 Arc                         Entry at zero slew
 =========================== ==================================================
-input setup                 7.407 - 0.22 - 3.7 - ins (5.0 for ``scan_in``)
+input setup                 7.407 - 0.22 - 3.7 - ins
 input hold                  ins + 0.1 - 0.05
 output delay, late          (ins + 7.407 - 0.22 - 3.7) / 1.05
-                            (5.0 for ``scan_out``)
 output delay, early         (ins + 0.0 + 0.05) / 0.95
 =========================== ==================================================
 

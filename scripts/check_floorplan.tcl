@@ -5,8 +5,10 @@ source $root/flow/strip/settings.tcl
 source $root/flow/common/session.tcl
 source $root/flow/common/scan.tcl
 
-set utilization_tolerance 0.03
-set side_gap_tolerance 5.0
+# The make target gives the utilization that the floorplan predicted for the stage, in percent.
+set utilization_target [expr {[flow_env CHECK_UTILIZATION] / 100.0}]
+set utilization_tolerance [expr {[flow_env CHECK_TOLERANCE] / 100.0}]
+set side_gap_tolerance 1.0
 set channel_least 60.0
 set top_routing_layer Metal5
 
@@ -50,8 +52,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {($cells + $macros) / $core_area}]
-result utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% against %.1f%% +- %.1f" [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+result utilization [expr {abs($used - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.2f%% against %.2f%% +- %.1f" [expr {100 * $used}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # banks: count, orientation, column, channels and side gaps
 set banks {}
@@ -97,13 +99,14 @@ set least [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
 result channels [expr {[llength $gaps] == 3 && $least >= $channel_least && $least >= $bank_channel - 0.01}] \
   [format "least channel %.2f um, at least %.2f" $least [expr {max($channel_least, $bank_channel)}]]
 set side_ok [expr {[llength $west] > 0}]
-foreach gap [concat $west $east] {
-  if {abs($gap - $bank_side_gap) > $side_gap_tolerance} {
+foreach gap_west $west gap_east $east {
+  if {min($gap_west, $gap_east) < $bank_side_gap || abs($gap_west - $gap_east) > $side_gap_tolerance} {
     set side_ok 0
   }
 }
-result side_gaps $side_ok [format "west %s east %s um, about %.1f" \
-  [lsort -unique [lmap gap $west {format %.2f $gap}]] [lsort -unique [lmap gap $east {format %.2f $gap}]] $bank_side_gap]
+result side_gaps $side_ok [format "west %s east %s um, equal within %.1f and at least %.1f" \
+  [lsort -unique [lmap gap $west {format %.2f $gap}]] [lsort -unique [lmap gap $east {format %.2f $gap}]] \
+  $side_gap_tolerance $bank_side_gap]
 set north [um [expr {[$core yMax] - [[[lindex $stacked end 0] getBBox] yMax]}]]
 result north_end [expr {$north >= 0 && $north <= $bank_north_gap + 3.78 + 0.01}] [format "%.2f um from the core's north edge" $north]
 
@@ -158,21 +161,30 @@ result pin_order [expr {$east_least ne "" && $west_most ne "" && $east_least > $
 # routing layers up to Metal5
 lassign [split $signal_layers -] lowest highest
 set layers_ok [expr {[layer_index $highest] <= [layer_index $top_routing_layer] && [llength $high_pins] == 0}]
+# Signal wires are counted from the DEF's NETS section, which holds the routes as written.
+set high_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [layer_index $top_routing_layer]} {
+    lappend high_layers [$layer getName]
+  }
+}
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [layer_index [[$shape getTechLayer] getName]] > [layer_index $top_routing_layer]} {
-      incr high_wires
+set stream [open [flow_env FLOW_DEF]]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach word [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) +\S+} $line] {
+      if {[lindex $word 1] in $high_layers} {
+        incr high_wires
+      }
     }
   }
 }
+close $stream
 set layers_ok [expr {$layers_ok && $high_wires == 0}]
 result layers $layers_ok "signals $signal_layers, [llength $high_pins] pins and $high_wires wires above $top_routing_layer"
 
@@ -186,13 +198,15 @@ foreach inst [$block getInsts] {
 }
 result scan_swap [expr {[llength $plain] == 0}] "[llength $plain] registers without scan [lrange $plain 0 4]"
 
-# chains from each scan input to its output, through buffers only
+# chains from each scan input to its output, through buffers and inverters
+# Repair can put an inverter pair on a scan path, so each load carries the number of inverters
+# before it.
 proc scan_loads {net} {
   set found {}
   set seen {}
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     if {[lsearch -exact $seen $net] >= 0} {
       continue
@@ -200,7 +214,7 @@ proc scan_loads {net} {
     lappend seen $net
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match "${::scan_out_port}*" [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $inverted]
       }
     }
     foreach iterm [$net getITerms] {
@@ -209,12 +223,14 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {_(buf|dlygate|inv)} $master]} {
+        set next [expr {$inverted + [regexp {_inv} $master]}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
+            lappend queue [list [$out getNet] $next]
           }
         }
       }
@@ -242,7 +258,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend chain_problems "chain $chain splits or ends after $length flops ([llength $loads] scan loads)"
       break
     }
-    lassign [lindex $loads 0] kind item
+    lassign [lindex $loads 0] kind item inverted
+    if {$inverted % 2} {
+      lappend chain_problems "chain $chain inverts after $length flops"
+    }
     if {$kind eq "port"} {
       set end $item
       break

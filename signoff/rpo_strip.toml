@@ -26,15 +26,6 @@ name = "clk"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_8"
 
-# scan pins: their top flops stand beside the top's scan ports, across the die
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func", "shift"]
-input_ns = [0.1, 5.0]
-output_ns = [0.0, 5.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
 # every other pin is driven by or drives a top register in the band, split as
 # derived in Serandite-RPO constraints, section Partition port budgets
 [[timing.port]]

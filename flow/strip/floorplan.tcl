@@ -36,18 +36,33 @@ flow_step [format "cells %.1f um2, scan swap adds %.1f um2 over %d flops, banks 
   $cell_area $swap_area [llength $flops] $macro_area]
 
 # derive the outline
-# The width follows the bank column and its side gaps, and the height the utilization target.
+# The core holds the placed cells, grown by what the later steps add, and the banks at the
+# utilization target. Its width lets the row of four partitions at the top span a die of the
+# top's aspect above the top's band, which gives a quadratic in the partition's width.
 set site_w [expr {[[flow_find_site $site] getWidth] / double($dbu)}]
 set row_h [expr {[[flow_find_site $site] getHeight] / double($dbu)}]
-set core_w [expr {$bank_w + 2 * ($bank_side_gap - $core_margin)}]
-set core_w [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h [expr {($placed_area + $macro_area) / $utilization / $core_w}]
-set core_h [expr {ceil($core_h / $row_h) * $row_h}]
 set margin_x [expr {ceil($core_margin / $site_w) * $site_w}]
 set margin_y [expr {ceil($core_margin / $row_h) * $row_h}]
+set core_area [expr {($placed_area * (1.0 + $growth_routed) + $macro_area) / $utilization}]
+set row_extra [expr {3 * $top_channel + 2 * $top_edge_x}]
+set column_extra [expr {2 * $top_edge_y + $top_halo + $top_band}]
+set a [expr {4.0 / $top_aspect}]
+set b [expr {$row_extra / $top_aspect - $column_extra - 2 * $margin_y - 2 * $margin_x * $a}]
+set c [expr {-2 * $margin_x * ($row_extra / $top_aspect - $column_extra - 2 * $margin_y) - $core_area}]
+set die_w [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_w [expr {floor(($die_w - 2 * $margin_x) / $site_w) * $site_w}]
+set core_h [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
-flow_step [format "outline %.2f x %.2f um, core %.2f x %.2f um" $die_w $die_h $core_w $core_h]
+set side_gap [expr {($core_w - $bank_w) / 2 + $margin_x}]
+if {$side_gap < $bank_side_gap} {
+  flow_fail [format "bank side gap %.2f um is under %.2f um" $side_gap $bank_side_gap]
+}
+flow_step [format "outline %.2f x %.2f um, core %.2f x %.2f um, bank side gaps %.2f um" \
+  $die_w $die_h $core_w $core_h $side_gap]
+set predicted_placed [expr {100 * ($placed_area * (1.0 + $growth_placed) + $macro_area) / ($core_w * $core_h)}]
+set predicted_routed [expr {100 * ($placed_area * (1.0 + $growth_routed) + $macro_area) / ($core_w * $core_h)}]
+flow_step [format "predicted utilization %.2f%% placed, %.2f%% routed" $predicted_placed $predicted_routed]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_w $die_h] \
@@ -111,4 +126,9 @@ if {[llength [flow_check_macros R0]] > 0} {
   flow_fail "illegal macro placement"
 }
 flow_report_floorplan $out/floorplan.rpt
+set stream [open $out/floorplan.rpt a]
+puts $stream [format "target_routed_pct %.2f" [expr {100 * $utilization}]]
+puts $stream [format "predicted_placed_pct %.2f" $predicted_placed]
+puts $stream [format "predicted_routed_pct %.2f" $predicted_routed]
+close $stream
 flow_save floorplan

@@ -9,7 +9,21 @@ set clock_layers Metal2-Metal5
 
 # floorplan
 set utilization 0.52
+# Over the synthesized and scan-swapped cells (338,012 um2), the routed partition of run strip-r1
+# had 2.9% more cell area after global placement and 10.4% more after routing.
+set growth_placed 0.029
+set growth_routed 0.104
+# The row of four partitions spans a 2:1 die above the top's band, which needs 287.35 um for the
+# top's cells beside partitions of 876 um (run top-r6), taken up to whole rows with one to spare.
+# These figures must match the top's settings.
+set top_aspect 2.0
+set top_channel 20.16
+set top_edge_x 10.08
+set top_edge_y 11.34
+set top_halo 7.56
+set top_band 291.06
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+# least gap beside the bank column, for the wires around it
 set bank_side_gap 120.0
 set bank_channel 60.48
 set bank_north_gap 7.56
@@ -44,6 +58,8 @@ set scan_band 30.24
 
 # detailed placement and timing
 set derate 0.05
+# Sign-off scales the extracted wire capacitance by corner, as the flow's timing on routed wires does.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
