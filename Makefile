@@ -125,12 +125,27 @@ strip-detail-place: $(STRIP_DIR)/detail_place/$(STRIP).odb
 strip-cts: $(STRIP_DIR)/cts/$(STRIP).odb
 strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
 strip-route: $(STRIP_DIR)/route/$(STRIP).odb
-strip-final: $(STRIP_DIR)/final/$(STRIP).odb
+strip-final: $(STRIP_DIR)/final/timing.rpt
+
+# wires of the final layout, extracted outside the layout tool as sign-off extracts them
+STRIP_SPEF := $(STRIP_DIR)/extract
+$(STRIP_SPEF)/$(STRIP)_slow.spef: $(call stamped,$(STRIP_DIR)/final/$(STRIP).def flow/common/extract.tcl flow/strip/settings.tcl)
+	@mkdir -p $(@D)
+	@echo "extraction: $(STRIP)"
+	FLOW_LEVEL=strip FLOW_DEF=$(STRIP_DIR)/final/$(STRIP).def FLOW_OUT=$(@D) \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+$(STRIP_SPEF)/$(STRIP)_typ.spef $(STRIP_SPEF)/$(STRIP)_fast.spef: $(STRIP_SPEF)/$(STRIP)_slow.spef ;
+
+# timing of the final layout on the extracted wires
+$(STRIP_DIR)/final/timing.rpt: $(call stamped,$(STRIP_DIR)/final/$(STRIP).odb $(STRIP_SPEF)/$(STRIP)_slow.spef flow/strip/final_timing.tcl $(STRIP_FLOW) $(STRIP_SDC))
+	@echo "timing: $(STRIP) final"
+	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_SPEF_DIR=$(STRIP_SPEF) \
+	$(call pnr_run,flow/strip/final_timing.tcl,$(@D)/final_timing.log)
 strip-gds: $(STRIP_DIR)/final/$(STRIP).gds
 
 # abstract views of the routed partition, one session per corner
 STRIP_VIEWS := $(STRIP_DIR)/views/$(STRIP).lef $(foreach corner,slow typ fast,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib)
-STRIP_VIEW_INPUTS := $(call stamped,$(STRIP_DIR)/final/$(STRIP).odb flow/strip/views.tcl $(STRIP_FLOW) $(STRIP_SDC))
+STRIP_VIEW_INPUTS := $(call stamped,$(STRIP_DIR)/final/$(STRIP).odb $(STRIP_DIR)/extract/$(STRIP)_slow.spef flow/strip/views.tcl $(STRIP_FLOW) $(STRIP_SDC))
 $(STRIP_DIR)/views/$(STRIP).lef: $(STRIP_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views: $(STRIP) abstract"
@@ -139,7 +154,7 @@ $(STRIP_DIR)/views/$(STRIP).lef: $(STRIP_VIEW_INPUTS)
 $(STRIP_DIR)/views/$(STRIP)_%.lib: $(STRIP_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@echo "views: $(STRIP) $*"
-	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=$* \
+	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_CORNER=$* FLOW_SPEF_DIR=$(STRIP_DIR)/extract \
 	$(call pnr_run,flow/strip/views.tcl,$(@D)/$*.log)
 strip-views: $(STRIP_VIEWS)
 

@@ -6,31 +6,26 @@ across its northern part and its own logic in a band along the south edge. The
 floorplan script ``flow/top/floorplan.tcl`` derives every size below from the
 partition's abstract, the store SRAM's LEF and the synthesized netlist, with
 the margins in ``flow/top/settings.tcl``. The figures on this page are those
-of the run at a window of 12, with the partition at 836.64 x 1,451.52 um.
+of runs strip-r2 and top-r15, at a window of 12, with the partition at
+873.12 x 1,466.64 um.
 
 Die and band
 ------------
 
-Two conditions set the die. The row of partitions must fit across it, and
-the band under them must hold the top's cells. The partitions stand in strip
-order, ``u_strip0`` and ``u_strip1`` in R0 and ``u_strip2`` and ``u_strip3``
-in MY, with channels of 20.16 um between them. The channel is the narrowest
-that holds the TopMetal1 supply pair of the band's grid (three strap widths
-and 2 um), and it is kept narrow because every partition pin faces the band
-and a wider row only lengthens the buses to the die centre.
+The die is set by the partition, and the partition's shape by the die. The
+partition's area follows from its cells and banks at 52% utilization (see
+*Serandite-RPO plan*, section *Size and outline*). Its width is then chosen
+so that the row of four partitions, with channels of 20.16 um and edges of
+10.08 um, spans a 2:1 die whose height holds the partition, its 7.56 um halo,
+the band and edges of 11.34 um. The partition's floorplan script solves this
+for the width with the band height in ``flow/strip/settings.tcl``, and the
+top's floorplan script then derives the die from the partition's abstract
+and checks that the band fits.
 
-======================================= ================ ===========
-Size                                    Derivation       Value
-======================================= ================ ===========
-row of partitions                       4 x 836.64 +     3,407.04 um
-                                        3 x 20.16
-band width (core)                       row + 2 x 10.08  3,427.20 um
-2:1 die height from the row alone       row / 2, whole   1,716.12 um
-                                        rows of 3.78 um
-band left under the partitions          1,716.12 -       234.36 um
-                                        2 x 11.34 -
-                                        1,451.52 - 7.56
-======================================= ================ ===========
+The channel is the narrowest that holds the TopMetal1 supply pair of the
+band's grid (three strap widths and 2 um). It is kept narrow because every
+partition pin faces the band and a wider row only lengthens the buses to the
+die centre.
 
 The band needs the synthesized cell area, the area that the scan swap adds,
 and the two store SRAMs with their 5.04 um halos. The cells are placed at a
@@ -42,43 +37,31 @@ long buses along the band take, the clock tree and hold repair.
    synthesized cells                      425,803.4 um2
    scan swap (5,184 flops)                 75,246.8 um2
    store SRAMs with halos   2 x 789.52 x 123.82 = 195,517 um2
+   band width               4 x 873.12 + 3 x 20.16 + 2 x 10.08 = 3,573.12 um
 
-   band height = (501,050 / 0.60 + 195,517) / 3,427.20 = 300.71 um
+   band height = (501,050 / 0.60 + 195,517) / 3,573.12 = 288.43 um
 
-The band that the row leaves is 66 um short of that, so the die grows. Its
-height is the partition, the halo, the band and both edges, rounded up to
-whole rows with one row to spare, and its width is twice the height:
+The partition takes a band of 291.06 um, the need rounded up to whole rows of
+3.78 um with one row to spare, so the die does not grow:
 
-.. code-block:: text
+======================================= ============================ ===========
+Size                                    Derivation                   Value
+======================================= ============================ ===========
+partition                               from its area and the die    873.12 x
+                                                                     1,466.64 um
+row of partitions                       4 x 873.12 + 3 x 20.16       3,552.96 um
+die height                              (row + 2 x 10.08) / 2, in    1,787.94 um
+                                        whole rows
+band under the partitions               1,787.94 - 2 x 11.34 -       291.06 um
+                                        1,466.64 - 7.56
+die                                     2:1                          3,575.88 x
+                                                                     1,787.94 um
+die area                                goal at most 6.5 mm2         6.39 mm2
+======================================= ============================ ===========
 
-   die height = (22.68 + 1,451.52 + 7.56 + 300.71) / 3.78 + 1 -> 473 rows = 1,787.94 um
-   die width  = 2 x 1,787.94 = 3,575.88 um
-
-The partitions stay centred, so 84.4 um of die lie beside each outer
-partition, above the band. No row is kept there, because the band alone
-holds the top's logic. These two strips are 3.9% of the die, and the
-channels another 1.4%. A partition row that spans the 2:1 die leaves a band
-of 232 um (channels of 20.16 um) to 262 um (channels of 40 um), which would
-hold the top's cells only at about 70% utilization before any repair.
-
-A band at 50% was also taken through routing and sign-off timing, on the
-netlist synthesized before the last change to the configuration registers
-(425,420.6 um2 of cells). Both routed without violations. The comparison is
-in the table below, and the smaller die was kept.
-
-=============================== ===================== =====================
-Figure                          band at 50%           band at 60%
-=============================== ===================== =====================
-die                             3,674.16 x 1,837.08   3,575.88 x 1,787.94
-die area                        6.75 mm2              6.39 mm2
-global route overflow           942 tracks            2,587 tracks
-router violations               0                     0
-sign-off setup slack, slow      0.593 ns              0.358 ns
-sign-off hold slack, fast       0.015 ns              0.021 ns
-=============================== ===================== =====================
-
-Both runs repaired hold to a margin of 0.05 ns. The sign-off figures are
-from ``signoff run --only slack,electrical,clocks`` on each final layout.
+The outer partitions stand 1.44 um inside the core's edges, so no dead strip
+lies beside them. The rows of the band end at the last whole row under the
+partitions' halo, 287.28 um above the core's south edge.
 
 Band contents
 -------------
@@ -88,21 +71,20 @@ from the core's east edge, and are mirrored about x (MX) so that their pins
 face the logic above them. Rows above the band are removed, and rows under
 the SRAMs and their halos are cut. The placer is free within the band. In
 the run, the registers of the output and the profile store gather at the
-east end (centres at x = 3,394 and 2,820 um), beside the ``prof_*`` pins,
-and those of the lateral stage at x = 1,188 um, west of the die centre
-(1,788 um), between the ``vsum_`` pins of the outer partitions, which lie
-near x = 700 um and 2,860 um. The front end's registers spread along the band,
-because each moves toward what it feeds: its input registers centre at
-x = 1,298 um, the pixel registers at 1,589 um and the prior registers at
-2,875 um.
+east end (centres at x = 3,395 and 2,925 um), beside the ``prof_*`` pins,
+and those of the lateral stage at x = 1,171 um, west of the die centre
+(1,788 um), between the ``vsum_`` pins of the outer partitions. The front
+end's registers spread along the band, because each moves toward what it
+feeds: its input registers centre at x = 1,340 um, the pixel registers at
+1,574 um and the prior registers at 2,868 um.
 
 ======================= =========================== ===========
 Instance                Origin (um)                 Orientation
 ======================= =========================== ===========
-``u_strip0``            84.48, 321.30               R0
-``u_strip1``            941.28, 321.30              R0
-``u_strip2``            1,798.08, 321.30            MY
-``u_strip3``            2,654.88, 321.30            MY
+``u_strip0``            11.52, 306.18               R0
+``u_strip1``            904.80, 306.18              R0
+``u_strip2``            1,798.08, 306.18            MY
+``u_strip3``            2,691.36, 306.18            MY
 ``u_store0`` SRAM       1,945.92, 11.34             MX
 ``u_store1`` SRAM       2,740.32, 11.34             MX
 ======================= =========================== ===========
@@ -124,13 +106,20 @@ Power grid
 ----------
 
 TopMetal1 straps, 5 um wide, run north over the band. Their pitch is the
-partition pitch of 856.80 um divided into twelve, 71.40 um, the nearest
-division to the nominal 75.6 um that lies on the manufacturing grid, so that
-one VDD and VSS pair falls in the middle of every channel. TopMetal2 straps,
-10 um wide at a 90 um pitch, cross the whole die east to west and are the
-top's supply pins. They join the partitions' TopMetal1 supply pins and the
-pairs in the channels. Metal5 straps cross both supply-pin bands of each
-store SRAM.
+partition pitch of 893.28 um divided into six, 148.88 um, the nearest
+division to the nominal 151.2 um that lies on the manufacturing grid, so that
+one VDD and VSS pair falls in the middle of every channel. The grid's own
+straps end at the band, and the pairs in the channels are drawn on up to the
+partitions' north edge. TopMetal2 straps, 10 um wide at a 90 um pitch, cross
+the whole die east to west and are the top's supply pins. They join the
+partitions' TopMetal1 supply pins and the pairs in the channels. Metal5
+straps cross both supply-pin bands of each store SRAM.
+
+The straps' vias down to the rails are kept to four cuts each. At the
+nominal pitch of 75.6 um, with full 5 um via arrays, the via stacks under
+each strap took enough Metal2 to Metal5 tracks that the band's global routes
+overflowed in a column under every strap (run top-r9). The band's static
+drop is far below its share of 1.5% at either pitch.
 
 Clock tree
 ----------
@@ -155,6 +144,38 @@ report), which leaves about 0.4 ns for the top's tree and the offset between
 the two levels. The flat clock table (``make top-clock-table``) measures
 both figures over every flop and SRAM pin of both levels.
 
+Scan chains
+-----------
+
+The top has 20 scan chains. Chain 4s + j enters ``u_strip<s>`` at its
+``scan_in[j]`` pin and leaves it at ``scan_out[j]``, and chains 16 to 19 hold
+top flops only. The stitch after global placement makes the 20 chains equally
+long, to within one flop. It reads the length of each partition chain from
+the partition's final layout, and gives each chain through a partition as
+many top flops as it lacks of the mean. The flops beside the scan ports are
+taken first. The rest of such a chain's flops are taken at even steps along
+its route, on the west leg from its ``scan_in`` port to the partition's
+``scan_in`` pin and on the east leg from the partition's ``scan_out`` pin to
+its ``scan_out`` port, shared in proportion to the lengths of the two legs,
+so that no scan wire runs far along the band. The remaining top flops form
+chains 16 to 19 in four lanes. Each lane takes the same share of every 30 um
+column of the band, so that every lane runs its whole width, also over the
+store SRAMs.
+
+In the run of this page the chains are:
+
+======================== ========== ================ ==========
+Chains                   Top flops  Partition flops  Length
+======================== ========== ================ ==========
+4s, 4s + 1, 4s + 2       110        747              857
+4s + 3                   109        748              857
+16 to 19                 857        none             857
+======================== ========== ================ ==========
+
+A pattern then takes 857 shift cycles. Apart from the port flops, the west
+leg holds 12 flops for ``u_strip0`` and 96 or 97 for ``u_strip3``, and the
+east leg the rest.
+
 Checking the floorplan
 ----------------------
 
@@ -162,3 +183,14 @@ You can check the channels of the placed top with ``make top-channels``. It
 fails if a partition is missing or not fixed, if the partitions do not stand
 in one row, or if a channel is wider than 40 um. ``make top-channels-case``
 moves ``u_strip3`` 30 um east and confirms that the check fails.
+
+You can check the scan chains of the placed top with ``make top-chains``
+(``TOP_CHAIN_STAGE=groute`` for a later stage). It traces each chain from
+its ``scan_in`` port to its ``scan_out`` port and counts its top flops and the
+partition chain that it passes through. It fails if a chain breaks, misses a
+flop or passes through another partition chain than its number gives, if a
+scan port has no top flop of its chain beside it, or if the longest chain is
+more than 5% longer than the mean (``scan_balance_limit``).
+``make top-chains-case`` runs the check on a partition chain 100 flops longer
+than the stitch took, on a chain cut at ``u_strip1`` and on ``scan_in[3]``
+moved north, and confirms that each fails.

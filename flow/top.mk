@@ -53,7 +53,7 @@ top-budget-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib flow/top/budget_view.tcl
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
   top-cts top-groute top-route top-final top-gds top-picture \
   top-flat-timing top-clock-table top-flat-case top-budget-case top-budgets top-budgets-case \
-  top-channels top-channels-case top-early top-record top-clean
+  top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean
 
 # synthesis, the partition a black box
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
@@ -66,6 +66,18 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(call synth_run,$(@D)/synth.log)
 top-synth: $(TOP_DIR)/synth/$(TOP).v
+
+# lengths of the partition's chains, traced on its final layout
+# The stitch gives each chain through a partition top flops for the rest of its length.
+TOP_STRIP_DEF ?= $(BUILD)/rpo_strip/final/rpo_strip.def
+TOP_STRIP_CHAINS := $(TOP_DIR)/strip_chains.rpt
+TOP_CHAIN_SCRIPTS := scripts/check_chains.tcl flow/top/chains.tcl flow/top/settings.tcl
+$(TOP_STRIP_CHAINS): $(TOP_STRIP_DEF) $(TOP_CHAIN_SCRIPTS)
+	@mkdir -p $(@D)
+	@echo "scan: chain lengths of $(TOP_STRIP_DEF)"
+	FLOW_DEF=$< FLOW_REPORT=$@ $(call pnr_run,scripts/check_chains.tcl,$(TOP_DIR)/strip_chains.log)
+$(TOP_DIR)/scan_stitch/$(TOP).odb: $(TOP_STRIP_CHAINS) flow/top/chains.tcl
+$(TOP_DIR)/scan_stitch/$(TOP).odb: export FLOW_STRIP_CHAINS := $(TOP_STRIP_CHAINS)
 
 # layout stages, each from the checkpoint before it
 # $(call top_stage,STAGE,INPUT,BUDGET)
@@ -97,7 +109,22 @@ top-detail-place: $(TOP_DIR)/detail_place/$(TOP).odb
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
-top-final: $(TOP_DIR)/final/$(TOP).odb
+top-final: $(TOP_DIR)/final/timing.rpt
+
+# wires of the final layout, extracted outside the layout tool as sign-off extracts them
+TOP_SPEF := $(TOP_DIR)/extract
+$(TOP_SPEF)/$(TOP)_slow.spef: $(TOP_DIR)/final/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF)
+	@mkdir -p $(@D)
+	@echo "extraction: $(TOP)"
+	FLOW_LEVEL=top FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+$(TOP_SPEF)/$(TOP)_typ.spef $(TOP_SPEF)/$(TOP)_fast.spef: $(TOP_SPEF)/$(TOP)_slow.spef ;
+
+# timing of the final layout on the extracted wires
+$(TOP_DIR)/final/timing.rpt: $(TOP_DIR)/final/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow.spef flow/top/final_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(call top_budget_libs,built)
+	@echo "timing: $(TOP) final"
+	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_SPEF) $(call top_budget_views,built) \
+	$(call pnr_run,flow/top/final_timing.tcl,$(@D)/final_timing.log)
 
 # GDS of the final layout, cells, store banks and partitions drawn from their GDS
 # The paths are absolute, because the stream reader takes relative ones from the DEF's folder.
@@ -134,6 +161,41 @@ top-channels-case: $(TOP_DIR)/floorplan/$(TOP).odb scripts/check_channels.tcl te
 	else \
 	  cat $(TOP_DIR)/channels_case/channels.rpt; echo "channels: the check failed on the wide channel, as it must"; \
 	fi
+
+# scan chains of the placed top, each with the partition chain that it passes through
+TOP_CHAIN_STAGE ?= detail_place
+TOP_CHAIN_DEF := $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).def
+top-chains: $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).odb $(TOP_STRIP_CHAINS) $(TOP_CHAIN_SCRIPTS)
+	@echo "check: scan chains of $(TOP) $(TOP_CHAIN_STAGE)"
+	FLOW_DEF=$(TOP_CHAIN_DEF) FLOW_STRIP_CHAINS=$(TOP_STRIP_CHAINS) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	FLOW_REPORT=$(TOP_DIR)/$(TOP_CHAIN_STAGE)/chains_check.rpt \
+	$(call pnr_run,scripts/check_chains.tcl,$(TOP_DIR)/$(TOP_CHAIN_STAGE)/check_chains.log)
+	@cat $(TOP_DIR)/$(TOP_CHAIN_STAGE)/chains_check.rpt
+
+# the chain check must fail on a partition chain 100 flops longer than the stitch took,
+# on a chain cut at u_strip1 and on scan_in[3] moved to y = 1,500 um
+TOP_CHAIN_CASE := $(TOP_DIR)/chains_case
+top-chains-case: $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).odb $(TOP_STRIP_CHAINS) $(TOP_CHAIN_SCRIPTS)
+	@mkdir -p $(TOP_CHAIN_CASE)
+	@echo "chain case: three bad inputs to the chain check"
+	cp $(TOP_CHAIN_DEF) $(TOP_CHAIN_CASE)/good.def
+	cp $(TOP_STRIP_CHAINS) $(TOP_CHAIN_CASE)/good.rpt
+	awk '$$1 == "chain" && $$2 == 2 {$$4 += 100} {print}' $(TOP_STRIP_CHAINS) > $(TOP_CHAIN_CASE)/long.rpt
+	sed 's/( u_strip1 scan_in\[2\] )//' $(TOP_CHAIN_DEF) > $(TOP_CHAIN_CASE)/cut.def
+	sed -E '/^ *- scan_in\[3\] /,/PLACED/ s/(PLACED \( [0-9]+ )[0-9]+ /\11500000 /' $(TOP_CHAIN_DEF) > $(TOP_CHAIN_CASE)/far.def
+	@for case in long:good.def:long.rpt:balance cut:cut.def:good.rpt:chains far:far.def:good.rpt:beside; do \
+	  IFS=: read name def lengths expect <<< "$$case"; \
+	  if cmp -s $(TOP_CHAIN_CASE)/$$def $(TOP_CHAIN_CASE)/good.def && cmp -s $(TOP_CHAIN_CASE)/$$lengths $(TOP_CHAIN_CASE)/good.rpt; then \
+	    echo "chain case: FAIL the $$name inputs equal the good ones"; exit 1; fi; \
+	  FLOW_DEF=$(TOP_CHAIN_CASE)/$$def FLOW_STRIP_CHAINS=$(TOP_CHAIN_CASE)/$$lengths FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	    FLOW_REPORT=$(TOP_CHAIN_CASE)/$$name.rpt FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -exit -no_init scripts/check_chains.tcl > $(TOP_CHAIN_CASE)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check $$expect *FAIL" $(TOP_CHAIN_CASE)/$$name.rpt; then \
+	    echo "chain case: the $$name input fails $$expect, as it must"; grep -h "^check $$expect" $(TOP_CHAIN_CASE)/$$name.rpt; \
+	  else \
+	    echo "chain case: FAIL the $$name input did not fail $$expect (exit $$status)"; exit 1; fi; \
+	done
 
 # flat timing and clock table of both levels
 # Each level's netlist and extracted parasitics come from its own sign-off run, and each
@@ -174,9 +236,9 @@ top-clock-table: scripts/clock_table.tcl scripts/flat_design.tcl
 	exit $$failed
 
 # partition budgets of the final top, on its extracted wires
-top-budgets: $(TOP_DIR)/final/$(TOP).odb scripts/check_budgets.tcl
+top-budgets: $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/extract/$(TOP)_slow.spef scripts/check_budgets.tcl
 	@echo "check: partition budgets of $(TOP)"
-	FLOW_IN=$< FLOW_SDC=$(TOP_SDC) FLOW_SPEF=$(TOP_DIR)/final/$(TOP).spef FLOW_REPORT=$(TOP_DIR)/final/budgets_check.rpt \
+	FLOW_IN=$< FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/extract FLOW_REPORT=$(TOP_DIR)/final/budgets_check.rpt \
 	$(call top_budget_views,built) $(call pnr_run,scripts/check_budgets.tcl,$(TOP_DIR)/final/check_budgets.log)
 	@grep -h '^check' $(TOP_DIR)/final/check_budgets.log | tail -1
 

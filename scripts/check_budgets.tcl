@@ -11,9 +11,8 @@ set report [flow_env FLOW_REPORT]
 top_open_built
 
 # time on extracted wires where given, else on the placement
-if {[info exists ::env(FLOW_SPEF)] && [string trim $::env(FLOW_SPEF)] ne ""} {
-  read_spef [flow_env FLOW_SPEF]
-  flow_step "parasitics [flow_env FLOW_SPEF]"
+if {[info exists ::env(FLOW_SPEF_DIR)] && [string trim $::env(FLOW_SPEF_DIR)] ne ""} {
+  flow_read_extracted $corners
 } else {
   estimate_parasitics -placement
   flow_step "parasitics estimated from the placement"

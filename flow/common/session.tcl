@@ -92,6 +92,18 @@ proc flow_read_rc {} {
   flow_hook read_rc
 }
 
+# extracted parasitics, scaled for each corner
+# The wires are extracted once outside the layout tool, by the same extractor and rules as
+# sign-off, whose resistance on long wires the tool's own extraction reads up to half as high.
+proc flow_read_extracted {corners} {
+  set folder [flow_env FLOW_SPEF_DIR]
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$options $folder/${::design}_$corner.spef
+    flow_step "parasitics of $corner from $folder"
+  }
+}
+
 # open a saved stage
 proc flow_open {corners} {
   set_thread_count $::threads

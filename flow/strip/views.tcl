@@ -26,7 +26,7 @@ read_db [flow_env FLOW_IN]
 flow_read_rc
 
 # time on extracted wires
-extract_parasitics -for_timing -ext_model_file [flow_env FLOW_RCX]
+flow_read_extracted [list $corner]
 flow_read_built_constraints
 report_clock_latency -digits 3
 write_timing_model -library_name ${design}_${corner} -cell_name $design $out/${design}_${corner}.lib

@@ -27,15 +27,6 @@ puts $stream "antenna $antennas"
 close $stream
 flow_step "router violations $violations, antenna violations $antennas"
 
-# save before extraction
-# Extraction drops the router's patches from the database, so the layout is written first.
+# save
 flow_report_floorplan $out/floorplan.rpt
 flow_save final
-
-# time on extracted wires
-extract_parasitics -ext_model_file [flow_env FLOW_RCX]
-write_spef $out/$design.spef
-read_spef $out/$design.spef
-flow_report_clock clk $corners $out/clock.rpt
-flow_report_timing $out
-top_report_budgets $out/budgets.rpt

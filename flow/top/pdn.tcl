@@ -65,7 +65,9 @@ define_pdn_grid -name band -voltage_domains CORE
 add_pdn_stripe -grid band -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid band -layer $band_strap_layer -width $band_strap_width -pitch $strap_pitch \
   -spacing $band_strap_width -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid band -layers [list Metal1 $band_strap_layer]
+# The vias from the straps down to the rails block routing tracks in a column under each strap,
+# so each is kept to a few cuts.
+add_pdn_connect -grid band -layers [list Metal1 $band_strap_layer] -max_columns $band_via_columns
 
 # cross the store banks with Metal5 straps
 # The banks' supply pins run upright on Metal4 in two bands, VDD! by the pin edge and
@@ -75,13 +77,41 @@ add_pdn_stripe -grid stores -layer $store_strap_layer -width $store_strap_width 
   -offset [expr {$store_strap_pitch / 4}]
 add_pdn_connect -grid stores -layers [list Metal4 $store_strap_layer]
 add_pdn_connect -grid stores -layers [list $store_strap_layer $band_strap_layer]
-# Build untrimmed, or the straps in the channels are cut back to the last rail and never
-# reach the die straps over the partitions.
 pdngen -dont_add_pins -skip_trim
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 pdngen -reset
+
+# run the channel straps on up to the partitions' north edge
+# The band's grid ends at the band, so its straps in the channels are drawn on by hand. The
+# die straps then join them, and through them the band, wherever they cross.
+set north [[[lindex $strips 0] getBBox] yMax]
+set channels {}
+foreach west [lrange $strips 0 end-1] east [lrange $strips 1 end] {
+  lappend channels [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+}
+set drawn 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $band_strap_layer} {
+        continue
+      }
+      foreach channel $channels {
+        lassign $channel west east
+        if {[$sbox xMin] >= $west && [$sbox xMax] <= $east && [$sbox yMax] < $north} {
+          odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [$sbox yMax] [$sbox xMax] $north STRIPE
+          incr drawn
+        }
+      }
+    }
+  }
+}
+if {$drawn != 2 * [llength $channels]} {
+  flow_fail "drew $drawn channel straps, expected [expr {2 * [llength $channels]}]"
+}
+flow_step "drew $drawn channel straps up to y = [expr {$north / double($dbu)}] um"
 
 # add the die straps as supply pins
 set_voltage_domain -name CORE -power VDD -ground VSS

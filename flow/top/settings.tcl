@@ -39,7 +39,7 @@ set strip_clock_pin clk
 set strip_period 7.407
 set strip_input_budget 3.7
 set strip_output_budget 3.7
-set strip_scan_budget 5.0
+set strip_scan_budget 3.7
 set strip_scan_pins {scan_in* scan_out*}
 set strip_input_hold 0.1
 set strip_output_hold 0.0
@@ -48,7 +48,11 @@ set strip_output_hold 0.0
 set rail_width 0.44
 set band_strap_layer TopMetal1
 set band_strap_width 5.0
-set band_strap_pitch 75.6
+# The straps' via stacks block routing tracks in a column under each strap, where the band's
+# global routes overflowed at 75.6 um (run top-r9). At twice that pitch the band's drop stays far
+# under its share of 1.5%.
+set band_strap_pitch 151.2
+set band_via_columns 4
 set die_strap_layer TopMetal2
 set die_strap_width 10.0
 set die_strap_pitch 90.0
@@ -69,6 +73,7 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_band 30.0
 set scan_beside_limit 60.0
+set scan_balance_limit 5.0
 
 # clock tree
 # Clock gates and the cells kept out of synthesis stay out of the tree and the repairs.
@@ -84,14 +89,18 @@ set clock_skew_limit 0.7
 
 # detailed placement and timing
 set derate 0.05
+# Sign-off scales the extracted wire capacitance by corner, as the flow's timing on routed wires does.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
 set hold_margin 0.1
-set setup_margin 0.0
+set setup_margin 0.3
 
 # global route and antennas
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
+# where the partition's half of Metal3 would leave global routes 19,121 tracks over.
+set layer_adjustments {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
