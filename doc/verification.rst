@@ -9,9 +9,10 @@ testbench (``tb/rpo_tb.sv`` and ``tb/rpo_tb_pkg.sv``) drives ``rpo_top``,
 feeds every sampled input edge to the model, and compares every output row
 with the model's solution. The same bench tests the partition
 ``rpo_strip`` where it stands, as ``u_strip0`` to ``u_strip3`` of the top.
-Two own checks cover what the bench can't see: a scan shift simulation of
-the routed netlists and a four-state simulation of the RTL from an unknown
-start.
+Own checks cover what the bench can't see: a scan shift simulation of the
+routed netlists, a four-state simulation of the RTL from an unknown start,
+an assertion inside the output stage, and bench runs on the whole hierarchy
+at gate level.
 
 Everything on this page was run at the built window of 12.
 
@@ -131,6 +132,36 @@ all 256 rows, one ``prof_last`` and one ``stat_done``. The kit's cell and
 SRAM models are used where they lie. The runner, which holds the simulator's
 own options, is ``tools/sim/four_state.sh``.
 
+Output cut
+~~~~~~~~~~
+
+``tests/rpo_output_checks.sv`` is bound into ``rpo_output`` and asserts that
+a cut never kills a live read in flight, that is, that no ``flight_killed``
+term is true together with its ``flight_live`` bit. `Mutants`_ gives the
+reason. It arms at a reset and disarms during scan shift, as the RTL's
+assertions do. ``tests/output_checks.sh`` runs all eleven bench runs on the
+RTL with the assertion bound in, first in the simulator and then in
+Verilator, and fails on any failed run. Sign-off's bench can't carry the
+assertion, because a bench there must not reach inside the design, and
+sign-off's ``design`` check rejects the ``bind``. Verilator drops a bind whose
+target is missing without a word, so the script also fails if the built
+model has no ``u_cut_checks``.
+
+Whole hierarchy at gate level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/hier_sim.sh`` runs the testbench on the top's final netlist with the
+partition's final netlist in all four places, so that both netlists are
+simulated together in functional mode. It copies the two netlists first,
+checks that the top places four ``rpo_strip`` instances, and runs each test
+from each start in the simulator, with the kit's cell models, the kit's
+SRAM models in their functional form and no delays. A start is the state of
+every cell's flop at time 0: unknown (``x``), all ones, or one of three
+random draws. A run passes only if it ends with ``BENCH PASS`` and no error
+within ``HIER_TIMEOUT_S`` (300 s). The script goes on after a failed run and
+fails at the end. The runner, which holds the simulator's own options, is
+``tools/sim/bench.sh``.
+
 Running the checks
 ------------------
 
@@ -160,11 +191,31 @@ Target                       Does
 ``four-state-fails``         the same on RTL copies without the reset of
                              ``stat_busy`` and of the slot counters, both of
                              which must fail
-``verif``                    all of the above
+``output-checks``            every bench run on the RTL with the output cut
+                             assertion bound in, in the simulator and in
+                             Verilator
+``output-checks-fails``      the ``workload`` run on an RTL copy with
+                             ``flight_killed[0]`` tied to 1, in the simulator
+                             and in Verilator, both of which must stop on the
+                             output's assertion
+``hier-sim``                 the ``workload`` and ``reset`` runs on the whole
+                             hierarchy at gate level, from five starts each
+``hier-sim-fails``           the ``workload`` run from ``x`` with the first
+                             ``sg13g2_nand2_1`` of the partition turned into
+                             a NOR, which must fail
+``verif``                    the scan shift and four-state targets
 ============================ ===============================================
 
 The scan targets read ``build/rpo_strip/final/rpo_strip.v`` and
-``build/rpo_top/final/rpo_top.v``, and use 4 threads.
+``build/rpo_top/final/rpo_top.v``, and use 4 threads (``VERIF_THREADS``). The
+whole-hierarchy targets read the netlists in ``HIER_TOP_NETLIST`` and
+``HIER_STRIP_NETLIST``, which default to the same files, and take their
+tests and starts from ``HIER_TESTS`` and ``HIER_STARTS``. For example, to
+test another build of the partition:
+
+.. code-block:: text
+
+   make hier-sim HIER_STRIP_NETLIST=build/other/rpo_strip.v
 
 Results
 -------
@@ -185,27 +236,62 @@ coverage, partition          lines 100% (363 of 363), branches 100%
 gate-level, top              all 11 runs pass on the synthesized and the
                              final netlist, from three random starts and
                              from all ones
-gate-level, partition        all 11 runs pass on the synthesized netlist,
-                             and 10 on the final one, where ``reset`` fails
-                             from every start (see below)
+gate-level, partition        all 11 runs pass on the synthesized and the
+                             final netlist, from three random starts and
+                             from all ones (commit ``4b1813e``, 3 cores; see
+                             below)
 scan shift, partition        4 chains of 747, 747, 747 and 748 flops, none
                              inverting, every bit right
-scan shift, top              16 chains of 749 or 750 flops through the
-                             partitions, 4 of 1,288, every bit right
+scan shift, top              20 chains of 857 flops, every bit right (the
+                             balanced stitch, on its global-route netlist)
 four-state                   2,291 edges, no unknown control output, 256
                              rows, one ``stat_done``
+output cut                   ``output-checks``: 11 of 11 runs pass with the
+                             assertion, in the simulator and in Verilator,
+                             72 s (commit ``4b1813e``, 3 cores);
+                             ``output-checks-fails``: the copy with a term
+                             tied to 1 stops at cycle 1,077 of ``workload``
+                             in both
+whole hierarchy              ``hier-sim``: ``workload`` and ``reset`` pass
+                             from ``x``, all ones and three random starts,
+                             10 of 10 runs in 27 s (commit ``4b1813e``, 3
+                             cores); ``hier-sim-fails``: the netlist with one
+                             NOR fails at row 189 of frame 0
 ============================ =================================================
 
 The only uncovered branch is ``rtl/rpo_subbin.v`` line 121. At a window of
 12 the fourth group of candidates holds only padding at the largest value,
 so it never wins the minimum. No exclusion was written for it.
 
-The partition's final netlist fails the ``reset`` run in its scan phase. The
-partition chains shift through the ``vsum_valid`` registers while
+The partition's final netlist used to fail the ``reset`` run in its scan
+phase. The partition chains shift through the ``vsum_valid`` registers while
 ``test_mode`` is high, and the top's lateral stage, which is RTL in that
-run, stops on its row-spacing assertion (``rtl/rpo_lateral.v``, line 118).
-The assertion is armed once the reset has been seen and stays armed in test
-mode. The RTL alone does not shift, so the bench passes there.
+run, stopped on its row-spacing assertion (``rtl/rpo_lateral.v``). The
+assertion was armed once the reset had been seen and stayed armed in test
+mode. Commit ``d2ad74b`` disarms every RTL assertion while ``scan_en`` is
+high. The reset pipeline is bypassed in test mode, so the assertions can't
+rearm before the minimum reset that must follow it. The run was repeated on
+the final layout of commit ``4b1813e`` with sign-off's own gate-level check,
+and no change to the bench was needed:
+
+.. code-block:: text
+
+   signoff run signoff/rpo_strip.toml --only gatesim -j 3
+
+====================== ============================== ============================
+Item                   Working copy over ``78d1293``  Commit ``4b1813e``
+====================== ============================== ============================
+``final/test=reset``   fails from seeds 1 to 3 and    passes from seeds 1 to 3
+                       all ones, at                   and all ones, with ``BENCH
+                       ``rpo_lateral.v:118``          PASS`` after the scan phase
+                                                      at cycle 10,280
+gate-level check       21 of 22 items pass            22 of 22 items pass, 150 s
+====================== ============================== ============================
+
+The whole-hierarchy runs passed on the top's final netlist of commit
+``4b1813e`` with the partition's final netlist of that commit, as sign-off
+writes it from the DEF. They passed again on later rebuilds of both levels
+in the working copy.
 
 Mutants
 ~~~~~~~
@@ -234,10 +320,16 @@ reasons.
   gated clock runs during reset and loads the staged registers, which are
   reset, so any reset of one cycle or more gives the same value.
 - Top 24, ``flight_killed[0]`` in ``rpo_output`` stuck at 0. A cut never
-  meets a read of the cut frame in flight. A read lowers ``read_row``, and
-  the writer, one row every four cycles, had not reached the row read, so
-  the next write can't be at or below it. The three ``flight_killed`` terms
-  are unreachable, and so are mutants of the other two.
+  meets a live read of the cut frame in flight. A read lowers ``read_row``,
+  and the writer, one row every four cycles, had not reached the row read,
+  so the next write can't be at or below it. The ``flight_killed`` terms
+  themselves do become true: at every cut of the ``stall`` and ``planner``
+  runs all three are 1, because the index pipeline still holds the cut
+  frame while no read is in flight. A term then clears a ``flight_live`` bit
+  that is already 0, so mutants of any of the three terms change no output.
+  The assertion of `Output cut`_ checks this argument in every bench run,
+  and ``output-checks-fails`` shows it firing on a copy with a term tied
+  to 1.
 - Top 105 and partition 102, ``clear`` ignored in the down pass's
   ``sum_valid`` and ``tail_valid``. After an abort the extra stage writes
   the aborted row to the address that row would have taken. The frame
@@ -277,6 +369,17 @@ Not checked, or weak
 - The scan shift run checks shift only, with zero delays and typical cell
   functions. Capture, the change of ``scan_en`` between shift and capture,
   and the SRAMs are not simulated. The clock gate model is the project's own.
-- In the top's gate-level runs the partitions are their RTL, and in the
-  partition's runs the top is RTL. The two netlists are not simulated
-  together in functional mode.
+- In sign-off's gate-level runs of the top the partitions are their RTL,
+  and in the partition's runs the top is RTL. ``hier-sim`` simulates the two
+  final netlists together, but only the ``workload`` and ``reset`` runs by
+  default, with no delays and with the kit's functional SRAM models. The
+  other seven tests, ``random`` with seed 1 only, passed on the whole
+  hierarchy once from ``x`` (``HIER_TESTS``), and are not part of the
+  target.
+- The output cut assertion is not in sign-off's bench, so sign-off's bench,
+  gate-level, coverage and mutant runs don't carry it. It runs only in
+  ``output-checks``, on the RTL. A gate-level netlist has no ``rpo_output``
+  to bind to, so no netlist run checks it.
+- ``hier-sim-fails`` changes the first ``sg13g2_nand2_1`` of the partition
+  netlist. On another build that gate may lie where no run reaches it, and
+  the target then fails for want of a failure.

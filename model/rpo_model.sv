@@ -480,7 +480,12 @@ package rpo_model_pkg;
       if (bank_valid[bank]) begin
         return bank_prior[bank][row][strip];
       end
-      return default_prior(in_intake ? intake.registers : shadow, strip);
+      // Pick the register set with an if, because the simulator evaluates both arms of a
+      // conditional on unpacked arrays and would read through the empty intake handle.
+      if (in_intake) begin
+        return default_prior(intake.registers, strip);
+      end
+      return default_prior(shadow, strip);
     endfunction
 
     // Sampled inputs of one rising edge

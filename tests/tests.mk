@@ -11,8 +11,13 @@ SCAN_STRIP_NETLIST ?= $(BUILD)/rpo_strip/final/rpo_strip.v
 SCAN_TOP_NETLIST ?= $(BUILD)/rpo_top/final/rpo_top.v
 SCAN_MODELS := $(wildcard tests/models/*.v)
 FOUR_STATE_RUN ?= tools/sim/four_state.sh
+BENCH_RUN ?= tools/sim/bench.sh
+VERIF_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rpo_top.json"))["bench"]["files"]))')
+VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_,\
+  core_behavioral_bm_bist.v 256x48_c2_bm_bist.v 256x64_c2_bm_bist.v)
 
-.PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails
+.PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails \
+  output-checks output-checks-fails hier-sim hier-sim-fails
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -78,3 +83,60 @@ four-state-fails: tests/four_state_tb.sv $(VERIF_RTL)
 	  else \
 	    echo "four-state: FAIL the $$name copy passed (exit $$status)"; exit 1; fi; \
 	done
+
+# the bench's runs on the RTL with the output cut checks bound in, in the simulator and in Verilator
+# The checks stay out of the sign-off's bench, which must not reach inside the design.
+OUTPUT_CHECKS := tests/rpo_output_checks.sv
+OUTPUT_RUNS := $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("designs/rpo_top.json"))["bench"]["plusargs"]))')
+OUTPUT_DIR := $(VERIF_DIR)/output_checks
+output_checks = BENCH_RUN=$(BENCH_RUN) BENCH_THREADS=$(VERIF_THREADS) VERILATOR_MODELS="$(VERIF_SRAM_MODELS) tests/models/sg13g2_slgcp_1.v" \
+  tests/output_checks.sh $(1) $(2) "$(3)" $(4) $(VERIF_BENCH) $(OUTPUT_CHECKS)
+output-checks: $(VERIF_RTL) $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_checks.sh $(BENCH_RUN)
+	@echo "output checks: every bench run with the cut checks bound into rpo_output"
+	@$(call output_checks,$(OUTPUT_DIR),rtl,$(OUTPUT_RUNS),$(VERIF_RTL))
+
+# the output checks must fire on RTL with a flight_killed term forced true
+OUTPUT_BAD := $(VERIF_DIR)/output_checks_bad
+OUTPUT_MESSAGE := a cut killed a read in flight
+output-checks-fails: $(VERIF_RTL) $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_checks.sh $(BENCH_RUN)
+	@mkdir -p $(OUTPUT_BAD)/rtl
+	@echo "output checks: the workload run on RTL with flight_killed[0] forced true"
+	cp rtl/*.v rtl/*.vh $(OUTPUT_BAD)/rtl/
+	sed -i 's/assign flight_killed\[0\] = .*;/assign flight_killed[0] = 1'"'"'b1;/' $(OUTPUT_BAD)/rtl/rpo_output.v
+	grep -q "assign flight_killed\[0\] = 1'b1;" $(OUTPUT_BAD)/rtl/rpo_output.v
+	@$(call output_checks,$(OUTPUT_BAD)/run,$(OUTPUT_BAD)/rtl,+test=workload,$(patsubst rtl/%,$(OUTPUT_BAD)/rtl/%,$(VERIF_RTL))) \
+	  > $(OUTPUT_BAD)/run.log 2>&1; \
+	status=$$?; \
+	for log in $(OUTPUT_BAD)/run/sim/test=workload/run.log $(OUTPUT_BAD)/run/verilator/test=workload.log; do \
+	  if [ $$status -eq 1 ] && grep -q '$(OUTPUT_MESSAGE)' $$log; then \
+	    echo "output checks: $$log stops on \"$$(grep -m1 -o '[^ ]*: $(OUTPUT_MESSAGE).*' $$log)\", as it must"; \
+	  else echo "output checks: FAIL $$log has no message of the checks (exit $$status)"; exit 1; fi; \
+	done
+
+# bench runs on the whole hierarchy at gate level: the top's final netlist with the partition's in all four places
+HIER_TOP_NETLIST ?= $(BUILD)/rpo_top/final/rpo_top.v
+HIER_STRIP_NETLIST ?= $(BUILD)/rpo_strip/final/rpo_strip.v
+HIER_TESTS ?= workload reset
+HIER_STARTS ?= x ones random:1 random:2 random:3
+HIER_TIMEOUT_S ?= 300
+HIER_DIR := $(VERIF_DIR)/hier_sim
+hier_sim = BENCH_RUN=$(BENCH_RUN) BENCH_THREADS=$(VERIF_THREADS) BENCH_TIMEOUT_S=$(HIER_TIMEOUT_S) \
+  tests/hier_sim.sh $(1) $(2) $(3) "$(4)" "$(5)" $(VERIF_BENCH)
+hier-sim: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(BENCH_RUN) $(VERIF_BENCH)
+	@echo "hier-sim: $(HIER_TESTS) from $(HIER_STARTS) on the whole hierarchy"
+	@$(call hier_sim,$(HIER_DIR),$(HIER_TOP_NETLIST),$(HIER_STRIP_NETLIST),$(HIER_TESTS),$(HIER_STARTS))
+
+# the whole-hierarchy run must fail with one gate of the partition changed
+HIER_BAD := $(VERIF_DIR)/hier_sim_bad
+hier-sim-fails: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(BENCH_RUN) $(VERIF_BENCH)
+	@mkdir -p $(HIER_BAD)
+	@echo "hier-sim: the workload run with one NAND of the partition turned into a NOR"
+	awk 'done == 0 && /^ sg13g2_nand2_1 /{sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1} {print}' \
+	  $(HIER_STRIP_NETLIST) > $(HIER_BAD)/rpo_strip.v
+	@if cmp -s $(HIER_BAD)/rpo_strip.v $(HIER_STRIP_NETLIST); then \
+	  echo "hier-sim: FAIL no gate was changed"; exit 1; fi
+	@$(call hier_sim,$(HIER_BAD)/run,$(HIER_TOP_NETLIST),$(HIER_BAD)/rpo_strip.v,workload,x) > $(HIER_BAD)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'BENCH FAIL' $(HIER_BAD)/run.log; then \
+	  echo "hier-sim: the changed netlist fails ($$(grep -m1 -o 'BENCH FAIL.*' $(HIER_BAD)/run.log)), as it must"; \
+	else echo "hier-sim: FAIL the changed netlist ended with exit $$status without a bench failure"; exit 1; fi
