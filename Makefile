@@ -306,8 +306,10 @@ ci:
 # every level from the RTL to GDS, its sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
 SIGNOFF_STEPS := strip-gds strip-views strip-pictures strip-signoff top-gds top-picture top-signoff \
-  top-flat-timing top-clock-table top-budgets top-channels top-channels-case top-flat-case \
-  check-hold-share top-hold-share check-hold-share-fails check-floorplan check-floorplan-fails verif handoff
+  top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-channels top-channels-case \
+  top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
+  check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
+  hier-sim hier-sim-fails handoff handoff-check handoff-fails
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))
@@ -320,19 +322,5 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
-handoff:
-	@mkdir -p $(HANDOFF)
-	cp $(STRIP_DIR)/final/$(STRIP).gds $(STRIP_DIR)/final/$(STRIP).v $(HANDOFF)/
-	cp $(STRIP_DIR)/views/$(STRIP).lef $(STRIP_DIR)/views/$(STRIP)_slow.lib \
-	  $(STRIP_DIR)/views/$(STRIP)_typ.lib $(STRIP_DIR)/views/$(STRIP)_fast.lib $(HANDOFF)/
-	cp $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).v $(HANDOFF)/
-	for level in $(STRIP) $(TOP); do \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
-	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
-	done
-	cp $(TOP_FLAT_DIR)/clock_slow.rpt $(TOP_FLAT_DIR)/clock_fast.rpt $(HANDOFF)/
-	@ls $(HANDOFF)
+# hand-off to chip integration
+include flow/handoff.mk

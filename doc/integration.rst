@@ -1,0 +1,302 @@
+Serandite-RPO integration guide
+===============================
+
+Serandite-RPO is delivered to chip integration as one hard block,
+``rpo_top``, on IHP SG13G2. It runs from one clock, ``clk``, at 135 MHz in
+functional mode and 25 MHz in scan shift. Inside it are four instances of the
+hardened partition ``rpo_strip`` and 18 SRAMs, all of which you receive
+already merged into the block's GDS. This guide tells you how to place,
+supply, clock, reset, constrain and test the block. What the ports carry is
+in *Serandite-RPO interface*.
+
+The figures on this page come from the hand-off run handoff-1 (*Hand-off to
+chip integration (handoff-1)*) of the layouts that passed sign-off in run
+signoff-1, on commit 3568dcc, unless another run is named. A figure marked
+*estimate* rests on the block's abstract timing views and not on its
+layout. The corners are those of sign-off:
+
+============ ===================== ==============================
+Corner       Cells and parasitics  SRAM models
+============ ===================== ==============================
+slow         ``slow_1p08V_125C``   ``slow_1p08V_125C``
+typ          ``typ_1p20V_25C``     ``typ_1p20V_25C``
+fast         ``fast_1p32V_m40C``   ``fast_1p32V_m55C``
+============ ===================== ==============================
+
+Note that the kit characterizes its SRAMs for the fast corner at -55 °C,
+against -40 °C for the cells.
+
+Outline and orientation
+-----------------------
+
+The block is 3,575.88 x 1,787.94 um (LEF ``CLASS BLOCK``, origin at its
+lower left corner). As drawn (R0), the four partitions stand side by side
+across the northern part and the block's own logic fills a band along the
+south edge, with the two store SRAMs at the east end of the band. Only R0
+was timed and checked, and the figures below hold for it.
+
+The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
+outline. No wire of yours may cross the block, and you connect to it only
+at its pins.
+
+Pins
+----
+
+Every signal pin is on the west, east or south edge. The north edge has
+none. The LEF gives the place of each pin.
+
+====== ======== ==================== =============================================
+Edge   Layer    Span                 Ports
+====== ======== ==================== =============================================
+west   Metal3   y = 242.34-303.66 um ``disp_data[47:0]``, ``disp_valid``,
+                                     ``disp_sof``, ``disp_eol``, ``disp_cfg``,
+                                     ``scan_en``, ``test_mode``, ``scan_in[19:0]``
+east   Metal3   y = 173.46-257.46 um ``prof_data[63:0]``, ``prof_row[7:0]``,
+                                     ``prof_valid``, ``prof_last``,
+                                     ``prof_ready`` (input), ``stat_busy``,
+                                     ``stat_done``, ``stat_error[3:0]``,
+                                     ``scan_out[19:0]``
+south  Metal4   x = 1,728.48 um      ``rst_n``
+south  Metal4   x = 1,847.52 um      ``clk``
+====== ======== ==================== =============================================
+
+The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
+ports lie among the others, each with a register of its own chain beside it.
+
+Most inputs present a few femtofarads (median 5.9 fF at slow, estimate), but
+the inputs whose wire runs far into the band present much more. Fourteen
+inputs exceed 0.2 pF, up to 0.458 pF on ``disp_data[44]``: eleven bits of
+``disp_data``, ``disp_cfg``, ``disp_eol`` and ``test_mode`` (slow timing
+view, estimate). Sign-off assumes ``sg13g2_buf_4`` on every input and
+``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output. Drive the
+inputs at least that strongly, or time them with the block's parasitics.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 10 um wide that
+run across the whole width of the block, from x = 0 to 3,575.88 um. Each net
+has a strap every 90 um, and the two nets alternate 45 um apart:
+
+====== ======= ============================ ============================
+Net    Straps  First                        Last
+====== ======= ============================ ============================
+VSS    20      y = 28.84-38.84 um           y = 1,738.84-1,748.84 um
+VDD    19      y = 73.84-83.84 um           y = 1,693.84-1,703.84 um
+====== ======= ============================ ============================
+
+Connect every strap at both the west and the east edge with TopMetal2 of
+your grid. Inside the block the straps feed the TopMetal1 straps of the band
+and the partitions' own supply pins.
+
+With the supply held at these pins, sign-off measured a static drop of
+0.079% (0.95 mV) in the top's grid and 0.060% in the partition's, at its
+workload power of 164.4 mW in functional mode at the typical corner, of
+which 127.2 mW are in the partitions and the store SRAMs (signoff-1).
+*Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
+levels. Sign-off holds every strap at the supply over its whole length, so
+the drop along the straps from your connections is yours to count.
+
+Clock
+-----
+
+``clk`` enters at the south pin. The block's own tree drives the four
+partition clock pins, the top's registers and clock gates and the two store
+SRAMs, and each partition drives its own registers and SRAMs. The pin
+presents 0.086 pF at slow and 0.074 pF at fast (estimate).
+
+The flat clock table times both levels cell by cell on sign-off's
+parasitics. Its arrivals from the ``clk`` pin are, in ns:
+
+============================================== =============== ===============
+Point                                          slow            fast
+============================================== =============== ===============
+partition clock pins, first buffer, early      0.743-0.810     0.330-0.381
+partition clock pins, first buffer, late       0.821-0.895     0.365-0.421
+store SRAM clock pins, late                    2.010, 2.013    0.857, 0.859
+partition SRAM clock pins, late                2.022-2.232     0.909-1.078
+top registers, midway between early and late   1.915-2.219     0.799-1.027
+partition registers, midway                    1.873-2.259     0.807-1.087
+insertion, latest arrival at any sink          2.372           1.142
+spread over registers and SRAM pins            0.385           0.288
+============================================== =============== ===============
+
+The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
+arrival at the top's registers, from which its port budgets count, is
+2.054 ns at slow, 1.308 ns at typical and 0.882 ns at fast (signoff-1).
+
+If your tree balances the block's clock pin against your own registers,
+take the block's insertion from its timing view, which gives the clock tree
+paths from the pin. At zero input slew they are 1.722 to 2.132 ns at slow,
+1.125 to 1.423 ns at typical and 0.774 to 1.004 ns at fast (estimate).
+
+Port timing
+-----------
+
+The block's budgets count from the mean clock arrival at its registers
+(*Serandite-RPO constraints*, section *Top level*). The first figure of each
+pair is the minimum delay (hold) and the second the maximum (setup):
+
+=================================================== ============== ==============
+Ports                                               Input          Output
+=================================================== ============== ==============
+``disp_*``, ``rst_n``, func                         0.1, 3.3 ns
+``prof_ready``, func                                0.1, 4.0 ns
+``prof_*`` outputs, ``stat_*``, func                               0.0, 3.7 ns
+``scan_en``, ``test_mode``, ``scan_in``, func       0.1, 3.3 ns
+``scan_out``, func                                                 0.0, 3.7 ns
+every port, shift                                   1.0, 10.0 ns   0.0, 10.0 ns
+=================================================== ============== ==============
+
+The hand-off's SDC files give the same budgets as numbers from the clock
+edge at the ``clk`` pin, one file for each mode and corner. Each input delay
+is its budget plus the clock arrival at a register nearest the mean, late for
+``-max`` and early for ``-min``, and each output delay is its budget minus
+that arrival:
+
+====== ============== ============== ==============================================
+Corner Early arrival  Late arrival   Example, func
+====== ============== ============== ==============================================
+slow   1.951 ns       2.157 ns       ``disp_*`` input -max 5.457, -min 2.051 ns;
+                                     outputs -max 1.543, -min -1.951 ns
+typ    1.242 ns       1.373 ns       ``disp_*`` input -max 4.673, -min 1.342 ns
+fast   0.838 ns       0.926 ns       ``disp_*`` input -max 4.226, -min 0.938 ns
+====== ============== ============== ==============================================
+
+If your clock reaches the block's ``clk`` pin at the same time as it reaches
+the registers that launch and capture these ports, the files apply as they
+stand. If not, add the difference to the delays.
+
+With these budgets, the block's own side of its ports had this worst slack
+in sign-off, in func mode (signoff-1):
+
+====== ========================= ========================= =========================
+Corner Input setup               Input hold                Output setup, hold
+====== ========================= ========================= =========================
+slow   0.578 ns (``prof_ready``) 0.221 ns (``scan_in``)    2.185 ns, 0.540 ns
+typ    1.588 ns (``prof_ready``) 0.152 ns (``scan_in``)    2.718 ns, 0.315 ns
+fast   2.170 ns (``prof_ready``) 0.090 ns (``scan_in``)    3.013 ns, 0.188 ns
+====== ========================= ========================= =========================
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and it is timed as a data
+input with the budgets above. Drive it from a register on ``clk``. The block
+registers it once and passes it down pipelines of up to 4 stages. Hold it low
+for at least 8 consecutive rising edges of ``clk``. A beat in the first cycle
+in which ``rst_n`` is sampled high is accepted. *Serandite-RPO interface*,
+section *Reset*, gives what a reset clears.
+
+Test mode and scan
+------------------
+
+In functional operation ``scan_en`` and ``test_mode`` are low. In scan shift
+both are high and ``clk`` runs at 25 MHz. With ``test_mode`` high the reset
+pipeline is bypassed and every register's reset pin is held inactive, so the
+chains shift without being reset, and the reset registers hold scan data.
+After ``test_mode`` falls, hold ``rst_n`` low for the minimum reset before
+functional use. The clock gates take their test enable from ``scan_en``.
+
+The block has 20 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 15 pass through the partitions, strip s holding
+chains 4s to 4s + 3, and chains 16 to 19 run through the top only. Every
+chain starts and ends at a top register beside its port. The hand-off's
+``rpo_top.chains.rpt`` lists the top's registers of every chain in order
+from ``scan_in`` to ``scan_out``, with the partition chain that it passes
+through, and ``rpo_strip.chains.rpt`` lists the registers of the
+partition's four chains.
+The shift test traced them on the signed-off netlists in signoff-1, and
+again in handoff-1 with the same result:
+
+============== ================ =======================================
+Chains         Length (flops)   Shift test, signoff-1
+============== ================ =======================================
+0 to 15        749, or 750 for  every bit shifted through, 0 wrong
+               3, 7, 11 and 15
+16 to 19       1,288            every bit shifted through, 0 wrong
+============== ================ =======================================
+
+The chains hold 17,140 flops. These lengths are to be updated, because the
+chains are being rebalanced to about 860 flops on each of the 20 chains. The
+chain report of each hand-off gives the lengths that hold for it.
+
+The constraints cover functional operation (``func``) and shift
+(``shift``). Capture with ``test_mode`` high and ``scan_en`` low is timed by
+neither, and neither times the change of ``scan_en`` between shift and
+capture.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off into ``build/handoff``. Its
+``manifest.csv`` lists every file with its level, kind, corner and mode,
+the step and sign-off run that made it, the file's date, the commit of the
+tree that assembled the hand-off and the file's SHA-256.
+
+============================================ ================ ===========================================
+File                                         Corner, mode     Use
+============================================ ================ ===========================================
+``rpo_top.gds``                              all              layout, partitions and SRAMs merged in
+``rpo_top.lef``                              all              abstract: pins, supply pins, obstructions
+``rpo_top_slow.lib``, ``_typ``, ``_fast``    one each, func   timing views, each written alone at its
+                                                              corner and without input drivers
+``rpo_top.func.slow.sdc`` and the other five one each         standalone constraints, no file sourced
+``rpo_top.v``, ``rpo_top.pg.v``              all              netlists without fill, the second with
+                                                              supply pins; names match the SPEF
+``rpo_top_slow_1p08V_125C.spef`` and two     one each         sign-off's extracted parasitics
+``clock_slow.rpt``, ``clock_fast.rpt``       slow, fast; func flat clock table
+``rpo_top.chains.rpt``                       shift            scan chains of the top, naming the
+                                                              partition chains
+``rpo_strip.chains.rpt``                     shift            the partition's four chains
+``rpo_strip.gds``, ``.lef``, ``.v``,         as for the top   the partition, for hierarchical checks
+``.pg.v``, ``_*.lib``, ``_*.spef``
+``rpo_strip.budgets.tcl``                    func, shift      the partition's port budgets by pin group,
+                                                              for a flow that rebuilds the top
+``budget/ideal/``, ``budget/built/``         slow, fast; func budget views of the partition that the
+                                                              top's flow times against, before and
+                                                              after the top's clock tree
+============================================ ================ ===========================================
+
+The partition's timing views and budget views matter only if you rebuild or
+re-time the top at its own level. For the chip, ``rpo_top``'s files are
+enough.
+
+What was checked
+----------------
+
+``make handoff`` fails if any input is missing, if a view fails to be
+written, or if a file does not pass its check:
+
+- every GDS and partition view is the file that sign-off passed, by its
+  SHA-256 in sign-off's record, and both levels' sign-off gave PASS;
+- the LEF of each level has the same signal pins and directions as its three
+  timing views, ``VDD`` and ``VSS`` pins on its top layer and obstructions on
+  every metal layer;
+- each SDC reads no other file and sets clocks, uncertainty, derates, case
+  analysis and port delays as numbers;
+- the partition's budgets in its SDC equal those in the top's settings;
+- the flat clock table meets both its limits at both corners.
+
+``make handoff-check`` then timed the block with the hand-off's SDC files in
+handoff-1. On the signed-off layout with its parasitics, every port gave
+sign-off's slack within 1 ps in both modes at all three corners. Through
+``rpo_top.lef`` and the timing views alone, as you would load them, the
+block's worst boundary slack came within 14 ps of sign-off's (estimate). For
+example, ``prof_ready`` setup at slow gave 0.590 ns through the views
+against 0.578 ns in sign-off, and ``scan_in[17]`` hold 0.207 ns against
+0.221 ns. Single ports with a long wire inside the block differ by more, up
+to 0.184 ns on ``disp_data[44]``, because the views hold that wire as a
+lumped load on your driver. Time those ports with the block's SPEF where
+their margin matters. ``make handoff-fails`` shows that each of these checks
+refuses a bad input.
+
+What was not checked
+--------------------
+
+- The shift mode through the timing views, which are written in func.
+- The LEF against the GDS, and the abstract in a chip-level placement and
+  routing.
+- The power and leakage data of the timing views.
+- Capture in test mode, which neither SDC times.
+- The flat clock table at the typical corner, which was not made.

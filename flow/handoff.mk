@@ -1,0 +1,206 @@
+# hand-off to chip integration
+
+# This file is read after the main settings and the top's rules, whose variables it uses.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(TOP_DIR)/handoff
+TOP_VIEWS ?= $(TOP_DIR)/views
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_STRIP_SIGNOFF ?= $(BUILD)/signoff/$(STRIP)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+handoff_spef_slow := slow_1p08V_125C
+handoff_spef_typ := typ_1p20V_25C
+handoff_spef_fast := fast_1p32V_m40C
+HANDOFF_STRIP_SUPPLY := TopMetal1
+HANDOFF_STRIP_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+HANDOFF_TOP_SUPPLY := TopMetal2
+HANDOFF_TOP_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+HANDOFF_SLACK_TOLERANCE ?= 0.02
+handoff_commit = $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test -z "$$(git status --porcelain 2>/dev/null)" || echo +local)
+
+.PHONY: handoff handoff-check handoff-fails top-views
+
+# top constraints without the drivers, for the timing views
+# A view must not carry the drivers' delays, because the next level adds its own.
+$(TOP_VIEWS)/$(TOP).views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "views: FAIL $@ still sets a driving cell"; exit 1; fi
+
+# abstract and timing views of the routed top, one session per corner
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_VIEW_INPUTS := $(TOP_DIR)/final/$(TOP).odb flow/top/views.tcl $(TOP_FLOW) $(TOP_VIEWS)/$(TOP).views.sdc $(TOP_STRIP_LEF)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS)
+	@echo "views: $(TOP) abstract"
+	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$(@D) FLOW_CORNER=abstract $(TOP_LIBS) \
+	$(call pnr_run,flow/top/views.tcl,$(@D)/abstract.log)
+
+# $(call top_view,CORNER)
+define top_view
+$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_STRIP_VIEWS)/rpo_strip_$(1).lib $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef
+	@echo "views: $(TOP) $(1)"
+	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_VIEWS)/$(TOP).views.sdc FLOW_CORNER=$(1) \
+	FLOW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef $(TOP_LIBS) \
+	$$(call pnr_run,flow/top/views.tcl,$$(@D)/$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
+top-views: $(TOP_VIEW_FILES)
+
+# standalone constraints of the top, one for each mode and corner
+# The project's constraints count the port delays from the mean clock arrival at the
+# registers, so each corner has numbers of its own.
+# $(call handoff_sdc,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF)/$(TOP).$(1).$(2).sdc: constraints/$(TOP).$(1).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
+  $(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(2)).spef $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "handoff: $(TOP) $(1) constraints at $(2)"
+	FLOW_SDC=$$< HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ HANDOFF_RAW=$(HANDOFF_WORK)/$(TOP).$(1).$(2).raw.sdc \
+	HANDOFF_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(2)).spef \
+	$(TOP_LIBS) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	$(PYTHON) scripts/handoff.py sdc $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# partition budgets, from the top's settings and the partition's constraints
+$(HANDOFF)/$(STRIP).budgets.tcl: scripts/strip_budgets.tcl flow/top/settings.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(STRIP).$(mode).sdc)
+	@mkdir -p $(@D)
+	tclsh scripts/strip_budgets.tcl $@ $(SYNTH_SDC_DIRS)/sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$(STRIP).$(mode).sdc)
+
+# flat clock table, again whenever either level's sign-off run is newer
+$(TOP_FLAT_DIR)/clock_slow.rpt $(TOP_FLAT_DIR)/clock_fast.rpt &: scripts/clock_table.tcl scripts/flat_design.tcl \
+  $(foreach level,$(TOP_FLAT_TOP) $(TOP_FLAT_STRIP),$(level)/layout/final.v $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef))
+	$(MAKE) --no-print-directory top-clock-table
+
+# scan chains as the shift test traced them, again whenever either netlist is newer
+# The top's report names each partition chain, whose registers are in the partition's report.
+HANDOFF_CHAINS ?= $(VERIF_DIR)/scan_top/chains.rpt
+HANDOFF_STRIP_CHAINS ?= $(VERIF_DIR)/scan_top/partition_chains.rpt
+$(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(SCAN_TOP_NETLIST) $(SCAN_STRIP_NETLIST) tests/scan_shift.py
+	$(MAKE) --no-print-directory scan-shift-top
+
+# the hand-off's files, each with its level, kind, corner, mode, the step that made it and
+# the sign-off run that it must match ("input" for a file that sign-off read, "run" for one it wrote)
+# $(call handoff_file,NAME,SOURCE,LEVEL,KIND,CORNER,MODE,STEP,SIGNOFF)
+HANDOFF_ENTRIES :=
+HANDOFF_FILES :=
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+handoff_file = $(if $(filter -,$(2)),,$(eval $(call handoff_copy,$(1),$(2))))$(eval HANDOFF_FILES += $(HANDOFF)/$(1))$(eval \
+  HANDOFF_ENTRIES += $(1)|$(2)|$(3)|$(4)|$(5)|$(6)|$(7)|$(8))
+
+# layouts, netlists and parasitics of both levels
+# The netlists are sign-off's exports, without fill and with the names that the parasitics use.
+handoff_layout = $(if $(filter $(TOP),$(1)),$(TOP_DIR),$(STRIP_DIR))/final/$(1).gds
+handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_STRIP_SIGNOFF))
+$(foreach level,$(STRIP) $(TOP),\
+  $(call handoff_file,$(level).gds,$(call handoff_layout,$(level)),$(level),gds,all,all,$(level)-gds,input:$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).v,$(call handoff_signoff,$(level))/layout/final.v,$(level),netlist,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).pg.v,$(call handoff_signoff,$(level))/layout/final.pg.v,$(level),netlist_supplies,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(call handoff_file,$(level)_$(handoff_spef_$(corner)).spef,$(call handoff_signoff,$(level))/parasitics/$(handoff_spef_$(corner)).spef,$(level),spef,$(corner),all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)))
+
+# abstract and timing views
+# The partition's views are the ones that the top was signed off with.
+$(call handoff_file,$(STRIP).lef,$(STRIP_DIR)/views/$(STRIP).lef,$(STRIP),lef,all,all,strip-views,input:$(HANDOFF_TOP_SIGNOFF)/report.json)
+$(call handoff_file,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,$(TOP),lef,all,all,top-views,-)
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_file,$(STRIP)_$(corner).lib,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib,$(STRIP),liberty,$(corner),func,strip-views,input:$(HANDOFF_TOP_SIGNOFF)/report.json)\
+  $(call handoff_file,$(TOP)_$(corner).lib,$(TOP_VIEWS)/$(TOP)_$(corner).lib,$(TOP),liberty,$(corner),func,top-views,-))
+
+# constraints, budgets and clock table
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_file,$(TOP).$(mode).$(corner).sdc,-,$(TOP),sdc,$(corner),$(mode),handoff,-)))
+$(call handoff_file,$(STRIP).budgets.tcl,-,$(STRIP),budgets,all,all,handoff,-)
+$(foreach kind,ideal built,$(foreach corner,slow fast,\
+  $(call handoff_file,budget/$(kind)/$(STRIP)_$(corner).lib,$(TOP_BUDGET)/$(kind)/$(STRIP)_$(corner).lib,$(STRIP),budget_view_$(kind),$(corner),func,top-budget-views,-)))
+$(foreach corner,slow fast,\
+  $(call handoff_file,clock_$(corner).rpt,$(TOP_FLAT_DIR)/clock_$(corner).rpt,$(TOP),clock_table,$(corner),func,top-clock-table,-))
+$(call handoff_file,$(TOP).chains.rpt,$(HANDOFF_CHAINS),$(TOP),scan_chains,all,shift,scan-shift-top,-)
+$(call handoff_file,$(STRIP).chains.rpt,$(HANDOFF_STRIP_CHAINS),$(STRIP),scan_chains,all,shift,scan-shift-top,-)
+
+# list, check and record the hand-off
+handoff_entries = mkdir -p $(HANDOFF_WORK) && printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' ' ' > $(1)
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff.py
+	@$(call handoff_entries,$(HANDOFF_WORK)/entries.txt)
+	@for corner in slow fast; do \
+	  test "$$(grep -c '^clock_table .* PASS$$' $(HANDOFF)/clock_$$corner.rpt)" = 2 || \
+	  { echo "handoff: FAIL the clock table at $$corner does not meet both its limits"; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff.py views $(HANDOFF)/$(STRIP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(STRIP)_$(corner).lib) \
+	  --supply-layer $(HANDOFF_STRIP_SUPPLY) --blocked $(HANDOFF_STRIP_BLOCKED)
+	$(PYTHON) scripts/handoff.py views $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+	  --supply-layer $(HANDOFF_TOP_SUPPLY) --blocked $(HANDOFF_TOP_BLOCKED)
+	$(PYTHON) scripts/handoff.py write $(HANDOFF) $(HANDOFF_WORK)/entries.txt --commit "$(handoff_commit)"
+
+handoff: $(HANDOFF)/manifest.csv
+	@$(call handoff_entries,$(HANDOFF_WORK)/entries.txt)
+	$(PYTHON) scripts/handoff.py check $(HANDOFF) $(HANDOFF_WORK)/entries.txt
+
+# time the top with the hand-off's constraints, first on the signed-off layout in both modes,
+# where every port must give sign-off's slack, then through its abstract and timing views as an
+# integrator would, where the block's worst boundary slack must agree
+# The timing views are written in func, so the shift constraints are held to the layout only.
+HANDOFF_LAYOUT_TOLERANCE ?= 0.001
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),layout:func:$(corner) layout:shift:$(corner) abstract:func:$(corner))
+# $(call handoff_check_run,FOLDER,VIEW,MODE,CORNER,REPORT)
+handoff_check_run = HANDOFF_DIR=$(1) HANDOFF_VIEW=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+  HANDOFF_TOLERANCE=$(if $(filter layout,$(2)),$(HANDOFF_LAYOUT_TOLERANCE),$(HANDOFF_SLACK_TOLERANCE)) \
+  HANDOFF_SIGNOFF_SLACKS=$(HANDOFF_TOP_SIGNOFF)/timing/$(3)/$(handoff_spef_$(4))/sta.tsv \
+  HANDOFF_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(4)).spef \
+  HANDOFF_CELL_LIB=$(CELL_LIB)_$(handoff_spef_$(4)).lib HANDOFF_REPORT=$(5).rpt HANDOFF_WORK=$(dir $(5)) $(TOP_LIBS) \
+  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/handoff_check.tcl > $(5).log 2>&1
+# $(call handoff_check_step,VIEW,MODE,CORNER)
+handoff_check_step = echo "handoff check: $(2) at $(3) on the $(1)"; \
+  $(call handoff_check_run,$(HANDOFF),$(1),$(2),$(3),$(HANDOFF_WORK)/check_$(1)_$(2)_$(3)) || failed=1; \
+  grep -h '^check' $(HANDOFF_WORK)/check_$(1)_$(2)_$(3).log || { tail -20 $(HANDOFF_WORK)/check_$(1)_$(2)_$(3).log; failed=1; };
+handoff-check: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=0; \
+	$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check_step,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))))) \
+	exit $$failed
+
+# each check must refuse a bad input: the project's own SDC, which sources the sign-off
+# procedures, a hand-off SDC with a source line, a hand-off without one of its files, a
+# partition LEF that is not the one the top was signed off with, partition constraints
+# whose output budget differs from the top's settings, and constraints whose port delays
+# count the budgets from the clock port instead of from the mean clock arrival
+# The case folders hold hard links to the hand-off, so nothing in them is written in place.
+HANDOFF_CASE := $(HANDOFF_WORK)/case
+handoff-fails: $(HANDOFF)/manifest.csv scripts/handoff.py scripts/strip_budgets.tcl
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	@echo "handoff case: six bad inputs to the hand-off checks"
+	cp constraints/$(TOP).func.sdc $(HANDOFF_CASE)/project.sdc
+	{ echo "source $(SYNTH_SDC_DIRS)/sdc.tcl"; cat $(HANDOFF)/$(TOP).func.slow.sdc; } > $(HANDOFF_CASE)/sourcing.sdc
+	cp -al $(HANDOFF) $(HANDOFF_CASE)/short
+	rm $(HANDOFF_CASE)/short/$(TOP)_typ.lib
+	cp -al $(HANDOFF) $(HANDOFF_CASE)/stale
+	rm $(HANDOFF_CASE)/stale/manifest.csv $(HANDOFF_CASE)/stale/$(STRIP).lef
+	{ cat $(HANDOFF)/$(STRIP).lef; echo "# changed"; } > $(HANDOFF_CASE)/stale/$(STRIP).lef
+	cp -al $(HANDOFF) $(HANDOFF_CASE)/port
+	rm $(HANDOFF_CASE)/port/$(TOP).func.slow.sdc
+	sed -E 's/-reference_pin \[get_pins \{[^}]*\}\] //' $(HANDOFF_WORK)/$(TOP).func.slow.raw.sdc > $(HANDOFF_CASE)/port/$(TOP).func.slow.sdc
+	sed '/vsum_/s/-max 3.7/-max 3.9/' constraints/$(STRIP).func.sdc > $(HANDOFF_CASE)/budget.sdc
+	@$(call handoff_entries,$(HANDOFF_CASE)/entries.txt)
+	sed '/^$(STRIP).lef /s| [^ ]* | $(HANDOFF_CASE)/stale/$(STRIP).lef |' $(HANDOFF_CASE)/entries.txt > $(HANDOFF_CASE)/stale.txt
+	@for case in project:"calls the sign-off" sourcing:"reads another file" short:"listed but missing" \
+	  stale:"not the file that sign-off passed" budget:"differ between" port:"beyond 0.001.* FAIL"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  case $$name in \
+	    project|sourcing) $(PYTHON) scripts/handoff.py sdc $(HANDOFF_CASE)/$$name.sdc ;; \
+	    short) $(PYTHON) scripts/handoff.py check $(HANDOFF_CASE)/short $(HANDOFF_CASE)/entries.txt ;; \
+	    stale) $(PYTHON) scripts/handoff.py write $(HANDOFF_CASE)/stale $(HANDOFF_CASE)/stale.txt --commit case ;; \
+	    budget) tclsh scripts/strip_budgets.tcl $(HANDOFF_CASE)/budgets.tcl $(SYNTH_SDC_DIRS)/sdc.tcl func=$(HANDOFF_CASE)/budget.sdc ;; \
+	    port) ( $(call handoff_check_run,$(HANDOFF_CASE)/port,layout,func,slow,$(HANDOFF_CASE)/port_check); \
+	      status=$$?; cat $(HANDOFF_CASE)/port_check.log; exit $$status ) ;; \
+	  esac > $(HANDOFF_CASE)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "$$expect" $(HANDOFF_CASE)/$$name.log; then \
+	    echo "handoff case: the $$name input is refused, as it must be"; grep -h "$$expect" $(HANDOFF_CASE)/$$name.log | head -2; \
+	  else \
+	    echo "handoff case: FAIL the $$name input ended with exit $$status"; cat $(HANDOFF_CASE)/$$name.log; exit 1; fi; \
+	done
