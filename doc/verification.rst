@@ -306,7 +306,7 @@ Level        All, before    All, after     Control,       Control,
                                            before         after
 ============ ============== ============== ============== ==============
 top          27 of 30       28 of 30       18 of 20       19 of 20
-partition    26 of 30       30 of 30       16 of 20       16 of 20
+partition    26 of 30       29 of 30       16 of 20       16 of 20
 ============ ============== ============== ============== ==============
 
 The new checks caught these former survivors: a window base bit stuck at 0
@@ -330,6 +330,13 @@ reasons.
   The assertion of `Output cut`_ checks this argument in every bench run,
   and ``output-checks-fails`` shows it firing on a copy with a term tied
   to 1.
+- Partition 22, ``u_vote.vote_select`` never reset. It is read only by the
+  vote bins and the row's no-vote flag, whose gated clocks run on
+  ``vote_valid`` and ``vote_eol``. Both are reset, and the first cycle after
+  the reset loads ``vote_select`` from ``select_next`` before either can be
+  1, so its value during and right after the reset never reaches a register.
+  It survived in the sign-off runs of this release (signoff-2), where the
+  table above had 30 of 30 from an earlier run.
 - Top 105 and partition 102, ``clear`` ignored in the down pass's
   ``sum_valid`` and ``tail_valid``. After an abort the extra stage writes
   the aborted row to the address that row would have taken. The frame

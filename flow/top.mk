@@ -139,10 +139,12 @@ $(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/c
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 
 # picture of the final top
-top-picture: $(TOP_DIR)/final/$(TOP).odb flow/top/picture.tcl
+top-picture: $(TOP_DIR)/final/$(TOP).odb flow/top/picture.tcl scripts/floorplan_picture.py
 	@mkdir -p $(TOP_DIR)/pictures
 	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_OUT=$(TOP_DIR)/pictures $(TOP_LIBS) \
 	$(call picture_run,flow/top/picture.tcl,$(TOP_DIR)/pictures/picture.log)
+	$(PYTHON) scripts/floorplan_picture.py $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/pictures/rpo_top_floorplan.png \
+	  --lef $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS) --width 1200
 
 # channels between the placed partitions
 top-channels: $(TOP_DIR)/detail_place/$(TOP).odb scripts/check_channels.tcl

@@ -8,3 +8,7 @@ top-r3,2026-12-23,1b001de+local,rpo_top,final,0.423,0.000,0.093,2174,0,567479.0,
 top-r4,2026-12-23,9626f66+local,rpo_top,final,0.565,0.000,0.060,6686,0,570158.9,31636,89.64
 strip-r1,2026-12-23,9626f66+local,rpo_strip,final,0.673,0.000,0.140,751,0,373289.2,22769,54.86
 top-r5,2026-12-23,9626f66+local,rpo_top,final,0.527,0.000,0.039,8437,0,571445.3,31423,89.66
+strip-r2,2026-12-23,71b261c+local,rpo_strip,final,0.897,0.000,0.121,8,0,373213.0,22958,52.00
+top-r15,2026-12-23,71b261c+local,rpo_top,final,0.128,0.000,0.017,1184,0,576376.8,32363,93.97
+strip-r3,2026-12-23,71b261c+local,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
+top-r16,2026-12-23,71b261c+local,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96

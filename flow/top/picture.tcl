@@ -28,14 +28,10 @@ proc draw_top {out resolution small} {
   gui::fit
   save_image -resolution $resolution $out/rpo_top.png
   save_image -resolution $small $out/rpo_top_small.png
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  save_image -resolution $resolution $out/rpo_top_floorplan.png
-  save_image -resolution $small $out/rpo_top_floorplan_small.png
 }
 
 # A small copy of 450 pixels in height goes into the documents.
-set pictures {rpo_top.png rpo_top_small.png rpo_top_floorplan.png rpo_top_floorplan_small.png}
+set pictures {rpo_top.png rpo_top_small.png}
 foreach picture $pictures {
   file delete -force $out/$picture
 }
