@@ -28,7 +28,7 @@ congestion report and the layout, with full red at 6 tracks over in a
 gcell, for example::
 
    python3 scripts/congestion_map.py build/rpo_top/groute/congestion.rpt \
-     build/rpo_top/groute/rpo_top.def runs/pictures/congestion-top-r15.png \
+     build/rpo_top/groute/rpo_top.def runs/pictures/congestion-top-r16.png \
      --lef build/rpo_strip/views/rpo_strip.lef --scale 6 --width 1000
 
 From the routed DEF of top-r6, the share of each horizontal layer's tracks
@@ -64,10 +64,10 @@ has no room to spread them. Via metal of minimum width (top-r12) left single
 cuts between every rail and strap and gained nothing over top-r11, so neither
 was kept. Every run routed in detail without a violation.
 
-.. image:: pictures/congestion-top-r15.png
+.. image:: pictures/congestion-top-r16.png
 
-What remained in top-r15, 1,184 tracks (515 on Metal3, 508 on Metal5, 124
-on Metal2), lies in two columns about 60 um wide. One is under the strap pair at
+What remains in top-r16, 735 tracks (296 on Metal3, 309 on Metal5, 104 on
+Metal2), lies in two columns about 60 um wide. One is under the strap pair at
 x = 1,486 um, below the ``vsum_`` pins of ``u_strip1``, where the lateral
 stage's east step gathers the buses of all four partitions. The other is at
 the channel between ``u_strip1`` and ``u_strip2``. The step is shared by the
