@@ -136,7 +136,9 @@ $(STRIP_SPEF)/$(STRIP)_slow.spef: $(call stamped,$(STRIP_DIR)/final/$(STRIP).def
 	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 $(STRIP_SPEF)/$(STRIP)_typ.spef $(STRIP_SPEF)/$(STRIP)_fast.spef: $(STRIP_SPEF)/$(STRIP)_slow.spef ;
 
-# timing of the final layout on the extracted wires
+# timing of the final layout on the extracted wires, with the clock report that the top's
+# budget views read
+$(STRIP_DIR)/final/clock.rpt: $(STRIP_DIR)/final/timing.rpt ;
 $(STRIP_DIR)/final/timing.rpt: $(call stamped,$(STRIP_DIR)/final/$(STRIP).odb $(STRIP_SPEF)/$(STRIP)_slow.spef flow/strip/final_timing.tcl $(STRIP_FLOW) $(STRIP_SDC))
 	@echo "timing: $(STRIP) final"
 	FLOW_IN=$(STRIP_DIR)/final/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_SPEF_DIR=$(STRIP_SPEF) \
@@ -305,7 +307,7 @@ ci:
 
 # every level from the RTL to GDS, its sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did.
-SIGNOFF_STEPS := strip-gds strip-views strip-pictures strip-signoff top-gds top-picture top-signoff \
+SIGNOFF_STEPS := strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
   top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-channels top-channels-case \
   top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \

@@ -26,11 +26,12 @@ TOP_LIBS = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_LIBS_SLOW="$(call top_libs,S
   FLOW_LIBS_TYP="$(call top_libs,TYP,typ)" FLOW_LIBS_FAST="$(call top_libs,FAST,fast)"
 
 # budget views of the partition, which the top's own stages time against
-# The ideal views serve until the top's tree is built, the built ones after it.
+# The ideal views serve until the top's tree is built, the built ones after it. Both need the
+# partition's clock report, without which the view's own tree paths would set the insertion.
 TOP_STRIP_CLOCKS ?= $(BUILD)/rpo_strip/final/clock.rpt
 TOP_BUDGET := $(TOP_DIR)/budget
 define top_budget
-$(TOP_BUDGET)/$(1)/rpo_strip_$(2).lib: $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib flow/top/budget_view.tcl flow/top/settings.tcl $(wildcard $(TOP_STRIP_CLOCKS))
+$(TOP_BUDGET)/$(1)/rpo_strip_$(2).lib: $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib flow/top/budget_view.tcl flow/top/settings.tcl $(TOP_STRIP_CLOCKS)
 	@mkdir -p $$(@D)
 	tclsh flow/top/budget_view.tcl $$< $$@ $(2) $(TOP_STRIP_CLOCKS) $(1)
 endef
