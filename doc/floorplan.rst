@@ -6,7 +6,7 @@ across its northern part and its own logic in a band along the south edge. The
 floorplan script ``flow/top/floorplan.tcl`` derives every size below from the
 partition's abstract, the store SRAM's LEF and the synthesized netlist, with
 the margins in ``flow/top/settings.tcl``. The figures on this page are those
-of runs strip-r2 and top-r15, at a window of 12, with the partition at
+of runs strip-r3 and top-r16, at a window of 12, with the partition at
 873.12 x 1,466.64 um.
 
 Die and band
@@ -139,10 +139,14 @@ insertion, clock port to any flop or SRAM pin   5.1 ns
 spread of arrivals over flops and SRAM pins     0.7 ns
 =============================================== ==========
 
-The partition's own spread at the slow corner is about 0.31 ns (its clock
-report), which leaves about 0.4 ns for the top's tree and the offset between
-the two levels. The flat clock table (``make top-clock-table``) measures
-both figures over every flop and SRAM pin of both levels.
+The partition's own spread at the slow corner is about 0.2 ns (1.594 to
+1.790 ns over the flops of ``u_strip0`` in the flat clock table), which
+leaves about 0.5 ns for the top's tree and the offset between the two
+levels. The flat clock table (``make top-clock-table``) measures both
+figures over every flop and SRAM pin of both levels. In run signoff-2 it
+gave an insertion of 2.055 ns and a spread of 0.454 ns at the slow corner,
+and 0.926 and 0.228 ns at the fast one. The four partition clock pins are
+reached between 0.599 and 0.684 ns (early, slow), not at one latency.
 
 Scan chains
 -----------

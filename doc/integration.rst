@@ -9,9 +9,10 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-The figures on this page come from the hand-off run handoff-1 (*Hand-off to
-chip integration (handoff-1)*) of the layouts that passed sign-off in run
-signoff-1, on commit 3568dcc, unless another run is named. A figure marked
+The figures on this page come from run signoff-3, unless another run is
+named. In that run ``make signoff`` built both levels on commit 98fabfa in a
+clean clone, passed both through sign-off, and assembled and checked the
+hand-off (*Hand-off to chip integration (handoff-2)*). A figure marked
 *estimate* rests on the block's abstract timing views and not on its
 layout. The corners are those of sign-off:
 
@@ -30,10 +31,11 @@ Outline and orientation
 -----------------------
 
 The block is 3,575.88 x 1,787.94 um (LEF ``CLASS BLOCK``, origin at its
-lower left corner). As drawn (R0), the four partitions stand side by side
-across the northern part and the block's own logic fills a band along the
-south edge, with the two store SRAMs at the east end of the band. Only R0
-was timed and checked, and the figures below hold for it.
+lower left corner). As drawn (R0), the four partitions, each
+873.12 x 1,466.64 um with its south edge at y = 306.18 um, stand side by side
+across the northern part. The block's own logic fills a band along the south
+edge, with the two store SRAMs in the east half of the band. Only R0 was
+timed and checked, and the figures below hold for it.
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -43,15 +45,16 @@ Pins
 ----
 
 Every signal pin is on the west, east or south edge. The north edge has
-none. The LEF gives the place of each pin.
+none. The LEF gives the place of each pin, and the spans below run from the
+centre of the first pin to that of the last.
 
 ====== ======== ==================== =============================================
 Edge   Layer    Span                 Ports
 ====== ======== ==================== =============================================
-west   Metal3   y = 242.34-303.66 um ``disp_data[47:0]``, ``disp_valid``,
+west   Metal3   y = 227.22-288.54 um ``disp_data[47:0]``, ``disp_valid``,
                                      ``disp_sof``, ``disp_eol``, ``disp_cfg``,
                                      ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-east   Metal3   y = 173.46-257.46 um ``prof_data[63:0]``, ``prof_row[7:0]``,
+east   Metal3   y = 168.42-252.42 um ``prof_data[63:0]``, ``prof_row[7:0]``,
                                      ``prof_valid``, ``prof_last``,
                                      ``prof_ready`` (input), ``stat_busy``,
                                      ``stat_done``, ``stat_error[3:0]``,
@@ -63,13 +66,16 @@ south  Metal4   x = 1,847.52 um      ``clk``
 The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
 
-Most inputs present a few femtofarads (median 5.9 fF at slow, estimate), but
-the inputs whose wire runs far into the band present much more. Fourteen
-inputs exceed 0.2 pF, up to 0.458 pF on ``disp_data[44]``: eleven bits of
-``disp_data``, ``disp_cfg``, ``disp_eol`` and ``test_mode`` (slow timing
-view, estimate). Sign-off assumes ``sg13g2_buf_4`` on every input and
-``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output. Drive the
-inputs at least that strongly, or time them with the block's parasitics.
+The input capacitance depends on how far the port's wire runs into the band
+(slow timing view, estimate). Of the 76 inputs other than ``clk``, 36
+present 3.2 to 6.0 fF, among them every ``scan_in``, ``rst_n`` and
+``prof_ready``, and 13 present 8.9 to 33.6 fF. The other 27 present 0.18 to
+0.45 pF, and 26 of them exceed 0.2 pF, up to 0.447 pF on ``disp_data[9]``:
+21 bits of ``disp_data``, ``disp_cfg``, ``disp_valid``, ``disp_sof``,
+``disp_eol`` and ``test_mode``. Sign-off assumes ``sg13g2_buf_4`` on every
+input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
+Drive the inputs at least that strongly, or time them with the block's
+parasitics.
 
 Supply
 ------
@@ -86,13 +92,17 @@ VDD    19      y = 73.84-83.84 um           y = 1,693.84-1,703.84 um
 ====== ======= ============================ ============================
 
 Connect every strap at both the west and the east edge with TopMetal2 of
-your grid. Inside the block the straps feed the TopMetal1 straps of the band
-and the partitions' own supply pins.
+your grid. Inside the block the straps feed the partitions' own supply pins
+and the band's vertical TopMetal1 straps, which are 5 um wide with one
+``VDD`` and ``VSS`` pair every 148.88 um (``VDD`` at x = 145.32 um and
+every 148.88 um after it, ``VSS`` 10 um east of each), and one short pair
+at x = 3,542 um, east of the store SRAMs. The pairs in the three channels
+between the partitions run on up to the partitions' north edge.
 
 With the supply held at these pins, sign-off measured a static drop of
-0.079% (0.95 mV) in the top's grid and 0.060% in the partition's, at its
-workload power of 164.4 mW in functional mode at the typical corner, of
-which 127.2 mW are in the partitions and the store SRAMs (signoff-1).
+0.275% (3.30 mV) in the top's grid and 0.078% (0.94 mV) in the partition's,
+at its workload power of 163.6 mW in functional mode at the typical corner,
+of which 126.3 mW are in the partitions and the store SRAMs.
 *Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
 levels. Sign-off holds every strap at the supply over its whole length, so
 the drop along the straps from your connections is yours to count.
@@ -103,7 +113,7 @@ Clock
 ``clk`` enters at the south pin. The block's own tree drives the four
 partition clock pins, the top's registers and clock gates and the two store
 SRAMs, and each partition drives its own registers and SRAMs. The pin
-presents 0.086 pF at slow and 0.074 pF at fast (estimate).
+presents 0.063 pF at slow and 0.056 pF at fast (estimate).
 
 The flat clock table times both levels cell by cell on sign-off's
 parasitics. Its arrivals from the ``clk`` pin are, in ns:
@@ -111,24 +121,24 @@ parasitics. Its arrivals from the ``clk`` pin are, in ns:
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock pins, first buffer, early      0.743-0.810     0.330-0.381
-partition clock pins, first buffer, late       0.821-0.895     0.365-0.421
-store SRAM clock pins, late                    2.010, 2.013    0.857, 0.859
-partition SRAM clock pins, late                2.022-2.232     0.909-1.078
-top registers, midway between early and late   1.915-2.219     0.799-1.027
-partition registers, midway                    1.873-2.259     0.807-1.087
-insertion, latest arrival at any sink          2.372           1.142
-spread over registers and SRAM pins            0.385           0.288
+partition clock pins, first cell, early        0.599-0.684     0.277-0.339
+partition clock pins, first cell, late         0.662-0.756     0.306-0.375
+store SRAM clock pins, late                    1.701, 1.693    0.736, 0.730
+partition SRAM clock pins, late                1.578-1.771     0.686-0.851
+top registers, midway between early and late   1.613-1.957     0.696-0.882
+partition registers, midway                    1.503-1.790     0.653-0.845
+insertion, latest arrival at any sink          2.055           0.926
+spread over registers and SRAM pins            0.454           0.228
 ============================================== =============== ===============
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
-2.054 ns at slow, 1.308 ns at typical and 0.882 ns at fast (signoff-1).
+1.817 ns at slow, 1.167 ns at typical and 0.795 ns at fast.
 
 If your tree balances the block's clock pin against your own registers,
 take the block's insertion from its timing view, which gives the clock tree
-paths from the pin. At zero input slew they are 1.722 to 2.132 ns at slow,
-1.125 to 1.423 ns at typical and 0.774 to 1.004 ns at fast (estimate).
+paths from the pin. At zero input slew they are 1.448 to 1.889 ns at slow,
+0.934 to 1.242 ns at typical and 0.641 to 0.863 ns at fast (estimate).
 
 Port timing
 -----------
@@ -157,10 +167,10 @@ that arrival:
 ====== ============== ============== ==============================================
 Corner Early arrival  Late arrival   Example, func
 ====== ============== ============== ==============================================
-slow   1.951 ns       2.157 ns       ``disp_*`` input -max 5.457, -min 2.051 ns;
-                                     outputs -max 1.543, -min -1.951 ns
-typ    1.242 ns       1.373 ns       ``disp_*`` input -max 4.673, -min 1.342 ns
-fast   0.838 ns       0.926 ns       ``disp_*`` input -max 4.226, -min 0.938 ns
+slow   1.726 ns       1.908 ns       ``disp_*`` input -max 5.208, -min 1.826 ns;
+                                     outputs -max 1.792, -min -1.726 ns
+typ    1.108 ns       1.225 ns       ``disp_*`` input -max 4.525, -min 1.208 ns
+fast   0.755 ns       0.835 ns       ``disp_*`` input -max 4.135, -min 0.855 ns
 ====== ============== ============== ==============================================
 
 If your clock reaches the block's ``clk`` pin at the same time as it reaches
@@ -168,14 +178,14 @@ the registers that launch and capture these ports, the files apply as they
 stand. If not, add the difference to the delays.
 
 With these budgets, the block's own side of its ports had this worst slack
-in sign-off, in func mode (signoff-1):
+in sign-off, in func mode:
 
 ====== ========================= ========================= =========================
 Corner Input setup               Input hold                Output setup, hold
 ====== ========================= ========================= =========================
-slow   0.578 ns (``prof_ready``) 0.221 ns (``scan_in``)    2.185 ns, 0.540 ns
-typ    1.588 ns (``prof_ready``) 0.152 ns (``scan_in``)    2.718 ns, 0.315 ns
-fast   2.170 ns (``prof_ready``) 0.090 ns (``scan_in``)    3.013 ns, 0.188 ns
+slow   0.280 ns (``prof_ready``) 0.189 ns (``scan_in``)    2.295 ns, 0.474 ns
+typ    1.422 ns (``prof_ready``) 0.135 ns (``scan_in``)    2.758 ns, 0.258 ns
+fast   2.051 ns (``prof_ready``) 0.096 ns (``scan_in``)    3.015 ns, 0.144 ns
 ====== ========================= ========================= =========================
 
 Reset
@@ -205,21 +215,19 @@ chain starts and ends at a top register beside its port. The hand-off's
 ``rpo_top.chains.rpt`` lists the top's registers of every chain in order
 from ``scan_in`` to ``scan_out``, with the partition chain that it passes
 through, and ``rpo_strip.chains.rpt`` lists the registers of the
-partition's four chains.
-The shift test traced them on the signed-off netlists in signoff-1, and
-again in handoff-1 with the same result:
+partition's four chains. The shift test traced them on the signed-off
+netlists and shifted every bit through every chain with no wrong bit:
 
-============== ================ =======================================
-Chains         Length (flops)   Shift test, signoff-1
-============== ================ =======================================
-0 to 15        749, or 750 for  every bit shifted through, 0 wrong
-               3, 7, 11 and 15
-16 to 19       1,288            every bit shifted through, 0 wrong
-============== ================ =======================================
+============== ============== ================ ============
+Chains         Top flops      Partition flops  Length
+============== ============== ================ ============
+0 to 15        110, or 109    747, or 748      857
+               for 3, 7, 11   for 3, 7, 11
+               and 15         and 15
+16 to 19       857            none             857
+============== ============== ================ ============
 
-The chains hold 17,140 flops. These lengths are to be updated, because the
-chains are being rebalanced to about 860 flops on each of the 20 chains. The
-chain report of each hand-off gives the lengths that hold for it.
+The chains hold 17,140 flops, and a pattern takes 857 shift cycles.
 
 The constraints cover functional operation (``func``) and shift
 (``shift``). Capture with ``test_mode`` high and ``scan_en`` low is timed by
@@ -251,8 +259,9 @@ File                                         Corner, mode     Use
 ``rpo_strip.chains.rpt``                     shift            the partition's four chains
 ``rpo_strip.gds``, ``.lef``, ``.v``,         as for the top   the partition, for hierarchical checks
 ``.pg.v``, ``_*.lib``, ``_*.spef``
-``rpo_strip.budgets.tcl``                    func, shift      the partition's port budgets by pin group,
-                                                              for a flow that rebuilds the top
+``rpo_strip.budgets.tcl``                    func, shift      the partition's port budgets by pin group
+                                                              (3.7 ns on every group), for a flow that
+                                                              rebuilds the top
 ``budget/ideal/``, ``budget/built/``         slow, fast; func budget views of the partition that the
                                                               top's flow times against, before and
                                                               after the top's clock tree
@@ -278,18 +287,18 @@ written, or if a file does not pass its check:
 - the partition's budgets in its SDC equal those in the top's settings;
 - the flat clock table meets both its limits at both corners.
 
-``make handoff-check`` then timed the block with the hand-off's SDC files in
-handoff-1. On the signed-off layout with its parasitics, every port gave
-sign-off's slack within 1 ps in both modes at all three corners. Through
+``make handoff-check`` then timed the block with the hand-off's SDC files.
+On the signed-off layout with its parasitics, every port gave sign-off's
+slack within 1 ps in both modes at all three corners. Through
 ``rpo_top.lef`` and the timing views alone, as you would load them, the
-block's worst boundary slack came within 14 ps of sign-off's (estimate). For
-example, ``prof_ready`` setup at slow gave 0.590 ns through the views
-against 0.578 ns in sign-off, and ``scan_in[17]`` hold 0.207 ns against
-0.221 ns. Single ports with a long wire inside the block differ by more, up
-to 0.184 ns on ``disp_data[44]``, because the views hold that wire as a
-lumped load on your driver. Time those ports with the block's SPEF where
-their margin matters. ``make handoff-fails`` shows that each of these checks
-refuses a bad input.
+block's worst boundary slack came within 8 ps of sign-off's at every corner
+(estimate). For example, ``prof_ready`` setup at slow gave 0.288 ns through
+the views against 0.280 ns in sign-off, and ``scan_in[19]`` hold 0.181 ns
+against 0.189 ns. Single ports with a long wire inside the block differ by
+more, 26 of 174 by more than 20 ps at slow and up to 0.178 ns on
+``disp_data[9]``, because the views hold that wire as a lumped load on your
+driver. Time those ports with the block's SPEF where their margin matters.
+``make handoff-fails`` shows that each of these checks refuses a bad input.
 
 What was not checked
 --------------------

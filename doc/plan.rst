@@ -307,9 +307,9 @@ Size and outline
 
 The first estimate of 17,000 cells in each partition and 14,000 in the top,
 82,000 in all, did not hold. At a window of 12, the smallest the design
-allows, the partition places 21,696 cells and the top 28,941, and after the
-clock trees and repair they hold 22,958 and 32,363, about 124,000 in the
-design (runs strip-r2 and top-r15). The syntheses in *Window sizing at the
+allows, the partition places 21,696 cells and the top 28,891, and after the
+clock trees and repair they hold 22,843 and 31,507, 122,879 in the design
+(runs strip-r3 and top-r16). The syntheses in *Window sizing at the
 first synthesis* give the reason. The partition's recursion steps, whose
 alignment shifters grow with the window, and the top's lateral stage are
 larger than estimated.
@@ -332,7 +332,7 @@ and edges of 10.08 um, span a 2:1 die above the top's band of 291.06 um (see
 *Serandite-RPO top-level floorplan*). The partition is then 873.12 x
 1,466.64 um (1.28 mm2, against a goal of at most 1.3 mm2), with a core of
 865.44 x 1,459.08 um and 138 um of logic beside the bank column. Routed, it
-is at 52.00% (run strip-r2). The die is 3,575.88 x 1,787.94 um, 6.39 mm2
+is at 52.05% (run strip-r3). The die is 3,575.88 x 1,787.94 um, 6.39 mm2
 against a goal of at most 6.5 mm2.
 
 Power

@@ -220,43 +220,43 @@ test another build of the partition:
 Results
 -------
 
-All figures are from runs of 23 December on the working copy over commit
-``78d1293``, with sign-off 1.6d and 4 cores, unless a row says otherwise.
+All figures are from the release run signoff-3, ``make signoff`` on commit
+``98fabfa`` in a clean checkout with sign-off 1.6d and 8 cores, unless a row
+says otherwise.
 
 ============================ =================================================
 Check                        Result
 ============================ =================================================
-bench, top                   11 of 11 runs pass, 2.3 s of simulation; solve
+bench, top                   11 of 11 runs pass, 2.0 s of simulation; solve
                              latency 1,068 cycles, frame interval 1,088
 bench, partition             the same 11 runs pass through the top
-coverage, top                lines 100% (876 of 876), branches 99.7%
-                             (377 of 378)
-coverage, partition          lines 100% (363 of 363), branches 100%
-                             (141 of 141)
+coverage, top                lines 100% (886 of 886), branches 99.7%
+                             (382 of 383)
+coverage, partition          lines 100% (365 of 365), branches 100%
+                             (142 of 142)
 gate-level, top              all 11 runs pass on the synthesized and the
                              final netlist, from three random starts and
                              from all ones
 gate-level, partition        all 11 runs pass on the synthesized and the
                              final netlist, from three random starts and
-                             from all ones (commit ``4b1813e``, 3 cores; see
-                             below)
+                             from all ones
+mutants                      top 28 of 30 (control 19 of 20), partition 29
+                             of 30 (control 16 of 20), see `Mutants`_
 scan shift, partition        4 chains of 747, 747, 747 and 748 flops, none
                              inverting, every bit right
-scan shift, top              20 chains of 857 flops, every bit right (the
-                             balanced stitch, on its global-route netlist)
+scan shift, top              20 chains of 857 flops through the final
+                             netlists, every bit right
 four-state                   2,291 edges, no unknown control output, 256
                              rows, one ``stat_done``
 output cut                   ``output-checks``: 11 of 11 runs pass with the
-                             assertion, in the simulator and in Verilator,
-                             72 s (commit ``4b1813e``, 3 cores);
+                             assertion, in the simulator and in Verilator;
                              ``output-checks-fails``: the copy with a term
                              tied to 1 stops at cycle 1,077 of ``workload``
                              in both
 whole hierarchy              ``hier-sim``: ``workload`` and ``reset`` pass
                              from ``x``, all ones and three random starts,
-                             10 of 10 runs in 27 s (commit ``4b1813e``, 3
-                             cores); ``hier-sim-fails``: the netlist with one
-                             NOR fails at row 189 of frame 0
+                             10 of 10 runs; ``hier-sim-fails``: the netlist
+                             with one NOR fails
 ============================ =================================================
 
 The only uncovered branch is ``rtl/rpo_subbin.v`` line 121. At a window of
@@ -335,8 +335,8 @@ reasons.
   ``vote_valid`` and ``vote_eol``. Both are reset, and the first cycle after
   the reset loads ``vote_select`` from ``select_next`` before either can be
   1, so its value during and right after the reset never reaches a register.
-  It survived in the sign-off runs of this release (signoff-2), where the
-  table above had 30 of 30 from an earlier run.
+  It survived in the sign-off runs of this release, signoff-2 and
+  signoff-3, where the table above had 30 of 30 from an earlier run.
 - Top 105 and partition 102, ``clear`` ignored in the down pass's
   ``sum_valid`` and ``tail_valid``. After an abort the extra stage writes
   the aborted row to the address that row would have taken. The frame

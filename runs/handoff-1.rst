@@ -1,6 +1,8 @@
 Hand-off to chip integration (handoff-1)
 ========================================
 
+Superseded by *Hand-off to chip integration (handoff-2)*, the hand-off of the release layouts.
+
 This was the first run of the hand-off rules in ``flow/handoff.mk``:
 ``make handoff handoff-check handoff-fails`` at 4 threads, on the layouts
 that sign-off passed in signoff-1 (commit 3568dcc). The tree stood at commit
