@@ -12,3 +12,5 @@ strip-r2,2026-12-23,71b261c+local,rpo_strip,final,0.897,0.000,0.121,8,0,373213.0
 top-r15,2026-12-23,71b261c+local,rpo_top,final,0.128,0.000,0.017,1184,0,576376.8,32363,93.97
 strip-r3,2026-12-23,71b261c+local,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
 top-r16,2026-12-23,71b261c+local,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96
+signoff-3,2026-12-23,98fabfa,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
+signoff-3,2026-12-23,98fabfa,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96

@@ -41,7 +41,10 @@ both levels.
 Results
 -------
 
-Slacks are sign-off's, at 135 MHz with 5% derates, 0.22 ns setup and
+The run's rows in ``runs.csv`` were written by ``make strip-record`` and
+``make top-record`` in the release clone after the run. The second row read
+``98fabfa+local`` there only because the first had just changed
+``runs.csv``, and was copied with the commit alone. Slacks are sign-off's, at 135 MHz with 5% derates, 0.22 ns setup and
 0.05 ns hold uncertainty. The flow's column is its final timing on the same
 layout, with sign-off's extractor.
 
