@@ -27,7 +27,7 @@ TOP_LIBS = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_LIBS_SLOW="$(call top_libs,S
 
 # budget views of the partition, which the top's own stages time against
 # The ideal views serve until the top's tree is built, the built ones after it. Both need the
-# partition's clock report, without which the view's own tree paths would set the insertion.
+# partition's clock report, and the script stops on a corner that the report lacks.
 TOP_STRIP_CLOCKS ?= $(BUILD)/rpo_strip/final/clock.rpt
 TOP_BUDGET := $(TOP_DIR)/budget
 define top_budget
@@ -51,9 +51,26 @@ top-budget-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib flow/top/budget_view.tcl
 	  $(TOP_STRIP_CLOCKS) built; then echo "budget case: FAIL the view was accepted"; exit 1; \
 	else echo "budget case: the view was refused, as it must be"; fi
 
+# the budget view must refuse a clock report without the asked corner
+TOP_BUDGET_CLOCK_CASE = $(TOP_BUDGET)/clock_case
+top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS) flow/top/budget_view.tcl
+	@mkdir -p $(TOP_BUDGET_CLOCK_CASE)
+	@echo "budget case: the partition's clock report without its fast corner"
+	sed '/ corner fast /d' $(TOP_STRIP_CLOCKS) > $(TOP_BUDGET_CLOCK_CASE)/no_fast.rpt
+	rm -f $(TOP_BUDGET_CLOCK_CASE)/rpo_strip_fast.lib
+	@if cmp -s $(TOP_BUDGET_CLOCK_CASE)/no_fast.rpt $(TOP_STRIP_CLOCKS); then \
+	  echo "budget case: FAIL the clock report still has its fast corner"; exit 1; fi
+	@tclsh flow/top/budget_view.tcl $< $(TOP_BUDGET_CLOCK_CASE)/rpo_strip_fast.lib fast \
+	  $(TOP_BUDGET_CLOCK_CASE)/no_fast.rpt built > $(TOP_BUDGET_CLOCK_CASE)/budget.log 2>&1; \
+	status=$$?; cat $(TOP_BUDGET_CLOCK_CASE)/budget.log; \
+	if [ $$status -eq 1 ] && grep -q '^budget: FAIL .* gives no insertion .* at corner fast$$' $(TOP_BUDGET_CLOCK_CASE)/budget.log \
+	  && [ ! -e $(TOP_BUDGET_CLOCK_CASE)/rpo_strip_fast.lib ]; then \
+	  echo "budget case: the view was refused, as it must be"; \
+	else echo "budget case: FAIL the script ended with exit $$status without refusing the missing corner"; exit 1; fi
+
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
   top-cts top-groute top-route top-final top-gds top-picture \
-  top-flat-timing top-clock-table top-flat-case top-budget-case top-budgets top-budgets-case \
+  top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean
 
 # synthesis, the partition a black box

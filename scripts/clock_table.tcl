@@ -35,28 +35,39 @@ proc level_of {name} {
 }
 
 # collect the sinks of both levels
-# Clock gates pass the clock on and are no sinks. The SRAMs are no registers to the timer,
-# so their clock pins are found by the pins' own kind.
+# Clock gates pass the clock on and are no sinks. The timer counts the SRAMs' clock pins among
+# its registers, so they are taken out of the flops by the cell's kind and listed on their own.
 set flops [dict create]
+set register_srams {}
 foreach pin [all_registers -clock_pins -rise_clock $clock] {
   set name [get_full_name $pin]
-  dict lappend flops [level_of $name] [arrival $pin]
+  if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    lappend register_srams $name
+  } else {
+    dict lappend flops [level_of $name] [arrival $pin]
+  }
 }
-set srams {}
+set srams [dict create]
+set sram_pins {}
 foreach inst [get_cells -hierarchical -filter "is_memory == 1" *] {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin is_register_clock]} {
-      lappend srams [list [get_full_name $pin] {*}[arrival $pin]]
+      set name [get_full_name $pin]
+      lappend sram_pins $name
+      dict lappend srams [level_of $name] [list $name {*}[arrival $pin]]
     }
   }
 }
-if {[llength $srams] == 0 || [dict size $flops] == 0} {
+if {[llength $sram_pins] == 0 || [dict size $flops] == 0} {
   flow_fail "no SRAM clock pins or no flops found"
 }
-puts "flat: [llength $srams] SRAM clock pins, [tcl::mathop::+ {*}[lmap {key items} $flops {llength $items}]] flops"
+if {[lsort $register_srams] ne [lsort $sram_pins]} {
+  flow_fail "[llength $register_srams] SRAM clock pins among the timer's registers, [llength $sram_pins] on the SRAMs"
+}
+puts "flat: [llength $sram_pins] SRAM clock pins, [tcl::mathop::+ {*}[lmap {key items} $flops {llength $items}]] flops"
 
 # find each partition's clock entry, the first cells on its clock pin
-set entries {}
+set entries [dict create]
 foreach strip $strips {
   set name [get_full_name $strip]
   set loads [get_pins -quiet -of_objects [get_nets $name/$strip_clock_pin] -filter "direction == input"]
@@ -70,33 +81,45 @@ foreach strip $strips {
       set first [list [get_full_name $load] $early $late]
     }
   }
-  lappend entries [list $name {*}$first]
+  dict set entries $name $first
 }
 
-# write the table
+# write the table, level by level
 set middles {}
 set lates {}
 set stream [open $report w]
+proc row {level kind point early late} {
+  puts $::stream [format "%-12s %-6s %-56s %8.3f %8.3f" $level $kind $point $early $late]
+}
 puts $stream "# clock $clock, corner $corner, arrivals in ns from the clock port, early and late"
-puts $stream [format "%-12s %-48s %8s %8s" level point early late]
-foreach entry $entries {
-  lassign $entry name pin early late
-  puts $stream [format "%-12s %-48s %8.3f %8.3f" $name "$strip_clock_pin pin ($pin)" $early $late]
-}
-foreach item [lsort -index 0 $srams] {
-  lassign $item name early late
-  puts $stream [format "%-12s %-48s %8.3f %8.3f" [level_of $name] $name $early $late]
-  lappend middles [expr {($early + $late) / 2}]
-  lappend lates $late
-}
-foreach level [lsort [dict keys $flops]] {
-  set items [dict get $flops $level]
-  set level_middles [lmap item $items {expr {([lindex $item 0] + [lindex $item 1]) / 2}}]
-  set level_lates [lmap item $items {lindex $item 1}]
-  lappend middles {*}$level_middles
-  lappend lates {*}$level_lates
-  puts $stream [format "%-12s %-48s %8.3f %8.3f" $level "[llength $items] flops, least and most" \
-    [tcl::mathfunc::min {*}$level_middles] [tcl::mathfunc::max {*}$level_middles]]
+puts $stream "# The srams and flops rows give the least and the most of the sinks' mean arrivals."
+puts $stream [format "%-12s %-6s %-56s %8s %8s" level kind point early late]
+foreach level [lsort -unique [concat [dict keys $flops] [dict keys $srams] [dict keys $entries]]] {
+  if {[dict exists $entries $level]} {
+    lassign [dict get $entries $level] pin early late
+    row $level port "$strip_clock_pin port, first cell $pin" $early $late
+  }
+  if {[dict exists $srams $level]} {
+    set items [lsort -index 0 [dict get $srams $level]]
+    set level_middles {}
+    foreach item $items {
+      lassign $item name early late
+      row $level sram $name $early $late
+      lappend level_middles [expr {($early + $late) / 2}]
+      lappend lates $late
+    }
+    lappend middles {*}$level_middles
+    row $level srams "[llength $items] SRAM clock pins, least and most" \
+      [tcl::mathfunc::min {*}$level_middles] [tcl::mathfunc::max {*}$level_middles]
+  }
+  if {[dict exists $flops $level]} {
+    set items [dict get $flops $level]
+    set level_middles [lmap item $items {expr {([lindex $item 0] + [lindex $item 1]) / 2}}]
+    lappend middles {*}$level_middles
+    lappend lates {*}[lmap item $items {lindex $item 1}]
+    row $level flops "[llength $items] flops, least and most" \
+      [tcl::mathfunc::min {*}$level_middles] [tcl::mathfunc::max {*}$level_middles]
+  }
 }
 set insertion [tcl::mathfunc::max {*}$lates]
 set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]

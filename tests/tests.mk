@@ -17,7 +17,7 @@ VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
   core_behavioral_bm_bist.v 256x48_c2_bm_bist.v 256x64_c2_bm_bist.v)
 
 .PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails \
-  output-checks output-checks-fails hier-sim hier-sim-fails
+  four-state-netlist four-state-netlist-fails output-checks output-checks-fails hier-sim hier-sim-fails
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -127,16 +127,55 @@ hier-sim: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(BENCH_RU
 	@$(call hier_sim,$(HIER_DIR),$(HIER_TOP_NETLIST),$(HIER_STRIP_NETLIST),$(HIER_TESTS),$(HIER_STARTS))
 
 # the whole-hierarchy run must fail with one gate of the partition changed
+# The gate is taken from the fan-in of vsum_row[7] of the up pass, the row count that the
+# partition sends with each row. The workload run's eight frames count it through all 256
+# rows, and the top writes each solved row to the store at that count, so a wrong count
+# reaches the bench.
+STA ?= sta
 HIER_BAD := $(VERIF_DIR)/hier_sim_bad
-hier-sim-fails: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(BENCH_RUN) $(VERIF_BENCH)
+HIER_BAD_REGISTER ?= u_up.vsum_row[7]
+HIER_BAD_LIBS ?= $(VERIF_LIBERTY) $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_,\
+  256x48_c2_bm_bist_typ_1p20V_25C.lib 256x64_c2_bm_bist_typ_1p20V_25C.lib)
+hier-sim-fails: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh tests/cone_gate.tcl $(BENCH_RUN) $(VERIF_BENCH)
 	@mkdir -p $(HIER_BAD)
-	@echo "hier-sim: the workload run with one NAND of the partition turned into a NOR"
-	awk 'done == 0 && /^ sg13g2_nand2_1 /{sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1} {print}' \
-	  $(HIER_STRIP_NETLIST) > $(HIER_BAD)/rpo_strip.v
+	@echo "hier-sim: the workload run with one gate before $(HIER_BAD_REGISTER) of the partition changed"
+	@PICK_NETLIST=$(HIER_STRIP_NETLIST) PICK_MODULE=rpo_strip PICK_REGISTER='$(HIER_BAD_REGISTER)' \
+	  PICK_LIBS="$(HIER_BAD_LIBS)" PICK_OUT=$(HIER_BAD)/rpo_strip.v \
+	  $(STA) -no_init -no_splash -exit tests/cone_gate.tcl > $(HIER_BAD)/cone_gate.log 2>&1; \
+	status=$$?; grep -h '^cone gate' $(HIER_BAD)/cone_gate.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^cone gate: wrote' $(HIER_BAD)/cone_gate.log; then \
+	  tail -5 $(HIER_BAD)/cone_gate.log; echo "hier-sim: FAIL no gate was changed (exit $$status)"; exit 1; fi
 	@if cmp -s $(HIER_BAD)/rpo_strip.v $(HIER_STRIP_NETLIST); then \
-	  echo "hier-sim: FAIL no gate was changed"; exit 1; fi
+	  echo "hier-sim: FAIL the changed netlist equals the good one"; exit 1; fi
 	@$(call hier_sim,$(HIER_BAD)/run,$(HIER_TOP_NETLIST),$(HIER_BAD)/rpo_strip.v,workload,x) > $(HIER_BAD)/run.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'BENCH FAIL' $(HIER_BAD)/run.log; then \
 	  echo "hier-sim: the changed netlist fails ($$(grep -m1 -o 'BENCH FAIL.*' $(HIER_BAD)/run.log)), as it must"; \
 	else echo "hier-sim: FAIL the changed netlist ended with exit $$status without a bench failure"; exit 1; fi
+
+# four-state simulation of the whole hierarchy at gate level from X
+FOUR_STATE_TOP_NETLIST ?= $(HIER_TOP_NETLIST)
+FOUR_STATE_STRIP_NETLIST ?= $(HIER_STRIP_NETLIST)
+FOUR_STATE_NETLIST_DIR ?= $(VERIF_DIR)/four_state_netlist
+four-state-netlist: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+	@echo "four-state: control outputs of the gate-level hierarchy after the minimum reset"
+	$(FOUR_STATE_RUN) $(FOUR_STATE_NETLIST_DIR) rtl tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+
+# the gate-level check must fail with the reset of stat_error[0] cut in the top's netlist
+# The bit is sticky, so without its reset it keeps the unknown start value.
+FOUR_STATE_NETLIST_BAD ?= $(VERIF_DIR)/four_state_netlist_bad
+four-state-netlist-fails: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+	@mkdir -p $(FOUR_STATE_NETLIST_BAD)
+	@echo "four-state: the gate-level check with the reset of stat_error[0] tied off"
+	sed '/^ *[a-z0-9_]* \\stat_error\[0\]\$$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' \
+	  $(FOUR_STATE_TOP_NETLIST) > $(FOUR_STATE_NETLIST_BAD)/rpo_top.v
+	@if [ $$(diff $(FOUR_STATE_NETLIST_BAD)/rpo_top.v $(FOUR_STATE_TOP_NETLIST) | grep -c '^<') -ne 1 ]; then \
+	  echo "four-state: FAIL the cut netlist does not differ from the good one in exactly one line"; exit 1; fi
+	@$(FOUR_STATE_RUN) $(FOUR_STATE_NETLIST_BAD)/run rtl tests/four_state_tb.sv $(FOUR_STATE_NETLIST_BAD)/rpo_top.v \
+	  $(FOUR_STATE_STRIP_NETLIST) > $(FOUR_STATE_NETLIST_BAD)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^sim: FAIL' $(FOUR_STATE_NETLIST_BAD)/run.log \
+	  && grep -q 'unknown control output' $(FOUR_STATE_NETLIST_BAD)/run.log; then \
+	  echo "four-state: the cut netlist fails ($$(grep -m1 'unknown control output' $(FOUR_STATE_NETLIST_BAD)/run.log)), as it must"; \
+	else \
+	  echo "four-state: FAIL the cut netlist passed (exit $$status)"; exit 1; fi

@@ -42,35 +42,28 @@ foreach line $lines {
 # take the mean insertion from the partition's clock report
 # The report gives the mean over the partition's registers as its own flow timed them. A
 # view written before the partition had its tree gives no insertion, and then the report
-# also gives the clock tree paths for the top's tree builder.
+# also gives the clock tree paths for the top's tree builder. A corner missing from the report
+# stops the view, because the view's own tree paths are timed at zero slew.
 set view_has_tree [expr {[dict exists $view_insertion max] && [dict get $view_insertion max] > 0}]
+if {![file exists $clock_report]} {
+  fail "no clock report $clock_report for the partition's insertion at corner $corner"
+}
 set found 0
-if {[file exists $clock_report]} {
-  set stream [open $clock_report r]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp "corner $corner " $line]
-        && [regexp {insertion_min_ns ([0-9.]+)} $line -> report_min]
-        && [regexp {insertion_max_ns ([0-9.]+)} $line -> report_max]
-        && [regexp {insertion_mean_ns ([0-9.]+)} $line -> insertion]} {
-      set found 1
-      break
-    }
+set stream [open $clock_report r]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp "corner $corner " $line]
+      && [regexp {insertion_min_ns ([0-9.]+)} $line -> insertion_min]
+      && [regexp {insertion_max_ns ([0-9.]+)} $line -> insertion_max]
+      && [regexp {insertion_mean_ns ([0-9.]+)} $line -> insertion]} {
+    set found 1
+    break
   }
-  close $stream
 }
-if {$found} {
-  set source_name $clock_report
-  set insertion_min $report_min
-  set insertion_max $report_max
-} elseif {$view_has_tree} {
-  set source_name "$source at zero slew"
-  set insertion_min [dict get $view_insertion min]
-  set insertion_max [dict get $view_insertion max]
-  set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
-} else {
-  fail "neither $source nor $clock_report gives the partition's clock insertion at corner $corner"
+close $stream
+if {!$found} {
+  fail "$clock_report gives no insertion of the partition's clock at corner $corner"
 }
-puts [format "budget: %s insertion %.3f to %.3f ns, mean %.3f ns, from %s" $corner $insertion_min $insertion_max $insertion $source_name]
+puts [format "budget: %s insertion %.3f to %.3f ns, mean %.3f ns, from %s" $corner $insertion_min $insertion_max $insertion $clock_report]
 
 # derive the figures of each arc
 # Before the top's tree the partition's registers are timed as ideal, like the top's own,
