@@ -1,11 +1,22 @@
 # hand-off to chip integration
 
 # This file is read after the main settings and the top's rules, whose variables it uses.
+
+# release 1.1: the top after its port buffer ECO, with the partition of release 1.0
+# Release 1.0 is rebuilt by giving its folders on the command line:
+#   make handoff HANDOFF_RELEASE=1.0 HANDOFF_RUN=signoff-3 HANDOFF_LAYOUT_DIR=build/rpo_top/final HANDOFF_TOP_SIGNOFF=build/signoff/rpo_top TOP_VIEWS=build/rpo_top/views HANDOFF_CLOCKS=build/rpo_top/flat HANDOFF_TESTS=build/tests HANDOFF_WORK=build/rpo_top/handoff
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_RUN ?=
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(TOP_DIR)/handoff
-TOP_VIEWS ?= $(TOP_DIR)/views
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_LAYOUT_DIR ?= $(TOP_DIR)/eco1
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-eco1
+HANDOFF_WORK ?= $(HANDOFF_LAYOUT_DIR)/handoff
+TOP_VIEWS ?= $(HANDOFF_LAYOUT_DIR)/views
+HANDOFF_CLOCKS ?= $(HANDOFF_LAYOUT_DIR)/flat
+HANDOFF_TESTS ?= $(VERIF_DIR)/eco1
 HANDOFF_STRIP_SIGNOFF ?= $(BUILD)/signoff/$(STRIP)
+HANDOFF_TOP_RECORD := $(HANDOFF_TOP_SIGNOFF)/report.json
+HANDOFF_STRIP_RECORD := $(HANDOFF_STRIP_SIGNOFF)/report.json
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 handoff_spef_slow := slow_1p08V_125C
@@ -18,7 +29,7 @@ HANDOFF_TOP_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 HANDOFF_SLACK_TOLERANCE ?= 0.02
 handoff_commit = $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test -z "$$(git status --porcelain 2>/dev/null)" || echo +local)
 
-.PHONY: handoff handoff-check handoff-fails top-views
+.PHONY: handoff handoff-check handoff-fails handoff-ports handoff-ports-fails handoff-ports-compare top-views
 
 # top constraints without the drivers, for the timing views
 # A view must not carry the drivers' delays, because the next level adds its own.
@@ -27,19 +38,27 @@ $(TOP_VIEWS)/$(TOP).views.sdc: $(TOP_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: FAIL $@ still sets a driving cell"; exit 1; fi
 
+# the layout that sign-off passed
+# Rules here wait on the sign-off records and never on the layouts' own rules, because a newer
+# date upstream of a signed-off layout would start its stages again. The top's DEF must be one
+# that its sign-off read, so a layout folder that moved on after sign-off is refused.
+$(TOP_VIEWS)/$(TOP).signed: $(HANDOFF_TOP_RECORD) scripts/handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py signed $(HANDOFF_TOP_RECORD) $(HANDOFF_LAYOUT_DIR)/$(TOP).def > $@ || { cat $@; rm -f $@; exit 1; }
+
 # abstract and timing views of the routed top, one session per corner
 TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
-TOP_VIEW_INPUTS := $(TOP_DIR)/final/$(TOP).odb flow/top/views.tcl $(TOP_FLOW) $(TOP_VIEWS)/$(TOP).views.sdc $(TOP_STRIP_LEF)
+TOP_VIEW_INPUTS := $(TOP_VIEWS)/$(TOP).signed flow/top/views.tcl $(TOP_FLOW) $(TOP_VIEWS)/$(TOP).views.sdc
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS)
 	@echo "views: $(TOP) abstract"
-	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$(@D) FLOW_CORNER=abstract $(TOP_LIBS) \
+	FLOW_IN=$(HANDOFF_LAYOUT_DIR)/$(TOP).odb FLOW_OUT=$(@D) FLOW_CORNER=abstract $(TOP_LIBS) \
 	$(call pnr_run,flow/top/views.tcl,$(@D)/abstract.log)
 
 # $(call top_view,CORNER)
 define top_view
-$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_STRIP_VIEWS)/rpo_strip_$(1).lib $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef
+$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef
 	@echo "views: $(TOP) $(1)"
-	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_VIEWS)/$(TOP).views.sdc FLOW_CORNER=$(1) \
+	FLOW_IN=$(HANDOFF_LAYOUT_DIR)/$(TOP).odb FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_VIEWS)/$(TOP).views.sdc FLOW_CORNER=$(1) \
 	FLOW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef $(TOP_LIBS) \
 	$$(call pnr_run,flow/top/views.tcl,$$(@D)/$(1).log)
 endef
@@ -49,56 +68,59 @@ top-views: $(TOP_VIEW_FILES)
 # standalone constraints of the top, one for each mode and corner
 # The project's constraints count the port delays from the mean clock arrival at the
 # registers, so each corner has numbers of its own.
-# $(call handoff_sdc,MODE,CORNER)
+# $(call handoff_sdc,FOLDER,SIGNOFF,WORK,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF)/$(TOP).$(1).$(2).sdc: constraints/$(TOP).$(1).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
-  $(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(2)).spef $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib
-	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	@echo "handoff: $(TOP) $(1) constraints at $(2)"
-	FLOW_SDC=$$< HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ HANDOFF_RAW=$(HANDOFF_WORK)/$(TOP).$(1).$(2).raw.sdc \
-	HANDOFF_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(2)).spef \
+$(1)/$(TOP).$(4).$(5).sdc: constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
+  $(2)/report.json $(2)/layout/final.odb $(2)/parasitics/$(handoff_spef_$(5)).spef
+	@mkdir -p $$(@D) $(3)
+	@echo "handoff: $(TOP) $(4) constraints at $(5) from $(2)"
+	FLOW_SDC=$$< HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$$@ HANDOFF_RAW=$(3)/$(TOP).$(4).$(5).raw.sdc \
+	HANDOFF_ODB=$(2)/layout/final.odb HANDOFF_SPEF=$(2)/parasitics/$(handoff_spef_$(5)).spef \
 	$(TOP_LIBS) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl \
-	  > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	  > $(3)/sdc_$(4)_$(5).log 2>&1 || { tail -20 $(3)/sdc_$(4)_$(5).log; exit 1; }
 	$(PYTHON) scripts/handoff.py sdc $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(HANDOFF),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_WORK),$(mode),$(corner)))))
 
 # partition budgets, from the top's settings and the partition's constraints
 $(HANDOFF)/$(STRIP).budgets.tcl: scripts/strip_budgets.tcl flow/top/settings.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(STRIP).$(mode).sdc)
 	@mkdir -p $(@D)
 	tclsh scripts/strip_budgets.tcl $@ $(SYNTH_SDC_DIRS)/sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$(STRIP).$(mode).sdc)
 
-# flat clock table, again whenever either level's sign-off run is newer
-$(TOP_FLAT_DIR)/clock_slow.rpt $(TOP_FLAT_DIR)/clock_fast.rpt &: scripts/clock_table.tcl scripts/flat_design.tcl \
-  $(foreach level,$(TOP_FLAT_TOP) $(TOP_FLAT_STRIP),$(level)/layout/final.v $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef))
-	$(MAKE) --no-print-directory top-clock-table
+# flat clock table of the hand-off's layout, again whenever either level's sign-off run is newer
+$(HANDOFF_CLOCKS)/clock_slow.rpt $(HANDOFF_CLOCKS)/clock_fast.rpt &: scripts/clock_table.tcl scripts/flat_design.tcl \
+  $(foreach level,$(HANDOFF_TOP_SIGNOFF) $(TOP_FLAT_STRIP),$(level)/layout/final.v $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef))
+	$(MAKE) --no-print-directory top-clock-table TOP_FLAT_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_FLAT_DIR=$(HANDOFF_CLOCKS)
 
-# scan chains as the shift test traced them, again whenever either netlist is newer
+# scan chains of the hand-off's netlist as the shift test traced them, again whenever either netlist is newer
 # The top's report names each partition chain, whose registers are in the partition's report.
-HANDOFF_CHAINS ?= $(VERIF_DIR)/scan_top/chains.rpt
-HANDOFF_STRIP_CHAINS ?= $(VERIF_DIR)/scan_top/partition_chains.rpt
-$(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(SCAN_TOP_NETLIST) $(SCAN_STRIP_NETLIST) tests/scan_shift.py
-	$(MAKE) --no-print-directory scan-shift-top
+HANDOFF_CHAINS := $(HANDOFF_TESTS)/scan_top/chains.rpt
+HANDOFF_STRIP_CHAINS := $(HANDOFF_TESTS)/scan_top/partition_chains.rpt
+$(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(HANDOFF_TOP_RECORD) $(HANDOFF_STRIP_RECORD) tests/scan_shift.py
+	$(MAKE) --no-print-directory -o $(HANDOFF_LAYOUT_DIR)/$(TOP).v -o $(SCAN_STRIP_NETLIST) scan-shift-top \
+	  SCAN_TOP_NETLIST=$(HANDOFF_LAYOUT_DIR)/$(TOP).v VERIF_DIR=$(HANDOFF_TESTS)
 
 # the hand-off's files, each with its level, kind, corner, mode, the step that made it and
 # the sign-off run that it must match ("input" for a file that sign-off read, "run" for one it wrote)
-# $(call handoff_file,NAME,SOURCE,LEVEL,KIND,CORNER,MODE,STEP,SIGNOFF)
+# A file with a record to wait on is copied again when that record is newer.
+# $(call handoff_file,NAME,SOURCE,LEVEL,KIND,CORNER,MODE,STEP,SIGNOFF[,RECORD])
 HANDOFF_ENTRIES :=
 HANDOFF_FILES :=
 define handoff_copy
-$(HANDOFF)/$(1): $(2)
+$(HANDOFF)/$(1): $(3)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(2) $$@
 endef
-handoff_file = $(if $(filter -,$(2)),,$(eval $(call handoff_copy,$(1),$(2))))$(eval HANDOFF_FILES += $(HANDOFF)/$(1))$(eval \
+handoff_file = $(if $(filter -,$(2)),,$(eval $(call handoff_copy,$(1),$(2),$(or $(9),$(2)))))$(eval HANDOFF_FILES += $(HANDOFF)/$(1))$(eval \
   HANDOFF_ENTRIES += $(1)|$(2)|$(3)|$(4)|$(5)|$(6)|$(7)|$(8))
 
 # layouts, netlists and parasitics of both levels
 # The netlists are sign-off's exports, without fill and with the names that the parasitics use.
-handoff_layout = $(if $(filter $(TOP),$(1)),$(TOP_DIR),$(STRIP_DIR))/final/$(1).gds
+handoff_layout = $(if $(filter $(TOP),$(1)),$(HANDOFF_LAYOUT_DIR),$(STRIP_DIR)/final)/$(1).gds
 handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_STRIP_SIGNOFF))
 $(foreach level,$(STRIP) $(TOP),\
-  $(call handoff_file,$(level).gds,$(call handoff_layout,$(level)),$(level),gds,all,all,$(level)-gds,input:$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).gds,$(call handoff_layout,$(level)),$(level),gds,all,all,$(level)-gds,input:$(call handoff_signoff,$(level))/report.json,$(call handoff_signoff,$(level))/report.json)\
   $(call handoff_file,$(level).v,$(call handoff_signoff,$(level))/layout/final.v,$(level),netlist,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
   $(call handoff_file,$(level).pg.v,$(call handoff_signoff,$(level))/layout/final.pg.v,$(level),netlist_supplies,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
   $(foreach corner,$(HANDOFF_CORNERS),\
@@ -106,26 +128,36 @@ $(foreach level,$(STRIP) $(TOP),\
 
 # abstract and timing views
 # The partition's views are the ones that the top was signed off with.
-$(call handoff_file,$(STRIP).lef,$(STRIP_DIR)/views/$(STRIP).lef,$(STRIP),lef,all,all,strip-views,input:$(HANDOFF_TOP_SIGNOFF)/report.json)
+$(call handoff_file,$(STRIP).lef,$(STRIP_DIR)/views/$(STRIP).lef,$(STRIP),lef,all,all,strip-views,input:$(HANDOFF_TOP_RECORD),$(HANDOFF_TOP_RECORD))
 $(call handoff_file,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,$(TOP),lef,all,all,top-views,-)
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(call handoff_file,$(STRIP)_$(corner).lib,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib,$(STRIP),liberty,$(corner),func,strip-views,input:$(HANDOFF_TOP_SIGNOFF)/report.json)\
+  $(call handoff_file,$(STRIP)_$(corner).lib,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib,$(STRIP),liberty,$(corner),func,strip-views,input:$(HANDOFF_TOP_RECORD),$(HANDOFF_TOP_RECORD))\
   $(call handoff_file,$(TOP)_$(corner).lib,$(TOP_VIEWS)/$(TOP)_$(corner).lib,$(TOP),liberty,$(corner),func,top-views,-))
 
 # constraints, budgets and clock table
+# The budget views are the ones that the top was laid out with.
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_file,$(TOP).$(mode).$(corner).sdc,-,$(TOP),sdc,$(corner),$(mode),handoff,-)))
 $(call handoff_file,$(STRIP).budgets.tcl,-,$(STRIP),budgets,all,all,handoff,-)
 $(foreach kind,ideal built,$(foreach corner,slow fast,\
-  $(call handoff_file,budget/$(kind)/$(STRIP)_$(corner).lib,$(TOP_BUDGET)/$(kind)/$(STRIP)_$(corner).lib,$(STRIP),budget_view_$(kind),$(corner),func,top-budget-views,-)))
+  $(call handoff_file,budget/$(kind)/$(STRIP)_$(corner).lib,$(TOP_BUDGET)/$(kind)/$(STRIP)_$(corner).lib,$(STRIP),budget_view_$(kind),$(corner),func,top-budget-views,-,$(HANDOFF_TOP_RECORD))))
 $(foreach corner,slow fast,\
-  $(call handoff_file,clock_$(corner).rpt,$(TOP_FLAT_DIR)/clock_$(corner).rpt,$(TOP),clock_table,$(corner),func,top-clock-table,-))
+  $(call handoff_file,clock_$(corner).rpt,$(HANDOFF_CLOCKS)/clock_$(corner).rpt,$(TOP),clock_table,$(corner),func,top-clock-table,-))
 $(call handoff_file,$(TOP).chains.rpt,$(HANDOFF_CHAINS),$(TOP),scan_chains,all,shift,scan-shift-top,-)
 $(call handoff_file,$(STRIP).chains.rpt,$(HANDOFF_STRIP_CHAINS),$(STRIP),scan_chains,all,shift,scan-shift-top,-)
 
+# name the release and its run, rewritten only when either changes
+# The manifest is written again for a new run, although none of its files changed.
+$(HANDOFF_WORK)/release.txt: FORCE
+	@mkdir -p $(@D)
+	@if [ -n "$(HANDOFF_RUN)" ]; then line="$(HANDOFF_RELEASE) $(HANDOFF_RUN)"; \
+	elif [ -f $@ ] && [ "$$(cut -d' ' -f1 $@)" = "$(HANDOFF_RELEASE)" ]; then line="$$(cat $@)"; \
+	else echo "handoff: FAIL give the run that release $(HANDOFF_RELEASE) belongs to, HANDOFF_RUN=name"; exit 1; fi; \
+	echo "$$line" | cmp -s - $@ || echo "$$line" > $@
+
 # list, check and record the hand-off
 handoff_entries = mkdir -p $(HANDOFF_WORK) && printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' ' ' > $(1)
-$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff.py
+$(HANDOFF)/manifest.csv: $(HANDOFF_WORK)/release.txt $(HANDOFF_FILES) scripts/handoff.py
 	@$(call handoff_entries,$(HANDOFF_WORK)/entries.txt)
 	@for corner in slow fast; do \
 	  test "$$(grep -c '^clock_table .* PASS$$' $(HANDOFF)/clock_$$corner.rpt)" = 2 || \
@@ -135,11 +167,14 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/handoff.py
 	  --supply-layer $(HANDOFF_STRIP_SUPPLY) --blocked $(HANDOFF_STRIP_BLOCKED)
 	$(PYTHON) scripts/handoff.py views $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
 	  --supply-layer $(HANDOFF_TOP_SUPPLY) --blocked $(HANDOFF_TOP_BLOCKED)
-	$(PYTHON) scripts/handoff.py write $(HANDOFF) $(HANDOFF_WORK)/entries.txt --commit "$(handoff_commit)"
+	read release run < $(HANDOFF_WORK)/release.txt; \
+	$(PYTHON) scripts/handoff.py write $(HANDOFF) $(HANDOFF_WORK)/entries.txt --commit "$(handoff_commit)" \
+	  --release "$$release" --run "$$run"
 
 handoff: $(HANDOFF)/manifest.csv
 	@$(call handoff_entries,$(HANDOFF_WORK)/entries.txt)
-	$(PYTHON) scripts/handoff.py check $(HANDOFF) $(HANDOFF_WORK)/entries.txt
+	read release run < $(HANDOFF_WORK)/release.txt; \
+	$(PYTHON) scripts/handoff.py check $(HANDOFF) $(HANDOFF_WORK)/entries.txt --release "$$release" --run "$$run"
 
 # time the top with the hand-off's constraints, first on the signed-off layout in both modes,
 # where every port must give sign-off's slack, then through its abstract and timing views as an
@@ -147,11 +182,12 @@ handoff: $(HANDOFF)/manifest.csv
 # The timing views are written in func, so the shift constraints are held to the layout only.
 HANDOFF_LAYOUT_TOLERANCE ?= 0.001
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),layout:func:$(corner) layout:shift:$(corner) abstract:func:$(corner))
-# $(call handoff_check_run,FOLDER,VIEW,MODE,CORNER,REPORT)
+# $(call handoff_check_run,FOLDER,VIEW,MODE,CORNER,REPORT[,TOLERANCE,SIGNOFF])
 handoff_check_run = HANDOFF_DIR=$(1) HANDOFF_VIEW=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-  HANDOFF_TOLERANCE=$(if $(filter layout,$(2)),$(HANDOFF_LAYOUT_TOLERANCE),$(HANDOFF_SLACK_TOLERANCE)) \
-  HANDOFF_SIGNOFF_SLACKS=$(HANDOFF_TOP_SIGNOFF)/timing/$(3)/$(handoff_spef_$(4))/sta.tsv \
-  HANDOFF_ODB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(4)).spef \
+  HANDOFF_TOLERANCE=$(or $(6),$(if $(filter layout,$(2)),$(HANDOFF_LAYOUT_TOLERANCE),$(HANDOFF_SLACK_TOLERANCE))) \
+  HANDOFF_SIGNOFF_SLACKS=$(or $(7),$(HANDOFF_TOP_SIGNOFF))/timing/$(3)/$(handoff_spef_$(4))/sta.tsv \
+  HANDOFF_ODB=$(or $(7),$(HANDOFF_TOP_SIGNOFF))/layout/final.odb \
+  HANDOFF_SPEF=$(or $(7),$(HANDOFF_TOP_SIGNOFF))/parasitics/$(handoff_spef_$(4)).spef \
   HANDOFF_CELL_LIB=$(CELL_LIB)_$(handoff_spef_$(4)).lib HANDOFF_REPORT=$(5).rpt HANDOFF_WORK=$(dir $(5)) $(TOP_LIBS) \
   $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/handoff_check.tcl > $(5).log 2>&1
 # $(call handoff_check_step,VIEW,MODE,CORNER)
@@ -164,20 +200,76 @@ handoff-check: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check_step,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))))) \
 	exit $$failed
 
+# every port through the abstract and timing views within 20 ps of sign-off at every corner
+# This holds the ECO's own target. Release 1.0 missed it on the ports with long wires inside the block.
+HANDOFF_PORT_TOLERANCE ?= 0.02
+HANDOFF_PORTS := $(HANDOFF_WORK)/ports
+# $(call handoff_ports_step,FOLDER,SIGNOFF,CORNER,REPORT)
+handoff_ports_step = echo "handoff ports: every port at $(3) through the views in $(1)"; \
+  HANDOFF_PER_PORT=1 $(call handoff_check_run,$(1),abstract,func,$(3),$(4),$(HANDOFF_PORT_TOLERANCE),$(2)); \
+  status=$$?; grep -h '^check' $(4).log || { tail -20 $(4).log; status=2; };
+handoff-ports: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+	@mkdir -p $(HANDOFF_PORTS)
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports_step,$(HANDOFF),$(HANDOFF_TOP_SIGNOFF),$(corner),$(HANDOFF_PORTS)/func_$(corner)) \
+	  [ $$status -eq 0 ] || failed=1;) \
+	exit $$failed
+
+# the per-port check must fail on release 1.0's views against its own sign-off, whose ports
+# with long inner wires differ by up to 0.18 ns
+# The case folder takes the views as they are and writes the constraints from that sign-off again,
+# because the hand-off folder may hold another release's.
+HANDOFF_PORTS_CASE := $(HANDOFF_WORK)/ports_case
+HANDOFF_PORTS_CASE_RELEASE ?= 1.0
+HANDOFF_PORTS_CASE_VIEWS ?= $(TOP_DIR)/views
+HANDOFF_PORTS_CASE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_PORTS_CASE_FILES := $(addprefix $(HANDOFF_PORTS_CASE)/,$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib))
+$(HANDOFF_PORTS_CASE_FILES): $(HANDOFF_PORTS_CASE)/%: $(HANDOFF_PORTS_CASE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(HANDOFF_PORTS_CASE),$(HANDOFF_PORTS_CASE_SIGNOFF),$(HANDOFF_PORTS_CASE),func,$(corner))))
+handoff-ports-fails: $(HANDOFF_PORTS_CASE_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORTS_CASE)/$(TOP).func.$(corner).sdc) \
+  scripts/handoff_check.tcl
+	@echo "handoff ports case: release $(HANDOFF_PORTS_CASE_RELEASE), views $(HANDOFF_PORTS_CASE_VIEWS), sign-off $(HANDOFF_PORTS_CASE_SIGNOFF)"
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_ports_step,$(HANDOFF_PORTS_CASE),$(HANDOFF_PORTS_CASE_SIGNOFF),$(corner),$(HANDOFF_PORTS_CASE)/func_$(corner)) \
+	  if [ $$status -eq 1 ] && grep -q ' port .* beyond $(HANDOFF_PORT_TOLERANCE)' $(HANDOFF_PORTS_CASE)/func_$(corner).log \
+	    && grep -q 'beyond [0-9.]* per port, .* FAIL$$' $(HANDOFF_PORTS_CASE)/func_$(corner).log; then \
+	    echo "handoff ports case: the views fail at $(corner) on single ports, as they must"; \
+	  else echo "handoff ports case: FAIL the check at $(corner) ended with exit $$status without a port beyond"; exit 1; fi;) true
+
+# per-port differences of the case's release beside the hand-off's, from the reports of
+# handoff-ports-fails and handoff-ports
+handoff-ports-compare: scripts/handoff.py
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/handoff.py ports $(HANDOFF_PORTS_CASE)/func_$$corner.rpt $(HANDOFF_PORTS)/func_$$corner.rpt --corner $$corner \
+	    --names $(HANDOFF_PORTS_CASE_RELEASE) $(HANDOFF_RELEASE) || exit 1; \
+	done > $(HANDOFF_WORK)/ports_compare.part
+	@mv $(HANDOFF_WORK)/ports_compare.part $(HANDOFF_WORK)/ports_compare.rpt
+	@echo "handoff ports: wrote $(HANDOFF_WORK)/ports_compare.rpt"
+	@grep -E '^[a-z]+ (setup|hold): ' $(HANDOFF_WORK)/ports_compare.rpt
+
 # each check must refuse a bad input: the project's own SDC, which sources the sign-off
 # procedures, a hand-off SDC with a source line, a hand-off without one of its files, a
-# partition LEF that is not the one the top was signed off with, partition constraints
-# whose output budget differs from the top's settings, and constraints whose port delays
-# count the budgets from the clock port instead of from the mean clock arrival
+# manifest that names no run, a top DEF changed after sign-off, a partition LEF that is not
+# the one the top was signed off with, partition constraints whose output budget differs
+# from the top's settings, and constraints whose port delays count the budgets from the
+# clock port instead of from the mean clock arrival
 # The case folders hold hard links to the hand-off, so nothing in them is written in place.
 HANDOFF_CASE := $(HANDOFF_WORK)/case
 handoff-fails: $(HANDOFF)/manifest.csv scripts/handoff.py scripts/strip_budgets.tcl
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
-	@echo "handoff case: six bad inputs to the hand-off checks"
+	@echo "handoff case: eight bad inputs to the hand-off checks"
 	cp constraints/$(TOP).func.sdc $(HANDOFF_CASE)/project.sdc
 	{ echo "source $(SYNTH_SDC_DIRS)/sdc.tcl"; cat $(HANDOFF)/$(TOP).func.slow.sdc; } > $(HANDOFF_CASE)/sourcing.sdc
 	cp -al $(HANDOFF) $(HANDOFF_CASE)/short
 	rm $(HANDOFF_CASE)/short/$(TOP)_typ.lib
+	cp -al $(HANDOFF) $(HANDOFF_CASE)/unnamed
+	rm $(HANDOFF_CASE)/unnamed/manifest.csv
+	awk -F, -v OFS=, 'NR == 1 {for (i = 1; i <= NF; i++) if ($$i == "release_run") column = i} NR > 1 {$$column = ""} {print}' \
+	  $(HANDOFF)/manifest.csv > $(HANDOFF_CASE)/unnamed/manifest.csv
+	{ cat $(HANDOFF_LAYOUT_DIR)/$(TOP).def; echo "# changed"; } > $(HANDOFF_CASE)/moved.def
 	cp -al $(HANDOFF) $(HANDOFF_CASE)/stale
 	rm $(HANDOFF_CASE)/stale/manifest.csv $(HANDOFF_CASE)/stale/$(STRIP).lef
 	{ cat $(HANDOFF)/$(STRIP).lef; echo "# changed"; } > $(HANDOFF_CASE)/stale/$(STRIP).lef
@@ -188,12 +280,14 @@ handoff-fails: $(HANDOFF)/manifest.csv scripts/handoff.py scripts/strip_budgets.
 	@$(call handoff_entries,$(HANDOFF_CASE)/entries.txt)
 	sed '/^$(STRIP).lef /s| [^ ]* | $(HANDOFF_CASE)/stale/$(STRIP).lef |' $(HANDOFF_CASE)/entries.txt > $(HANDOFF_CASE)/stale.txt
 	@for case in project:"calls the sign-off" sourcing:"reads another file" short:"listed but missing" \
-	  stale:"not the file that sign-off passed" budget:"differ between" port:"beyond 0.001.* FAIL"; do \
+	  unnamed:"names no run" moved:"not a file that sign-off read" stale:"not the file that sign-off passed" budget:"differ between" port:"beyond 0.001.* FAIL"; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  case $$name in \
 	    project|sourcing) $(PYTHON) scripts/handoff.py sdc $(HANDOFF_CASE)/$$name.sdc ;; \
-	    short) $(PYTHON) scripts/handoff.py check $(HANDOFF_CASE)/short $(HANDOFF_CASE)/entries.txt ;; \
-	    stale) $(PYTHON) scripts/handoff.py write $(HANDOFF_CASE)/stale $(HANDOFF_CASE)/stale.txt --commit case ;; \
+	    short|unnamed) $(PYTHON) scripts/handoff.py check $(HANDOFF_CASE)/$$name $(HANDOFF_CASE)/entries.txt ;; \
+	    moved) $(PYTHON) scripts/handoff.py signed $(HANDOFF_TOP_RECORD) $(HANDOFF_CASE)/moved.def ;; \
+	    stale) $(PYTHON) scripts/handoff.py write $(HANDOFF_CASE)/stale $(HANDOFF_CASE)/stale.txt \
+	      --commit case --release $(HANDOFF_RELEASE) --run case ;; \
 	    budget) tclsh scripts/strip_budgets.tcl $(HANDOFF_CASE)/budgets.tcl $(SYNTH_SDC_DIRS)/sdc.tcl func=$(HANDOFF_CASE)/budget.sdc ;; \
 	    port) ( $(call handoff_check_run,$(HANDOFF_CASE)/port,layout,func,slow,$(HANDOFF_CASE)/port_check); \
 	      status=$$?; cat $(HANDOFF_CASE)/port_check.log; exit $$status ) ;; \

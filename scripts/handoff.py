@@ -11,7 +11,8 @@ import re
 import sys
 
 MANIFEST = "manifest.csv"
-COLUMNS = ["file", "level", "kind", "corner", "mode", "run", "made", "commit", "sha256"]
+COLUMNS = ["file", "level", "kind", "corner", "mode", "run", "made", "release", "release_run", "commit", "sha256"]
+RELEASE_COLUMNS = ["release", "release_run", "commit"]
 
 
 def fail(text):
@@ -168,7 +169,26 @@ def signoff_record(path):
     return RECORDS[path]
 
 
+def check_signed(args):
+    record = signoff_record(args.record)
+    if record.get("verdict") != "PASS":
+        fail(f"the sign-off {args.record} gave {record.get('verdict')}")
+    for path in args.files:
+        if not os.path.isfile(path):
+            fail(f"no {path}")
+        if sha256(path) not in record.get("inputs", {}).values():
+            fail(f"{path} is not a file that sign-off read ({args.record})")
+        print(f"handoff: {path} is the file that sign-off {record.get('version', '')} passed ({args.record})")
+
+
+def release_names(args):
+    for name, value in (("release", args.release), ("run", args.release_run), ("commit", args.commit)):
+        if not value or re.search(r"[\s,]", value):
+            fail(f"the {name} '{value}' is not a name")
+
+
 def write_manifest(args):
+    release_names(args)
     entries = read_entries(args.entries)
     rows = []
     for entry in entries:
@@ -197,7 +217,7 @@ def write_manifest(args):
             "file": entry["file"], "level": entry["level"], "kind": entry["kind"],
             "corner": entry["corner"], "mode": entry["mode"], "run": run,
             "made": datetime.datetime.fromtimestamp(made, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
-            "commit": args.commit, "sha256": digest,
+            "release": args.release, "release_run": args.release_run, "commit": args.commit, "sha256": digest,
         })
     # remove what an earlier hand-off left that this one does not hold
     listed = {row["file"] for row in rows}
@@ -212,7 +232,8 @@ def write_manifest(args):
         writer = csv.DictWriter(stream, fieldnames=COLUMNS)
         writer.writeheader()
         writer.writerows(rows)
-    print(f"handoff: wrote {os.path.join(args.folder, MANIFEST)}, {len(rows)} files, commit {args.commit}")
+    print(f"handoff: wrote {os.path.join(args.folder, MANIFEST)}, {len(rows)} files, "
+          f"release {args.release}, run {args.release_run}, commit {args.commit}")
 
 
 def check_manifest(args):
@@ -222,9 +243,26 @@ def check_manifest(args):
         fail(f"no manifest {path}")
     with open(path, newline="") as stream:
         reader = csv.DictReader(stream)
+        absent = [column for column in RELEASE_COLUMNS if column not in (reader.fieldnames or [])]
+        if absent:
+            fail(f"{path} names no {' and no '.join(absent)}")
         if reader.fieldnames != COLUMNS:
             fail(f"{path} has the columns {reader.fieldnames}, not {COLUMNS}")
         listed = {row["file"]: row for row in reader}
+    if not listed:
+        fail(f"{path} lists no file")
+
+    # the whole hand-off belongs to one release, run and commit
+    for column, label, wanted in (("release", "release", args.release), ("release_run", "run", args.release_run),
+                                  ("commit", "commit", None)):
+        names = sorted({row[column] for row in listed.values()})
+        if "" in names:
+            fail(f"{path} names no {label} on some files")
+        if len(names) > 1:
+            fail(f"{path} names {len(names)} values of the {label}: {', '.join(names)}")
+        if wanted and names != [wanted]:
+            fail(f"{path} names {label} {names[0]}, not {wanted}")
+    release = next(iter(listed.values()))
     expected = [entry["file"] for entry in entries]
     present = sorted(os.path.relpath(os.path.join(top, name), args.folder)
                      for top, _, names in os.walk(args.folder) for name in names if name != MANIFEST)
@@ -242,7 +280,48 @@ def check_manifest(args):
         for problem in problems:
             print(f"handoff:   {problem}")
         fail(f"{len(problems)} problems in the hand-off {args.folder}")
-    print(f"handoff: {args.folder} holds the {len(expected)} files of its manifest, every one unchanged")
+    print(f"handoff: {args.folder} holds the {len(expected)} files of its manifest, every one unchanged, "
+          f"release {release['release']}, run {release['release_run']}, commit {release['commit']}")
+
+
+# port slack through the views, one release beside another
+# A port is marked by the check's own verdict, because the table rounds to 1 ps.
+def port_differences(path):
+    if not os.path.isfile(path):
+        fail(f"no port report {path}")
+    differences = {}
+    beyond = set()
+    checked = set()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 6 and words[2] in ("setup", "hold") and words[5] != "-":
+                differences[(words[2], words[0])] = float(words[5])
+            elif len(words) > 7 and words[0] == "handoff" and words[5] == "port" and words[7] == "beyond":
+                beyond.add((words[4], words[6]))
+            elif words[:1] == ["handoff"] and "per port," in line:
+                checked.add(words[4])
+    if not differences:
+        fail(f"{path} holds no port compared with sign-off")
+    if checked != {"setup", "hold"}:
+        fail(f"{path} is not a per-port report of setup and hold")
+    return differences, beyond
+
+
+def compare_ports(args):
+    sides = [port_differences(path) for path in (args.before, args.after)]
+    for check in ("setup", "hold"):
+        ports = sorted({port for differences, _ in sides for kind, port in differences if kind == check})
+        counts = [sum(1 for kind, _ in beyond if kind == check) for _, beyond in sides]
+        print(f"{args.corner} {check}: {len(ports)} ports, {counts[0]} beyond the limit in {args.names[0]}, "
+              f"{counts[1]} in {args.names[1]}")
+        print(f"{'port':<16} {args.names[0]:>8} {args.names[1]:>8}")
+        for port in ports:
+            cells = " ".join(f"{differences[(check, port)]:+8.3f}" if (check, port) in differences else f"{'-':>8}"
+                             for differences, _ in sides)
+            marks = [name for name, (_, beyond) in zip(args.names, sides) if (check, port) in beyond]
+            print(f"{port:<16} {cells}" + (f"  beyond in {' and '.join(marks)}" if marks else ""))
+        print()
 
 
 def main():
@@ -257,15 +336,29 @@ def main():
     views.add_argument("--supply-layer", required=True)
     views.add_argument("--blocked", nargs="+", required=True)
     views.set_defaults(run=check_views)
+    signed = commands.add_parser("signed", help="refuse a layout file that sign-off did not read")
+    signed.add_argument("record")
+    signed.add_argument("files", nargs="+")
+    signed.set_defaults(run=check_signed)
     write = commands.add_parser("write", help="write the manifest of a hand-off folder")
     write.add_argument("folder")
     write.add_argument("entries")
     write.add_argument("--commit", required=True)
+    write.add_argument("--release", required=True)
+    write.add_argument("--run", dest="release_run", required=True, help="the run record that the hand-off belongs to")
     write.set_defaults(run=write_manifest)
     check = commands.add_parser("check", help="hold a hand-off folder to its manifest")
     check.add_argument("folder")
     check.add_argument("entries")
+    check.add_argument("--release", help="the release that the manifest must name")
+    check.add_argument("--run", dest="release_run", help="the run that the manifest must name")
     check.set_defaults(run=check_manifest)
+    ports = commands.add_parser("ports", help="set two reports of port slack against sign-off side by side")
+    ports.add_argument("before")
+    ports.add_argument("after")
+    ports.add_argument("--corner", required=True)
+    ports.add_argument("--names", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
+    ports.set_defaults(run=compare_ports)
     args = parser.parse_args()
     args.run(args)
 

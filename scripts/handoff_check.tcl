@@ -8,6 +8,7 @@ set corner [flow_env HANDOFF_CORNER]
 set mode [flow_env HANDOFF_MODE]
 set tolerance [flow_env HANDOFF_TOLERANCE]
 set view [flow_env HANDOFF_VIEW]
+set per_port [expr {[info exists ::env(HANDOFF_PER_PORT)] && $::env(HANDOFF_PER_PORT) eq "1"}]
 set report [flow_env HANDOFF_REPORT]
 set work [flow_env HANDOFF_WORK]
 set design rpo_top
@@ -120,12 +121,16 @@ set signoff [read_signoff [flow_env HANDOFF_SIGNOFF_SLACKS]]
 # On the layout every port must agree, since the constraints are sign-off's own in numbers. Through
 # the abstract the block's boundary slack, the worst over its ports, must agree. A port whose wire
 # inside the block is long sees its driver load a lumped capacitance there, so single ports may
-# differ by more, and they are counted.
+# differ by more, and they are counted. With HANDOFF_PER_PORT=1 every port must agree through the
+# abstract too, and each port that sign-off and the views do not both time fails.
 set rows {}
 set results {}
+set timed [dict create]
 foreach {side check} {max setup min hold} {
   set compared 0
   set beyond 0
+  set ports_beyond {}
+  set unmatched {}
   set view_worst ""
   set signoff_worst ""
   set apart ""
@@ -140,14 +145,18 @@ foreach {side check} {max setup min hold} {
     set slack [get_property [lindex $paths 0] slack]
     if {![dict exists $signoff [list $check $name]]} {
       lappend rows [format "%-16s %-6s %-5s %8.3f %8s %8s" $name $direction $check $slack - -]
+      lappend unmatched "$name has no sign-off slack"
       continue
     }
     set reference [dict get $signoff [list $check $name]]
     set difference [expr {$slack - $reference}]
     lappend rows [format "%-16s %-6s %-5s %8.3f %8.3f %+8.3f" $name $direction $check $slack $reference $difference]
+    dict set timed $check $name 1
     incr compared
     if {abs($difference) > $tolerance} {
       incr beyond
+      lappend ports_beyond [format "%s beyond %.3f: %s %.3f, sign-off %.3f, difference %+.3f" \
+        $name $tolerance $view $slack $reference $difference]
     }
     if {$view_worst eq "" || $slack < [lindex $view_worst 1]} {
       set view_worst [list $name $slack]
@@ -162,13 +171,28 @@ foreach {side check} {max setup min hold} {
   if {$compared == 0} {
     flow_fail "no port's $check slack could be set beside sign-off's"
   }
+  dict for {key -} $signoff {
+    lassign $key kind name
+    if {$kind eq $check && ![dict exists $timed $check $name]} {
+      lappend unmatched "$name has a sign-off slack but no path through the $view"
+    }
+  }
   set difference [expr {[lindex $view_worst 1] - [lindex $signoff_worst 1]}]
   set pass [expr {abs($difference) <= $tolerance && ($view eq "abstract" || $beyond == 0)}]
+  if {$per_port && ($beyond > 0 || [llength $unmatched] > 0)} {
+    set pass 0
+  }
   lappend results [format "handoff %s %s %s %-5s worst %.3f at %s, sign-off %.3f at %s, difference %+.3f, limit %.3f" \
     $view $mode $corner $check [lindex $view_worst 1] [lindex $view_worst 0] [lindex $signoff_worst 1] [lindex $signoff_worst 0] \
     $difference $tolerance]
-  lappend results [format "handoff %s %s %s %-5s %d ports compared, %d beyond %.3f, largest %+.3f at %s %s" \
-    $view $mode $corner $check $compared $beyond $tolerance [lindex $apart 1] [lindex $apart 0] [expr {$pass ? "PASS" : "FAIL"}]]
+  if {$per_port} {
+    foreach line [concat $ports_beyond $unmatched] {
+      lappend results "handoff $view $mode $corner $check port $line"
+    }
+  }
+  lappend results [format "handoff %s %s %s %-5s %d ports compared, %d beyond %.3f%s, largest %+.3f at %s %s" \
+    $view $mode $corner $check $compared $beyond $tolerance [expr {$per_port ? " per port" : ""}] \
+    [lindex $apart 1] [lindex $apart 0] [expr {$pass ? "PASS" : "FAIL"}]]
 }
 
 # write the table
