@@ -305,13 +305,15 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v --out $(CI_DIR)/$(TOP).early
 	@echo "ci: PASS"
 
-# every level from the RTL to GDS, its sign-off and the project's own checks
-# Every step runs even after a failure, and the target fails at the end if any did.
-SIGNOFF_STEPS := strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
-  top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-channels top-channels-case \
-  top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
+# every level from the RTL to GDS, the ECO on the top, their sign-off and the project's own checks
+# Every step runs even after a failure, and the target fails at the end if any did. The hand-off
+# is release 1.1, built from the ECO: make signoff HANDOFF_RUN=name
+SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
+  top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
+  top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
-  hier-sim hier-sim-fails handoff handoff-check handoff-fails
+  hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails \
+  $(ECO_STEPS) handoff handoff-check handoff-fails handoff-ports handoff-ports-fails handoff-ports-compare
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))
@@ -323,6 +325,9 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# ECO 1 on the routed top
+include eco/eco.mk
 
 # hand-off to chip integration
 include flow/handoff.mk

@@ -27,3 +27,17 @@ rpo_top,setup_slack_ns,0.249666
 rpo_top,synth_cells,23835
 rpo_top,timed_endpoints,22556
 rpo_top,wire_length_um,3.19412e+06
+rpo_top-eco1,bench_frame_cycles,1088
+rpo_top-eco1,bench_solve_latency_cycles,1068
+rpo_top-eco1,cell_area_um2,576457
+rpo_top-eco1,core_area_um2,1.02138e+06
+rpo_top-eco1,die_area_um2,6.39346e+06
+rpo_top-eco1,excepted_endpoints,0
+rpo_top-eco1,exceptions,4
+rpo_top-eco1,hold_slack_ns,0.020902
+rpo_top-eco1,period_ns,7.407
+rpo_top-eco1,power_mw,163.754
+rpo_top-eco1,setup_slack_ns,0.247617
+rpo_top-eco1,synth_cells,23835
+rpo_top-eco1,timed_endpoints,22556
+rpo_top-eco1,wire_length_um,3.1952e+06

@@ -1,10 +1,11 @@
 include = "signoff/rpo_top.limits.toml"
 design = "designs/rpo_top.json"
 
+# the layout folder is final for release 1.0 and the ECO's own for an ECO
 [files]
 synth = "build/rpo_top/synth/rpo_top.v"
-def = "build/rpo_top/final/rpo_top.def"
-gds = "build/rpo_top/final/rpo_top.gds"
+def = "build/rpo_top/$layout/rpo_top.def"
+gds = "build/rpo_top/$layout/rpo_top.gds"
 
 [[mode]]
 name = "func"
