@@ -74,7 +74,7 @@ eco-check: scripts/check_eco.tcl
 eco-check-fails: scripts/check_eco.tcl
 	@mkdir -p $(ECO_CHECK_DIR)/case
 	@echo "check case: two bad inputs to the ECO check"
-	sed 's/"cells_added": \([0-9]*\)/"cells_added": 1\1/' $(ECO_SIGNOFF)/report.json > $(ECO_CHECK_DIR)/case/count.json
+	sed 's/"cells_added": \([0-9][0-9]*\)/"cells_added": 1\1/' $(ECO_SIGNOFF)/report.json > $(ECO_CHECK_DIR)/case/count.json
 	@if cmp -s $(ECO_CHECK_DIR)/case/count.json $(ECO_SIGNOFF)/report.json; then \
 	  echo "check case: FAIL the changed record equals the real one"; exit 1; fi
 	@for case in start:input_cap count:signoff_figures; do \
