@@ -102,6 +102,30 @@ ports on the east edge, all within the band's height. The scan ports are
 spread evenly among the others, so that each has a top flop of its own chain
 beside it (within 60 um, checked after detailed placement).
 
+Input registers and port buffers
+--------------------------------
+
+The front end registers the disparity stream once and sends each beat to all
+four partitions. The placer puts its input registers (``u_front_end.in_*``)
+where their fan-out is, near the middle of the band under the partitions'
+pixel pins: 38 of the 52 lie between x = 1,300 and 3,150 um, half of them
+east of x = 1,625 um. Only 14 stay within 300 um of the west edge. In release
+1.0 the pins of those far registers drove the whole 1.3 mm wire themselves,
+so 27 inputs presented 0.18 to 0.45 pF to the matcher's driver at the slow
+corner, and the top's timing views, which hold a port's wire as one load on
+the driver, differed from sign-off by up to 0.178 ns on those ports.
+
+Release 1.1 mends this with ECO 1 on the routed 1.0 database
+(``eco/eco1.tcl``). Each input above 20 fF at the slow corner, 36 in all,
+gets one buffer beside its pin, and the buffer drives the old wire. Each
+buffer is the smallest of ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps the
+slew at its loads within a tenth of the period at the slow corner, or the
+next size up where that size fits fill cells nearer the pin. It stands
+exactly on fill cells of its own width, so no other cell moves and no row
+keeps a gap. The buffers lie 24 to 72 um from their pins, and each input now
+presents its pin, a short wire and one buffer input. *Serandite-RPO
+integration guide* gives the figures of the release 1.1 run.
+
 Power grid
 ----------
 

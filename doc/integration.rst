@@ -77,6 +77,11 @@ input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
 Drive the inputs at least that strongly, or time them with the block's
 parasitics.
 
+These figures are release 1.0's. In the ECO 1 layout of release 1.1 (run
+eco1-1, not yet from a clean checkout) every input but ``clk`` presents 3.3
+to 18.1 fF at the slow corner, and through the views every port lies within
+10 ps of sign-off at every corner.
+
 Supply
 ------
 

@@ -1,6 +1,27 @@
 Serandite-RPO release notes
 ===========================
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 changes only the top's layout, by ECO 1 on the routed 1.0
+database: one buffer beside each input that presented more than 20 fF at
+the slow corner (36 inputs, ``runs/eco1-1.rst``). The RTL, constraints and
+the scripts that build 1.0 are unchanged, and make rebuilds 1.0's GDS byte
+for byte. ``make signoff`` now builds 1.0, then the ECO, its sign-off
+(``rpo_top-eco1``) and the checks it can move, and writes the hand-off from
+the ECO database, with release 1.1 and its run in the manifest:
+
+.. code-block:: text
+
+   make signoff HANDOFF_RUN=name
+
+The ECO passed sign-off in the working build folder (run eco1-1). A run
+from a clean checkout has not been made yet, so 1.1 is not released. Also
+new: the budget view stops on a clock report without its corner, the clock
+table gives flops, SRAM pins and partition clock ports rows of their own,
+and the whole-hierarchy failing case picks its gate by query.
+
 Release 1.0
 -----------
 
