@@ -224,6 +224,13 @@ HANDOFF_PORTS_CASE_RELEASE ?= 1.0
 HANDOFF_PORTS_CASE_VIEWS ?= $(TOP_DIR)/views
 HANDOFF_PORTS_CASE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_PORTS_CASE_FILES := $(addprefix $(HANDOFF_PORTS_CASE)/,$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib))
+# build release 1.0's views where the hand-off is another release's
+ifneq ($(abspath $(HANDOFF_PORTS_CASE_VIEWS)),$(abspath $(TOP_VIEWS)))
+$(addprefix $(HANDOFF_PORTS_CASE_VIEWS)/,$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)) &: \
+  $(HANDOFF_PORTS_CASE_SIGNOFF)/report.json flow/top/views.tcl
+	$(MAKE) --no-print-directory top-views HANDOFF_LAYOUT_DIR=$(TOP_DIR)/final \
+	  HANDOFF_TOP_SIGNOFF=$(HANDOFF_PORTS_CASE_SIGNOFF) TOP_VIEWS=$(HANDOFF_PORTS_CASE_VIEWS)
+endif
 $(HANDOFF_PORTS_CASE_FILES): $(HANDOFF_PORTS_CASE)/%: $(HANDOFF_PORTS_CASE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
