@@ -78,9 +78,11 @@ Drive the inputs at least that strongly, or time them with the block's
 parasitics.
 
 These figures are release 1.0's. In the ECO 1 layout of release 1.1 (run
-eco1-1, not yet from a clean checkout) every input but ``clk`` presents 3.3
-to 18.1 fF at the slow corner, and through the views every port lies within
-10 ps of sign-off at every corner.
+signoff-4) every input but ``clk`` presents 3.3 to 18.1 fF at the slow
+corner, and through the views every port lies within 20 ps of sign-off at
+slow, typical and fast (``make handoff-ports``), where 26 ports differed by
+more in 1.0. The hand-off of ``make signoff`` is built from the ECO layout,
+and its manifest names release 1.1 and its run.
 
 Supply
 ------

@@ -16,8 +16,21 @@ the ECO database, with release 1.1 and its run in the manifest:
 
    make signoff HANDOFF_RUN=name
 
-The ECO passed sign-off in the working build folder (run eco1-1). A run
-from a clean checkout has not been made yet, so 1.1 is not released. Also
+In run signoff-4 (``runs/signoff-4.rst``), from a clean checkout of 2ebaeee
+with the lock check, ``rpo_strip``, ``rpo_top`` and ``rpo_top-eco1`` gave
+SIGNOFF PASS, the 1.0 GDS came out byte for byte equal to signoff-3's, and
+every own step passed but the per-port failing case and its comparison,
+which lacked a rule in a clean build. Commit bf83eec mends that and both
+steps then passed in the same clone. Until one whole run on bf83eec passes,
+1.1 is not released.
+
+Listed misses of 1.1: those of 1.0 below, except the heavy inputs, the view
+differences, the budget view's fallback and the clock table's rows, which
+1.1 mends. The ECO layout was not run through the kit's extra DRC rules.
+
+To rebuild 1.0, check out 98fabfa and run ``make signoff``. To rebuild 1.1,
+run ``make signoff HANDOFF_RUN=name`` on the release commit; it builds 1.0's
+databases unchanged on the way. Also
 new: the budget view stops on a clock report without its corner, the clock
 table gives flops, SRAM pins and partition clock ports rows of their own,
 and the whole-hierarchy failing case picks its gate by query.

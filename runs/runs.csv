@@ -15,3 +15,6 @@ top-r16,2026-12-23,71b261c+local,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,
 signoff-3,2026-12-23,98fabfa,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
 signoff-3,2026-12-23,98fabfa,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96
 eco1-1,2026-12-23,e65149d,rpo_top,eco1,0.230,0.000,0.021,not run,0,576380.4,31543,93.97
+signoff-4,2026-12-23,2ebaeee,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
+signoff-4,2026-12-23,2ebaeee,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96
+signoff-4,2026-12-23,2ebaeee,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,31543,93.97
