@@ -119,20 +119,23 @@ handoff_file = $(if $(filter -,$(2)),,$(eval $(call handoff_copy,$(1),$(2),$(or 
 # The netlists are sign-off's exports, without fill and with the names that the parasitics use.
 handoff_layout = $(if $(filter $(TOP),$(1)),$(HANDOFF_LAYOUT_DIR),$(STRIP_DIR)/final)/$(1).gds
 handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_STRIP_SIGNOFF))
+# The top's steps carry the name of the layout they come from (final for 1.0, eco1 for the ECO).
+HANDOFF_TOP_LAYOUT = $(notdir $(HANDOFF_LAYOUT_DIR))
+handoff_step = $(if $(filter $(TOP),$(1)),$(1)-$(HANDOFF_TOP_LAYOUT),$(1))
 $(foreach level,$(STRIP) $(TOP),\
-  $(call handoff_file,$(level).gds,$(call handoff_layout,$(level)),$(level),gds,all,all,$(level)-gds,input:$(call handoff_signoff,$(level))/report.json,$(call handoff_signoff,$(level))/report.json)\
-  $(call handoff_file,$(level).v,$(call handoff_signoff,$(level))/layout/final.v,$(level),netlist,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
-  $(call handoff_file,$(level).pg.v,$(call handoff_signoff,$(level))/layout/final.pg.v,$(level),netlist_supplies,all,all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).gds,$(call handoff_layout,$(level)),$(level),gds,all,all,$(call handoff_step,$(level))-gds,input:$(call handoff_signoff,$(level))/report.json,$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).v,$(call handoff_signoff,$(level))/layout/final.v,$(level),netlist,all,all,$(call handoff_step,$(level))-signoff,run:$(call handoff_signoff,$(level))/report.json)\
+  $(call handoff_file,$(level).pg.v,$(call handoff_signoff,$(level))/layout/final.pg.v,$(level),netlist_supplies,all,all,$(call handoff_step,$(level))-signoff,run:$(call handoff_signoff,$(level))/report.json)\
   $(foreach corner,$(HANDOFF_CORNERS),\
-    $(call handoff_file,$(level)_$(handoff_spef_$(corner)).spef,$(call handoff_signoff,$(level))/parasitics/$(handoff_spef_$(corner)).spef,$(level),spef,$(corner),all,$(level)-signoff,run:$(call handoff_signoff,$(level))/report.json)))
+    $(call handoff_file,$(level)_$(handoff_spef_$(corner)).spef,$(call handoff_signoff,$(level))/parasitics/$(handoff_spef_$(corner)).spef,$(level),spef,$(corner),all,$(call handoff_step,$(level))-signoff,run:$(call handoff_signoff,$(level))/report.json)))
 
 # abstract and timing views
 # The partition's views are the ones that the top was signed off with.
 $(call handoff_file,$(STRIP).lef,$(STRIP_DIR)/views/$(STRIP).lef,$(STRIP),lef,all,all,strip-views,input:$(HANDOFF_TOP_RECORD),$(HANDOFF_TOP_RECORD))
-$(call handoff_file,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,$(TOP),lef,all,all,top-views,-)
+$(call handoff_file,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,$(TOP),lef,all,all,top-views-$(HANDOFF_TOP_LAYOUT),-)
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_file,$(STRIP)_$(corner).lib,$(STRIP_DIR)/views/$(STRIP)_$(corner).lib,$(STRIP),liberty,$(corner),func,strip-views,input:$(HANDOFF_TOP_RECORD),$(HANDOFF_TOP_RECORD))\
-  $(call handoff_file,$(TOP)_$(corner).lib,$(TOP_VIEWS)/$(TOP)_$(corner).lib,$(TOP),liberty,$(corner),func,top-views,-))
+  $(call handoff_file,$(TOP)_$(corner).lib,$(TOP_VIEWS)/$(TOP)_$(corner).lib,$(TOP),liberty,$(corner),func,top-views-$(HANDOFF_TOP_LAYOUT),-))
 
 # constraints, budgets and clock table
 # The budget views are the ones that the top was laid out with.
@@ -142,7 +145,7 @@ $(call handoff_file,$(STRIP).budgets.tcl,-,$(STRIP),budgets,all,all,handoff,-)
 $(foreach kind,ideal built,$(foreach corner,slow fast,\
   $(call handoff_file,budget/$(kind)/$(STRIP)_$(corner).lib,$(TOP_BUDGET)/$(kind)/$(STRIP)_$(corner).lib,$(STRIP),budget_view_$(kind),$(corner),func,top-budget-views,-,$(HANDOFF_TOP_RECORD))))
 $(foreach corner,slow fast,\
-  $(call handoff_file,clock_$(corner).rpt,$(HANDOFF_CLOCKS)/clock_$(corner).rpt,$(TOP),clock_table,$(corner),func,top-clock-table,-))
+  $(call handoff_file,clock_$(corner).rpt,$(HANDOFF_CLOCKS)/clock_$(corner).rpt,$(TOP),clock_table,$(corner),func,top-clock-table-$(HANDOFF_TOP_LAYOUT),-))
 $(call handoff_file,$(TOP).chains.rpt,$(HANDOFF_CHAINS),$(TOP),scan_chains,all,shift,scan-shift-top,-)
 $(call handoff_file,$(STRIP).chains.rpt,$(HANDOFF_STRIP_CHAINS),$(STRIP),scan_chains,all,shift,scan-shift-top,-)
 

@@ -211,7 +211,9 @@ def write_manifest(args):
                 fail(f"{entry['file']} comes from a layout whose sign-off gave {record.get('verdict')} ({record_path})")
             if use == "input" and digest not in record.get("inputs", {}).values():
                 fail(f"{entry['file']} is not the file that sign-off passed ({record_path})")
-            run = f"{run} (sign-off {record.get('version', '')} {record.get('verdict')})"
+            if not record.get("name"):
+                fail(f"the sign-off record {record_path} names no configuration")
+            run = f"{run} (sign-off {record['name']} {record.get('version', '')} {record.get('verdict')})"
         made = os.path.getmtime(entry["source"] if entry["source"] != "-" else path)
         rows.append({
             "file": entry["file"], "level": entry["level"], "kind": entry["kind"],
