@@ -124,6 +124,35 @@ eco-four-state:
 eco-hier-sim:
 	$(eco_make) hier-sim HIER_TOP_NETLIST=$(ECO_DIR)/$(TOP).v VERIF_DIR=$(ECO_TESTS)
 
-.PHONY: eco-hold-share eco-budgets eco-channels eco-flat eco-chains eco-scan-shift eco-four-state eco-hier-sim
+# the kit's antenna deck made stricter, on the ECO layout's merged GDS
+# The kit's deck counts any diffusion on a net as a diode, so a gate
+# whose driver joins it only through a higher metal passes it. The stricter copy is made at
+# run time in the build folder. Its failing case is a gate under a Metal1 plate whose diffusion
+# joins through Metal2 only: the stricter copy must mark it and the kit's deck must pass it.
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= $(PNR_THREADS)
+# $(call antenna_run,DECK,GDS,TOPCELL,NAME)
+antenna_run = $(KLAYOUT) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR)/$(4).lyrdb) \
+  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(4).log 2>&1 || { tail -20 $(ANTENNA_DIR)/$(4).log; exit 1; }
+$(ANTENNA_DIR)/strict.drc: scripts/antenna_deck.py $(ANTENNA_KIT_DECK)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/antenna_deck.py strict $(ANTENNA_KIT_DECK) $@
+eco-antenna-strict: $(ANTENNA_DIR)/strict.drc $(ECO_DIR)/$(TOP).gds
+	@echo "antenna: stricter deck on $(ECO_DIR)/$(TOP).gds"
+	@rm -f $(ANTENNA_DIR)/$(ECO).lyrdb $(ANTENNA_DIR)/$(ECO).log
+	$(call antenna_run,$<,$(ECO_DIR)/$(TOP).gds,$(TOP),$(ECO))
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(ECO).lyrdb $(ANTENNA_DIR)/$(ECO).log --none
+antenna-strict-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_diffusion_above.py
+	@rm -f $(ANTENNA_DIR)/case*
+	$(KLAYOUT) -b -r tests/cases/antenna_diffusion_above.py -rd out=$(abspath $(ANTENNA_DIR)/case.gds)
+	$(call antenna_run,$<,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict)
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_strict.lyrdb $(ANTENNA_DIR)/case_strict.log --some
+	$(call antenna_run,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit)
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_kit.lyrdb $(ANTENNA_DIR)/case_kit.log --none
+	@echo "antenna case: the stricter deck marks the gate that the kit's deck passes, as it must"
+
+.PHONY: eco-hold-share eco-budgets eco-channels eco-flat eco-chains eco-scan-shift eco-four-state eco-hier-sim \
+  eco-antenna-strict antenna-strict-fails
 ECO_STEPS := eco eco-gds eco-signoff eco-check eco-check-fails eco-flat eco-hold-share eco-budgets eco-channels \
-  eco-chains eco-scan-shift eco-four-state eco-hier-sim
+  eco-chains eco-scan-shift eco-four-state eco-hier-sim eco-antenna-strict antenna-strict-fails
