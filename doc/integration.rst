@@ -9,12 +9,15 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-The figures on this page come from run signoff-3, unless another run is
-named. In that run ``make signoff`` built both levels on commit 98fabfa in a
-clean clone, passed both through sign-off, and assembled and checked the
-hand-off (*Hand-off to chip integration (handoff-2)*). A figure marked
-*estimate* rests on the block's abstract timing views and not on its
-layout. The corners are those of sign-off:
+This guide describes release 1.1, whose block is the layout of ECO 1: the
+routed block of release 1.0 with one buffer added beside each heavy input
+(section *Outline and orientation*). The figures on this page come from run
+signoff-6, unless another run is named. In that run ``make signoff`` built
+both levels and the ECO on commit 93efee3 in a clean clone, passed the
+partition, the 1.0 top and the ECO layout through sign-off, and assembled
+and checked the hand-off from the ECO layout (*Release 1.1 run
+(signoff-6)*). A figure marked *estimate* rests on the block's abstract
+timing views and not on its layout. The corners are those of sign-off:
 
 ============ ===================== ==============================
 Corner       Cells and parasitics  SRAM models
@@ -36,6 +39,13 @@ lower left corner). As drawn (R0), the four partitions, each
 across the northern part. The block's own logic fills a band along the south
 edge, with the two store SRAMs in the east half of the band. Only R0 was
 timed and checked, and the figures below hold for it.
+
+ECO 1 changed nothing of this: it placed 36 buffers on free sites of the
+band's west end, 24 to 72 um from the west pins they serve, and rerouted the
+72 nets of those ports and their buffers; the router also touched the
+wires of 25 neighbouring nets. The outline, the pins, every other cell and
+the clock tree are those of release 1.0, as sign-off's frozen check
+found.
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -66,23 +76,20 @@ south  Metal4   x = 1,847.52 um      ``clk``
 The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
 
-The input capacitance depends on how far the port's wire runs into the band
-(slow timing view, estimate). Of the 76 inputs other than ``clk``, 36
-present 3.2 to 6.0 fF, among them every ``scan_in``, ``rst_n`` and
-``prof_ready``, and 13 present 8.9 to 33.6 fF. The other 27 present 0.18 to
-0.45 pF, and 26 of them exceed 0.2 pF, up to 0.447 pF on ``disp_data[9]``:
-21 bits of ``disp_data``, ``disp_cfg``, ``disp_valid``, ``disp_sof``,
-``disp_eol`` and ``test_mode``. Sign-off assumes ``sg13g2_buf_4`` on every
-input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
-Drive the inputs at least that strongly, or time them with the block's
-parasitics.
-
-These figures are release 1.0's. In the ECO 1 layout of release 1.1 (run
-signoff-4) every input but ``clk`` presents 3.3 to 18.1 fF at the slow
-corner, and through the views every port lies within 20 ps of sign-off at
-slow, typical and fast (``make handoff-ports``), where 26 ports differed by
-more in 1.0. The hand-off of ``make signoff`` is built from the ECO layout,
-and its manifest names release 1.1 and its run.
+Every input other than ``clk`` presents at most 20 fF at the slow corner.
+In the slow timing view the 76 inputs present 3.3 to 18.1 fF, the largest
+on ``disp_data[0]``, and 35 of them, among them every ``scan_in``,
+``rst_n`` and ``prof_ready``, present at most 6 fF; in the fast view they
+present 3.4 to 15.0 fF. The ECO's own check, on the layout's parasitics at
+the slow corner, gives 3.28 to 18.13 fF. The 36 inputs that presented
+more than 20 fF in release 1.0 (30 bits of ``disp_data``, ``disp_valid``,
+``disp_sof``, ``disp_eol``, ``disp_cfg``, ``scan_en`` and ``test_mode``)
+each drive one buffer beside the pin, and the buffer drives the wire into
+the band (*Serandite-RPO top-level floorplan*). In
+release 1.0, 26 of these inputs presented over 0.2 pF, up to 0.447 pF on
+``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every input and
+``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output. Drive the
+inputs at least that strongly.
 
 Supply
 ------
@@ -108,8 +115,10 @@ between the partitions run on up to the partitions' north edge.
 
 With the supply held at these pins, sign-off measured a static drop of
 0.275% (3.30 mV) in the top's grid and 0.078% (0.94 mV) in the partition's,
-at its workload power of 163.6 mW in functional mode at the typical corner,
-of which 126.3 mW are in the partitions and the store SRAMs.
+at its workload power of 163.8 mW in functional mode at the typical corner,
+of which 126.3 mW are in the partitions and the store SRAMs. The ECO's
+buffers added 0.2 mW to release 1.0's 163.6 mW and left the drop as it
+was.
 *Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
 levels. Sign-off holds every strap at the supply over its whole length, so
 the drop along the straps from your connections is yours to count.
@@ -128,15 +137,23 @@ parasitics. Its arrivals from the ``clk`` pin are, in ns:
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock pins, first cell, early        0.599-0.684     0.277-0.339
-partition clock pins, first cell, late         0.662-0.756     0.306-0.375
+partition clock ports, first cell, early       0.599-0.684     0.277-0.339
+partition clock ports, first cell, late        0.662-0.756     0.306-0.375
 store SRAM clock pins, late                    1.701, 1.693    0.736, 0.730
 partition SRAM clock pins, late                1.578-1.771     0.686-0.851
-top registers, midway between early and late   1.613-1.957     0.696-0.882
-partition registers, midway                    1.503-1.790     0.653-0.845
+top flops (5,184), midway                      1.733-1.957     0.739-0.882
+partition flops (2,989 each), midway           1.553-1.790     0.676-0.845
+store SRAM clock pins, midway                  1.613-1.620     0.696-0.701
+partition SRAM clock pins, midway              1.503-1.686     0.653-0.810
 insertion, latest arrival at any sink          2.055           0.926
-spread over registers and SRAM pins            0.454           0.228
+spread over flops and SRAM pins                0.454           0.228
 ============================================== =============== ===============
+
+A midway row gives the least and the most of the sinks' arrivals taken
+midway between early and late. The ECO left the tree as it was, and every
+arrival equals release 1.0's.
+Release 1.0's guide counted the SRAM clock pins among the registers; they
+now have rows of their own.
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
@@ -191,8 +208,8 @@ in sign-off, in func mode:
 Corner Input setup               Input hold                Output setup, hold
 ====== ========================= ========================= =========================
 slow   0.280 ns (``prof_ready``) 0.189 ns (``scan_in``)    2.295 ns, 0.474 ns
-typ    1.422 ns (``prof_ready``) 0.135 ns (``scan_in``)    2.758 ns, 0.258 ns
-fast   2.051 ns (``prof_ready``) 0.096 ns (``scan_in``)    3.015 ns, 0.144 ns
+typ    1.422 ns (``prof_ready``) 0.136 ns (``scan_in``)    2.758 ns, 0.258 ns
+fast   2.051 ns (``prof_ready``) 0.098 ns (``scan_in``)    3.015 ns, 0.144 ns
 ====== ========================= ========================= =========================
 
 Reset
@@ -244,10 +261,14 @@ capture.
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off into ``build/handoff``. Its
-``manifest.csv`` lists every file with its level, kind, corner and mode,
-the step and sign-off run that made it, the file's date, the commit of the
-tree that assembled the hand-off and the file's SHA-256.
+``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.1 into
+``build/handoff``, from the ECO layout; ``make signoff`` passes the run's
+name on. Its ``manifest.csv`` lists every file with its level, kind, corner
+and mode, the step and sign-off run that made it, the file's date, the
+release and the run that made the release, the commit of the tree that
+assembled the hand-off and the file's SHA-256. The top's files come from
+the ECO layout and its sign-off (``rpo_top-eco1``); the partition's files
+and budgets are release 1.0's, which the ECO did not touch.
 
 ============================================ ================ ===========================================
 File                                         Corner, mode     Use
@@ -264,8 +285,7 @@ File                                         Corner, mode     Use
 ``rpo_top.chains.rpt``                       shift            scan chains of the top, naming the
                                                               partition chains
 ``rpo_strip.chains.rpt``                     shift            the partition's four chains
-``rpo_strip.gds``, ``.lef``, ``.v``,         as for the top   the partition, for hierarchical checks
-``.pg.v``, ``_*.lib``, ``_*.spef``
+``rpo_strip.*`` (GDS, LEF, .v, .lib, .spef)  as for the top   the partition, for hierarchical checks
 ``rpo_strip.budgets.tcl``                    func, shift      the partition's port budgets by pin group
                                                               (3.7 ns on every group), for a flow that
                                                               rebuilds the top
@@ -285,7 +305,8 @@ What was checked
 written, or if a file does not pass its check:
 
 - every GDS and partition view is the file that sign-off passed, by its
-  SHA-256 in sign-off's record, and both levels' sign-off gave PASS;
+  SHA-256 in sign-off's record, and the partition's and the ECO layout's
+  sign-off gave PASS;
 - the LEF of each level has the same signal pins and directions as its three
   timing views, ``VDD`` and ``VSS`` pins on its top layer and obstructions on
   every metal layer;
@@ -300,12 +321,16 @@ slack within 1 ps in both modes at all three corners. Through
 ``rpo_top.lef`` and the timing views alone, as you would load them, the
 block's worst boundary slack came within 8 ps of sign-off's at every corner
 (estimate). For example, ``prof_ready`` setup at slow gave 0.288 ns through
-the views against 0.280 ns in sign-off, and ``scan_in[19]`` hold 0.181 ns
-against 0.189 ns. Single ports with a long wire inside the block differ by
-more, 26 of 174 by more than 20 ps at slow and up to 0.178 ns on
-``disp_data[9]``, because the views hold that wire as a lumped load on your
-driver. Time those ports with the block's SPEF where their margin matters.
-``make handoff-fails`` shows that each of these checks refuses a bad input.
+the views against 0.280 ns in sign-off, and ``scan_in[12]`` hold 0.181 ns
+against 0.189 ns. ``make handoff-ports`` compares every port alone, setup
+and hold, at the three corners: none of the 174 differs from sign-off by
+more than 20 ps, and the largest difference is 11 ps (``prof_data`` bits,
+setup at slow). Release 1.0's views, checked the same way, had 26 ports
+beyond 20 ps at slow (setup and hold) and 25 and 22 at fast, up to
+0.178 ns on ``disp_data[9]``, because they held each long input wire as a
+lumped load on your driver; ``make handoff-ports-compare`` lists both per
+port. ``make handoff-fails`` and ``make handoff-ports-fails`` show that
+these checks refuse a bad input.
 
 What was not checked
 --------------------
@@ -316,3 +341,6 @@ What was not checked
 - The power and leakage data of the timing views.
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
+- The kit's density rules, which were not run on the block's GDS. Its
+  extra DRC rules and a stricter copy of its antenna deck found no marker
+  in the ECO layout (*Serandite-RPO release notes*, release 1.1).

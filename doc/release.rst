@@ -1,39 +1,91 @@
 Serandite-RPO release notes
 ===========================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 changes only the top's layout, by ECO 1 on the routed 1.0
-database: one buffer beside each input that presented more than 20 fF at
-the slow corner (36 inputs, ``runs/eco1-1.rst``). The RTL, constraints and
-the scripts that build 1.0 are unchanged, and make rebuilds 1.0's GDS byte
-for byte. ``make signoff`` now builds 1.0, then the ECO, its sign-off
-(``rpo_top-eco1``) and the checks it can move, and writes the hand-off from
-the ECO database, with release 1.1 and its run in the manifest:
+Release 1.1 is commit 93efee3. It changes only the top's layout, by ECO 1
+on the routed 1.0 database (run record *ECO 1 on the routed top
+(eco1-1)*): one buffer beside each input that presented more than 20 fF at
+the slow corner, 36 inputs in all. The RTL, the constraints, the testbench
+and the scripts that build 1.0's databases are unchanged, the partition is untouched, and
+make rebuilds 1.0's GDS of both levels byte for byte on the way.
+
+``make signoff HANDOFF_RUN=signoff-6`` from a clean checkout of 93efee3
+with an empty build folder, beside the locked limits so that sign-off's
+lock check ran, passed (run record *Release 1.1 run (signoff-6)*): SIGNOFF
+PASS at ``rpo_strip`` (30 checks), ``rpo_top`` (31) and ``rpo_top-eco1``
+(32), and every own step of the project.
+
+What changed
+~~~~~~~~~~~~
+
+- ECO 1 (``eco/eco1.tcl``, run by ``make eco``) on a copy of the routed
+  top: each buffer stands exactly on fill cells of its width, 24 to 72 um
+  from its pin, with no other cell moved; only the changed nets were routed
+  again, with no router or antenna violation. The ECO layout is extracted,
+  timed and streamed as the final stage is.
+- Its sign-off, ``rpo_top-eco1``, with the locked limits of the top and a
+  frozen table on the 1.0 layout that keeps ports, pins, pin order,
+  outline, logic, placement and clock tree: 36 cells added, none removed,
+  resized or moved, 97 nets rerouted.
+- Every input but ``clk`` presents 3.3 to 18.1 fF at the slow corner, where
+  26 presented over 0.2 pF. Through the top's LEF and timing views every
+  port lies within 20 ps of sign-off at slow, typical and fast, where 26
+  ports differed by more, up to 0.178 ns. Setup slack at the top went from
+  +0.250 to +0.248 ns; hold stayed at +0.021 ns.
+- ``make signoff`` runs the own checks that the layout change can move on
+  the ECO layout too: flat timing in both modes at both corners, the clock
+  table, the hold-buffer share, budgets in all four placements, channels,
+  chains, scan shift, four-state and the whole-hierarchy simulation.
+- The hand-off is built from the ECO layout, and its manifest names release
+  1.1 and its run. The partition's files and budgets are 1.0's.
+- ``make signoff`` also runs a stricter copy of the kit's antenna deck on
+  the ECO layout's merged GDS (``eco-antenna-strict``): a gate whose net
+  reaches diffusion only through a higher metal no longer counts as
+  protected. Its failing case is a layout that the kit's deck passes and
+  the stricter copy marks.
+- The manifest names the layout in the top's steps (``rpo_top-eco1-gds``,
+  ``top-views-eco1``) and the sign-off configuration that passed each
+  signed file.
+- The top's budget view stops on a partition clock report without its
+  corner, the clock table gives flops, SRAM clock pins and partition clock
+  ports rows of their own, and the whole-hierarchy failing case picks its
+  gate by query in the fan-in of a partition output register that the
+  workload loads.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Those of release 1.0 below, except the heavy inputs, the view
+differences, the budget view's fallback and the clock table's rows, which
+1.1 mends. The kit's extra DRC rules ran once on the ECO layout's GDS, on
+their own (``signoff/rpo_top.eco1-extra.toml``, ``--only drc``), and passed:
+862 rules, no marker, in 24 minutes, with the partitions and the kit's
+SRAMs as black boxes, as at 1.0 (run record *Release 1.1 candidate run
+(signoff-5)*). That GDS (SHA-256 ``3931c036...``) is the one the release
+run made. The kit's density rules were not run. The stricter antenna deck
+ran on the ECO layout only, not on release 1.0's. The top's and the ECO's
+make rules, the hand-off's and the own checks' follow file dates rather
+than content, as in 1.0, so a fresh checkout beside an old build folder
+reruns them.
+
+Rebuilding
+~~~~~~~~~~
 
 .. code-block:: text
 
+   git checkout 93efee3
    make signoff HANDOFF_RUN=name
 
-In run signoff-4 (``runs/signoff-4.rst``), from a clean checkout of 2ebaeee
-with the lock check, ``rpo_strip``, ``rpo_top`` and ``rpo_top-eco1`` gave
-SIGNOFF PASS, the 1.0 GDS came out byte for byte equal to signoff-3's, and
-every own step passed but the per-port failing case and its comparison,
-which lacked a rule in a clean build. Commit bf83eec mends that and both
-steps then passed in the same clone. Until one whole run on bf83eec passes,
-1.1 is not released.
+This builds 1.0's databases unchanged, then the ECO, and writes hand-off
+1.1 with ``name`` as its run. To rebuild release 1.0 and its hand-off, check
+out 98fabfa and run ``make signoff``. The kit's extra DRC rules on the ECO
+layout run on their own:
 
-Listed misses of 1.1: those of 1.0 below, except the heavy inputs, the view
-differences, the budget view's fallback and the clock table's rows, which
-1.1 mends. The ECO layout was not run through the kit's extra DRC rules.
+.. code-block:: text
 
-To rebuild 1.0, check out 98fabfa and run ``make signoff``. To rebuild 1.1,
-run ``make signoff HANDOFF_RUN=name`` on the release commit; it builds 1.0's
-databases unchanged on the way. Also
-new: the budget view stops on a clock report without its corner, the clock
-table gives flops, SRAM pins and partition clock ports rows of their own,
-and the whole-hierarchy failing case picks its gate by query.
+   signoff run signoff/rpo_top.eco1-extra.toml --only drc --out build/signoff/rpo_top-eco1-extra
 
 Release 1.0
 -----------
@@ -42,7 +94,7 @@ Release 1.0 is commit 98fabfa. It is the first release of Serandite-RPO, the
 road-profile optimizer, as one hard block ``rpo_top`` on IHP SG13G2 at
 135 MHz, with four instances of the hardened partition ``rpo_strip`` and 18
 SRAMs. ``make signoff`` from a clean checkout with an empty build folder
-passed on it (run signoff-3, ``runs/signoff-3.rst``): SIGNOFF PASS at both
+passed on it (run record *Release sign-off (signoff-3)*): SIGNOFF PASS at both
 levels and every own check of the project.
 
 Contents
