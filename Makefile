@@ -63,8 +63,7 @@ help:
 # content stamps
 # Rules depend on the stamps of their inputs, which are rewritten only when an input's content changes.
 # A touched file, or a stage that gives the same result again, then reruns nothing after it.
-STAMP_DIR := $(BUILD)/stamps
-stamped = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+# STAMP_DIR and stamped are set in the top's makefile, which is read first.
 .PHONY: FORCE
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)

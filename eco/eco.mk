@@ -12,33 +12,33 @@ ECO_SCRIPTS := eco/$(ECO).tcl $(TOP_FLOW)
 .PHONY: eco eco-gds eco-signoff eco-check eco-check-fails
 
 # copy the routed 1.0 database
-$(ECO_START)/$(TOP).odb: $(TOP_DIR)/final/$(TOP).odb
+$(ECO_START)/$(TOP).odb: $(call stamped,$(TOP_DIR)/final/$(TOP).odb)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_DIR)/final/$(TOP).odb $@
 
 # buffer the ports and reroute the changed nets
-$(ECO_DIR)/$(TOP).odb: $(ECO_START)/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow.spef $(ECO_SCRIPTS) $(TOP_SDC) $(TOP_STRIP_LEF)
+$(ECO_DIR)/$(TOP).odb: $(call stamped,$(ECO_START)/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow.spef $(ECO_SCRIPTS) $(TOP_SDC) $(TOP_STRIP_LEF))
 	@mkdir -p $(@D)
 	@echo "eco: $(TOP) $(ECO)"
-	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_SPEF) $(TOP_LIBS) \
+	FLOW_IN=$(ECO_START)/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_SPEF) $(TOP_LIBS) \
 	$(call pnr_run,eco/$(ECO).tcl,$(@D)/$(ECO).log)
 	@grep -h '^flow: [0-9]* buffers' $(@D)/$(ECO).log
 $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v: $(ECO_DIR)/$(TOP).odb ;
 
 # extract, time and stream the changed layout as the final stage does
-$(ECO_SPEF)/$(TOP)_slow.spef: $(ECO_DIR)/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF)
+$(ECO_SPEF)/$(TOP)_slow.spef: $(call stamped,$(ECO_DIR)/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF))
 	@mkdir -p $(@D)
 	@echo "extraction: $(TOP) $(ECO)"
-	FLOW_LEVEL=top FLOW_DEF=$< FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	FLOW_LEVEL=top FLOW_DEF=$(ECO_DIR)/$(TOP).def FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 $(ECO_SPEF)/$(TOP)_typ.spef $(ECO_SPEF)/$(TOP)_fast.spef: $(ECO_SPEF)/$(TOP)_slow.spef ;
 
-$(ECO_DIR)/timing.rpt: $(ECO_DIR)/$(TOP).odb $(ECO_SPEF)/$(TOP)_slow.spef flow/top/final_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(call top_budget_libs,built)
+$(ECO_DIR)/timing.rpt: $(call stamped,$(ECO_DIR)/$(TOP).odb $(ECO_SPEF)/$(TOP)_slow.spef flow/top/final_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(call top_budget_libs,built))
 	@echo "timing: $(TOP) $(ECO)"
 	FLOW_IN=$(ECO_DIR)/$(TOP).odb FLOW_OUT=$(ECO_DIR) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(ECO_SPEF) $(call top_budget_views,built) \
 	$(call pnr_run,flow/top/final_timing.tcl,$(ECO_DIR)/final_timing.log)
 
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).def $(TOP_STRIP_GDS) flow/common/stream_gds.py
+$(ECO_DIR)/$(TOP).gds: $(call stamped,$(ECO_DIR)/$(TOP).def $(TOP_STRIP_GDS) flow/common/stream_gds.py)
 	@echo "gds: $(TOP) $(ECO)"
 	FLOW_DEF=$(ECO_DIR)/$(TOP).def FLOW_GDS=$@ \
 	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \

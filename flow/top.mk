@@ -6,6 +6,12 @@
 BUILD ?= build
 PYTHON ?= python3
 
+# content stamps: a rule that lists $(call stamped,FILES) reruns when the content of a file
+# changes, not its date, so that a fresh checkout beside a build folder rebuilds nothing
+# that is current. The main file holds the stamps' own rule.
+STAMP_DIR := $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
 # top sources
 TOP := rpo_top
 TOP_DESIGN := designs/$(TOP).json
@@ -31,9 +37,9 @@ TOP_LIBS = FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_LIBS_SLOW="$(call top_libs,S
 TOP_STRIP_CLOCKS ?= $(BUILD)/rpo_strip/final/clock.rpt
 TOP_BUDGET := $(TOP_DIR)/budget
 define top_budget
-$(TOP_BUDGET)/$(1)/rpo_strip_$(2).lib: $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib flow/top/budget_view.tcl flow/top/settings.tcl $(TOP_STRIP_CLOCKS)
+$(TOP_BUDGET)/$(1)/rpo_strip_$(2).lib: $(call stamped,$(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib flow/top/budget_view.tcl flow/top/settings.tcl $(TOP_STRIP_CLOCKS))
 	@mkdir -p $$(@D)
-	tclsh flow/top/budget_view.tcl $$< $$@ $(2) $(TOP_STRIP_CLOCKS) $(1)
+	tclsh flow/top/budget_view.tcl $(TOP_STRIP_VIEWS)/rpo_strip_$(2).lib $$@ $(2) $(TOP_STRIP_CLOCKS) $(1)
 endef
 $(foreach kind,ideal built,$(foreach corner,slow fast,$(eval $(call top_budget,$(kind),$(corner)))))
 top_budget_libs = $(foreach corner,slow fast,$(TOP_BUDGET)/$(1)/rpo_strip_$(corner).lib)
@@ -74,7 +80,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean
 
 # synthesis, the partition a black box
-$(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(TOP_DIR)/synth/$(TOP).v: $(call stamped,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D)
 	@echo "synthesis: $(TOP)"
 	DESIGN_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) \
@@ -90,17 +96,17 @@ top-synth: $(TOP_DIR)/synth/$(TOP).v
 TOP_STRIP_DEF ?= $(BUILD)/rpo_strip/final/rpo_strip.def
 TOP_STRIP_CHAINS := $(TOP_DIR)/strip_chains.rpt
 TOP_CHAIN_SCRIPTS := scripts/check_chains.tcl flow/top/chains.tcl flow/top/settings.tcl
-$(TOP_STRIP_CHAINS): $(TOP_STRIP_DEF) $(TOP_CHAIN_SCRIPTS)
+$(TOP_STRIP_CHAINS): $(call stamped,$(TOP_STRIP_DEF) $(TOP_CHAIN_SCRIPTS))
 	@mkdir -p $(@D)
 	@echo "scan: chain lengths of $(TOP_STRIP_DEF)"
-	FLOW_DEF=$< FLOW_REPORT=$@ $(call pnr_run,scripts/check_chains.tcl,$(TOP_DIR)/strip_chains.log)
-$(TOP_DIR)/scan_stitch/$(TOP).odb: $(TOP_STRIP_CHAINS) flow/top/chains.tcl
+	FLOW_DEF=$(TOP_STRIP_DEF) FLOW_REPORT=$@ $(call pnr_run,scripts/check_chains.tcl,$(TOP_DIR)/strip_chains.log)
+$(TOP_DIR)/scan_stitch/$(TOP).odb: $(call stamped,$(TOP_STRIP_CHAINS) flow/top/chains.tcl)
 $(TOP_DIR)/scan_stitch/$(TOP).odb: export FLOW_STRIP_CHAINS := $(TOP_STRIP_CHAINS)
 
 # layout stages, each from the checkpoint before it
 # $(call top_stage,STAGE,INPUT,BUDGET)
 define top_stage
-$(TOP_DIR)/$(1)/$(TOP).odb: $(2) flow/top/$(1).tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,$(3))
+$(TOP_DIR)/$(1)/$(TOP).odb: $(call stamped,$(2) flow/top/$(1).tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,$(3)))
 	@mkdir -p $$(@D)
 	@echo "layout: $(TOP) $(1)"
 	FLOW_IN=$(2) FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_SDC) $$(call top_budget_views,$(3)) \
@@ -131,7 +137,7 @@ top-final: $(TOP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them
 TOP_SPEF := $(TOP_DIR)/extract
-$(TOP_SPEF)/$(TOP)_slow.spef: $(TOP_DIR)/final/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF)
+$(TOP_SPEF)/$(TOP)_slow.spef: $(call stamped,$(TOP_DIR)/final/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF))
 	@mkdir -p $(@D)
 	@echo "extraction: $(TOP)"
 	FLOW_LEVEL=top FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -139,7 +145,7 @@ $(TOP_SPEF)/$(TOP)_slow.spef: $(TOP_DIR)/final/$(TOP).def flow/common/extract.tc
 $(TOP_SPEF)/$(TOP)_typ.spef $(TOP_SPEF)/$(TOP)_fast.spef: $(TOP_SPEF)/$(TOP)_slow.spef ;
 
 # timing of the final layout on the extracted wires
-$(TOP_DIR)/final/timing.rpt: $(TOP_DIR)/final/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow.spef flow/top/final_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(call top_budget_libs,built)
+$(TOP_DIR)/final/timing.rpt: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow.spef flow/top/final_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(call top_budget_libs,built))
 	@echo "timing: $(TOP) final"
 	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_SPEF) $(call top_budget_views,built) \
 	$(call pnr_run,flow/top/final_timing.tcl,$(@D)/final_timing.log)
@@ -147,7 +153,7 @@ $(TOP_DIR)/final/timing.rpt: $(TOP_DIR)/final/$(TOP).odb $(TOP_SPEF)/$(TOP)_slow
 # GDS of the final layout, cells, store banks and partitions drawn from their GDS
 # The paths are absolute, because the stream reader takes relative ones from the DEF's folder.
 TOP_STRIP_GDS ?= $(BUILD)/rpo_strip/final/rpo_strip.gds
-$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py
+$(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py)
 	@echo "gds: $(TOP)"
 	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_GDS=$@ \
 	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \

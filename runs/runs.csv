@@ -24,3 +24,4 @@ signoff-5,2026-12-23,bf78236,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,3
 signoff-6,2026-12-23,93efee3,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,22843,52.05
 signoff-6,2026-12-23,93efee3,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96
 signoff-6,2026-12-23,93efee3,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,31543,93.97
+stamp-1,2026-12-23,93efee3+local,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,31543,93.97
