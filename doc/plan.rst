@@ -148,6 +148,8 @@ down pass      partition the vertical recursion, rows 0 to 255, as rows arrive;
                          writes C and Ldown of each row as one word
 up pass        partition after the frame, reads rows 255 to 0, runs the
                          recursion, and sends V on ``vsum_``
+recursion step partition the five stages of the vertical recursion, shared by
+                         the down and up passes
 lateral stage  top       both lateral recursions, T, minimum, subbin offset and
                          confidence
 profile store  top       two banks, ping-pong
@@ -168,6 +170,64 @@ separate steps of four stages, as first planned, came to about 50,000 cells
 in a trial synthesis, twice the top's own size. The shared step needs
 ``vsum_`` beats at least four cycles apart, which the partitions guarantee
 and an assertion in the lateral stage checks.
+
+Shared recursion step
+~~~~~~~~~~~~~~~~~~~~~
+
+Both vertical passes run on one recursion step, ``u_step`` in the
+partition. A row takes five register stages of the step, one cycle each.
+The down pass starts its rows on phase 3 of the slot counter and the up pass
+on phase 0, so stage n of a down-pass row falls on phase (n + 2) mod 4 and
+stage n of an up-pass row on phase (n + 3) mod 4. The two passes never claim
+one stage in the same cycle.
+
+===== ============================== ====== ====== ==========================
+Stage Work                           Down   Up     Result registers
+===== ============================== ====== ====== ==========================
+1     align the previous row         3      0      aligned terms (shared)
+2     cap at m' + P2                 0      1      capped terms (shared)
+3     add the cost, subtract m'      1      2      L of the pass
+4     neighbour terms, group minima  2      3      neighbour terms of the
+                                                   pass, group minima (shared)
+5     row minimum, P2 ceilings       3      0      m' and ceilings of the pass
+===== ============================== ====== ====== ==========================
+
+A register that only the next stage reads, in the next cycle, is shared by
+the passes. A register that carries one row to the next is kept per pass,
+because the down pass starts a row only when one has arrived, so its row
+state must hold across any gap while the up pass runs. Each pass also keeps
+its own stage valids, its own first-row flag and its own penalties. The down
+pass uses the configuration's active set, which after a start of frame is
+already the next frame's, and the up pass the set that it took when its
+frame completed. Each stage takes its inputs (the pass's L, neighbour terms,
+alignment shift, costs, minimum, ceilings and penalties) from the down pass
+when the down pass's valid for that stage is set, and from the up pass
+otherwise.
+
+An abort clears the down pass's valids only. The frame before a dropped
+frame is solved as usual, so its up pass continues through the abort.
+
+The step's stage registers and the row state of both passes are clocked
+through a gate of their own that either pass opens (a start, a valid of any
+stage, or reset), because the up pass's gate is closed while no up pass
+runs. Every load of these registers happens under one of those conditions.
+The control that is loaded on other events (the up pass's penalty snapshot
+at frame completion, the frame's address order, and the first-row marks that
+follow from the row number or from the start of the up pass) stays in each
+pass on the clock that it has today. Assertions in the step, which run in
+every testbench run, check that no stage is claimed by both passes in one
+cycle and that, outside reset, every up-pass valid follows the previous
+stage's valid of the cycle before and the first stage's valid follows the up
+pass's row start, so that an abort never changes one.
+
+A trial synthesis of one step alone at W = 12, built for area, gives 6,534
+cells, 574 of them registers. The down pass's copy is smaller, because it
+has no combined output. Sharing removes one copy of the
+five stages' logic and of about 270 stage registers, and adds about 600
+two-way selects. The estimated net saving is 4,000 cells in each partition,
+16,000 in the design. The latency and every port's timing are unchanged,
+because each pass's rows go through the same stages on the same phases as
+before.
 
 Slot counter
 ~~~~~~~~~~~~
@@ -269,8 +329,8 @@ partition and four at the top. Chains 0 to 15 run through the partitions
 (strip s owns chains 4s to 4s + 3), 16 to 19 through the top. Every scan port
 has a top-level flop beside it, in its chain. Clock gates are
 ``sg13g2_slgcp_1`` behind the wrapper ``rpo_clock_gate``, with the test
-enable on ``scan_en``, on the vote bins, the up pass, the lateral stage and
-the configuration registers.
+enable on ``scan_en``, on the vote bins, the up pass, the recursion step,
+the lateral stage and the configuration registers.
 
 Floorplan
 ---------
@@ -307,33 +367,41 @@ Size and outline
 
 The first estimate of 17,000 cells in each partition and 14,000 in the top,
 82,000 in all, did not hold. At a window of 12, the smallest the design
-allows, the partition places 21,696 cells and the top 28,891, and after the
-clock trees and repair they hold 22,843 and 31,507, 122,879 in the design
-(runs strip-r3 and top-r16). The syntheses in *Window sizing at the
-first synthesis* give the reason. The partition's recursion steps, whose
-alignment shifters grow with the window, and the top's lateral stage are
-larger than estimated.
+allows, release 1.1 placed 22,843 cells in each partition and 31,543 in the
+top after the clock trees and repair, 122,915 in the design (runs strip-r3
+and top-r16). The syntheses in *Window sizing at the first synthesis* give
+the reason. The partition's two recursion steps, whose alignment shifters
+grow with the window, and the top's lateral stage are larger than estimated.
 
-The partition's core holds its placed cells and its banks at 52%. The
-clock tree and the repairs after placement add to the cells, so the outline
-is drawn for the cells as they will be routed:
+Release 1.2 takes out what the function does not need. The two passes share
+one recursion step (see `Shared recursion step`_), and the tied pins of each
+SRAM share tie cells in groups of up to eight neighbouring pins, where the
+repair gave every pin a cell of its own (632 cells in each partition and 316
+in the top in 1.1).
+
+The partition's width is fixed by its bank column. The gaps beside the
+column carry the upper banks' beats and must be at least 120 um wide, so the
+partition is at least 596.48 + 2 x 120 = 836.48 um wide, 836.64 um on the
+site grid. Its core holds the placed cells and the banks at 52%, so a
+partition with fewer cells grows shorter:
 
 .. code-block:: text
 
-   synthesized cells                              294,626 um2
-   scan swap (2,989 flops)                         43,386 um2
-   growth through routing (10.4%, run strip-r1)    35,153 um2
-   four 256x48 banks                              283,400 um2
+   core height = ((placed area) x (1 + growth through routing) + 283,400 um2)
+                 / 0.52 / 828.96 um
 
-   core = (373,165 + 283,400) / 0.52 = 1,262,625 um2
+The row of four partitions with channels of 20.16 um and edges of 10.08 um
+is then 3,427.20 um wide, and the 2:1 die 3,427.20 x 1,713.60 um
+(5.87 mm2). The die cannot be smaller without a narrower bank column. The
+top's band takes the height that the partitions leave, and the die grows
+only if that is less than the band needs.
 
-The core's width makes the row of four partitions, with channels of 20.16 um
-and edges of 10.08 um, span a 2:1 die above the top's band of 291.06 um (see
-*Serandite-RPO top-level floorplan*). The partition is then 873.12 x
-1,466.64 um (1.28 mm2, against a goal of at most 1.3 mm2), with a core of
-865.44 x 1,459.08 um and 138 um of logic beside the bank column. Routed, it
-is at 52.05% (run strip-r3). The die is 3,575.88 x 1,787.94 um, 6.39 mm2
-against a goal of at most 6.5 mm2.
+Before the change, an estimate from a trial synthesis of the step puts the
+partition's synthesized and scan-swapped cells near 279,000 um2. With 9%
+growth through routing the partition is then about 836.64 x 1,371 um
+(1.15 mm2), and the band about 313 um high, above the 301 um that the top's
+1.1 cells need. The figures reached are in *Serandite-RPO release notes*,
+section *Release 1.2*.
 
 Power
 -----
