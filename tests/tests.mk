@@ -17,7 +17,8 @@ VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
   core_behavioral_bm_bist.v 256x48_c2_bm_bist.v 256x64_c2_bm_bist.v)
 
 .PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails \
-  four-state-netlist four-state-netlist-fails output-checks output-checks-fails hier-sim hier-sim-fails
+  four-state-netlist four-state-netlist-fails output-checks output-checks-fails hier-sim hier-sim-fails \
+  lockstep lockstep-fails
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -179,3 +180,65 @@ four-state-netlist-fails: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOU
 	  echo "four-state: the cut netlist fails ($$(grep -m1 'unknown control output' $(FOUR_STATE_NETLIST_BAD)/run.log)), as it must"; \
 	else \
 	  echo "four-state: FAIL the cut netlist passed (exit $$status)"; exit 1; fi
+
+# lockstep simulation of the RTL beside release 1.1, at the top and at the partition
+# The bench instantiates rpo11_top and rpo11_strip, so the prefix is fixed.
+LOCKSTEP_RELEASE ?= 93efee3
+LOCKSTEP_PREFIX := rpo11_
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_UNKNOWN_SEEDS ?= 2 7
+LOCKSTEP_WINDOW_RUNS ?= 9:13 10:16
+LOCKSTEP_FRAMES ?= 40
+LOCKSTEP_TIMEOUT_S ?= 300
+LOCKSTEP_RUN ?= tools/sim/lockstep.sh
+LOCKSTEP_BENCH := tests/lockstep_tb.sv
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_SOURCES := $(LOCKSTEP_BENCH) tests/lockstep.sh tests/lockstep_release.py $(LOCKSTEP_RUN)
+lockstep_release = $(PYTHON) tests/lockstep_release.py --commit $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) --out $(1)
+lockstep_run = SIM=$(SIM) LOCKSTEP_RUN=$(LOCKSTEP_RUN) LOCKSTEP_THREADS=$(VERIF_THREADS) \
+  LOCKSTEP_TIMEOUT_S=$(LOCKSTEP_TIMEOUT_S) LOCKSTEP_SEEDS="$(2)" LOCKSTEP_UNKNOWN_SEEDS="$(LOCKSTEP_UNKNOWN_SEEDS)" \
+  LOCKSTEP_WINDOW_RUNS="$(6)" LOCKSTEP_FRAMES=$(3) tests/lockstep.sh $(1) $(4) $(LOCKSTEP_DIR)/release/files.f -- $(LOCKSTEP_BENCH) $(5)
+
+lockstep: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
+	@echo "lockstep: the RTL beside release 1.1 ($(LOCKSTEP_RELEASE)), seeds $(LOCKSTEP_SEEDS), window runs $(LOCKSTEP_WINDOW_RUNS)"
+	@$(call lockstep_release,$(LOCKSTEP_DIR)/release)
+	@$(call lockstep_run,$(LOCKSTEP_DIR)/run,$(LOCKSTEP_SEEDS),$(LOCKSTEP_FRAMES),rtl,$(VERIF_RTL),$(LOCKSTEP_WINDOW_RUNS))
+
+# the lockstep test must fail on RTL copies with stat_done and with the partition's vsum_ bus one cycle late
+LOCKSTEP_BAD := $(BUILD)/lockstep_bad
+LOCKSTEP_BAD_SEED ?= 1
+LOCKSTEP_BAD_FRAMES ?= 2
+lockstep-fails: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
+	@echo "lockstep: the test on RTL copies with one extra register on stat_done and on the partition's vsum_ bus"
+	@$(call lockstep_release,$(LOCKSTEP_DIR)/release)
+	@rm -rf $(LOCKSTEP_BAD)/stat_done $(LOCKSTEP_BAD)/vsum
+	@mkdir -p $(LOCKSTEP_BAD)/stat_done $(LOCKSTEP_BAD)/vsum
+	cp rtl/*.v rtl/*.vh $(LOCKSTEP_BAD)/stat_done/
+	cp rtl/*.v rtl/*.vh $(LOCKSTEP_BAD)/vsum/
+	sed -i -e 's/^\( *\)reg \[1:0\] unsolved;/&\n\1reg       done_late;/' \
+	  -e "s/frame_done <= 1'b0;/&\n            done_late  <= 1'b0;/" \
+	  -e 's/frame_done <= last_write;/done_late  <= last_write;\n            frame_done <= done_late;/' \
+	  $(LOCKSTEP_BAD)/stat_done/rpo_store.v
+	sed -i -e 's/^\( *\.vsum_[a-z]* *\)(vsum_\([a-z]*\))/\1(early_vsum_\2)/' \
+	  -e '/^    \/\/ Up pass$$/i\    wire                       early_vsum_valid;\n    wire [7:0]                 early_vsum_row;\n    wire [7:0]                 early_vsum_base;\n    wire                       early_vsum_novote;\n    wire [11*`RPO_WINDOW-1:0]  early_vsum_cost;\n    reg  [11*`RPO_WINDOW+17:0] late_vsum;\n\n    always @(posedge clk or negedge reset_n) begin\n        if (!reset_n) late_vsum <= 0;\n        else late_vsum <= {early_vsum_valid, early_vsum_row, early_vsum_base, early_vsum_novote, early_vsum_cost};\n    end\n\n    assign {vsum_valid, vsum_row, vsum_base, vsum_novote, vsum_cost} = late_vsum;\n' \
+	  $(LOCKSTEP_BAD)/vsum/rpo_strip.v
+	@if [ $$(grep -c 'done_late' $(LOCKSTEP_BAD)/stat_done/rpo_store.v) -ne 4 ] \
+	  || grep -q 'frame_done <= last_write;' $(LOCKSTEP_BAD)/stat_done/rpo_store.v; then \
+	  echo "lockstep: FAIL the sed did not put a register on stat_done"; exit 1; fi
+	@if [ $$(grep -c '(early_vsum_[a-z]*)' $(LOCKSTEP_BAD)/vsum/rpo_strip.v) -ne 5 ] \
+	  || ! grep -q 'late_vsum <= {early_vsum_valid' $(LOCKSTEP_BAD)/vsum/rpo_strip.v; then \
+	  echo "lockstep: FAIL the sed did not put a register on the vsum_ bus"; exit 1; fi
+	@for case in stat_done:rpo_store.v:rpo_top:stat_done vsum:rpo_strip.v:rpo_strip:vsum_valid; do \
+	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; rest=$${rest#*:}; level=$${rest%%:*}; port=$${rest#*:}; \
+	  if cmp -s rtl/$$file $(LOCKSTEP_BAD)/$$name/$$file; then \
+	    echo "lockstep: FAIL the $$name copy of $$file equals the RTL"; exit 1; fi; \
+	  $(call lockstep_run,$(LOCKSTEP_BAD)/$$name/run,$(LOCKSTEP_BAD_SEED),$(LOCKSTEP_BAD_FRAMES),$(LOCKSTEP_BAD)/$$name,$(patsubst rtl/%,$(LOCKSTEP_BAD)/$$name/%,$(VERIF_RTL))) \
+	    > $(LOCKSTEP_BAD)/$$name.log 2>&1; \
+	  status=$$?; \
+	  expect="first mismatch $$level $$port at cycle [0-9]*: current 0, release 1.1 1"; \
+	  if [ $$status -eq 1 ] && grep -q "^lockstep: FAIL in seeds.*$$expect" $(LOCKSTEP_BAD)/$$name.log; then \
+	    echo "lockstep: the $$name copy fails ($$(grep -m1 -o "$$expect" $(LOCKSTEP_BAD)/$$name.log)), as it must"; \
+	  else \
+	    tail -n 3 $(LOCKSTEP_BAD)/$$name.log; \
+	    echo "lockstep: FAIL the $$name copy did not fail on $$level $$port (exit $$status)"; exit 1; fi; \
+	done
