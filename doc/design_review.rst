@@ -146,3 +146,83 @@ run that shows the case.
        size; the banks become 256x48.
      - The window sizing record in ``runs/``; every bench run at the built
        window.
+
+Release 1.2 changes
+-------------------
+
+The changes of release 1.2 (a recursion step shared by both vertical passes,
+shared tie cells at the SRAMs, and a partition as wide as its bank column)
+were written into the plan first and read by two reviewers who had only the
+requirements and the plan. One worked the shared step through cycle by cycle
+and the other the outlines and sizes. The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - The step's gate opens only on a start, a stage valid or reset. A
+       penalty snapshot taken at frame completion, or a first-row mark set
+       by an abort, is lost while no row is in the step (rows of 64 beats,
+       a frame completing 50 cycles after its last row left stage 5).
+     - serious
+     - Only the shared stage registers, which load on a start or a valid,
+       are behind the step's gate. Each pass keeps its row state, valids,
+       penalty snapshot, address order and first-row marks on its own clock.
+     - The bench and the lockstep test (rows of 4 to 24 beats and single
+       rows of about 1,030, packets at frame boundaries); the step's
+       assertions.
+   * - B2
+     - The 1.1 outline was derived from 1.1's cells, so with the step shared
+       the partition would sit near 47% against 52%.
+     - serious
+     - The partition's width comes from the bank column and its height from
+       the 52% rule on the new cells; the band and die follow.
+     - The floorplan check on the routed partition in the release run.
+   * - B3
+     - The up-pass valid assertion fires when a reset clears the valids in
+       mid-row, which the reset tests of the specification do.
+     - minor
+     - The assertion holds outside reset only, and the first stage's valid
+       follows the up pass's row start.
+     - The bench's ``reset`` run.
+   * - B4
+     - The clock-gating list in *Clocking, reset and test* left out the
+       step's gate.
+     - minor
+     - The gate is listed.
+     - The plan.
+   * - B5
+     - With the partition at a fixed width, a partition larger than planned
+       makes the die grow at 2:1 beside an unused width, past 1.1's die.
+     - serious
+     - None in this release: the bank column and the partition's width stay,
+       and the plan states the case. The reached size leaves the band above
+       its need.
+     - The top's floorplan step, which reports the band's need against the
+       band, in the release run.
+   * - B6
+     - The band's height in the plan omitted the edges, the halo and row
+       rounding, and the band's need was a height measured on 1.1's wider die.
+     - minor
+     - The plan gives the vertical stack, and the floorplan derives the
+       band's need as an area over the band's width.
+     - The top's floorplan step in the release run.
+   * - B7
+     - The 52% holds only as routed; after global placement the partition is
+       near 50%.
+     - minor
+     - The plan says that 52% is the routed figure.
+     - The floorplan check of the routed partition.
+   * - B8
+     - The top's tie-cell count was given as 316, where its two 64-bit store
+       SRAMs have 3 x 64 + 14 = 206 tied pins each, 412 in all, and groups
+       must hold pins of one value.
+     - minor
+     - The plan counts 412 and groups pins of one value.
+     - The detailed-placement log of the top in the release run.

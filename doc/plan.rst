@@ -207,14 +207,14 @@ otherwise.
 An abort clears the down pass's valids only. The frame before a dropped
 frame is solved as usual, so its up pass continues through the abort.
 
-The step's stage registers and the row state of both passes are clocked
-through a gate of their own that either pass opens (a start, a valid of any
-stage, or reset), because the up pass's gate is closed while no up pass
-runs. Every load of these registers happens under one of those conditions.
-The control that is loaded on other events (the up pass's penalty snapshot
-at frame completion, the frame's address order, and the first-row marks that
-follow from the row number or from the start of the up pass) stays in each
-pass on the clock that it has today. Assertions in the step, which run in
+The step's shared registers are clocked through a gate of their own that
+either pass opens (a start, a valid of any stage, or reset), because the up
+pass's gate is closed while no up pass runs. Every load of these registers
+happens under one of those conditions. Each pass keeps its row state, its
+valids and the control that is loaded on other events (the up pass's penalty
+snapshot at frame completion, the frame's address order, and the first-row
+marks) on the clock that it has today, the down pass on the free clock and
+the up pass behind its own gate. Assertions in the step, which run in
 every testbench run, check that no stage is claimed by both passes in one
 cycle and that, outside reset, every up-pass valid follows the previous
 stage's valid of the cycle before and the first stage's valid follows the up
@@ -375,9 +375,12 @@ grow with the window, and the top's lateral stage are larger than estimated.
 
 Release 1.2 takes out what the function does not need. The two passes share
 one recursion step (see `Shared recursion step`_), and the tied pins of each
-SRAM share tie cells in groups of up to eight neighbouring pins, where the
-repair gave every pin a cell of its own (632 cells in each partition and 316
-in the top in 1.1).
+SRAM share tie cells in groups of up to eight neighbouring pins of one value,
+where the repair gave every pin a cell of its own. A macro with a word of N
+bits has 3N + 14 tied pins (``A_DLY``, ``A_BM`` high, the BIST inputs low), so
+the groups take 21 cells at a 48-bit bank in place of 158, and 27 at a 64-bit
+store SRAM in place of 206. In 1.1 that was 632 cells in each partition and
+412 in the top.
 
 The partition's width is fixed by its bank column. The gaps beside the
 column carry the upper banks' beats and must be at least 120 um wide, so the
@@ -390,11 +393,18 @@ partition with fewer cells grows shorter:
    core height = ((placed area) x (1 + growth through routing) + 283,400 um2)
                  / 0.52 / 828.96 um
 
-The row of four partitions with channels of 20.16 um and edges of 10.08 um
-is then 3,427.20 um wide, and the 2:1 die 3,427.20 x 1,713.60 um
-(5.87 mm2). The die cannot be smaller without a narrower bank column. The
-top's band takes the height that the partitions leave, and the die grows
-only if that is less than the band needs.
+The 52% holds as routed, so the partition is at about 50% after global
+placement. The row of four partitions with channels of 20.16 um and edges of
+10.08 um is then 3,427.20 um wide, and the 2:1 die 3,427.20 x 1,713.60 um
+(5.87 mm2). The die cannot be smaller without a narrower bank column. From
+the north, the die holds an edge of 11.34 um, the partitions, a halo of
+7.56 um and the top's band, which ends at a south edge of 11.34 um. The band
+takes the height that the partitions leave, and it must hold the top's
+placed cells at 60% beside the store SRAMs over the band's width. If it
+cannot, the die grows at 2:1 with the partitions at their least width,
+which leaves die width unused beside the row. A wider and shorter partition
+would waste less in that case, but this release keeps the bank column and
+the partition's width as they are.
 
 Before the change, an estimate from a trial synthesis of the step puts the
 partition's synthesized and scan-swapped cells near 279,000 um2. With 9%

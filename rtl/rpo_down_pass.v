@@ -7,23 +7,35 @@ module rpo_down_pass #(
     parameter BANK_BITS = (WINDOW == 12) ? 48 : 64,
     parameter BEAT      = BANK_BITS / 4
 ) (
-    input  wire                  clk,
-    input  wire                  rst_n,
-    input  wire                  abort,
-    input  wire [1:0]            phase,
-    input  wire                  row_valid,
-    input  wire [7:0]            row_number,
-    input  wire [5:0]            row_shift,
-    input  wire                  row_novote,
-    input  wire [WINDOW*6-1:0]   cost,
-    input  wire [7:0]            small_penalty,
-    input  wire [7:0]            large_penalty,
-    output wire                  take,
-    output wire [4*BEAT-1:0]     write_beat,
-    output wire                  write_request,
-    output reg  [7:0]            write_address,
-    output reg                   frame_done,
-    output reg                   order
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire                     abort,
+    input  wire [1:0]               phase,
+    input  wire                     row_valid,
+    input  wire [7:0]               row_number,
+    input  wire                     row_novote,
+    input  wire [WINDOW*6-1:0]      cost,
+    input  wire [WINDOW*9-1:0]      path_sum,
+    input  wire [(WINDOW+2)*10-1:0] side_next,
+    input  wire [8:0]               minimum_next,
+    input  wire [39:0]              group_ceiling_next,
+    input  wire [3:0]               group_least_next,
+    output wire                     take,
+    output wire [4*BEAT-1:0]        write_beat,
+    output wire                     write_request,
+    output reg  [7:0]               write_address,
+    output reg                      frame_done,
+    output reg                      order,
+    output wire                     first,
+    output reg                      aligned_valid,
+    output reg                      sum_valid,
+    output reg                      tail_valid,
+    output reg                      minimum_valid,
+    output reg  [WINDOW*9-1:0]      path,
+    output reg  [(WINDOW+2)*10-1:0] side,
+    output reg  [8:0]               minimum,
+    output reg  [39:0]              group_ceiling,
+    output reg  [3:0]               group_least
 );
 
     localparam WORD_BITS = 4 * BANK_BITS;
@@ -35,8 +47,6 @@ module rpo_down_pass #(
     reg                  sending_full;
     reg                  sending_last;
 
-    wire [WINDOW*9-1:0]  path_sum;
-    wire                 sum_valid;
     wire [WORD_BITS-1:0] word;
 
     genvar index;
@@ -64,33 +74,52 @@ module rpo_down_pass #(
         end
     end
 
-    // Run the recursion down the frame
-    // verilator lint_off PINCONNECTEMPTY
-    rpo_path_step #(
-        .COUNT         (WINDOW),
-        .COST_WIDTH    (6),
-        .PATH_WIDTH    (9),
-        .PENALTY_WIDTH (8),
-        .SHIFT_WIDTH   (6),
-        .OTHER_WIDTH   (9)
-    ) u_step (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .clear         (abort),
-        .start         (issue),
-        .first         (row_number == 8'd0),
-        .shift         (row_shift),
-        .small_penalty (small_penalty),
-        .large_penalty (large_penalty),
-        .cost          (cost),
-        .other         ({(WINDOW*9){1'b0}}),
-        .path_sum      (path_sum),
-        .combined      (),
-        .sum_valid     (sum_valid),
-        .path          (),
-        .busy          ()
-    );
-    // verilator lint_on PINCONNECTEMPTY
+    // Run the recursion down the frame on the shared step
+    assign first = row_number == 8'd0;
+
+    // Track the stages
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aligned_valid <= 1'b0;
+            sum_valid     <= 1'b0;
+            tail_valid    <= 1'b0;
+            minimum_valid <= 1'b0;
+        end else begin
+            aligned_valid <= issue;
+            sum_valid     <= aligned_valid & ~abort;
+            tail_valid    <= sum_valid & ~abort;
+            minimum_valid <= tail_valid & ~abort;
+        end
+    end
+
+    // Keep the row state for the next row
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path <= {(WINDOW*9){1'b0}};
+        end else if (sum_valid) begin
+            path <= path_sum;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            side <= {((WINDOW+2)*10){1'b0}};
+        end else if (tail_valid) begin
+            side <= side_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            minimum       <= 9'd0;
+            group_ceiling <= 40'd0;
+            group_least   <= 4'd1;
+        end else if (minimum_valid) begin
+            minimum       <= minimum_next;
+            group_ceiling <= group_ceiling_next;
+            group_least   <= group_least_next;
+        end
+    end
 
     // Pack cost and path cost of each candidate, with the no-vote mark in bit 15
     generate

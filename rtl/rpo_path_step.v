@@ -1,4 +1,4 @@
-// Path cost recursion step
+// Shared path cost recursion step
 
 module rpo_path_step #(
     parameter COUNT         = 16,
@@ -10,19 +10,44 @@ module rpo_path_step #(
 ) (
     input  wire                                 clk,
     input  wire                                 rst_n,
-    input  wire                                 clear,
-    input  wire                                 start,
-    input  wire                                 first,
-    input  wire [SHIFT_WIDTH-1:0]               shift,
-    input  wire [PENALTY_WIDTH-1:0]             small_penalty,
-    input  wire [PENALTY_WIDTH-1:0]             large_penalty,
-    input  wire [COUNT*COST_WIDTH-1:0]          cost,
-    input  wire [COUNT*OTHER_WIDTH-1:0]         other,
+    input  wire                                 test_enable,
+    input  wire                                 down_start,
+    input  wire                                 down_first,
+    input  wire [SHIFT_WIDTH-1:0]               down_shift,
+    input  wire [PENALTY_WIDTH-1:0]             down_small_penalty,
+    input  wire [PENALTY_WIDTH-1:0]             down_large_penalty,
+    input  wire [COUNT*COST_WIDTH-1:0]          down_cost,
+    input  wire                                 down_aligned_valid,
+    input  wire                                 down_sum_valid,
+    input  wire                                 down_tail_valid,
+    input  wire                                 down_minimum_valid,
+    input  wire [COUNT*PATH_WIDTH-1:0]          down_path,
+    input  wire [(COUNT+2)*(PATH_WIDTH+1)-1:0]  down_side,
+    input  wire [PATH_WIDTH-1:0]                down_minimum,
+    input  wire [4*(PATH_WIDTH+1)-1:0]          down_group_ceiling,
+    input  wire [3:0]                           down_group_least,
+    input  wire                                 up_start,
+    input  wire                                 up_first,
+    input  wire [SHIFT_WIDTH-1:0]               up_shift,
+    input  wire [PENALTY_WIDTH-1:0]             up_small_penalty,
+    input  wire [PENALTY_WIDTH-1:0]             up_large_penalty,
+    input  wire [COUNT*COST_WIDTH-1:0]          up_cost,
+    input  wire [COUNT*OTHER_WIDTH-1:0]         up_other,
+    input  wire                                 up_aligned_valid,
+    input  wire                                 up_sum_valid,
+    input  wire                                 up_tail_valid,
+    input  wire                                 up_minimum_valid,
+    input  wire [COUNT*PATH_WIDTH-1:0]          up_path,
+    input  wire [(COUNT+2)*(PATH_WIDTH+1)-1:0]  up_side,
+    input  wire [PATH_WIDTH-1:0]                up_minimum,
+    input  wire [4*(PATH_WIDTH+1)-1:0]          up_group_ceiling,
+    input  wire [3:0]                           up_group_least,
     output wire [COUNT*PATH_WIDTH-1:0]          path_sum,
     output wire [COUNT*(OTHER_WIDTH+1)-1:0]     combined,
-    output reg                                  sum_valid,
-    output reg  [COUNT*PATH_WIDTH-1:0]          path,
-    output wire                                 busy
+    output wire [(COUNT+2)*(PATH_WIDTH+1)-1:0]  side_next,
+    output wire [PATH_WIDTH-1:0]                minimum_next,
+    output wire [4*(PATH_WIDTH+1)-1:0]          group_ceiling_next,
+    output wire [3:0]                           group_least_next
 );
 
     // Terms carry one more bit than the path cost, so that the cap m' + P2 and the fill fit.
@@ -35,35 +60,53 @@ module rpo_path_step #(
 
     reg [COUNT*AW-1:0]          aligned;
     reg                         aligned_first;
-    reg                         aligned_valid;
     reg [COUNT*AW-1:0]          capped;
     reg                         capped_first;
-    reg [SPAN*AW-1:0]           side;
     reg [GROUPS*PATH_WIDTH-1:0] group_minimum;
-    reg                         tail_valid;
-    reg                         minimum_valid;
-    reg [PATH_WIDTH-1:0]        minimum;
-    reg [4*AW-1:0]              group_ceiling;
-    reg [3:0]                   group_least;
 
+    wire                        step_clk;
     wire [SPAN*AW-1:0]          term;
     wire [EXTENDED*AW-1:0]      spread [0:SHIFT_WIDTH];
     wire [AW-1:0]               ceiling;
     wire [COUNT*AW-1:0]         capped_next;
-    wire [SPAN*AW-1:0]          side_next;
     wire [GROUPS*PATH_WIDTH-1:0] group_next;
-    wire [PATH_WIDTH-1:0]       minimum_next;
 
     genvar index;
     genvar level;
 
+    // Run the clock for a row of either pass and while in reset.
+    // The reset term lets a simulator that only reacts to edges reset these flops from any start state.
+    wire down_busy = down_start | down_aligned_valid | down_sum_valid | down_tail_valid | down_minimum_valid;
+    wire up_busy   = up_start | up_aligned_valid | up_sum_valid | up_tail_valid | up_minimum_valid;
+
+    rpo_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (down_busy | up_busy | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (step_clk)
+    );
+
+    // Select each stage's inputs, from the down pass while its row holds the stage.
+    // The passes start their rows on different slot phases, so their rows never meet in a stage.
+    wire [COUNT*PATH_WIDTH-1:0] align_path      = down_start ? down_path : up_path;
+    wire [SPAN*AW-1:0]          align_side      = down_start ? down_side : up_side;
+    wire [SHIFT_WIDTH-1:0]      align_shift     = down_start ? down_shift : up_shift;
+    wire                        align_first     = down_start ? down_first : up_first;
+    wire [4*AW-1:0]             cap_ceiling     = down_aligned_valid ? down_group_ceiling : up_group_ceiling;
+    wire [3:0]                  cap_least       = down_aligned_valid ? down_group_least : up_group_least;
+    wire [COUNT*COST_WIDTH-1:0] sum_cost        = down_sum_valid ? down_cost : up_cost;
+    wire [PATH_WIDTH-1:0]       sum_minimum     = down_sum_valid ? down_minimum : up_minimum;
+    wire [COUNT*PATH_WIDTH-1:0] tail_path       = down_tail_valid ? down_path : up_path;
+    wire [PENALTY_WIDTH-1:0]    side_penalty    = down_tail_valid ? down_small_penalty : up_small_penalty;
+    wire [PENALTY_WIDTH-1:0]    ceiling_penalty = down_minimum_valid ? down_large_penalty : up_large_penalty;
+
     // Take the least of L'(j) and its neighbour term, for j = -1 .. COUNT (stage 1)
     generate
         for (index = 0; index < SPAN; index = index + 1) begin : g_term
-            wire [AW-1:0] near = side[index*AW +: AW];
+            wire [AW-1:0] near = align_side[index*AW +: AW];
 
             if (index >= 1 && index <= COUNT) begin : g_centre
-                wire [AW-1:0] centre = {1'b0, path[(index-1)*PATH_WIDTH +: PATH_WIDTH]};
+                wire [AW-1:0] centre = {1'b0, align_path[(index-1)*PATH_WIDTH +: PATH_WIDTH]};
                 assign term[index*AW +: AW] = (centre <= near) ? centre : near;
             end else begin : g_edge
                 assign term[index*AW +: AW] = near;
@@ -79,18 +122,18 @@ module rpo_path_step #(
             localparam STEP = 1 << level;
             if (STEP < EXTENDED) begin : g_part
                 wire [EXTENDED*AW-1:0] moved = {{(STEP*AW){1'b1}}, spread[level][EXTENDED*AW-1:STEP*AW]};
-                assign spread[level+1] = shift[level] ? moved : spread[level];
+                assign spread[level+1] = align_shift[level] ? moved : spread[level];
             end else begin : g_full
-                assign spread[level+1] = shift[level] ? {(EXTENDED*AW){1'b1}} : spread[level];
+                assign spread[level+1] = align_shift[level] ? {(EXTENDED*AW){1'b1}} : spread[level];
             end
         end
     endgenerate
 
     // Cap at m' + P2, the sum of the least group (stage 2)
-    assign ceiling = ({AW{group_least[0]}} & group_ceiling[0 +: AW])
-                   | ({AW{group_least[1]}} & group_ceiling[AW +: AW])
-                   | ({AW{group_least[2]}} & group_ceiling[2*AW +: AW])
-                   | ({AW{group_least[3]}} & group_ceiling[3*AW +: AW]);
+    assign ceiling = ({AW{cap_least[0]}} & cap_ceiling[0 +: AW])
+                   | ({AW{cap_least[1]}} & cap_ceiling[AW +: AW])
+                   | ({AW{cap_least[2]}} & cap_ceiling[2*AW +: AW])
+                   | ({AW{cap_least[3]}} & cap_ceiling[3*AW +: AW]);
 
     generate
         for (index = 0; index < COUNT; index = index + 1) begin : g_cap
@@ -105,10 +148,10 @@ module rpo_path_step #(
     generate
         for (index = 0; index < COUNT; index = index + 1) begin : g_sum
             wire [AW-1:0]         smooth        = capped[index*AW +: AW];
-            wire [PATH_WIDTH-1:0] cost_wide     = {{(PATH_WIDTH-COST_WIDTH){1'b0}}, cost[index*COST_WIDTH +: COST_WIDTH]};
-            wire [PATH_WIDTH-1:0] path_open     = cost_wide + smooth[PATH_WIDTH-1:0] - minimum;
-            wire [CW-1:0]         other_wide    = {1'b0, other[index*OTHER_WIDTH +: OTHER_WIDTH]};
-            wire [CW-1:0]         minimum_other = {{(CW-PATH_WIDTH){1'b0}}, minimum};
+            wire [PATH_WIDTH-1:0] cost_wide     = {{(PATH_WIDTH-COST_WIDTH){1'b0}}, sum_cost[index*COST_WIDTH +: COST_WIDTH]};
+            wire [PATH_WIDTH-1:0] path_open     = cost_wide + smooth[PATH_WIDTH-1:0] - sum_minimum;
+            wire [CW-1:0]         other_wide    = {1'b0, up_other[index*OTHER_WIDTH +: OTHER_WIDTH]};
+            wire [CW-1:0]         minimum_other = {{(CW-PATH_WIDTH){1'b0}}, sum_minimum};
             wire [CW-1:0]         other_open    = other_wide + smooth[CW-1:0] - minimum_other;
             assign path_sum[index*PATH_WIDTH +: PATH_WIDTH] = capped_first ? cost_wide : path_open;
             assign combined[index*CW +: CW]                 = capped_first ? other_wide : other_open;
@@ -121,16 +164,16 @@ module rpo_path_step #(
             wire [AW-1:0] near;
 
             if (index >= 2 && index < COUNT) begin : g_both
-                wire [AW-1:0] low  = {1'b0, path[(index-2)*PATH_WIDTH +: PATH_WIDTH]};
-                wire [AW-1:0] high = {1'b0, path[index*PATH_WIDTH +: PATH_WIDTH]};
+                wire [AW-1:0] low  = {1'b0, tail_path[(index-2)*PATH_WIDTH +: PATH_WIDTH]};
+                wire [AW-1:0] high = {1'b0, tail_path[index*PATH_WIDTH +: PATH_WIDTH]};
                 assign near = (low <= high) ? low : high;
             end else if (index >= 2) begin : g_low
-                assign near = {1'b0, path[(index-2)*PATH_WIDTH +: PATH_WIDTH]};
+                assign near = {1'b0, tail_path[(index-2)*PATH_WIDTH +: PATH_WIDTH]};
             end else begin : g_high
-                assign near = {1'b0, path[index*PATH_WIDTH +: PATH_WIDTH]};
+                assign near = {1'b0, tail_path[index*PATH_WIDTH +: PATH_WIDTH]};
             end
 
-            assign side_next[index*AW +: AW] = near + {{(AW-PENALTY_WIDTH){1'b0}}, small_penalty};
+            assign side_next[index*AW +: AW] = near + {{(AW-PENALTY_WIDTH){1'b0}}, side_penalty};
         end
     endgenerate
 
@@ -139,9 +182,9 @@ module rpo_path_step #(
 
     generate
         if (PADDING > 0) begin : g_pad
-            assign padded = {{(PADDING*PATH_WIDTH){1'b1}}, path};
+            assign padded = {{(PADDING*PATH_WIDTH){1'b1}}, tail_path};
         end else begin : g_whole
-            assign padded = path;
+            assign padded = tail_path;
         end
 
         for (index = 0; index < GROUPS; index = index + 1) begin : g_group
@@ -163,17 +206,14 @@ module rpo_path_step #(
     assign minimum_next = least_of_four(groups_padded);
 
     // Add P2 to every group now and select after the register, which keeps the add out of stage 2
-    wire [4*AW-1:0] ceiling_next;
-    wire [3:0]      least_next;
-
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_ceiling
-            assign ceiling_next[index*AW +: AW] = {1'b0, groups_padded[index*PATH_WIDTH +: PATH_WIDTH]}
-                                                + {{(AW-PENALTY_WIDTH){1'b0}}, large_penalty};
+            assign group_ceiling_next[index*AW +: AW] = {1'b0, groups_padded[index*PATH_WIDTH +: PATH_WIDTH]}
+                                                      + {{(AW-PENALTY_WIDTH){1'b0}}, ceiling_penalty};
         end
     endgenerate
 
-    assign least_next = which_of_four(groups_padded);
+    assign group_least_next = which_of_four(groups_padded);
 
     // Compare all pairs at once, then select, to keep the tree shallow
     function [PATH_WIDTH-1:0] least_of_four;
@@ -210,78 +250,62 @@ module rpo_path_step #(
         end
     endfunction
 
-    // Track the stages
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            aligned_valid <= 1'b0;
-            sum_valid     <= 1'b0;
-            tail_valid    <= 1'b0;
-            minimum_valid <= 1'b0;
-        end else begin
-            aligned_valid <= start & ~clear;
-            sum_valid     <= aligned_valid & ~clear;
-            tail_valid    <= sum_valid & ~clear;
-            minimum_valid <= tail_valid & ~clear;
-        end
-    end
-
-    assign busy = aligned_valid | sum_valid | tail_valid | minimum_valid;
-
-    // Stage registers
-    always @(posedge clk or negedge rst_n) begin
+    // Share the registers that only the next stage reads, in the next cycle
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             aligned       <= {(COUNT*AW){1'b0}};
             aligned_first <= 1'b0;
-        end else if (start) begin
+        end else if (down_start | up_start) begin
             aligned       <= spread[SHIFT_WIDTH][COUNT*AW-1:0];
-            aligned_first <= first;
+            aligned_first <= align_first;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             capped       <= {(COUNT*AW){1'b0}};
             capped_first <= 1'b0;
-        end else if (aligned_valid) begin
+        end else if (down_aligned_valid | up_aligned_valid) begin
             capped       <= capped_next;
             capped_first <= aligned_first;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
-            path <= {(COUNT*PATH_WIDTH){1'b0}};
-        end else if (sum_valid) begin
-            path <= path_sum;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            side          <= {(SPAN*AW){1'b0}};
             group_minimum <= {(GROUPS*PATH_WIDTH){1'b0}};
-        end else if (tail_valid) begin
-            side          <= side_next;
+        end else if (down_tail_valid | up_tail_valid) begin
             group_minimum <= group_next;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            minimum <= {PATH_WIDTH{1'b0}};
-        end else if (minimum_valid) begin
-            minimum <= minimum_next;
+`ifndef SYNTHESIS
+    // Arm the checks once the reset has been seen, because the state is unknown before.
+    // Scan shift fills the flops with test data, so it disarms them until the next reset.
+    reg       reset_seen = 1'b0;
+    reg [3:0] up_before;
+
+    always @(posedge clk) begin
+        if (test_enable) begin
+            reset_seen <= 1'b0;
+        end else if (!rst_n) begin
+            reset_seen <= 1'b1;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            group_ceiling <= {(4*AW){1'b0}};
-            group_least   <= 4'd1;
-        end else if (minimum_valid) begin
-            group_ceiling <= ceiling_next;
-            group_least   <= least_next;
+    // Check that the passes never hold one stage together and that an abort leaves the up pass alone.
+    // The check samples mid-cycle, because the up pass's valids change on its own gated clock.
+    always @(negedge clk) begin
+        if (reset_seen && rst_n === 1'b1) begin
+            assert (!(down_start && up_start));
+            assert (!(down_aligned_valid && up_aligned_valid));
+            assert (!(down_sum_valid && up_sum_valid));
+            assert (!(down_tail_valid && up_tail_valid));
+            assert (!(down_minimum_valid && up_minimum_valid));
+            assert ({up_aligned_valid, up_sum_valid, up_tail_valid, up_minimum_valid} == up_before);
         end
+        up_before <= (rst_n === 1'b1) ? {up_start, up_aligned_valid, up_sum_valid, up_tail_valid} : 4'd0;
     end
+`endif
 
 endmodule

@@ -37,26 +37,58 @@ module rpo_strip (
     localparam BANK_BITS = (WINDOW == 12) ? 48 : 64;
     localparam BEAT      = BANK_BITS / 4;
 
-    wire                reset_n;
-    wire [1:0]          phase;
-    wire [7:0]          small_penalty;
-    wire [7:0]          large_penalty;
-    wire [2:0]          vote_shift;
-    wire [95:0]         cost_map;
-    wire                take;
-    wire                row_valid;
-    wire [7:0]          row_number;
-    wire [5:0]          row_shift;
-    wire                row_novote;
-    wire [WINDOW*6-1:0] cost;
-    wire [4*BEAT-1:0]   write_beat;
-    wire                write_request;
-    wire [7:0]          write_address;
-    wire                frame_done;
-    wire                order;
-    wire [4*BEAT-1:0]   read_beat;
-    wire                read_request;
-    wire [7:0]          read_address;
+    wire                     reset_n;
+    wire [1:0]               phase;
+    wire [7:0]               small_penalty;
+    wire [7:0]               large_penalty;
+    wire [2:0]               vote_shift;
+    wire [95:0]              cost_map;
+    wire                     take;
+    wire                     row_valid;
+    wire [7:0]               row_number;
+    wire [5:0]               row_shift;
+    wire                     row_novote;
+    wire [WINDOW*6-1:0]      cost;
+    wire [4*BEAT-1:0]        write_beat;
+    wire                     write_request;
+    wire [7:0]               write_address;
+    wire                     frame_done;
+    wire                     order;
+    wire [4*BEAT-1:0]        read_beat;
+    wire                     read_request;
+    wire [7:0]               read_address;
+    wire                     down_first;
+    wire                     down_aligned_valid;
+    wire                     down_sum_valid;
+    wire                     down_tail_valid;
+    wire                     down_minimum_valid;
+    wire [WINDOW*9-1:0]      down_path;
+    wire [(WINDOW+2)*10-1:0] down_side;
+    wire [8:0]               down_minimum;
+    wire [39:0]              down_group_ceiling;
+    wire [3:0]               down_group_least;
+    wire                     up_start;
+    wire                     up_first;
+    wire [5:0]               up_shift;
+    wire [7:0]               up_small_penalty;
+    wire [7:0]               up_large_penalty;
+    wire [WINDOW*6-1:0]      up_cost;
+    wire [WINDOW*9-1:0]      up_other;
+    wire                     up_aligned_valid;
+    wire                     up_sum_valid;
+    wire                     up_tail_valid;
+    wire                     up_minimum_valid;
+    wire [WINDOW*9-1:0]      up_path;
+    wire [(WINDOW+2)*10-1:0] up_side;
+    wire [8:0]               up_minimum;
+    wire [39:0]              up_group_ceiling;
+    wire [3:0]               up_group_least;
+    wire [WINDOW*9-1:0]      path_sum;
+    wire [WINDOW*10-1:0]     combined;
+    wire [(WINDOW+2)*10-1:0] side_next;
+    wire [8:0]               minimum_next;
+    wire [39:0]              group_ceiling_next;
+    wire [3:0]               group_least_next;
 
     // Scan chains are stitched after placement
     assign scan_out = 4'd0;
@@ -146,45 +178,130 @@ module rpo_strip (
 
     // Down pass
     rpo_down_pass u_down (
-        .clk           (clk),
-        .rst_n         (reset_n),
-        .abort         (pixel_abort),
-        .phase         (phase),
-        .row_valid     (row_valid),
-        .row_number    (row_number),
-        .row_shift     (row_shift),
-        .row_novote    (row_novote),
-        .cost          (cost),
-        .small_penalty (small_penalty),
-        .large_penalty (large_penalty),
-        .take          (take),
-        .write_beat    (write_beat),
-        .write_request (write_request),
-        .write_address (write_address),
-        .frame_done    (frame_done),
-        .order         (order)
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .abort              (pixel_abort),
+        .phase              (phase),
+        .row_valid          (row_valid),
+        .row_number         (row_number),
+        .row_novote         (row_novote),
+        .cost               (cost),
+        .path_sum           (path_sum),
+        .side_next          (side_next),
+        .minimum_next       (minimum_next),
+        .group_ceiling_next (group_ceiling_next),
+        .group_least_next   (group_least_next),
+        .take               (take),
+        .write_beat         (write_beat),
+        .write_request      (write_request),
+        .write_address      (write_address),
+        .frame_done         (frame_done),
+        .order              (order),
+        .first              (down_first),
+        .aligned_valid      (down_aligned_valid),
+        .sum_valid          (down_sum_valid),
+        .tail_valid         (down_tail_valid),
+        .minimum_valid      (down_minimum_valid),
+        .path               (down_path),
+        .side               (down_side),
+        .minimum            (down_minimum),
+        .group_ceiling      (down_group_ceiling),
+        .group_least        (down_group_least)
     );
 
     // Up pass
     rpo_up_pass u_up (
-        .clk           (clk),
-        .rst_n         (reset_n),
-        .test_enable   (scan_en),
-        .phase         (phase),
-        .start         (frame_done),
-        .order         (order),
-        .small_penalty (small_penalty),
-        .large_penalty (large_penalty),
-        .prior_valid   (prior_valid),
-        .prior         (prior_value),
-        .read_beat     (read_beat),
-        .read_request  (read_request),
-        .read_address  (read_address),
-        .vsum_valid    (vsum_valid),
-        .vsum_row      (vsum_row),
-        .vsum_base     (vsum_base),
-        .vsum_novote   (vsum_novote),
-        .vsum_cost     (vsum_cost)
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .test_enable        (scan_en),
+        .phase              (phase),
+        .start              (frame_done),
+        .order              (order),
+        .small_penalty      (small_penalty),
+        .large_penalty      (large_penalty),
+        .prior_valid        (prior_valid),
+        .prior              (prior_value),
+        .read_beat          (read_beat),
+        .path_sum           (path_sum),
+        .combined           (combined),
+        .side_next          (side_next),
+        .minimum_next       (minimum_next),
+        .group_ceiling_next (group_ceiling_next),
+        .group_least_next   (group_least_next),
+        .read_request       (read_request),
+        .read_address       (read_address),
+        .vsum_valid         (vsum_valid),
+        .vsum_row           (vsum_row),
+        .vsum_base          (vsum_base),
+        .vsum_novote        (vsum_novote),
+        .vsum_cost          (vsum_cost),
+        .row_start          (up_start),
+        .first_pending      (up_first),
+        .shift_current      (up_shift),
+        .pass_small         (up_small_penalty),
+        .pass_large         (up_large_penalty),
+        .cost               (up_cost),
+        .down_path          (up_other),
+        .aligned_valid      (up_aligned_valid),
+        .sum_valid          (up_sum_valid),
+        .tail_valid         (up_tail_valid),
+        .minimum_valid      (up_minimum_valid),
+        .path               (up_path),
+        .side               (up_side),
+        .minimum            (up_minimum),
+        .group_ceiling      (up_group_ceiling),
+        .group_least        (up_group_least)
+    );
+
+    // Recursion step, shared by both passes
+    rpo_path_step #(
+        .COUNT         (WINDOW),
+        .COST_WIDTH    (6),
+        .PATH_WIDTH    (9),
+        .PENALTY_WIDTH (8),
+        .SHIFT_WIDTH   (6),
+        .OTHER_WIDTH   (9)
+    ) u_step (
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .test_enable        (scan_en),
+        .down_start         (take),
+        .down_first         (down_first),
+        .down_shift         (row_shift),
+        .down_small_penalty (small_penalty),
+        .down_large_penalty (large_penalty),
+        .down_cost          (cost),
+        .down_aligned_valid (down_aligned_valid),
+        .down_sum_valid     (down_sum_valid),
+        .down_tail_valid    (down_tail_valid),
+        .down_minimum_valid (down_minimum_valid),
+        .down_path          (down_path),
+        .down_side          (down_side),
+        .down_minimum       (down_minimum),
+        .down_group_ceiling (down_group_ceiling),
+        .down_group_least   (down_group_least),
+        .up_start           (up_start),
+        .up_first           (up_first),
+        .up_shift           (up_shift),
+        .up_small_penalty   (up_small_penalty),
+        .up_large_penalty   (up_large_penalty),
+        .up_cost            (up_cost),
+        .up_other           (up_other),
+        .up_aligned_valid   (up_aligned_valid),
+        .up_sum_valid       (up_sum_valid),
+        .up_tail_valid      (up_tail_valid),
+        .up_minimum_valid   (up_minimum_valid),
+        .up_path            (up_path),
+        .up_side            (up_side),
+        .up_minimum         (up_minimum),
+        .up_group_ceiling   (up_group_ceiling),
+        .up_group_least     (up_group_least),
+        .path_sum           (path_sum),
+        .combined           (combined),
+        .side_next          (side_next),
+        .minimum_next       (minimum_next),
+        .group_ceiling_next (group_ceiling_next),
+        .group_least_next   (group_least_next)
     );
 
     // Bank commands, shared by the four banks

@@ -7,58 +7,72 @@ module rpo_up_pass #(
     parameter BANK_BITS = (WINDOW == 12) ? 48 : 64,
     parameter BEAT      = BANK_BITS / 4
 ) (
-    input  wire                  clk,
-    input  wire                  rst_n,
-    input  wire                  test_enable,
-    input  wire [1:0]            phase,
-    input  wire                  start,
-    input  wire                  order,
-    input  wire [7:0]            small_penalty,
-    input  wire [7:0]            large_penalty,
-    input  wire                  prior_valid,
-    input  wire [11:0]           prior,
-    input  wire [4*BEAT-1:0]     read_beat,
-    output wire                  read_request,
-    output wire [7:0]            read_address,
-    output reg                   vsum_valid,
-    output reg  [7:0]            vsum_row,
-    output reg  [7:0]            vsum_base,
-    output reg                   vsum_novote,
-    output reg  [WINDOW*11-1:0]  vsum_cost
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire                     test_enable,
+    input  wire [1:0]               phase,
+    input  wire                     start,
+    input  wire                     order,
+    input  wire [7:0]               small_penalty,
+    input  wire [7:0]               large_penalty,
+    input  wire                     prior_valid,
+    input  wire [11:0]              prior,
+    input  wire [4*BEAT-1:0]        read_beat,
+    input  wire [WINDOW*9-1:0]      path_sum,
+    input  wire [WINDOW*10-1:0]     combined,
+    input  wire [(WINDOW+2)*10-1:0] side_next,
+    input  wire [8:0]               minimum_next,
+    input  wire [39:0]              group_ceiling_next,
+    input  wire [3:0]               group_least_next,
+    output wire                     read_request,
+    output wire [7:0]               read_address,
+    output reg                      vsum_valid,
+    output reg  [7:0]               vsum_row,
+    output reg  [7:0]               vsum_base,
+    output reg                      vsum_novote,
+    output reg  [WINDOW*11-1:0]     vsum_cost,
+    output wire                     row_start,
+    output reg                      first_pending,
+    output reg  [5:0]               shift_current,
+    output reg  [7:0]               pass_small,
+    output reg  [7:0]               pass_large,
+    output wire [WINDOW*6-1:0]      cost,
+    output wire [WINDOW*9-1:0]      down_path,
+    output reg                      aligned_valid,
+    output reg                      sum_valid,
+    output reg                      tail_valid,
+    output reg                      minimum_valid,
+    output reg  [WINDOW*9-1:0]      path,
+    output reg  [(WINDOW+2)*10-1:0] side,
+    output reg  [8:0]               minimum,
+    output reg  [39:0]              group_ceiling,
+    output reg  [3:0]               group_least
 );
 
     localparam WORD_BITS = 4 * BANK_BITS;
 
     reg                  pass_order;
-    reg  [7:0]           pass_small;
-    reg  [7:0]           pass_large;
     reg                  reading;
     reg  [7:0]           read_row;
     reg  [5:0]           request_delay;
-    reg                  first_pending;
     reg  [7:0]           fifo [0:7];
     reg  [2:0]           write_pointer;
     reg  [2:0]           read_pointer;
     reg  [7:0]           base_current;
-    reg  [5:0]           shift_current;
     reg  [WORD_BITS-1:0] word;
 
     wire                 pass_clk;
-    wire                 step_busy;
     wire [7:0]           prior_base;
     wire [7:0]           head;
     wire [5:0]           shift_next;
-    wire [WINDOW*6-1:0]  cost;
-    wire [WINDOW*9-1:0]  down_path;
-    wire                 sum_valid;
-    wire [WINDOW*10-1:0] vertical;
 
     genvar index;
     integer entry;
 
     // Run the clock only for the pass, for arriving priors and while in reset.
     // The reset term lets a simulator that only reacts to edges reset these flops from any start state.
-    wire busy = reading | (|request_delay) | step_busy | vsum_valid;
+    wire step_busy = aligned_valid | sum_valid | tail_valid | minimum_valid;
+    wire busy      = reading | (|request_delay) | step_busy | vsum_valid;
 
     rpo_clock_gate u_gate (
         .clk         (clk),
@@ -124,8 +138,9 @@ module rpo_up_pass #(
 
     // Take the next base one cycle before its row starts; the row's word arrives two cycles after that.
     // The top sends each prior early enough, so the queue is never empty here.
-    wire base_due  = request_delay[4];
-    wire row_start = request_delay[5];
+    wire base_due = request_delay[4];
+
+    assign row_start = request_delay[5];
 
     assign head = fifo[read_pointer];
 
@@ -169,7 +184,7 @@ module rpo_up_pass #(
         end
     endfunction
 
-    // Run the recursion up the frame
+    // Run the recursion up the frame on the shared step
     always @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_pending <= 1'b0;
@@ -187,32 +202,49 @@ module rpo_up_pass #(
         end
     endgenerate
 
-    // verilator lint_off PINCONNECTEMPTY
-    rpo_path_step #(
-        .COUNT         (WINDOW),
-        .COST_WIDTH    (6),
-        .PATH_WIDTH    (9),
-        .PENALTY_WIDTH (8),
-        .SHIFT_WIDTH   (6),
-        .OTHER_WIDTH   (9)
-    ) u_step (
-        .clk           (pass_clk),
-        .rst_n         (rst_n),
-        .clear         (1'b0),
-        .start         (row_start),
-        .first         (first_pending),
-        .shift         (shift_current),
-        .small_penalty (pass_small),
-        .large_penalty (pass_large),
-        .cost          (cost),
-        .other         (down_path),
-        .path_sum      (),
-        .combined      (vertical),
-        .sum_valid     (sum_valid),
-        .path          (),
-        .busy          (step_busy)
-    );
-    // verilator lint_on PINCONNECTEMPTY
+    // Track the stages
+    always @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aligned_valid <= 1'b0;
+            sum_valid     <= 1'b0;
+            tail_valid    <= 1'b0;
+            minimum_valid <= 1'b0;
+        end else begin
+            aligned_valid <= row_start;
+            sum_valid     <= aligned_valid;
+            tail_valid    <= sum_valid;
+            minimum_valid <= tail_valid;
+        end
+    end
+
+    // Keep the row state for the next row
+    always @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path <= {(WINDOW*9){1'b0}};
+        end else if (sum_valid) begin
+            path <= path_sum;
+        end
+    end
+
+    always @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            side <= {((WINDOW+2)*10){1'b0}};
+        end else if (tail_valid) begin
+            side <= side_next;
+        end
+    end
+
+    always @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            minimum       <= 9'd0;
+            group_ceiling <= 40'd0;
+            group_least   <= 4'd1;
+        end else if (minimum_valid) begin
+            minimum       <= minimum_next;
+            group_ceiling <= group_ceiling_next;
+            group_least   <= group_least_next;
+        end
+    end
 
     // Combine both passes: V = Ldown + Lup - C, at most 573, sent in 11 bits
     function [WINDOW*11-1:0] widened;
@@ -225,7 +257,7 @@ module rpo_up_pass #(
         end
     endfunction
 
-    wire [WINDOW*11-1:0] vertical_wide = widened(vertical);
+    wire [WINDOW*11-1:0] vertical_wide = widened(combined);
 
     // Register the row for the top
     always @(posedge pass_clk or negedge rst_n) begin
