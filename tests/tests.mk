@@ -18,7 +18,7 @@ VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
 
 .PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails \
   four-state-netlist four-state-netlist-fails output-checks output-checks-fails hier-sim hier-sim-fails \
-  lockstep lockstep-fails
+  lockstep lockstep-fails mutant-tests mutant-tests-fails
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -242,3 +242,79 @@ lockstep-fails: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
 	    tail -n 3 $(LOCKSTEP_BAD)/$$name.log; \
 	    echo "lockstep: FAIL the $$name copy did not fail on $$level $$port (exit $$status)"; exit 1; fi; \
 	done
+
+# partition bench of both vertical passes: bank words and vsum beats against a reference of the
+# recursion, the down pass after an abort in each stage, and reset values
+MUTANT_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rpo_strip.json"))["files"]))')
+MUTANT_BENCH := tests/strip_passes_tb.sv
+MUTANT_RUN ?= tools/sim/check_bench.sh
+MUTANT_SEEDS ?= 1 2 3
+MUTANT_TIMEOUT_S ?= 120
+MUTANT_DIR := $(VERIF_DIR)/mutant_tests
+mutant_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(MUTANT_TIMEOUT_S) \
+  $(MUTANT_RUN) $(1) strip_passes_tb "strip passes" "+seed=$(2)" $(3) $(patsubst rtl/%,$(3)/%,$(MUTANT_RTL)) $(MUTANT_BENCH)
+
+mutant-tests: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
+	@echo "mutant tests: the partition bench on the RTL, seeds $(MUTANT_SEEDS)"
+	@for seed in $(MUTANT_SEEDS); do \
+	  $(call mutant_run,$(MUTANT_DIR)/rtl/seed_$$seed,$$seed,rtl) || exit 1; \
+	done
+
+# the bench must stop on each surviving mutant of the sign-off's mutants check, applied to a copy of the RTL
+MUTANT_BAD := $(MUTANT_DIR)/bad
+MUTANT_BAD_SEED ?= 1
+MUTANT_NAMES := down_minimum up_minimum up_side vote_select down_abort
+MUTANT_EXPECT_down_minimum := bank word of frame [0-9]* row [0-9]* candidate [0-9]*: C [0-9]*, Ldown
+MUTANT_EXPECT_up_minimum := vsum of frame [0-9]* row [0-9]* candidate [0-9]*: V
+MUTANT_EXPECT_up_side := u_up.side is .* while the reset is asserted
+MUTANT_EXPECT_vote_select := u_vote.vote_select is .* while the reset is asserted
+MUTANT_EXPECT_down_abort := down pass valids .* in the cycle after an abort
+mutant_fails = $(call mutant_run,$(MUTANT_BAD)/$(1)/run,$(MUTANT_BAD_SEED),$(MUTANT_BAD)/$(1)) > $(MUTANT_BAD)/$(1).log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 1 ] && grep -q "^strip passes: FAIL $(MUTANT_EXPECT_$(1))" $(MUTANT_BAD)/$(1).log; then \
+    echo "mutant tests: the $(1) copy fails ($$(grep -m1 '^strip passes: FAIL' $(MUTANT_BAD)/$(1).log)), as it must"; \
+  else \
+    tail -n 3 $(MUTANT_BAD)/$(1).log; \
+    echo "mutant tests: FAIL the $(1) copy did not stop on \"$(MUTANT_EXPECT_$(1))\" (exit $$status)"; exit 1; \
+  fi
+
+mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
+	@echo "mutant tests: the partition bench on RTL copies with $(MUTANT_NAMES) changed"
+	@rm -rf $(MUTANT_BAD)
+	@for name in $(MUTANT_NAMES); do mkdir -p $(MUTANT_BAD)/$$name && cp rtl/*.v rtl/*.vh $(MUTANT_BAD)/$$name/ || exit 1; done
+
+# u_down.minimum[2] stuck at 0
+	sed -i 's/^\( *\)minimum       <= minimum_next;/\1minimum       <= minimum_next \& 9'"'"'h1fb;/' \
+	  $(MUTANT_BAD)/down_minimum/rpo_down_pass.v
+	grep -q "minimum       <= minimum_next & 9'h1fb;" $(MUTANT_BAD)/down_minimum/rpo_down_pass.v
+
+# u_up.minimum[4] cleared whenever the register holds
+	sed -i 's/^\( *\)end else if (minimum_valid) begin/\1end else if (!minimum_valid) begin\n\1    minimum[4] <= 1'"'"'b0;\n\1end else begin/' \
+	  $(MUTANT_BAD)/up_minimum/rpo_up_pass.v
+	grep -q "minimum\[4\] <= 1'b0;" $(MUTANT_BAD)/up_minimum/rpo_up_pass.v
+
+# u_up.side and u_vote.vote_select load in reset as they do outside it
+	sed -i 's/^\( *\)side <= {((WINDOW+2)\*10){1.b0}};/\1side <= tail_valid ? side_next : side;/' \
+	  $(MUTANT_BAD)/up_side/rpo_up_pass.v
+	grep -q 'side <= tail_valid ? side_next : side;' $(MUTANT_BAD)/up_side/rpo_up_pass.v
+	sed -i 's/^\( *\)vote_select <= {WINDOW{1.b0}};/\1vote_select <= select_next;/' $(MUTANT_BAD)/vote_select/rpo_vote.v
+	grep -q 'vote_select <= select_next;' $(MUTANT_BAD)/vote_select/rpo_vote.v
+
+# u_down.sum_valid without its abort term
+	sed -i 's/^\( *\)sum_valid     <= aligned_valid & ~abort;/\1sum_valid     <= aligned_valid;/' \
+	  $(MUTANT_BAD)/down_abort/rpo_down_pass.v
+	grep -q 'sum_valid     <= aligned_valid;$$' $(MUTANT_BAD)/down_abort/rpo_down_pass.v
+
+	@for change in down_minimum:rpo_down_pass.v up_minimum:rpo_up_pass.v up_side:rpo_up_pass.v \
+	  vote_select:rpo_vote.v down_abort:rpo_down_pass.v; do \
+	  name=$${change%%:*}; file=$${change#*:}; \
+	  if cmp -s rtl/$$file $(MUTANT_BAD)/$$name/$$file; then \
+	    echo "mutant tests: FAIL the $$name copy of $$file equals the RTL"; exit 1; fi; \
+	  if [ $$(diff -r rtl $(MUTANT_BAD)/$$name | grep -c '^<') -ne 1 ]; then \
+	    echo "mutant tests: FAIL the $$name copy does not differ from the RTL in exactly one line"; exit 1; fi; \
+	done
+	@$(call mutant_fails,down_minimum)
+	@$(call mutant_fails,up_minimum)
+	@$(call mutant_fails,up_side)
+	@$(call mutant_fails,vote_select)
+	@$(call mutant_fails,down_abort)
