@@ -2,18 +2,16 @@
 
 # This file is read after the main settings and the top's rules, whose variables it uses.
 
-# release 1.1: the top after its port buffer ECO, with the partition of release 1.0
-# Release 1.0 is rebuilt by giving its folders on the command line:
-#   make handoff HANDOFF_RELEASE=1.0 HANDOFF_RUN=signoff-3 HANDOFF_LAYOUT_DIR=build/rpo_top/final HANDOFF_TOP_SIGNOFF=build/signoff/rpo_top TOP_VIEWS=build/rpo_top/views HANDOFF_CLOCKS=build/rpo_top/flat HANDOFF_TESTS=build/tests HANDOFF_WORK=build/rpo_top/handoff
-HANDOFF_RELEASE ?= 1.1
+# release 1.2: both levels as the flow builds them
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_RUN ?=
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LAYOUT_DIR ?= $(TOP_DIR)/eco1
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-eco1
-HANDOFF_WORK ?= $(HANDOFF_LAYOUT_DIR)/handoff
-TOP_VIEWS ?= $(HANDOFF_LAYOUT_DIR)/views
-HANDOFF_CLOCKS ?= $(HANDOFF_LAYOUT_DIR)/flat
-HANDOFF_TESTS ?= $(VERIF_DIR)/eco1
+HANDOFF_LAYOUT_DIR ?= $(TOP_DIR)/final
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_WORK ?= $(TOP_DIR)/handoff
+TOP_VIEWS ?= $(TOP_DIR)/views
+HANDOFF_CLOCKS ?= $(TOP_DIR)/flat
+HANDOFF_TESTS ?= $(VERIF_DIR)
 HANDOFF_STRIP_SIGNOFF ?= $(BUILD)/signoff/$(STRIP)
 HANDOFF_TOP_RECORD := $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_STRIP_RECORD := $(HANDOFF_STRIP_SIGNOFF)/report.json
@@ -29,7 +27,7 @@ HANDOFF_TOP_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 HANDOFF_SLACK_TOLERANCE ?= 0.02
 handoff_commit = $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test -z "$$(git status --porcelain 2>/dev/null)" || echo +local)
 
-.PHONY: handoff handoff-check handoff-fails handoff-ports handoff-ports-fails handoff-ports-compare top-views
+.PHONY: handoff handoff-check handoff-fails handoff-ports handoff-ports-fails top-views
 
 # top constraints without the drivers, for the timing views
 # A view must not carry the drivers' delays, because the next level adds its own.
@@ -119,7 +117,6 @@ handoff_file = $(if $(filter -,$(2)),,$(eval $(call handoff_copy,$(1),$(2),$(or 
 # The netlists are sign-off's exports, without fill and with the names that the parasitics use.
 handoff_layout = $(if $(filter $(TOP),$(1)),$(HANDOFF_LAYOUT_DIR),$(STRIP_DIR)/final)/$(1).gds
 handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_STRIP_SIGNOFF))
-# The top's steps carry the name of the layout they come from (final for 1.0, eco1 for the ECO).
 HANDOFF_TOP_LAYOUT = $(notdir $(HANDOFF_LAYOUT_DIR))
 handoff_step = $(if $(filter $(TOP),$(1)),$(1)-$(HANDOFF_TOP_LAYOUT),$(1))
 $(foreach level,$(STRIP) $(TOP),\
@@ -204,7 +201,6 @@ handoff-check: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	exit $$failed
 
 # every port through the abstract and timing views within 20 ps of sign-off at every corner
-# This holds the ECO's own target. Release 1.0 missed it on the ports with long wires inside the block.
 HANDOFF_PORT_TOLERANCE ?= 0.02
 HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 # $(call handoff_ports_step,FOLDER,SIGNOFF,CORNER,REPORT)
@@ -218,47 +214,31 @@ handoff-ports: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	  [ $$status -eq 0 ] || failed=1;) \
 	exit $$failed
 
-# the per-port check must fail on release 1.0's views against its own sign-off, whose ports
-# with long inner wires differ by up to 0.18 ns
-# The case folder takes the views as they are and writes the constraints from that sign-off again,
-# because the hand-off folder may hold another release's.
+# the per-port check must fail where sign-off's slack of one input port is 50 ps away from what the
+# views give
+# The case's sign-off folder shares the layout and parasitics and has a changed copy of the slacks.
 HANDOFF_PORTS_CASE := $(HANDOFF_WORK)/ports_case
-HANDOFF_PORTS_CASE_RELEASE ?= 1.0
-HANDOFF_PORTS_CASE_VIEWS ?= $(TOP_DIR)/views
-HANDOFF_PORTS_CASE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-HANDOFF_PORTS_CASE_FILES := $(addprefix $(HANDOFF_PORTS_CASE)/,$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib))
-# build release 1.0's views where the hand-off is another release's
-ifneq ($(abspath $(HANDOFF_PORTS_CASE_VIEWS)),$(abspath $(TOP_VIEWS)))
-$(addprefix $(HANDOFF_PORTS_CASE_VIEWS)/,$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)) &: \
-  $(HANDOFF_PORTS_CASE_SIGNOFF)/report.json flow/top/views.tcl
-	$(MAKE) --no-print-directory top-views HANDOFF_LAYOUT_DIR=$(TOP_DIR)/final \
-	  HANDOFF_TOP_SIGNOFF=$(HANDOFF_PORTS_CASE_SIGNOFF) TOP_VIEWS=$(HANDOFF_PORTS_CASE_VIEWS)
-endif
-$(HANDOFF_PORTS_CASE_FILES): $(HANDOFF_PORTS_CASE)/%: $(HANDOFF_PORTS_CASE_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
-$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(HANDOFF_PORTS_CASE),$(HANDOFF_PORTS_CASE_SIGNOFF),$(HANDOFF_PORTS_CASE),func,$(corner))))
-handoff-ports-fails: $(HANDOFF_PORTS_CASE_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORTS_CASE)/$(TOP).func.$(corner).sdc) \
-  scripts/handoff_check.tcl
-	@echo "handoff ports case: release $(HANDOFF_PORTS_CASE_RELEASE), views $(HANDOFF_PORTS_CASE_VIEWS), sign-off $(HANDOFF_PORTS_CASE_SIGNOFF)"
+HANDOFF_PORTS_CASE_SIGNOFF := $(HANDOFF_PORTS_CASE)/signoff
+HANDOFF_PORTS_CASE_SHIFT ?= 0.05
+handoff-ports-fails: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+	@rm -rf $(HANDOFF_PORTS_CASE) && mkdir -p $(HANDOFF_PORTS_CASE_SIGNOFF)
+	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/layout $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics $(HANDOFF_PORTS_CASE_SIGNOFF)/
 	@$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_ports_step,$(HANDOFF_PORTS_CASE),$(HANDOFF_PORTS_CASE_SIGNOFF),$(corner),$(HANDOFF_PORTS_CASE)/func_$(corner)) \
+	  mkdir -p $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner)); \
+	  awk -F'\t' -v OFS='\t' -v shift=$(HANDOFF_PORTS_CASE_SHIFT) \
+	    'done == 0 && $$1 == "slack" && $$3 == "setup" && $$7 !~ /\// && $$7 != "" {$$5 = sprintf("%.6f", $$5 + shift); done = 1; \
+	    print "handoff ports case: port " $$7 " setup slack moved by " shift > "/dev/stderr"} {print}' \
+	    $(HANDOFF_TOP_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv \
+	    > $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; \
+	  if cmp -s $(HANDOFF_TOP_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv \
+	    $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; then \
+	    echo "handoff ports case: FAIL no port slack was changed at $(corner)"; exit 1; fi;)
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_ports_step,$(HANDOFF),$(HANDOFF_PORTS_CASE_SIGNOFF),$(corner),$(HANDOFF_PORTS_CASE)/func_$(corner)) \
 	  if [ $$status -eq 1 ] && grep -q ' port .* beyond $(HANDOFF_PORT_TOLERANCE)' $(HANDOFF_PORTS_CASE)/func_$(corner).log \
 	    && grep -q 'beyond [0-9.]* per port, .* FAIL$$' $(HANDOFF_PORTS_CASE)/func_$(corner).log; then \
-	    echo "handoff ports case: the views fail at $(corner) on single ports, as they must"; \
+	    echo "handoff ports case: the check fails at $(corner) on the changed port, as it must"; \
 	  else echo "handoff ports case: FAIL the check at $(corner) ended with exit $$status without a port beyond"; exit 1; fi;) true
-
-# per-port differences of the case's release beside the hand-off's, from the reports of
-# handoff-ports-fails and handoff-ports
-handoff-ports-compare: scripts/handoff.py
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/handoff.py ports $(HANDOFF_PORTS_CASE)/func_$$corner.rpt $(HANDOFF_PORTS)/func_$$corner.rpt --corner $$corner \
-	    --names $(HANDOFF_PORTS_CASE_RELEASE) $(HANDOFF_RELEASE) || exit 1; \
-	done > $(HANDOFF_WORK)/ports_compare.part
-	@mv $(HANDOFF_WORK)/ports_compare.part $(HANDOFF_WORK)/ports_compare.rpt
-	@echo "handoff ports: wrote $(HANDOFF_WORK)/ports_compare.rpt"
-	@grep -E '^[a-z]+ (setup|hold): ' $(HANDOFF_WORK)/ports_compare.rpt
 
 # each check must refuse a bad input: the project's own SDC, which sources the sign-off
 # procedures, a hand-off SDC with a source line, a hand-off without one of its files, a

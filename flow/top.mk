@@ -310,3 +310,60 @@ top-record:
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# every input but the clock presents at most 20 fF at the slow corner, on sign-off's parasitics
+# of the final layout
+TOP_CAP_LIMIT ?= 0.020
+TOP_INPUTS_DIR := $(TOP_DIR)/inputs
+TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+# $(call top_inputs_run,SPEF,REPORT)
+top_inputs_run = CHECK_CAP_LIMIT=$(TOP_CAP_LIMIT) CHECK_CLOCK_PORTS=clk CHECK_DEF=$(TOP_DIR)/final/$(TOP).def \
+  CHECK_SPEF=$(1) CHECK_REPORT=$(2).rpt FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_inputs.tcl > $(2).log 2>&1
+top-inputs: scripts/check_inputs.tcl
+	@mkdir -p $(TOP_INPUTS_DIR)
+	@echo "check: input capacitance of $(TOP)"
+	@$(call top_inputs_run,$(TOP_SIGNOFF_SPEF),$(TOP_INPUTS_DIR)/inputs); \
+	status=$$?; grep -h '^check' $(TOP_INPUTS_DIR)/inputs.log || tail -5 $(TOP_INPUTS_DIR)/inputs.log; exit $$status
+
+# the check must fail where one input's wire carries 25 fF more
+top-inputs-fails: scripts/check_inputs.tcl tests/cases/spef_heavy_input.py
+	@mkdir -p $(TOP_INPUTS_DIR)/case
+	@echo "check case: the input capacitance check on parasitics with a heavy disp_valid"
+	$(PYTHON) tests/cases/spef_heavy_input.py $(TOP_SIGNOFF_SPEF) $(TOP_INPUTS_DIR)/case/heavy.spef disp_valid 25
+	@$(call top_inputs_run,$(TOP_INPUTS_DIR)/case/heavy.spef,$(TOP_INPUTS_DIR)/case/heavy); \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^port disp_valid .* OVER$$' $(TOP_INPUTS_DIR)/case/heavy.rpt \
+	  && grep -q '^check inputs .* FAIL$$' $(TOP_INPUTS_DIR)/case/heavy.log; then \
+	  echo "check case: the heavy input fails, as it must"; grep -h '^check' $(TOP_INPUTS_DIR)/case/heavy.log; \
+	else echo "check case: FAIL the heavy input did not fail (exit $$status)"; exit 1; fi
+
+# the kit's antenna deck made stricter, on the top's merged GDS
+# The kit's deck counts any diffusion on a net as a diode, so a gate whose driver joins it only
+# through a higher metal passes it. The stricter copy is made at run time in the build folder. Its
+# failing case is a gate under a Metal1 plate whose diffusion joins through Metal2 only: the
+# stricter copy must mark it and the kit's deck must pass it.
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= $(PNR_THREADS)
+# $(call antenna_run,DECK,GDS,TOPCELL,NAME)
+antenna_run = $(KLAYOUT) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR)/$(4).lyrdb) \
+  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(4).log 2>&1 || { tail -20 $(ANTENNA_DIR)/$(4).log; exit 1; }
+$(ANTENNA_DIR)/strict.drc: scripts/antenna_deck.py $(ANTENNA_KIT_DECK)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/antenna_deck.py strict $(ANTENNA_KIT_DECK) $@
+top-antenna-strict: $(ANTENNA_DIR)/strict.drc $(TOP_DIR)/final/$(TOP).gds
+	@echo "antenna: stricter deck on $(TOP_DIR)/final/$(TOP).gds"
+	@rm -f $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log
+	$(call antenna_run,$<,$(TOP_DIR)/final/$(TOP).gds,$(TOP),$(TOP))
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log --none
+antenna-strict-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_diffusion_above.py
+	@rm -f $(ANTENNA_DIR)/case*
+	$(KLAYOUT) -b -r tests/cases/antenna_diffusion_above.py -rd out=$(abspath $(ANTENNA_DIR)/case.gds)
+	$(call antenna_run,$<,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict)
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_strict.lyrdb $(ANTENNA_DIR)/case_strict.log --some
+	$(call antenna_run,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit)
+	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_kit.lyrdb $(ANTENNA_DIR)/case_kit.log --none
+	@echo "antenna case: the stricter deck marks the gate that the kit's deck passes, as it must"
+
+.PHONY: top-inputs top-inputs-fails top-antenna-strict antenna-strict-fails

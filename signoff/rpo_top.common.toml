@@ -1,7 +1,7 @@
 include = "signoff/rpo_top.limits.toml"
 design = "designs/rpo_top.json"
 
-# the layout folder is final for release 1.0 and the ECO's own for an ECO
+# the layout folder, final unless a configuration names another
 [files]
 synth = "build/rpo_top/synth/rpo_top.v"
 def = "build/rpo_top/$layout/rpo_top.def"

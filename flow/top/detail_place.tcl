@@ -4,17 +4,51 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/top/settings.tcl
 source $flow_dir/common/session.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/ties.tcl
 source $flow_dir/common/scan.tcl
 flow_open slow
 set out [flow_env FLOW_OUT]
 file mkdir $out
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# buffer the ports and repair
+# buffer the ports
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+
+# put each input's buffer beside its pin
+# The input then presents its pin, a short wire and one buffer to the driver outside, and the
+# wire on to the registers is the buffer's load. Held at its size, the buffer keeps the port's
+# capacitance within the limit through the later repairs.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach port [get_ports -filter "direction == input"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer} {
+      continue
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+    incr moved
+  }
+}
+flow_step "$moved input buffers beside their pins"
+if {$moved == 0} {
+  flow_fail "no input buffer found"
+}
+
+# repair
 # The long scan and boundary wires along the band get their repeaters here.
 estimate_parasitics -placement
-buffer_ports
 repair_design
+flow_step "[flow_merge_ties $tie_group $tie_span] tie cells merged at the macros"
 
 # legalize
 detailed_placement -max_displacement $max_displacement
