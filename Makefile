@@ -17,7 +17,10 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 BANK := RM_IHPSG13_1P_256x48_c2_bm_bist
 STORE := RM_IHPSG13_1P_256x64_c2_bm_bist
 CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell
-MACRO_LIBS = $(foreach macro,$(BANK) $(STORE),$(PLATFORM)/lib/$(macro)_$(1).lib)
+MACRO_LIBS = $(foreach macro,$(BANK) $(STORE),$(MACRO_LIB_DIR)/$(macro)_$(1).lib)
+MACRO_LIB_DIR = $(BUILD)/libs
+MACRO_LIB_FILES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(call MACRO_LIBS,$(corner)))
+.SECONDARY: $(MACRO_LIB_FILES)
 
 export FLOW_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export FLOW_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -29,10 +32,25 @@ export FLOW_RC := $(PLATFORM)/setRC.tcl
 export FLOW_RCX := $(PLATFORM)/rcx_patterns.rules
 export FLOW_THREADS := $(PNR_THREADS)
 
+# run-time copies of the SRAM views
+# The SRAM views give the read data's capacitance limit as 6.4e-14 in a unit of pF, where
+# 64 fF is meant and sign-off reads it so. Taken as written, the limit is one no wire meets,
+# and repair buffers every read bit in vain. The copies give it as 0.064 pF.
+$(MACRO_LIB_DIR)/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/^([[:space:]]*max_capacitance[[:space:]]*:[[:space:]]*)"6\.4e-14"[[:space:]]*;/\10.064 ;/' $< > $@.part
+	@test "$$(grep -c 'max_capacitance *: *0\.064 ;' $@.part)" = 1 || \
+	  { echo "libs: FAIL $< has no read-data capacitance limit of 6.4e-14"; rm -f $@.part; exit 1; }
+	@grep -q '6\.4e-14' $@.part && { echo "libs: FAIL $@ still holds 6.4e-14"; rm -f $@.part; exit 1; } || true
+	mv $@.part $@
+
 # cells kept out of synthesis
 # Flops with QN, drive 2 and scan, latches and three-state cells stay out, so the scan swap meets one flop kind.
 SYNTH_DONT_USE ?= sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
   sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*
+
+# the top's synthesis reads the SRAM copies too
+$(TOP_DIR)/synth/$(TOP).v: $(call stamped,$(MACRO_LIB_FILES))
 
 # strip partition sources
 STRIP := rpo_strip
@@ -71,7 +89,7 @@ $(STAMP_DIR)/%.sha256: % FORCE
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
 # synthesis
-$(STRIP_DIR)/synth/$(STRIP).v: $(call stamped,$(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+$(STRIP_DIR)/synth/$(STRIP).v: $(call stamped,$(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIB_FILES))
 	@mkdir -p $(@D)
 	@echo "synthesis: $(STRIP)"
 	DESIGN_TOP=$(STRIP) SYNTH_OUT=$(@D) SYNTH_SDC=$(STRIP_SDC) \
@@ -289,7 +307,8 @@ strip-clean:
 	rm -rf $(STRIP_DIR)
 
 # continuous integration: the README's test command
-# Function checks of both levels, the partition's flow with its own checks and proof,
+# Function checks of both levels, the lockstep test beside release 1.1, the partition's flow
+# with its own checks and proof,
 # and the early sign-off of both levels.
 CI_DIR := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -298,21 +317,22 @@ ci:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/$(STRIP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(STRIP)
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(TOP)
+	$(MAKE) lockstep lockstep-fails
 	$(MAKE) ci-flow equiv-strip equiv-strip-fails
 	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(CI_DIR)/$(STRIP).early
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v --out $(CI_DIR)/$(TOP).early
 	@echo "ci: PASS"
 
-# every level from the RTL to GDS, the ECO on the top, their sign-off and the project's own checks
+# every level from the RTL to GDS, their sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
-# is release 1.1, built from the ECO: make signoff HANDOFF_RUN=name
+# is release 1.2: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
   top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
   top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
-  hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails \
-  $(ECO_STEPS) handoff handoff-check handoff-fails handoff-ports handoff-ports-fails handoff-ports-compare
+  hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails top-inputs top-inputs-fails \
+  top-antenna-strict antenna-strict-fails handoff handoff-check handoff-fails handoff-ports handoff-ports-fails
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))
@@ -325,8 +345,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# ECO 1 on the routed top
-include eco/eco.mk
-
 # hand-off to chip integration
 include flow/handoff.mk
+
+# run records and the parasitics comparison
+include flow/records.mk
+include flow/calibration.mk
