@@ -1,5 +1,7 @@
 # layout session procedures
 
+set flow_common [file dirname [file normalize [info script]]]
+
 proc flow_env {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "flow: $name is not set"
@@ -87,8 +89,11 @@ proc flow_read_built_constraints {} {
 }
 
 # parasitics estimate
+# The vias take the technology LEF's resistance after the platform's values, which give them a
+# tenth of what extraction reads.
 proc flow_read_rc {} {
   source [flow_env FLOW_RC]
+  source [file join $::flow_common vias.tcl]
   flow_hook read_rc
 }
 

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/strip/settings.tcl
 source $flow_dir/common/session.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/ties.tcl
 flow_open slow
 set out [flow_env FLOW_OUT]
 file mkdir $out
@@ -12,6 +13,7 @@ file mkdir $out
 estimate_parasitics -placement
 buffer_ports
 repair_design
+flow_step "[flow_merge_ties $tie_group $tie_span] tie cells merged at the macros"
 
 # legalize
 detailed_placement -max_displacement $max_displacement

@@ -36,21 +36,15 @@ flow_step [format "cells %.1f um2, scan swap adds %.1f um2 over %d flops, banks 
   $cell_area $swap_area [llength $flops] $macro_area]
 
 # derive the outline
-# The core holds the placed cells, grown by what the later steps add, and the banks at the
-# utilization target. Its width lets the row of four partitions at the top span a die of the
-# top's aspect above the top's band, which gives a quadratic in the partition's width.
+# The bank column and the gaps beside it, which carry the upper banks' beats, fix the width.
+# The core then holds the placed cells, grown by what the later steps add, and the banks at the
+# utilization target, so a partition with fewer cells grows shorter.
 set site_w [expr {[[flow_find_site $site] getWidth] / double($dbu)}]
 set row_h [expr {[[flow_find_site $site] getHeight] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_w) * $site_w}]
 set margin_y [expr {ceil($core_margin / $row_h) * $row_h}]
 set core_area [expr {($placed_area * (1.0 + $growth_routed) + $macro_area) / $utilization}]
-set row_extra [expr {3 * $top_channel + 2 * $top_edge_x}]
-set column_extra [expr {2 * $top_edge_y + $top_halo + $top_band}]
-set a [expr {4.0 / $top_aspect}]
-set b [expr {$row_extra / $top_aspect - $column_extra - 2 * $margin_y - 2 * $margin_x * $a}]
-set c [expr {-2 * $margin_x * ($row_extra / $top_aspect - $column_extra - 2 * $margin_y) - $core_area}]
-set die_w [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_w [expr {floor(($die_w - 2 * $margin_x) / $site_w) * $site_w}]
+set core_w [expr {ceil(($bank_w + 2 * ($bank_side_gap - $margin_x)) / $site_w - 1e-6) * $site_w}]
 set core_h [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
@@ -84,6 +78,12 @@ set banks [lsort -command flow_compare_names $banks]
 set bank_x [expr {$margin_x + round(($core_w - $bank_w) / 2 / $site_w) * $site_w}]
 set top_y [expr {$margin_y + $core_h - $bank_north_gap - $bank_h}]
 set top_y [expr {$margin_y + floor(($top_y - $margin_y) / $row_h) * $row_h}]
+# Put each bank on an even row, so that the row over its top edge is not flipped. A flipped row
+# has its n-well at the bottom, 2.2 um above the bank's own n-well, which breaks NW.b1 (1.8 um of
+# p-well between n-wells of different nets).
+if {int(round(($top_y - $margin_y) / $row_h)) % 2 != 0} {
+  set top_y [expr {$top_y - $row_h}]
+}
 set pitch_y [expr {$bank_h + $bank_channel}]
 set pitch_y [expr {ceil($pitch_y / $row_h) * $row_h}]
 set index 0
@@ -95,6 +95,9 @@ foreach bank $banks {
   incr index
 }
 set logic_top [expr {$top_y - 3 * $pitch_y}]
+if {$logic_top < $margin_y + $bank_channel} {
+  flow_fail [format "the bank column leaves %.2f um of logic below it" [expr {$logic_top - $margin_y}]]
+}
 flow_step [format "logic below y = %.2f um" $logic_top]
 
 # cut the rows under the banks

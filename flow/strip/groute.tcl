@@ -24,7 +24,13 @@ flow_report_timing $out
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Setup is repaired on the routes only where a path misses its margin, since the repair
+# otherwise buffers paths that already meet it.
+set worst_setup [sta::worst_slack -max]
+flow_step [format "setup slack on the routes %.3f ns, margin %.3f ns" $worst_setup $setup_margin]
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 tee -variable route_log {global_route -end_incremental -verbose}

@@ -13,17 +13,8 @@ set utilization 0.52
 # had 2.9% more cell area after global placement and 10.4% more after routing.
 set growth_placed 0.029
 set growth_routed 0.104
-# The row of four partitions spans a 2:1 die above the top's band, which needs 287.35 um for the
-# top's cells beside partitions of 876 um (run top-r6), taken up to whole rows with one to spare.
-# These figures must match the top's settings.
-set top_aspect 2.0
-set top_channel 20.16
-set top_edge_x 10.08
-set top_edge_y 11.34
-set top_halo 7.56
-set top_band 291.06
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
-# least gap beside the bank column, for the wires around it
+# least gap beside the bank column, for the upper banks' beats
 set bank_side_gap 120.0
 set bank_channel 60.48
 set bank_north_gap 7.56
@@ -63,6 +54,9 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
+# tied macro pins that share one tie cell, the kit's fanout limit
+set tie_group 8
+set tie_span 40.0
 
 # clock tree and repairs after it
 # Clock gates and the cells kept out of synthesis stay out of the tree and the repairs.
@@ -71,9 +65,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_
   sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
 set cts_cluster_size 8
 set cts_max_skew 0.15
-# Hold is repaired to 0.15 ns, because sign-off times the fast corner with 12% less wire capacitance
-# than the extraction here. A margin of 0.1 ns left 0.017 ns there, on a scan path between clock-gate branches.
-set hold_margin 0.15
+# Hold is repaired to 0.1 ns. With the vias at the LEF's resistance the estimates read hold on the
+# routed partition within 0.02 ns of the extraction at the fast corner (run rc-1).
+set hold_margin 0.10
 set setup_margin 0.0
 
 # global route and antennas

@@ -27,6 +27,7 @@ set pin_side_layer Metal3
 set pin_south_layer Metal4
 set pin_corner_gap 10.0
 set pin_south_span 120.0
+set port_buffer sg13g2_buf_4
 set west_ports {disp_* scan_en test_mode}
 set west_scan_ports {scan_in*}
 set east_ports {prof_* stat_*}
@@ -49,9 +50,9 @@ set rail_width 0.44
 set band_strap_layer TopMetal1
 set band_strap_width 5.0
 # The straps' via stacks block routing tracks in a column under each strap, where the band's
-# global routes overflowed at 75.6 um (run top-r9). At twice that pitch the band's drop stays far
-# under its share of 1.5%.
-set band_strap_pitch 151.2
+# global routes overflowed at 75.6 um (run top-r9) and again, in the lateral stage, at 151.2 um
+# (run route-1). The pitch is fitted to a whole number of straps per partition, 285.6 um here.
+set band_strap_pitch 302.4
 set band_via_columns 4
 set die_strap_layer TopMetal2
 set die_strap_width 10.0
@@ -94,13 +95,20 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set setup_uncertainty 0.22
 set hold_uncertainty 0.05
 set max_displacement 300
-set hold_margin 0.1
-set setup_margin 0.3
+# tied macro pins that share one tie cell, the kit's fanout limit
+set tie_group 8
+set tie_span 40.0
+# The estimates read hold on long routes over sparse layers up to 0.17 ns better than extraction,
+# so hold is repaired to 0.15 ns. Setup reads within 0.08 ns once the vias take the LEF's
+# resistance (run rc-1).
+set hold_margin 0.15
+set setup_margin 0.1
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
-# where the partition's half of Metal3 would leave global routes 19,121 tracks over.
-set layer_adjustments {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# where the partition's half of Metal3 would leave global routes 19,121 tracks over. The band's
+# lateral stage needs all of that 80% (run route-1).
+set layer_adjustments {Metal2 0.65 Metal3 0.20 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
