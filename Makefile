@@ -317,7 +317,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/$(STRIP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(STRIP)
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(TOP)
-	$(MAKE) lockstep lockstep-fails
+	$(MAKE) lockstep lockstep-fails mutant-tests mutant-tests-fails step-assertions step-assertions-fails
 	$(MAKE) ci-flow equiv-strip equiv-strip-fails
 	$(SIGNOFF) run signoff/$(STRIP).toml --early $(STRIP_DIR)/detail_place/$(STRIP).def --out $(CI_DIR)/$(STRIP).early
 	$(MAKE) top-synth
@@ -331,7 +331,8 @@ SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff t
   top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
   top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
-  hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails top-inputs top-inputs-fails \
+  hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails mutant-tests mutant-tests-fails \
+  step-assertions step-assertions-fails top-inputs top-inputs-fails \
   top-antenna-strict antenna-strict-fails handoff handoff-check handoff-fails handoff-ports handoff-ports-fails
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \

@@ -283,6 +283,7 @@ module rpo_path_step #(
     // Arm the checks once the reset has been seen, because the state is unknown before.
     // Scan shift fills the flops with test data, so it disarms them until the next reset.
     reg       reset_seen = 1'b0;
+    reg       up_ready = 1'b0;
     reg [3:0] up_before;
 
     always @(posedge clk) begin
@@ -294,7 +295,9 @@ module rpo_path_step #(
     end
 
     // Check that the passes never hold one stage together and that an abort leaves the up pass alone.
-    // The check samples mid-cycle, because the up pass's valids change on its own gated clock.
+    // The check samples mid-cycle, because the up pass's valids change on its own gated clock. The
+    // valids are compared with the cycle before only when that cycle was out of reset too, since
+    // a reset that comes from unknown registers may end after a single cycle.
     always @(negedge clk) begin
         if (reset_seen && rst_n === 1'b1) begin
             assert (!(down_start && up_start));
@@ -302,9 +305,12 @@ module rpo_path_step #(
             assert (!(down_sum_valid && up_sum_valid));
             assert (!(down_tail_valid && up_tail_valid));
             assert (!(down_minimum_valid && up_minimum_valid));
-            assert ({up_aligned_valid, up_sum_valid, up_tail_valid, up_minimum_valid} == up_before);
+            if (up_ready) begin
+                assert ({up_aligned_valid, up_sum_valid, up_tail_valid, up_minimum_valid} == up_before);
+            end
         end
-        up_before <= (rst_n === 1'b1) ? {up_start, up_aligned_valid, up_sum_valid, up_tail_valid} : 4'd0;
+        up_before <= {up_start, up_aligned_valid, up_sum_valid, up_tail_valid};
+        up_ready  <= reset_seen && rst_n === 1'b1 && !test_enable;
     end
 `endif
 

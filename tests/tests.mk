@@ -318,3 +318,25 @@ mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
 	@$(call mutant_fails,up_side)
 	@$(call mutant_fails,vote_select)
 	@$(call mutant_fails,down_abort)
+
+# the shared step's assertions on the step alone: quiet where the passes keep their phases, and
+# firing where the down pass starts on the up pass's phase or an up-pass stage is dropped
+STEP_DIR := $(VERIF_DIR)/step_assertions
+STEP_BENCH := tests/step_assertions_tb.sv
+step_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(MUTANT_TIMEOUT_S) \
+  $(MUTANT_RUN) $(STEP_DIR)/$(1) step_assertions_tb "step assertions" "+case=$(1)" rtl rtl/rpo_path_step.v rtl/rpo_clock_gate.v $(STEP_BENCH)
+step-assertions: rtl/rpo_path_step.v $(STEP_BENCH) $(MUTANT_RUN)
+	@echo "step assertions: the step with both passes on their own phases"
+	@$(call step_run,legal)
+
+step-assertions-fails: rtl/rpo_path_step.v $(STEP_BENCH) $(MUTANT_RUN)
+	@echo "step assertions: the step with colliding passes and with a dropped up-pass stage"
+	@for name in collide skip; do \
+	  $(call step_run,$$name) > $(STEP_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'rpo_path_step.v:[0-9]*:' $(STEP_DIR)/$$name/run.log; then \
+	    echo "step assertions: the $$name case stops on the assertion at $$(grep -m1 -o 'rpo_path_step.v:[0-9]*' $(STEP_DIR)/$$name/run.log), as it must"; \
+	  else \
+	    tail -n 3 $(STEP_DIR)/$$name.log; echo "step assertions: FAIL the $$name case did not stop on the step's assertion (exit $$status)"; exit 1; fi; \
+	done
+.PHONY: step-assertions step-assertions-fails
