@@ -11,7 +11,7 @@ UNIT_SYNTH := $(UNIT_DIR)/synth
 UNIT_STRIP_STAGES := floorplan pdn scan_swap place scan_stitch detail_place cts groute route final
 UNIT_TOP_STAGES := floorplan scan_swap pdn place scan_stitch detail_place cts groute route final
 UNIT_SETUP_STAGES := cts groute
-UNIT_STRIP_PARTS := u_down.u_step u_up.u_step
+UNIT_STRIP_PARTS :=
 UNIT_TOP_PARTS := u_lateral.u_subbin u_lateral.u_east u_lateral.u_west u_lateral.cost_0 u_lateral.cost_1 \
   u_lateral.cost_2_east u_lateral.cost_2_west u_lateral.total_1 u_lateral.total_2
 
@@ -21,14 +21,13 @@ UNIT_TOP_PARTS := u_lateral.u_subbin u_lateral.u_east u_lateral.u_west u_lateral
 # less the run in which every unit is a black box. A run is KEPT or KEPT:BOXED, where BOXED
 # lists modules within the kept one that are black boxes too, joined by +.
 UNIT_STRIP_MODULES := rpo_reset_sync rpo_slot_counter rpo_strip_config rpo_vote rpo_down_pass rpo_up_pass \
-  rpo_bank_port rpo_bank_sram
+  rpo_path_step rpo_bank_port rpo_bank_sram
 UNIT_TOP_MODULES := rpo_reset_pipe rpo_config rpo_front_end rpo_lateral rpo_store rpo_output
-UNIT_STRIP_RUNS := none $(UNIT_STRIP_MODULES) rpo_down_pass:rpo_path_step rpo_up_pass:rpo_path_step
+UNIT_STRIP_RUNS := none $(UNIT_STRIP_MODULES)
 UNIT_TOP_RUNS := none $(UNIT_TOP_MODULES) rpo_lateral:rpo_subbin rpo_lateral:rpo_lateral_step \
   rpo_lateral:rpo_subbin+rpo_lateral_step
 UNIT_STRIP_ALONE := u_reset=rpo_reset_sync u_slot=rpo_slot_counter u_config=rpo_strip_config u_vote=rpo_vote \
-  u_down=rpo_down_pass.rpo_path_step u_down.u_step=rpo_down_pass-rpo_down_pass.rpo_path_step \
-  u_up=rpo_up_pass.rpo_path_step u_up.u_step=rpo_up_pass-rpo_up_pass.rpo_path_step \
+  u_down=rpo_down_pass u_up=rpo_up_pass u_step=rpo_path_step \
   u_port0+u_port1+u_port2+u_port3=rpo_bank_port u_bank0+u_bank1+u_bank2+u_bank3=rpo_bank_sram
 UNIT_TOP_ALONE := u_reset=rpo_reset_pipe u_config=rpo_config u_front_end=rpo_front_end u_store=rpo_store \
   u_output=rpo_output u_lateral.u_subbin=rpo_lateral-rpo_lateral.rpo_subbin \

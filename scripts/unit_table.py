@@ -693,7 +693,7 @@ def attribute_added(graph, added, known, units):
 
 # classify added cells
 
-COUNTED = re.compile(r"^(rebuffer|split|clone|fanout|load_slew|max_cap|max_length|wire|hold|input|output)(\d+)$")
+COUNTED = re.compile(r"^(rebuffer|split|clone|remap|fanout|load_slew|max_cap|max_length|wire|hold|input|output)(\d+)$")
 DESIGN_PREFIXES = ("fanout", "load_slew", "max_cap", "max_length", "wire")
 PREFIX_REASONS = {
     "fanout": ("repair_design", "fanout"),
@@ -707,6 +707,7 @@ PREFIX_REASONS = {
     "rebuffer": ("repair_timing -setup", "setup"),
     "split": ("repair_timing -setup", "setup"),
     "clone": ("repair_timing -setup", "setup"),
+    "remap": ("repair_timing -setup", "setup"),
 }
 # Setup repair names some of its buffers as the design repair does, fanout and load_slew among
 # them. Both draw on one counter, which goes on from the highest number in the stage's input, so

@@ -12,37 +12,60 @@ file mkdir $out
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # buffer the ports
+# Inputs held by case analysis in a mode (scan_en, test_mode) get no buffer from buffer_ports, so
+# each input that still drives its loads directly gets one inserted on its net.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set inserted 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $port_buffer_skip} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set label [regsub -all {[^A-Za-z0-9]+} [string trimright $name \]] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_${label}_buf -net_name port_${label}
+    incr inserted
+  }
+}
+flow_step "$inserted inputs under case analysis buffered"
 
 # put each input's buffer beside its pin
 # The input then presents its pin, a short wire and one buffer to the driver outside, and the
-# wire on to the registers is the buffer's load. Held at its size, the buffer keeps the port's
-# capacitance within the limit through the later repairs.
-set block [ord::get_db_block]
+# wire on to the registers is the buffer's load. The buffer and the net from the pin are held,
+# so that no later repair sizes the buffer or moves a load onto the pin's net.
 set core [$block getCoreArea]
 set moved 0
 foreach port [get_ports -filter "direction == input"] {
-  set bterm [$block findBTerm [get_full_name $port]]
+  set name [get_full_name $port]
+  if {$name in $port_buffer_skip} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $port_buffer} {
-      continue
-    }
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
-    set_dont_touch [get_cells [$inst getName]]
-    incr moved
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer} {
+    flow_fail "input $name does not drive one $port_buffer alone"
   }
+  set inst [[lindex $loads 0] getInst]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [$net getName]]
+  incr moved
 }
 flow_step "$moved input buffers beside their pins"
-if {$moved == 0} {
-  flow_fail "no input buffer found"
-}
 
 # repair
 # The long scan and boundary wires along the band get their repeaters here.

@@ -28,6 +28,7 @@ set pin_south_layer Metal4
 set pin_corner_gap 10.0
 set pin_south_span 120.0
 set port_buffer sg13g2_buf_4
+set port_buffer_skip {clk}
 set west_ports {disp_* scan_en test_mode}
 set west_scan_ports {scan_in*}
 set east_ports {prof_* stat_*}
