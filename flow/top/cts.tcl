@@ -27,7 +27,9 @@ flow_read_constraints [flow_env FLOW_SDC]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set_timing_derate -early [expr {(1.0 - $derate) * $hold_wire_share}] -net_delay
 repair_timing -hold -hold_margin $hold_margin
+set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 
 # legalize
 detailed_placement -max_displacement $max_displacement

@@ -79,7 +79,9 @@ flow_step [format "setup slack on the routes %.3f ns, margin %.3f ns" $worst_set
 if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+set_timing_derate -early [expr {(1.0 - $derate) * $hold_wire_share}] -net_delay
 repair_timing -hold -hold_margin $hold_margin
+set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 detailed_placement -max_displacement $max_displacement
 tee -variable route_log {global_route -end_incremental -verbose}
 

@@ -99,10 +99,13 @@ set max_displacement 300
 # tied macro pins that share one tie cell, the kit's fanout limit
 set tie_group 8
 set tie_span 40.0
-# The estimates read hold on long routes over sparse layers up to 0.17 ns better than extraction,
-# so hold is repaired to 0.15 ns. Setup reads within 0.08 ns once the vias take the LEF's
-# resistance (run rc-1).
-set hold_margin 0.15
+# The estimates give the fast corner up to twice the extracted wire capacitance on long routes
+# over sparse layers, 1.18 times on average, so those ends read hold up to 0.17 ns better than
+# extraction (run rc-1). Hold repair therefore counts early wire delays at 0.8 of the estimate,
+# which charges the long routes and leaves short register-to-register paths alone, and aims at
+# 0.1 ns. Setup reads within 0.08 ns once the vias take the LEF's resistance.
+set hold_margin 0.10
+set hold_wire_share 0.8
 set setup_margin 0.1
 
 # global route and antennas
