@@ -214,8 +214,8 @@ handoff-ports: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	  [ $$status -eq 0 ] || failed=1;) \
 	exit $$failed
 
-# the per-port check must fail where sign-off's slack of one input port is 50 ps away from what the
-# views give
+# the per-port check must fail where sign-off's slacks of one input port are 50 ps away from what
+# the views give
 # The case's sign-off folder shares the layout and parasitics and has a changed copy of the slacks.
 HANDOFF_PORTS_CASE := $(HANDOFF_WORK)/ports_case
 HANDOFF_PORTS_CASE_SIGNOFF := $(HANDOFF_PORTS_CASE)/signoff
@@ -225,13 +225,14 @@ handoff-ports-fails: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/layout $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics $(HANDOFF_PORTS_CASE_SIGNOFF)/
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  mkdir -p $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner)); \
-	  awk -F'\t' -v OFS='\t' -v shift=$(HANDOFF_PORTS_CASE_SHIFT) \
-	    'done == 0 && $$1 == "slack" && $$3 == "setup" && $$7 !~ /\// && $$7 != "" {$$5 = sprintf("%.6f", $$5 + shift); done = 1; \
-	    print "handoff ports case: port " $$7 " setup slack moved by " shift > "/dev/stderr"} {print}' \
-	    $(HANDOFF_TOP_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv \
-	    > $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; \
-	  if cmp -s $(HANDOFF_TOP_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv \
-	    $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; then \
+	  slacks=$(HANDOFF_TOP_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; \
+	  port=$$(awk -F'\t' '$$1 == "slack" && $$3 == "setup" && $$7 != "" && $$7 !~ /\// {print $$7; exit}' $$slacks); \
+	  if [ -z "$$port" ]; then echo "handoff ports case: FAIL no input port's setup slack in $$slacks"; exit 1; fi; \
+	  echo "handoff ports case: every setup slack of port $$port moved by $(HANDOFF_PORTS_CASE_SHIFT) ns at $(corner)"; \
+	  awk -F'\t' -v OFS='\t' -v shift=$(HANDOFF_PORTS_CASE_SHIFT) -v port="$$port" \
+	    '$$1 == "slack" && $$3 == "setup" && $$7 == port {$$5 = sprintf("%.6f", $$5 + shift)} {print}' \
+	    $$slacks > $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; \
+	  if cmp -s $$slacks $(HANDOFF_PORTS_CASE_SIGNOFF)/timing/func/$(handoff_spef_$(corner))/sta.tsv; then \
 	    echo "handoff ports case: FAIL no port slack was changed at $(corner)"; exit 1; fi;)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_ports_step,$(HANDOFF),$(HANDOFF_PORTS_CASE_SIGNOFF),$(corner),$(HANDOFF_PORTS_CASE)/func_$(corner)) \

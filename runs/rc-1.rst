@@ -171,6 +171,21 @@ Proposed settings, with the vias file and ``flow_read_rc`` as in rc-1c::
    flow/top/settings.tcl     set hold_margin 0.15
                              set setup_margin 0.1
 
+On the 1.2 flow
+---------------
+
+The flow took the vias file and the partition's margin as proposed. The
+top's 0.15 ns hold margin, in run record-1 (commit 04b88b3), ended at
++0.043 ns of hold but took 2,237 hold cells against 624 in release 1.1, 484
+of them on the register copy from ``u_lateral.cost_0`` to ``cost_1``. That
+path meets hold by 0.114 ns at the fast corner without them (launch clock
+0.756 ns, capture 0.883 ns), so the margin went to paths whose estimate was
+right. The estimate's error lies in the wires of long routes, so the top's
+hold repair now counts early wire delays at 0.8 of the estimate and aims at
+0.1 ns (``hold_wire_share``). A trial of the 1.2 flow with it ended at
++0.042 ns of hold on the extraction, with 1,889 hold cells. The release
+run's figures are in *Serandite-RPO release notes*, section *Release 1.2*.
+
 Not checked
 -----------
 

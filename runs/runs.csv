@@ -25,3 +25,10 @@ signoff-6,2026-12-23,93efee3,rpo_strip,final,0.809,0.000,0.111,5,0,373875.3,2284
 signoff-6,2026-12-23,93efee3,rpo_top,final,0.230,0.000,0.021,735,0,575939.5,31507,93.96
 signoff-6,2026-12-23,93efee3,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,31543,93.97
 stamp-1,2026-12-23,93efee3+local,rpo_top,eco1,0.230,0.000,0.021,not run,0,576456.7,31543,93.97
+route-1a,2026-12-23,7d754a8+local,rpo_top,groute,not kept,not kept,not kept,243,not run,not kept,29886,not kept
+route-1c,2026-12-23,7d754a8+local,rpo_top,groute,not kept,not kept,not kept,93,not run,not kept,29692,not kept
+route-1g,2026-12-23,7d754a8+local,rpo_top,groute,not kept,not kept,not kept,24,not run,not kept,not kept,not kept
+record-1,2026-12-24,04b88b3,rpo_strip,final,0.953,0.000,0.087,1,0,315440.7,18136,51.79
+record-1,2026-12-24,04b88b3,rpo_top,final,0.400,0.000,0.043,301,0,581722.0,32302,not kept
+signoff-7,2026-12-24,dfc6dd0,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+signoff-7,2026-12-24,dfc6dd0,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04

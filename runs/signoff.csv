@@ -1,32 +1,32 @@
 name,figure,value
 rpo_strip,bench_frame_cycles,1088
 rpo_strip,bench_solve_latency_cycles,1068
-rpo_strip,cell_area_um2,373875
-rpo_strip,core_area_um2,1.26275e+06
-rpo_strip,die_area_um2,1.28055e+06
+rpo_strip,cell_area_um2,315441
+rpo_strip,core_area_um2,1.15625e+06
+rpo_strip,die_area_um2,1.17329e+06
 rpo_strip,excepted_endpoints,0
 rpo_strip,exceptions,4
-rpo_strip,hold_slack_ns,0.11289
+rpo_strip,hold_slack_ns,0.087099
 rpo_strip,period_ns,7.407
-rpo_strip,power_mw,30.8271
-rpo_strip,setup_slack_ns,0.810543
-rpo_strip,synth_cells,18864
-rpo_strip,timed_endpoints,15659
-rpo_strip,wire_length_um,1.23931e+06
+rpo_strip,power_mw,30.3209
+rpo_strip,setup_slack_ns,0.952917
+rpo_strip,synth_cells,15129
+rpo_strip,timed_endpoints,14376
+rpo_strip,wire_length_um,1.08497e+06
 rpo_top,bench_frame_cycles,1088
 rpo_top,bench_solve_latency_cycles,1068
-rpo_top,cell_area_um2,575940
-rpo_top,core_area_um2,1.02138e+06
-rpo_top,die_area_um2,6.39346e+06
+rpo_top,cell_area_um2,581744
+rpo_top,core_area_um2,1.04553e+06
+rpo_top,die_area_um2,6.04685e+06
 rpo_top,excepted_endpoints,0
 rpo_top,exceptions,4
-rpo_top,hold_slack_ns,0.020902
+rpo_top,hold_slack_ns,0.04228
 rpo_top,period_ns,7.407
-rpo_top,power_mw,163.582
-rpo_top,setup_slack_ns,0.249666
+rpo_top,power_mw,161.731
+rpo_top,setup_slack_ns,0.466239
 rpo_top,synth_cells,23835
 rpo_top,timed_endpoints,22556
-rpo_top,wire_length_um,3.19412e+06
+rpo_top,wire_length_um,3.17726e+06
 rpo_top-eco1,bench_frame_cycles,1088
 rpo_top-eco1,bench_solve_latency_cycles,1068
 rpo_top-eco1,cell_area_um2,576457

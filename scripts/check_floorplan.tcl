@@ -107,8 +107,10 @@ foreach gap_west $west gap_east $east {
 result side_gaps $side_ok [format "west %s east %s um, equal within %.1f and at least %.1f" \
   [lsort -unique [lmap gap $west {format %.2f $gap}]] [lsort -unique [lmap gap $east {format %.2f $gap}]] \
   $side_gap_tolerance $bank_side_gap]
+# The bank column may stand up to two rows below its gap, one for the row grid and one to put
+# the banks on even rows.
 set north [um [expr {[$core yMax] - [[[lindex $stacked end 0] getBBox] yMax]}]]
-result north_end [expr {$north >= 0 && $north <= $bank_north_gap + 3.78 + 0.01}] [format "%.2f um from the core's north edge" $north]
+result north_end [expr {$north >= 0 && $north <= $bank_north_gap + 2 * 3.78 + 0.01}] [format "%.2f um from the core's north edge" $north]
 
 # keep-outs: no row under a bank or its halo
 set halo [expr {int($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron]) - 1}]
