@@ -49,6 +49,10 @@ $(MACRO_LIB_DIR)/%.lib: $(PLATFORM)/lib/%.lib
 SYNTH_DONT_USE ?= sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
   sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*
 
+# The proof runs in a folder of its own and takes no path through a link, so it gets the
+# libraries' real paths; a missing file keeps its name and stops the proof.
+EQUIV_LIB_PATHS = $(foreach lib,$(FLOW_LIBS_SLOW),$(or $(realpath $(lib)),$(lib)))
+
 # the top's synthesis reads the SRAM copies too
 $(TOP_DIR)/synth/$(TOP).v: $(call stamped,$(MACRO_LIB_FILES))
 
@@ -245,7 +249,7 @@ EQUIV_STAGE ?= scan_stitch
 equiv-strip: $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).odb
 	@echo "equivalence: $(STRIP) $(EQUIV_STAGE) netlist against the RTL"
 	EQUIV_RTL="$(STRIP_RTL)" EQUIV_INCLUDE="$(STRIP_INCLUDE)" EQUIV_DEFINES="$(STRIP_DEFINES)" \
-	EQUIV_LIBS="$(FLOW_LIBS_SLOW)" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_LIBS="$(EQUIV_LIB_PATHS)" EQUIV_REMOVE_PORTS=scan_out \
 	$(call equiv_run,$(STRIP),$(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).v,$(STRIP_DIR)/synth/stages,$(STRIP_DIR)/equiv_$(EQUIV_STAGE),$(STRIP_DIR)/equiv_$(EQUIV_STAGE).log)
 	@tail -5 $(STRIP_DIR)/equiv_$(EQUIV_STAGE).log
 
@@ -258,7 +262,7 @@ equiv-strip-fails: $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).odb
 	@if cmp -s $(STRIP_DIR)/equiv_bad/$(STRIP).v $(STRIP_DIR)/$(EQUIV_STAGE)/$(STRIP).v; then \
 	  echo "equivalence: FAIL no gate was changed"; exit 1; fi
 	@EQUIV_RTL="$(STRIP_RTL)" EQUIV_INCLUDE="$(STRIP_INCLUDE)" EQUIV_DEFINES="$(STRIP_DEFINES)" \
-	EQUIV_LIBS="$(FLOW_LIBS_SLOW)" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_LIBS="$(EQUIV_LIB_PATHS)" EQUIV_REMOVE_PORTS=scan_out \
 	$(call equiv_try,$(STRIP),$(STRIP_DIR)/equiv_bad/$(STRIP).v,$(STRIP_DIR)/synth/stages,$(STRIP_DIR)/equiv_bad/work,$(STRIP_DIR)/equiv_bad/prove.log); \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equivalence: the changed netlist is not equal, as it must be"; \
