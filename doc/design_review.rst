@@ -202,8 +202,9 @@ and the other the outlines and sizes. The plan carries every fix below.
        makes the die grow at 2:1 beside an unused width, past 1.1's die.
      - serious
      - None in this release: the bank column and the partition's width stay,
-       and the plan states the case. The reached size leaves the band above
-       its need.
+       and the plan states the case. The reached partition leaves the band
+       17 um short of its need, so the die grew to 3,477.60 x 1,738.80 um
+       (6.05 mm2, 1.1's was 6.39).
      - The top's floorplan step, which reports the band's need against the
        band, in the release run.
    * - B6

@@ -3,90 +3,89 @@ Serandite-RPO top-level floorplan
 
 The top level ``rpo_top`` holds the four ``rpo_strip`` partitions side by side
 across its northern part and its own logic in a band along the south edge. The
-floorplan script ``flow/top/floorplan.tcl`` derives every size below from the
-partition's abstract, the store SRAM's LEF and the synthesized netlist, with
-the margins in ``flow/top/settings.tcl``. The figures on this page are those
-of runs strip-r3 and top-r16, at a window of 12, with the partition at
-873.12 x 1,466.64 um.
+floorplan scripts ``flow/strip/floorplan.tcl`` and ``flow/top/floorplan.tcl``
+derive every size below from the partition's bank column, the synthesized
+netlists, the partition's abstract and the store SRAM's LEF, with the margins
+in ``flow/strip/settings.tcl`` and ``flow/top/settings.tcl``. The figures on
+this page are those of release 1.2's run signoff-8, at a window of 12, with
+the partition at 836.64 x 1,402.38 um.
 
 Die and band
 ------------
 
-The die is set by the partition, and the partition's shape by the die. The
-partition's area follows from its cells and banks at 52% utilization (see
-*Serandite-RPO plan*, section *Size and outline*). Its width is then chosen
-so that the row of four partitions, with channels of 20.16 um and edges of
-10.08 um, spans a 2:1 die whose height holds the partition, its 7.56 um halo,
-the band and edges of 11.34 um. The partition's floorplan script solves this
-for the width with the band height in ``flow/strip/settings.tcl``, and the
-top's floorplan script then derives the die from the partition's abstract
-and checks that the band fits.
-
-The channel is the narrowest that holds the TopMetal1 supply pair of the
-band's grid (three strap widths and 2 um). It is kept narrow because every
-partition pin faces the band and a wider row only lengthens the buses to the
-die centre.
+The partition's width is fixed by its bank column. The gaps beside the
+column carry the upper banks' four-beat transfers and must be at least
+120 um wide, so the partition is 596.48 + 2 x 120 um wide, 836.64 um on the
+site grid. Its height holds its placed cells, grown by what the clock tree
+and repairs add (10.4%), and its four banks at 52% utilization (see
+*Serandite-RPO plan*, section *Size and outline*). Release 1.1 chose the
+width so that the row of partitions spanned a 2:1 die over a set band; in
+1.2 the band is what the partitions leave.
 
 The band needs the synthesized cell area, the area that the scan swap adds,
-and the two store SRAMs with their 5.04 um halos. The cells are placed at a
-utilization of 60% of the band, which leaves room for the repeaters that the
-long buses along the band take, the clock tree and hold repair.
+and the two store SRAMs with their 5.04 um halos, over the band's width.
+The cells are placed at a utilization of 60% of the band, which leaves room
+for the repeaters that the long buses along the band take, the clock tree
+and hold repair.
 
 .. code-block:: text
 
    synthesized cells                      425,803.4 um2
    scan swap (5,184 flops)                 75,246.8 um2
    store SRAMs with halos   2 x 789.52 x 123.82 = 195,517 um2
-   band width               4 x 873.12 + 3 x 20.16 + 2 x 10.08 = 3,573.12 um
+   band width               4 x 836.64 + 3 x 20.16 + 2 x 10.08 = 3,426.24 um
 
-   band height = (501,050 / 0.60 + 195,517) / 3,573.12 = 288.43 um
+   band height = (501,050 / 0.60 + 195,517) / 3,426.24 = 300.71 um
 
-The partition takes a band of 291.06 um, the need rounded up to whole rows of
-3.78 um with one row to spare, so the die does not grow:
+The partitions leave the band less than that, so the die grows at 2:1 until
+the band holds the need, with the partitions at their least width:
 
 ======================================= ============================ ===========
 Size                                    Derivation                   Value
 ======================================= ============================ ===========
-partition                               from its area and the die    873.12 x
-                                                                     1,466.64 um
-row of partitions                       4 x 873.12 + 3 x 20.16       3,552.96 um
-die height                              (row + 2 x 10.08) / 2, in    1,787.94 um
+partition                               bank column and gaps, 52%    836.64 x
+                                                                     1,402.38 um
+row of partitions                       4 x 836.64 + 3 x 20.16       3,406.08 um
+die height at the row's width           (row + 2 x 10.08) / 2, in    1,713.60 um
                                         whole rows
-band under the partitions               1,787.94 - 2 x 11.34 -       291.06 um
-                                        1,466.64 - 7.56
-die                                     2:1                          3,575.88 x
-                                                                     1,787.94 um
-die area                                goal at most 6.5 mm2         6.39 mm2
+band left there                         1,713.60 - 2 x 11.34 -       283.50 um
+                                        1,402.38 - 7.56, in rows
+die, grown to the band's need           2:1                          3,477.60 x
+                                                                     1,738.80 um
+die area                                1.1: 6.393 mm2               6.047 mm2
 ======================================= ============================ ===========
 
-The outer partitions stand 1.44 um inside the core's edges, so no dead strip
-lies beside them. The rows of the band end at the last whole row under the
-partitions' halo, 287.28 um above the core's south edge.
+The partitions stand in the middle of the die's width, 35.04 um inside the
+west edge, with the rest of the grown width beside the outer pair. The rows
+of the band end at the last whole row under the partitions' halo,
+313.74 um above the die's south edge.
 
 Band contents
 -------------
 
-The two store SRAMs lie side by side on the south edge of the band, 40.32 um
+The two store SRAMs lie side by side on the south edge of the band, 40.64 um
 from the core's east edge, and are mirrored about x (MX) so that their pins
 face the logic above them. Rows above the band are removed, and rows under
 the SRAMs and their halos are cut. The placer is free within the band. In
 the run, the registers of the output and the profile store gather at the
-east end (centres at x = 3,395 and 2,925 um), beside the ``prof_*`` pins,
-and those of the lateral stage at x = 1,171 um, west of the die centre
-(1,788 um), between the ``vsum_`` pins of the outer partitions. The front
+east end (centres at x = 3,308 and 2,877 um), beside the ``prof_*`` pins,
+and those of the lateral stage at x = 1,148 um, west of the die centre
+(1,738.80 um), between the ``vsum_`` pins of the outer partitions. The front
 end's registers spread along the band, because each moves toward what it
-feeds: its input registers centre at x = 1,340 um, the pixel registers at
-1,574 um and the prior registers at 2,868 um.
+feeds: its input registers (``in_*``) centre at x = 1,244 um, the pixel
+registers (``pix_*``) at 2,164 um and the prior registers (``prior_*``) at
+2,815 um. Each centre is the mean of the registers' cell centres in the
+final layout.
 
 ======================= =========================== ===========
 Instance                Origin (um)                 Orientation
 ======================= =========================== ===========
-``u_strip0``            11.52, 306.18               R0
-``u_strip1``            904.80, 306.18              R0
-``u_strip2``            1,798.08, 306.18            MY
-``u_strip3``            2,691.36, 306.18            MY
-``u_store0`` SRAM       1,945.92, 11.34             MX
-``u_store1`` SRAM       2,740.32, 11.34             MX
+``u_strip0``            35.04, 321.30               R0
+``u_strip1``            891.84, 321.30              R0
+``u_strip2``            1,748.64, 321.30            MY
+``u_strip3``            2,605.44, 321.30            MY
+``u_store0`` SRAM       1,848.00, 11.34             MX
+``u_store1`` SRAM       2,642.40, 11.34             MX
 ======================= =========================== ===========
 
 The partition x positions lie on the 0.48 um routing pitch, so that the
@@ -107,43 +106,55 @@ Input registers and port buffers
 
 The front end registers the disparity stream once and sends each beat to all
 four partitions. The placer puts its input registers (``u_front_end.in_*``)
-where their fan-out is, near the middle of the band under the partitions'
-pixel pins: 38 of the 52 lie between x = 1,300 and 3,150 um, half of them
-east of x = 1,625 um. Only 14 stay within 300 um of the west edge. In release
-1.0 the pins of those far registers drove the whole 1.3 mm wire themselves,
-so 27 inputs presented 0.18 to 0.45 pF to the matcher's driver at the slow
-corner, and the top's timing views, which hold a port's wire as one load on
-the driver, differed from sign-off by up to 0.178 ns on those ports.
+where their fan-out is. In the run, 39 of the 52 lie more than 500 um from
+the west edge, the farthest 2.2 mm from its pin, and only the 13 that head
+scan chains stay beside the pins.
 
-Release 1.1 mends this with ECO 1 on the routed 1.0 database
-(``eco/eco1.tcl``). Each input above 20 fF at the slow corner, 36 in all,
-gets one buffer beside its pin, and the buffer drives the old wire. Each
-buffer is the smallest of ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps the
-slew at its loads within a tenth of the period at the slow corner, or the
-next size up where that size fits fill cells nearer the pin. It stands
-exactly on fill cells of its own width, so no other cell moves and no row
-keeps a gap. The buffers lie 24 to 72 um from their pins, and each input now
-presents its pin, a short wire and one buffer input. *Serandite-RPO
-integration guide* gives the figures of the release 1.1 run.
+Release 1.0 let each pin drive the wire to its register. The registers sat
+up to 1.3 mm from the pins, so 27 inputs presented 0.18 to 0.45 pF to the
+matcher's driver at the slow corner, and the top's timing views, which hold
+a port's wire as one load on the driver, differed from sign-off by up to
+0.178 ns on those ports. Release 1.1 mended this with ECO 1 on the routed
+1.0 layout.
+
+Release 1.2 has no ECO. The top's detailed placement
+(``flow/top/detail_place.tcl``) gives every input but ``clk`` one
+``sg13g2_buf_4`` on its net and places it beside the pin. The buffer and the
+net from the pin are held against repair, so no later step sizes the buffer
+or moves another load onto the pin's net. Each input then presents its pin,
+a short wire and one buffer input, and the buffer drives the wire into the
+band. In the run the 76 buffers stand within 32 um of their pins, and the
+largest input presents 9.05 fF at the slow corner on sign-off's parasitics
+(``disp_data[41]``, against 18.13 fF in 1.1 and a limit of 20 fF).
+*Serandite-RPO integration guide* gives the figures of every port.
 
 Power grid
 ----------
 
 TopMetal1 straps, 5 um wide, run north over the band. Their pitch is the
-partition pitch of 893.28 um divided into six, 148.88 um, the nearest
-division to the nominal 151.2 um that lies on the manufacturing grid, so that
-one VDD and VSS pair falls in the middle of every channel. The grid's own
-straps end at the band, and the pairs in the channels are drawn on up to the
-partitions' north edge. TopMetal2 straps, 10 um wide at a 90 um pitch, cross
-the whole die east to west and are the top's supply pins. They join the
-partitions' TopMetal1 supply pins and the pairs in the channels. Metal5
-straps cross both supply-pin bands of each store SRAM.
+partition pitch of 856.80 um divided into three, 285.6 um, the nearest
+division to the nominal 302.4 um that lies on the manufacturing grid, so
+that one VDD and VSS pair falls in the middle of every channel. The grid's
+straps end at the band, except the westmost VDD and the eastmost VSS strap,
+which run on beside the outer partitions to the core's north edge. The pairs
+in the channels are drawn on up to the partitions' north edge. TopMetal2
+straps, 10 um wide at a 90 um pitch, cross the whole die east to west and
+are the top's supply pins. They join the partitions' TopMetal1 supply pins
+and the pairs in the channels. Metal5 straps cross both supply-pin bands of
+each store SRAM.
 
-The straps' vias down to the rails are kept to four cuts each. At the
-nominal pitch of 75.6 um, with full 5 um via arrays, the via stacks under
-each strap took enough Metal2 to Metal5 tracks that the band's global routes
-overflowed in a column under every strap (run top-r9). The band's static
-drop is far below its share of 1.5% at either pitch.
+The straps' vias down to the rails are kept to four cuts each, because the
+via stacks take Metal2 to Metal5 tracks in a column under every strap. At a
+pitch of 75.6 um with full 5 um via arrays, the band's global routes
+overflowed in a column under every strap (run top-r9). On the 1.2 outline at
+142.8 um, six straps to the partition pitch, they still overflowed in the
+columns under the straps where the lateral stage's buses cross them. Half as
+many straps took the overflow from 243 to 93 tracks (run record *Global
+route overflow of the top on the 1.2 outline (route-1)*, runs route-1a and
+route-1c). In run signoff-8 the global route ended 9 tracks over, all in the
+columns under the straps at x = 1,162 and 1,734 um, against 735 in release
+1.1. The wider pitch raises the top's static drop to 0.360%, from 0.275% in
+1.1, which is still far below its share of 1.5%.
 
 Clock tree
 ----------
@@ -163,14 +174,15 @@ insertion, clock port to any flop or SRAM pin   5.1 ns
 spread of arrivals over flops and SRAM pins     0.7 ns
 =============================================== ==========
 
-The partition's own spread at the slow corner is about 0.2 ns (1.594 to
-1.790 ns over the flops of ``u_strip0`` in the flat clock table), which
-leaves about 0.5 ns for the top's tree and the offset between the two
+The partition's own spread at the slow corner is about 0.12 ns (1.860 to
+1.978 ns over the flops of ``u_strip0`` in the flat clock table), which
+leaves about 0.58 ns for the top's tree and the offset between the two
 levels. The flat clock table (``make top-clock-table``) measures both
-figures over every flop and SRAM pin of both levels. In run signoff-2 it
-gave an insertion of 2.055 ns and a spread of 0.454 ns at the slow corner,
-and 0.926 and 0.228 ns at the fast one. The four partition clock pins are
-reached between 0.599 and 0.684 ns (early, slow), not at one latency.
+figures over every flop and SRAM pin of both levels. In run signoff-8 it
+gave an insertion of 2.262 ns and a spread of 0.358 ns at the slow corner,
+and 0.982 and 0.171 ns at the fast one. Release 1.1 had 2.055 and 0.454 ns
+at slow and 0.926 and 0.228 ns at fast. The four partition clock pins are
+reached between 0.701 and 0.787 ns (early, slow), not at one latency.
 
 Scan chains
 -----------
@@ -190,19 +202,20 @@ chains 16 to 19 in four lanes. Each lane takes the same share of every 30 um
 column of the band, so that every lane runs its whole width, also over the
 store SRAMs.
 
-In the run of this page the chains are:
+Each partition holds 2,732 flops in four chains of 683. In the run of this
+page the chains are:
 
 ======================== ========== ================ ==========
 Chains                   Top flops  Partition flops  Length
 ======================== ========== ================ ==========
-4s, 4s + 1, 4s + 2       110        747              857
-4s + 3                   109        748              857
-16 to 19                 857        none             857
+0 to 11                  123        683              806
+12 to 15                 122        683              805
+16 to 19                 805        none             805
 ======================== ========== ================ ==========
 
-A pattern then takes 857 shift cycles. Apart from the port flops, the west
-leg holds 12 flops for ``u_strip0`` and 96 or 97 for ``u_strip3``, and the
-east leg the rest.
+The chains hold 16,112 flops, and a pattern takes 806 shift cycles. Apart
+from the port flops, the west leg holds 13 flops for ``u_strip0`` and 110
+for ``u_strip3``, and the east leg the rest.
 
 Checking the floorplan
 ----------------------

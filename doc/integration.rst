@@ -9,15 +9,16 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-This guide describes release 1.1, whose block is the layout of ECO 1: the
-routed block of release 1.0 with one buffer added beside each heavy input
-(section *Outline and orientation*). The figures on this page come from run
-signoff-6, unless another run is named. In that run ``make signoff`` built
-both levels and the ECO on commit 93efee3 in a clean clone, passed the
-partition, the 1.0 top and the ECO layout through sign-off, and assembled
-and checked the hand-off from the ECO layout (*Release 1.1 run
-(signoff-6)*). A figure marked *estimate* rests on the block's abstract
-timing views and not on its layout. The corners are those of sign-off:
+This guide describes release 1.2. Its top is laid out anew from the same
+top RTL as release 1.1, around a rebuilt partition whose down and up passes
+share one recursion step, and the top's own flow places a buffer beside
+every input pin (section *Pins*). The figures on this page come from run
+signoff-8, unless another run is named. In that run ``make signoff`` built
+both levels on commit f597dc2 in a clean clone, passed both through
+sign-off and every own check, and assembled and checked the hand-off from
+the final top (*Serandite-RPO release notes*, section *Release 1.2*). A figure
+marked *estimate* rests on the block's abstract timing views and not on its
+layout. The corners are those of sign-off:
 
 ============ ===================== ==============================
 Corner       Cells and parasitics  SRAM models
@@ -33,19 +34,20 @@ against -40 °C for the cells.
 Outline and orientation
 -----------------------
 
-The block is 3,575.88 x 1,787.94 um (LEF ``CLASS BLOCK``, origin at its
-lower left corner). As drawn (R0), the four partitions, each
-873.12 x 1,466.64 um with its south edge at y = 306.18 um, stand side by side
-across the northern part. The block's own logic fills a band along the south
-edge, with the two store SRAMs in the east half of the band. Only R0 was
-timed and checked, and the figures below hold for it.
+The block is 3,477.60 x 1,738.80 um (LEF ``CLASS BLOCK``, origin at its
+lower left corner), against 3,575.88 x 1,787.94 um in 1.1. As drawn (R0),
+the four partitions, each 836.64 x 1,402.38 um with its south edge at y =
+321.30 um, stand side by side across the northern part. The block's own
+logic fills a band along the south edge, with the two store SRAMs in the
+east half of the band. Only R0 was timed and checked, and the figures below
+hold for it.
 
-ECO 1 changed nothing of this: it placed 36 buffers on free sites of the
-band's west end, 24 to 72 um from the west pins they serve, and rerouted the
-72 nets of those ports and their buffers; the router also touched the
-wires of 25 neighbouring nets. The outline, the pins, every other cell and
-the clock tree are those of release 1.0, as sign-off's frozen check
-found.
+Release 1.2 has no ECO. Release 1.1's block was the routed layout of
+release 1.0 with ECO 1, which placed 36 buffers beside its heaviest inputs.
+In 1.2 the top is placed and routed anew around the rebuilt partition, so
+the outline, every pin, every strap and the clock tree have moved. Release
+1.1's layout and its ECO are rebuilt from commit 93efee3 (*Serandite-RPO
+release notes*, section *Release 1.1*).
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -61,67 +63,68 @@ centre of the first pin to that of the last.
 ====== ======== ==================== =============================================
 Edge   Layer    Span                 Ports
 ====== ======== ==================== =============================================
-west   Metal3   y = 227.22-288.54 um ``disp_data[47:0]``, ``disp_valid``,
+west   Metal3   y = 242.34-303.66 um ``disp_data[47:0]``, ``disp_valid``,
                                      ``disp_sof``, ``disp_eol``, ``disp_cfg``,
                                      ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-east   Metal3   y = 168.42-252.42 um ``prof_data[63:0]``, ``prof_row[7:0]``,
+east   Metal3   y = 162.54-246.54 um ``prof_data[63:0]``, ``prof_row[7:0]``,
                                      ``prof_valid``, ``prof_last``,
                                      ``prof_ready`` (input), ``stat_busy``,
                                      ``stat_done``, ``stat_error[3:0]``,
                                      ``scan_out[19:0]``
-south  Metal4   x = 1,728.48 um      ``rst_n``
-south  Metal4   x = 1,847.52 um      ``clk``
+south  Metal4   x = 1,679.52 um      ``rst_n``
+south  Metal4   x = 1,798.56 um      ``clk``
 ====== ======== ==================== =============================================
 
 The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
 
 Every input other than ``clk`` presents at most 20 fF at the slow corner.
-In the slow timing view the 76 inputs present 3.3 to 18.1 fF, the largest
-on ``disp_data[0]``, and 35 of them, among them every ``scan_in``,
-``rst_n`` and ``prof_ready``, present at most 6 fF; in the fast view they
-present 3.4 to 15.0 fF. The ECO's own check, on the layout's parasitics at
-the slow corner, gives 3.28 to 18.13 fF. The 36 inputs that presented
-more than 20 fF in release 1.0 (30 bits of ``disp_data``, ``disp_valid``,
-``disp_sof``, ``disp_eol``, ``disp_cfg``, ``scan_en`` and ``test_mode``)
-each drive one buffer beside the pin, and the buffer drives the wire into
-the band (*Serandite-RPO top-level floorplan*). In
-release 1.0, 26 of these inputs presented over 0.2 pF, up to 0.447 pF on
-``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every input and
-``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output. Drive the
-inputs at least that strongly.
+Each drives one ``sg13g2_buf_4`` within 32 um of its pin, which the top's
+flow places at detailed placement and holds against repair, and the buffer
+drives the wire into the band (*Serandite-RPO top-level floorplan*, section
+*Input registers and port buffers*). On sign-off's parasitics at the slow
+corner the 76 inputs present 5.11 to 9.05 fF, the largest on
+``disp_data[41]``, against 3.28 to 18.13 fF in 1.1. The timing views give
+5.1 to 9.0 fF at slow and 5.3 to 8.4 fF at fast, where 1.1's gave 3.3 to
+18.1 and 3.4 to 15.0 fF. In release 1.0, 26 inputs presented over 0.2 pF, up
+to 0.447 pF on ``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every
+input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
+Drive the inputs at least that strongly.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 10 um wide that
-run across the whole width of the block, from x = 0 to 3,575.88 um. Each net
+run across the whole width of the block, from x = 0 to 3,477.60 um. Each net
 has a strap every 90 um, and the two nets alternate 45 um apart:
 
 ====== ======= ============================ ============================
 Net    Straps  First                        Last
 ====== ======= ============================ ============================
-VSS    20      y = 28.84-38.84 um           y = 1,738.84-1,748.84 um
+VSS    19      y = 28.84-38.84 um           y = 1,648.84-1,658.84 um
 VDD    19      y = 73.84-83.84 um           y = 1,693.84-1,703.84 um
 ====== ======= ============================ ============================
 
-Connect every strap at both the west and the east edge with TopMetal2 of
+Release 1.1 had a twentieth ``VSS`` strap at the north edge of its taller
+die. Connect every strap at both the west and the east edge with TopMetal2 of
 your grid. Inside the block the straps feed the partitions' own supply pins
 and the band's vertical TopMetal1 straps, which are 5 um wide with one
-``VDD`` and ``VSS`` pair every 148.88 um (``VDD`` at x = 145.32 um and
-every 148.88 um after it, ``VSS`` 10 um east of each), and one short pair
-at x = 3,542 um, east of the store SRAMs. The pairs in the three channels
-between the partitions run on up to the partitions' north edge.
+``VDD`` and ``VSS`` pair every 285.6 um, against 148.88 um in 1.1 (``VDD``
+centred at x = 19.96 um and every 285.6 um after it, ``VSS`` 10 um east of
+each). The pairs in the three channels between the partitions run on up to
+the partitions' north edge, and the westmost ``VDD`` and eastmost ``VSS``
+straps run up beside the outer partitions to the core's north edge.
 
 With the supply held at these pins, sign-off measured a static drop of
-0.275% (3.30 mV) in the top's grid and 0.078% (0.94 mV) in the partition's,
-at its workload power of 163.8 mW in functional mode at the typical corner,
-of which 126.3 mW are in the partitions and the store SRAMs. The ECO's
-buffers added 0.2 mW to release 1.0's 163.6 mW and left the drop as it
-was.
-*Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
-levels. Sign-off holds every strap at the supply over its whole length, so
-the drop along the straps from your connections is yours to count.
+0.360% (4.32 mV) in the top's grid and 0.079% (0.95 mV) in the partition's,
+at its workload power of 161.7 mW in functional mode at the typical corner,
+of which 124.3 mW are in the partitions and the store SRAMs. Release 1.1 had
+0.275% (3.30 mV) and 0.078% (0.94 mV) at 163.8 mW. The top's drop rose
+because its band straps stand twice as far apart (*Serandite-RPO top-level
+floorplan*, section *Power grid*). *Serandite-RPO plan*, section *Power*,
+allows 1.5% for each of the two levels. Sign-off holds every strap at the
+supply over its whole length, so the drop along the straps from your
+connections is yours to count.
 
 Clock
 -----
@@ -129,7 +132,8 @@ Clock
 ``clk`` enters at the south pin. The block's own tree drives the four
 partition clock pins, the top's registers and clock gates and the two store
 SRAMs, and each partition drives its own registers and SRAMs. The pin
-presents 0.063 pF at slow and 0.056 pF at fast (estimate).
+presents 0.097 pF at slow and 0.082 pF at fast (estimate), against 0.063
+and 0.056 pF in 1.1.
 
 The flat clock table times both levels cell by cell on sign-off's
 parasitics. Its arrivals from the ``clk`` pin are, in ns:
@@ -137,32 +141,31 @@ parasitics. Its arrivals from the ``clk`` pin are, in ns:
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock ports, first cell, early       0.599-0.684     0.277-0.339
-partition clock ports, first cell, late        0.662-0.756     0.306-0.375
-store SRAM clock pins, late                    1.701, 1.693    0.736, 0.730
-partition SRAM clock pins, late                1.578-1.771     0.686-0.851
-top flops (5,184), midway                      1.733-1.957     0.739-0.882
-partition flops (2,989 each), midway           1.553-1.790     0.676-0.845
-store SRAM clock pins, midway                  1.613-1.620     0.696-0.701
-partition SRAM clock pins, midway              1.503-1.686     0.653-0.810
-insertion, latest arrival at any sink          2.055           0.926
-spread over flops and SRAM pins                0.454           0.228
+partition clock ports, first cell, early       0.701-0.787     0.307-0.365
+partition clock ports, first cell, late        0.775-0.870     0.339-0.404
+store SRAM clock pins, late                    1.972, 1.970    0.825, 0.824
+partition SRAM clock pins, late                1.886-2.026     0.802-0.911
+top flops (5,184), midway                      1.841-2.154     0.776-0.935
+partition flops (2,732 each), midway           1.811-2.045     0.763-0.914
+store SRAM clock pins, midway                  1.877-1.878     0.785-0.786
+partition SRAM clock pins, midway              1.796-1.929     0.764-0.868
+insertion, latest arrival at any sink          2.262           0.982
+spread over flops and SRAM pins                0.358           0.171
 ============================================== =============== ===============
 
 A midway row gives the least and the most of the sinks' arrivals taken
-midway between early and late. The ECO left the tree as it was, and every
-arrival equals release 1.0's.
-Release 1.0's guide counted the SRAM clock pins among the registers; they
-now have rows of their own.
+midway between early and late. Release 1.1 had an insertion of 2.055 ns and
+a spread of 0.454 ns at slow, and 0.926 and 0.228 ns at fast.
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
-1.817 ns at slow, 1.167 ns at typical and 0.795 ns at fast.
+2.024 ns at slow, 1.282 ns at typical and 0.861 ns at fast (1.817, 1.167
+and 0.795 ns in 1.1).
 
 If your tree balances the block's clock pin against your own registers,
 take the block's insertion from its timing view, which gives the clock tree
-paths from the pin. At zero input slew they are 1.448 to 1.889 ns at slow,
-0.934 to 1.242 ns at typical and 0.641 to 0.863 ns at fast (estimate).
+paths from the pin. At zero input slew they are 1.678 to 2.055 ns at slow,
+1.083 to 1.326 ns at typical and 0.735 to 0.908 ns at fast (estimate).
 
 Port timing
 -----------
@@ -191,10 +194,10 @@ that arrival:
 ====== ============== ============== ==============================================
 Corner Early arrival  Late arrival   Example, func
 ====== ============== ============== ==============================================
-slow   1.726 ns       1.908 ns       ``disp_*`` input -max 5.208, -min 1.826 ns;
-                                     outputs -max 1.792, -min -1.726 ns
-typ    1.108 ns       1.225 ns       ``disp_*`` input -max 4.525, -min 1.208 ns
-fast   0.755 ns       0.835 ns       ``disp_*`` input -max 4.135, -min 0.855 ns
+slow   1.922 ns       2.125 ns       ``disp_*`` input -max 5.425, -min 2.022 ns;
+                                     outputs -max 1.575, -min -1.922 ns
+typ    1.218 ns       1.346 ns       ``disp_*`` input -max 4.646, -min 1.318 ns
+fast   0.818 ns       0.904 ns       ``disp_*`` input -max 4.204, -min 0.918 ns
 ====== ============== ============== ==============================================
 
 If your clock reaches the block's ``clk`` pin at the same time as it reaches
@@ -204,13 +207,16 @@ stand. If not, add the difference to the delays.
 With these budgets, the block's own side of its ports had this worst slack
 in sign-off, in func mode:
 
-====== ========================= ========================= =========================
-Corner Input setup               Input hold                Output setup, hold
-====== ========================= ========================= =========================
-slow   0.280 ns (``prof_ready``) 0.189 ns (``scan_in``)    2.295 ns, 0.474 ns
-typ    1.422 ns (``prof_ready``) 0.136 ns (``scan_in``)    2.758 ns, 0.258 ns
-fast   2.051 ns (``prof_ready``) 0.098 ns (``scan_in``)    3.015 ns, 0.144 ns
-====== ========================= ========================= =========================
+====== ========================= ============================ =========================
+Corner Input setup               Input hold                   Output setup, hold
+====== ========================= ============================ =========================
+slow   0.798 ns (``prof_ready``) 0.243 ns (``disp_data[35]``) 1.656 ns, 0.658 ns
+typ    1.698 ns (``prof_ready``) 0.184 ns (``disp_data[35]``) 2.427 ns, 0.355 ns
+fast   2.225 ns (``prof_ready``) 0.138 ns (``disp_data[35]``) 2.853 ns, 0.200 ns
+====== ========================= ============================ =========================
+
+Release 1.1 had 0.280 ns of input setup slack at slow and 0.098 ns of input
+hold slack at fast.
 
 Reset
 -----
@@ -245,13 +251,13 @@ netlists and shifted every bit through every chain with no wrong bit:
 ============== ============== ================ ============
 Chains         Top flops      Partition flops  Length
 ============== ============== ================ ============
-0 to 15        110, or 109    747, or 748      857
-               for 3, 7, 11   for 3, 7, 11
-               and 15         and 15
-16 to 19       857            none             857
+0 to 11        123            683              806
+12 to 15       122            683              805
+16 to 19       805            none             805
 ============== ============== ================ ============
 
-The chains hold 17,140 flops, and a pattern takes 857 shift cycles.
+The chains hold 16,112 flops, and a pattern takes 806 shift cycles, where
+1.1 took 857.
 
 The constraints cover functional operation (``func``) and shift
 (``shift``). Capture with ``test_mode`` high and ``scan_en`` low is timed by
@@ -261,14 +267,15 @@ capture.
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.1 into
-``build/handoff``, from the ECO layout; ``make signoff`` passes the run's
-name on. Its ``manifest.csv`` lists every file with its level, kind, corner
-and mode, the step and sign-off run that made it, the file's date, the
-release and the run that made the release, the commit of the tree that
+``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.2 into
+``build/handoff``, from the final top, and ``make signoff`` passes the
+run's name on. Its ``manifest.csv`` lists every file with its level, kind,
+corner and mode, the step and sign-off run that made it, the file's date,
+the release and the run that made the release, the commit of the tree that
 assembled the hand-off and the file's SHA-256. The top's files come from
-the ECO layout and its sign-off (``rpo_top-eco1``); the partition's files
-and budgets are release 1.0's, which the ECO did not touch.
+its final layout and its sign-off (``rpo_top-final``), and the partition's
+from the rebuilt partition and its own sign-off. In run signoff-8 the 35
+files name release 1.2, run signoff-8 and commit f597dc2.
 
 ============================================ ================ ===========================================
 File                                         Corner, mode     Use
@@ -305,8 +312,8 @@ What was checked
 written, or if a file does not pass its check:
 
 - every GDS and partition view is the file that sign-off passed, by its
-  SHA-256 in sign-off's record, and the partition's and the ECO layout's
-  sign-off gave PASS;
+  SHA-256 in sign-off's record, the top's DEF is the one that its sign-off
+  read, and the partition's and the top's sign-off gave PASS;
 - the LEF of each level has the same signal pins and directions as its three
   timing views, ``VDD`` and ``VSS`` pins on its top layer and obstructions on
   every metal layer;
@@ -319,18 +326,22 @@ written, or if a file does not pass its check:
 On the signed-off layout with its parasitics, every port gave sign-off's
 slack within 1 ps in both modes at all three corners. Through
 ``rpo_top.lef`` and the timing views alone, as you would load them, the
-block's worst boundary slack came within 8 ps of sign-off's at every corner
-(estimate). For example, ``prof_ready`` setup at slow gave 0.288 ns through
-the views against 0.280 ns in sign-off, and ``scan_in[12]`` hold 0.181 ns
-against 0.189 ns. ``make handoff-ports`` compares every port alone, setup
-and hold, at the three corners: none of the 174 differs from sign-off by
-more than 20 ps, and the largest difference is 11 ps (``prof_data`` bits,
-setup at slow). Release 1.0's views, checked the same way, had 26 ports
-beyond 20 ps at slow (setup and hold) and 25 and 22 at fast, up to
-0.178 ns on ``disp_data[9]``, because they held each long input wire as a
-lumped load on your driver; ``make handoff-ports-compare`` lists both per
-port. ``make handoff-fails`` and ``make handoff-ports-fails`` show that
+block's worst boundary slack came within 12 ps of sign-off's at every
+corner (estimate). For example, ``prof_ready`` setup at slow gave 0.809 ns
+through the views against 0.798 ns in sign-off, and ``disp_data[35]`` hold
+0.232 ns against 0.243 ns. ``make handoff-ports`` compares every port
+alone, setup and hold, at the three corners: none of the 174 differs from
+sign-off by more than 20 ps, and the largest difference is 14 ps
+(``prof_data[37]``, setup at slow). Release 1.0's views, checked the same
+way, had 26 ports beyond 20 ps at slow (setup and hold) and 25 and 22 at
+fast, up to 0.178 ns on ``disp_data[9]``, because they held each long input
+wire as a lumped load on your driver. ``make handoff-fails`` showed that
 these checks refuse a bad input.
+
+The kit's extra DRC rules at the top ran on their own
+(``signoff/rpo_top.extra.toml``, ``--only drc``) and passed: 862 rules, no
+marker. A stricter copy of the kit's antenna deck found no marker in the
+top's merged GDS.
 
 What was not checked
 --------------------
@@ -341,6 +352,7 @@ What was not checked
 - The power and leakage data of the timing views.
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
-- The kit's density rules, which were not run on the block's GDS. Its
-  extra DRC rules and a stricter copy of its antenna deck found no marker
-  in the ECO layout (*Serandite-RPO release notes*, release 1.1).
+- The kit's density rules, which were not run on either level's GDS.
+- Inside the kit's SRAMs, which every deck takes as a black box. The top's
+  extra rules took the partitions as black boxes too, and the partition's
+  own sign-off ran them inside it.

@@ -406,12 +406,16 @@ which leaves die width unused beside the row. A wider and shorter partition
 would waste less in that case, but this release keeps the bank column and
 the partition's width as they are.
 
-Before the change, an estimate from a trial synthesis of the step puts the
-partition's synthesized and scan-swapped cells near 279,000 um2. With 9%
-growth through routing the partition is then about 836.64 x 1,371 um
-(1.15 mm2), and the band about 313 um high, above the 301 um that the top's
-1.1 cells need. The figures reached are in *Serandite-RPO release notes*,
-section *Release 1.2*.
+In release 1.2 the partition synthesizes to 15,129 cells, 247,829 um2 with
+39,656 um2 more from the scan swap (2,732 flops), so its core is
+828.96 x 1,394.82 um and the partition 836.64 x 1,402.38 um (1.173 mm2
+against 1.281 in 1.1). Routed, it holds 18,136 cells at 51.79%. Its height
+leaves the band 283.50 um, where the top's cells need 300.71 um, so the die
+grows to 3,477.60 x 1,738.80 um (6.047 mm2 against 6.393 in 1.1). The
+partition is 6.7% above its estimate of 17,000 cells, the top, at 32,046
+cells, 129% above its 14,000, and the design at 104,590 cells 28% above
+82,000. *Serandite-RPO release notes*, section *Release 1.2*, gives the
+release run and what holds each level above its estimate.
 
 Power
 -----

@@ -1,6 +1,160 @@
 Serandite-RPO release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 takes out logic and buffering that the function does not need,
+lays out both levels again and signs them off with every target of 1.1. The
+behaviour at every port of ``rpo_top`` and ``rpo_strip`` is 1.1's, cycle
+for cycle, the slot phase from reset included: the testbench and the
+reference model of 1.1 are held unchanged and pass, and the lockstep test
+against 1.1's RTL passes at both levels (*Serandite-RPO verification*,
+section *Release 1.2 against release 1.1*).
+
+Release 1.2 is commit f597dc2. ``make signoff HANDOFF_RUN=signoff-8`` from a
+clean checkout of it with an empty build folder, beside the locked limits,
+testbench and model, passed (run record *Release 1.2 runs (signoff-7,
+signoff-8)*): SIGNOFF PASS at ``rpo_strip`` (30 checks) and ``rpo_top``
+(31), with the lock check and the record check passed at both, and every own
+step of the project. The record check compares with the figures that run
+signoff-7 wrote, a ``make signoff RECORD=1`` of commit dfc6dd0, whose
+layouts are the same.
+
+What changed
+~~~~~~~~~~~~
+
+Each change was measured on the 1.1 layouts first (run record *Cells by unit
+and the layout's buffering (area-1)*), written into *Serandite-RPO plan*
+and reviewed (*Serandite-RPO design review*, findings B1 to B8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - Change
+     - Cells saved at synthesis
+     - Flops saved
+     - Cells saved as placed
+   * - one recursion step shared by the down and up passes
+     - 3,735 a partition
+     - 257
+     - see below
+   * - tie cells shared by up to 8 SRAM pins
+     - none
+     - none
+     - 524 a partition, 342 at the top
+   * - run-time SRAM views with the read data's capacitance limit as
+       sign-off reads it
+     - none
+     - none
+     - about 200 a partition
+   * - setup repair on the routes only where a path misses its margin
+     - none
+     - none
+     - 199 a partition in area-1
+
+The partition places 18,136 cells against 22,843 in 1.1, and the design
+104,590 against 122,915 (run record *Cells by unit after the area recovery
+(area-2)*).
+
+- The partition is as wide as its bank column and the 120 um gaps beside it
+  (836.64 um) and grows shorter at 52% as routed: 836.64 x 1,402.38 um
+  (1.173 mm2, 1.281 in 1.1). Its banks stand on even rows, so that no
+  flipped row faces a bank's top edge.
+- The top's band takes the height that the partitions leave. That is
+  17 um less than its cells need, so the die grows at 2:1 to
+  3,477.60 x 1,738.80 um (6.047 mm2, 6.393 in 1.1).
+- The boundary is designed into the top's flow: each input but ``clk``
+  has a ``sg13g2_buf_4`` beside its pin, held with the pin's net against
+  repair, where 1.1 mended the 1.0 layout by ECO.
+- The layout's estimates give the vias the technology LEF's resistance, a
+  tenth of which the platform's values gave them (run record *Estimates
+  against extraction (rc-1)*). The top's setup repair aims at 0.1 ns in
+  place of 0.3 ns, and its hold repair at 0.1 ns with early wire delays
+  counted at 0.8 of the estimate. The partition repairs hold to 0.10 ns in
+  place of 0.15 ns.
+- The top's band straps stand 285.6 um apart, and the global router may use
+  80% of Metal3 (run record *Global route overflow of the top on the 1.2
+  outline (route-1)*).
+- Own checks added: the lockstep test against 1.1, the partition bench of
+  both passes that kills five surviving mutants, the shared step's
+  assertions alone, the input capacitance of the final top
+  (``top-inputs``) and the stricter antenna deck on the top's GDS, each
+  with a case that must fail.
+
+What becomes of ECO 1
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 was made for the 1.0 netlist, which main no longer builds. ``eco/``,
+its scripts and its sign-off configurations (``rpo_top-eco1`` and
+``rpo_top-eco1-extra``) are removed from main, and its targets, the input
+capacitance and the per-port agreement of the views, are now checked on the
+final top by ``make top-inputs`` and ``make handoff-ports``. Release 1.1,
+ECO included, is rebuilt from its own commit (see below). No stage of 1.2 changes
+a routed layout: each level is routed once from its placement, so no stage
+moves wires that it was not asked to, as ECO 1's reroute did on 25 nets
+beside the 72 of its ports.
+
+Targets
+~~~~~~~
+
+The README's targets table gives the figures of signoff-8. The main ones:
+setup slack +0.953 ns at the partition and +0.466 ns at the top, hold slack
++0.042 ns flat at the fast corner (+0.021 ns in 1.1), clock insertion
+2.262 ns and skew 0.358 ns over both levels, the partition at 51.79% as
+routed, die areas of 1.173 and 6.047 mm2, static IR drop 0.079% and
+0.360%, hold cells 2.23% and 3.19% of the cell area, solve latency 1,068
+cycles, every input at most 9.05 fF, every port within 14 ps of sign-off
+through the top's views, and 104,590 cells as placed. With the same workload
+activity, the sign-off's power of the top is 161.7 mW, against 163.8 mW in
+1.1 (163.6 mW in 1.0).
+
+The design synthesizes to 84,351 cells at the window of 12 (4 x 15,129 +
+23,835) and to 106,727 at 16 (4 x 19,396 + 29,143), one synthesis each of
+commit 04b88b3; only 12 was laid out, and 1.2 keeps it.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The top's global route ends 9 tracks over, in columns under the band
+  straps across the lateral stage (735 in 1.1). The detailed router routes
+  it without a violation.
+- The design is 28% above the planned 82,000 cells: the partition 6.7%
+  above 17,000 and the top, whose RTL did not change, 129% above 14,000.
+  Three changes took the partition toward its estimate (the shared step,
+  shared tie cells, the SRAM views' limit); at the top the tie cells and the
+  hold repair's change took it from 31,543 cells to 32,046 with its input
+  buffers and a hold repair that no longer leaves 21 ps. What holds the top
+  there is its 5,184 registers, of which the lateral stage holds 3,645, and
+  the trees of ``scan_en`` (900 cells) and of the tie that holds the reset
+  pins of 4,441 registers without a reset (750).
+- The die is 6.047 mm2, not the 5.87 mm2 that the bank column allows,
+  because the band left under the partitions is 17 um short of the top's
+  need.
+- The partition clock pins are reached up to 86 ps apart.
+- Mutant 95 of the partition survives every test; the pending list gives
+  the reason. The partition's mutants check passes at its bar (26 of 30).
+- The kit's density rules were not run. Its extra DRC rules passed on the
+  top's GDS of signoff-7, which is byte for byte signoff-8's (862 rules, no
+  marker), with the partitions and the kit's SRAMs as black boxes.
+- The top's views, the hand-off and the own checks follow file dates.
+- Crosstalk was not analyzed.
+
+Rebuilding
+~~~~~~~~~~
+
+.. code-block:: text
+
+   git checkout f597dc2
+   make signoff HANDOFF_RUN=name
+
+Releases 1.1 and 1.0 are rebuilt from their commits, 93efee3 and 98fabfa,
+with ``make signoff HANDOFF_RUN=name`` on 1.1 and ``make signoff`` on 1.0.
+The repository has no tags, so these commits name the releases. The flow
+repeats exactly at a fixed thread count (``PNR_THREADS``, 8 in these
+releases).
+
 Release 1.1
 -----------
 

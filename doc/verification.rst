@@ -204,6 +204,18 @@ Target                       Does
                              ``sg13g2_nand2_1`` of the partition turned into
                              a NOR, which must fail
 ``verif``                    the scan shift and four-state targets
+``lockstep``                 the RTL beside release 1.1, every output in
+                             every cycle, at both levels (see `Lockstep
+                             with release 1.1`_)
+``lockstep-fails``           the same on two copies one cycle late, both of
+                             which must fail
+``mutant-tests``             the partition bench of both passes
+``mutant-tests-fails``       the same on five mutated copies, each of which
+                             must fail
+``step-assertions``          the shared step alone, with legal phases
+``step-assertions-fails``    the shared step with colliding passes and with
+                             a dropped stage, both of which must stop on an
+                             assertion
 ============================ ===============================================
 
 The scan targets read ``build/rpo_strip/final/rpo_strip.v`` and
@@ -257,6 +269,36 @@ whole hierarchy              ``hier-sim``: ``workload`` and ``reset`` pass
                              from ``x``, all ones and three random starts,
                              10 of 10 runs; ``hier-sim-fails``: the netlist
                              with one NOR fails
+============================ =================================================
+
+The same checks on release 1.2, from run signoff-7 (commit dfc6dd0), which
+the release run signoff-8 repeats:
+
+============================ =================================================
+Check                        Result
+============================ =================================================
+bench, both levels           11 of 11 runs pass; solve latency 1,068 cycles,
+                             frame interval 1,088
+coverage, top                lines 100% (945 of 945), branches 99.8%
+                             (422 of 423)
+coverage, partition          lines 100% (424 of 424), branches 100%
+                             (182 of 182)
+gate-level, both levels      all 11 runs pass on the synthesized and the
+                             final netlist, from three random starts and
+                             from all ones
+mutants                      top 28 of 30 (control 19 of 20), partition 26
+                             of 30 (control 18 of 20), see `Partition bench
+                             of both passes`_
+scan shift, partition        4 chains of 683 flops, none inverting, every
+                             bit right
+scan shift, top              20 chains through the final netlists, every bit
+                             right
+four-state                   2,291 edges, no unknown control output, 256
+                             rows, one ``stat_done``
+whole hierarchy              ``workload`` and ``reset`` pass from ``x``, all
+                             ones and three random starts, 10 of 10 runs
+lockstep with release 1.1    10 seeds, 17.9 million comparisons, no
+                             difference
 ============================ =================================================
 
 The only uncovered branch is ``rtl/rpo_subbin.v`` line 121. At a window of
@@ -351,6 +393,94 @@ reasons.
 - Partition 110, the down pass's neighbour terms loaded every cycle. They
   only differ when ``P1`` changes, at a frame start, and row 0 of a frame
   does not use them.
+
+The list above is release 1.1's. On the 1.2 RTL the partition's draw over
+all modules catches 26 of 30, the least that passes, and its control draw
+18 of 20. Five of its six survivors are killed by the own partition bench,
+and the sixth stands in the pending list (see `Partition bench of both
+passes`_).
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 shares one recursion step between the partition's down and up
+passes, and every output of ``rpo_top`` and ``rpo_strip`` must stay cycle
+for cycle what it is in release 1.1, from reset on. The held testbench
+checks port timing to the cycle, but sign-off's ``equiv`` and ``rtl``
+checks compare the 1.2 netlists with the 1.2 RTL only. Three own checks
+cover the change.
+
+Lockstep with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` takes release 1.1's RTL out of commit 93efee3
+(``tests/lockstep_release.py``), renames its modules with the prefix
+``rpo11_``, and simulates it beside the present RTL
+(``tests/lockstep_tb.sv``). Both tops get the same stream, both partitions
+the inputs that the 1.1 top gives its partition of one strip, and every
+output of both levels, ``scan_out`` included, is compared with ``!==`` in
+every cycle from time 0. Ten seeds run about 125,000 cycles each: eight at
+the window of 12 (two with unknown idle fields), one at 13 and one at 16.
+The stimulus is written from *Serandite-RPO interface*, and a run fails if
+any of these did not happen in it:
+
+- frames at the shortest interval, the next frame's rows arriving while the
+  up pass sends its own;
+- frames dropped (a short row, a start of frame during intake) while an
+  earlier frame is in its up pass, with the flag seen on ``stat_error``;
+- a configuration packet whose last word comes in the cycle before an
+  accepted start of frame, and packets cut by a start of frame;
+- resets of the minimum length in traffic, and during an up pass;
+- accepted starts of frame at all four slot phases;
+- back-pressure from ``prof_ready`` and an overrun.
+
+``make lockstep-fails`` runs seed 1 on two copies of the RTL, one with an
+extra register on ``stat_done`` and one with the partition's ``vsum_`` bus
+one cycle late, and passes only if both fail at their first mismatch.
+
+Partition bench of both passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/strip_passes_tb.sv`` drives ``rpo_strip`` at its ports and keeps its
+own model of the vertical recursion (*Serandite-RPO plan*, section
+*Vertical recursion*), built from the pixels and configuration that it
+sends. It checks every bank word and write address, every ``vsum_`` beat,
+the down pass's valids in the cycle after an abort in each stage, that no
+bank write follows an abort, and the reset values of 76 registers of the
+vote unit, both passes and the shared step while the reset is held.
+``make mutant-tests`` runs three seeds. ``make mutant-tests-fails`` applies
+each of five mutants that survive sign-off's mutants check on the 1.2 RTL to
+a copy of it and passes only if the bench stops on each:
+
+==================================== ========================================
+Mutant                               Stopped by
+==================================== ========================================
+down pass minimum, bit 2 stuck at 0  bank word of frame 1, row 1
+up pass minimum, bit 4 cleared when  ``vsum_`` beat of frame 1, row 254
+held
+up pass neighbour terms not reset    reset value while the reset is held
+``u_vote.vote_select`` not reset     reset value while the reset is held
+down pass sum valid without abort    down pass valids after an abort
+==================================== ========================================
+
+The two minimum mutants add a constant to a row's path costs, which the
+top's lateral stage cancels, so the top-level bench passes them. The sixth
+survivor, the down pass's write address loaded in every cycle, differs from
+the RTL only when a row starts within four cycles of row 255's bank write,
+which the interface rules out. It is listed in the sign-off pending list
+with that reason.
+
+Shared step assertions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Assertions in ``rpo_path_step`` check that no stage is claimed by both
+passes in one cycle and that, over two cycles out of reset, every up-pass
+valid follows the stage before it. They run in every bench run on RTL and
+in the gate-level runs of the top, where the partitions are RTL.
+``make step-assertions`` drives the step alone with both passes on their
+phases and must pass; ``make step-assertions-fails`` must see the
+assertions stop a run whose down pass starts on the up pass's phase and one
+that drops an up-pass stage.
 
 Not checked, or weak
 --------------------

@@ -32,3 +32,5 @@ record-1,2026-12-24,04b88b3,rpo_strip,final,0.953,0.000,0.087,1,0,315440.7,18136
 record-1,2026-12-24,04b88b3,rpo_top,final,0.400,0.000,0.043,301,0,581722.0,32302,not kept
 signoff-7,2026-12-24,dfc6dd0,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
 signoff-7,2026-12-24,dfc6dd0,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04
+signoff-8,2026-12-24,f597dc2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+signoff-8,2026-12-24,f597dc2,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04

@@ -746,6 +746,8 @@ def classify(stage, name, instance, design_limit, sinks, max_fanout):
         return ("detailed_route" if stage == "route" else "repair_antennas"), "antenna"
     if re.match(r"(clkbuf|clkload|clkinv|delaybuf)", name):
         return "clock_tree_synthesis", CLOCK
+    if re.match(r"port_\w+_buf\d*$", name):
+        return "insert_buffer", "port buffer"
     match = COUNTED.match(name)
     if not match:
         raise Failure(f"no rule for cell {name} ({instance.master}) added at {stage}")
