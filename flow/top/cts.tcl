@@ -28,7 +28,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set_timing_derate -early [expr {(1.0 - $derate) * $hold_wire_share}] -net_delay
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 
 # legalize

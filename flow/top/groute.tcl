@@ -80,7 +80,9 @@ if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 set_timing_derate -early [expr {(1.0 - $derate) * $hold_wire_share}] -net_delay
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 detailed_placement -max_displacement $max_displacement
 tee -variable route_log {global_route -end_incremental -verbose}

@@ -107,6 +107,7 @@ set tie_span 40.0
 set hold_margin 0.10
 set hold_wire_share 0.8
 set setup_margin 0.1
+set hold_repair 1
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
@@ -119,3 +120,10 @@ set antenna_margin 10
 # detailed route and fill
 set route_threads 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# a trial's settings
+# A run that judges a change before it enters the flow names a file of settings that are read
+# after these, given to make as TOP_TRIAL.
+if {[info exists ::env(FLOW_TRIAL)] && [string trim $::env(FLOW_TRIAL)] ne ""} {
+  source [string trim $::env(FLOW_TRIAL)]
+}
