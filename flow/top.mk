@@ -24,7 +24,7 @@ TOP_DIR := $(BUILD)/$(TOP)
 # in the checkout, so that every top stage runs again in a build folder of its own
 TOP_TRIAL ?=
 export FLOW_TRIAL := $(TOP_TRIAL)
-TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) $(TOP_TRIAL)
+TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/top/ties.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) $(TOP_TRIAL)
 
 # partition views, from the partition's own flow unless given
 TOP_STRIP_VIEWS ?= $(BUILD)/rpo_strip/views

@@ -24,13 +24,8 @@ foreach port [get_ports -filter "direction == input"] {
     continue
   }
   set net [[$block findBTerm $name] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer} {
     set label [regsub -all {[^A-Za-z0-9]+} [string trimright $name \]] _]
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_${label}_buf -net_name port_${label}
     incr inserted

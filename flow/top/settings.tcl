@@ -66,6 +66,7 @@ set store_strap_pitch 18.0
 set place_density 0.60
 set place_timing_driven 1
 set place_seed 1
+set tie_split_pins {RESET_B D}
 
 # scan
 set scan_top_chains {16 17 18 19}
