@@ -337,7 +337,8 @@ SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff t
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
   hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails mutant-tests mutant-tests-fails \
   step-assertions step-assertions-fails top-inputs top-inputs-fails \
-  top-antenna-strict antenna-strict-fails handoff handoff-check handoff-fails handoff-ports handoff-ports-fails
+  top-antenna-strict antenna-strict-fails antenna-partition-fails handoff handoff-check handoff-fails handoff-ports \
+  handoff-ports-fails
 top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))

@@ -346,7 +346,10 @@ top-inputs-fails: scripts/check_inputs.tcl tests/cases/spef_heavy_input.py
 # The kit's deck counts any diffusion on a net as a diode, so a gate whose driver joins it only
 # through a higher metal passes it. The stricter copy is made at run time in the build folder. Its
 # failing case is a gate under a Metal1 plate whose diffusion joins through Metal2 only: the
-# stricter copy must mark it and the kit's deck must pass it.
+# stricter copy must mark it and the kit's deck must pass it. The partition case is a partition's
+# input gate on 600 um of top Metal5 whose driver joins through TopMetal1 only, with no diode:
+# the stricter copy must mark it, the kit's deck must pass it, and with an antenna diode beside the
+# pin the stricter copy must pass it.
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_THREADS ?= $(PNR_THREADS)
@@ -361,13 +364,23 @@ top-antenna-strict: $(ANTENNA_DIR)/strict.drc $(TOP_DIR)/final/$(TOP).gds
 	@rm -f $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log
 	$(call antenna_run,$<,$(TOP_DIR)/final/$(TOP).gds,$(TOP),$(TOP))
 	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log --none
+# $(call antenna_check,DECK,GDS,TOPCELL,NAME,--some|--none)
+antenna_check = $(call antenna_run,$(1),$(2),$(3),$(4)) && \
+  $(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(4).lyrdb $(ANTENNA_DIR)/$(4).log $(5)
 antenna-strict-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_diffusion_above.py
 	@rm -f $(ANTENNA_DIR)/case*
 	$(KLAYOUT) -b -r tests/cases/antenna_diffusion_above.py -rd out=$(abspath $(ANTENNA_DIR)/case.gds)
-	$(call antenna_run,$<,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict)
-	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_strict.lyrdb $(ANTENNA_DIR)/case_strict.log --some
-	$(call antenna_run,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit)
-	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/case_kit.lyrdb $(ANTENNA_DIR)/case_kit.log --none
+	$(call antenna_check,$<,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict,--some)
+	$(call antenna_check,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit,--none)
 	@echo "antenna case: the stricter deck marks the gate that the kit's deck passes, as it must"
+antenna-partition-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_partition_input.py
+	@rm -f $(ANTENNA_DIR)/partition*
+	$(KLAYOUT) -b -r tests/cases/antenna_partition_input.py -rd out=$(abspath $(ANTENNA_DIR)/partition.gds)
+	$(call antenna_check,$<,$(ANTENNA_DIR)/partition.gds,antenna_partition_case,partition_strict,--some)
+	$(call antenna_check,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/partition.gds,antenna_partition_case,partition_kit,--none)
+	@echo "antenna partition case: the stricter deck marks the input with no diode, which the kit's deck must pass"
+	$(KLAYOUT) -b -r tests/cases/antenna_partition_input.py -rd diode=1 -rd out=$(abspath $(ANTENNA_DIR)/partition_diode.gds)
+	$(call antenna_check,$<,$(ANTENNA_DIR)/partition_diode.gds,antenna_partition_case,partition_diode_strict,--none)
+	@echo "antenna partition case: the stricter deck passes the input with a diode at its gate, as it must"
 
-.PHONY: top-inputs top-inputs-fails top-antenna-strict antenna-strict-fails
+.PHONY: top-inputs top-inputs-fails top-antenna-strict antenna-strict-fails antenna-partition-fails
