@@ -10,56 +10,6 @@ set out [flow_env FLOW_OUT]
 file mkdir $out
 set_dont_use $dont_use
 
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-if {$diode_master eq "NULL"} {
-  flow_fail "no cell $antenna_cell"
-}
-
-# put one diode on a net near a point
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create $::block $::diode_master "boundary_diode_[incr ::diodes]"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-
-# guard the nets across the partition edges
-# A diode beside each partition input and beside each top gate that a partition drives
-# guards these nets against antenna charge, which the router's check sees only through the
-# abstract's figures. Their load also has the repair buffer the long nets to and from the
-# partitions, which broke the slew limit at sign-off in a trial without them.
-set diodes 0
-foreach strip [flow_insts_of_master $strip_master] {
-  foreach iterm [$strip getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq $strip_clock_pin} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$strip getBBox] yMin] - round($strip_halo * $dbu)}]
-      continue
-    }
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[[$inst getMaster] isBlock] || ![$load isInputSignal]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      add_diode $net $x $y
-    }
-  }
-}
-flow_step "placed $diodes diodes on the partition boundary"
-detailed_placement -max_displacement $max_displacement
-check_placement -verbose
-global_connect
-
 # route on the signal layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
