@@ -34,3 +34,4 @@ signoff-7,2026-12-24,dfc6dd0,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,1813
 signoff-7,2026-12-24,dfc6dd0,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04
 signoff-8,2026-12-24,f597dc2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
 signoff-8,2026-12-24,f597dc2,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04
+hold-1,2026-12-24,3926c65+local,rpo_top,final,0.661,0.000,-0.630,60,0,561373.5,30001,91.70
