@@ -20,8 +20,8 @@ TOP_INCLUDE ?= rtl
 TOP_DEFINES ?=
 TOP_SDC ?= constraints/$(TOP).func.sdc
 TOP_DIR := $(BUILD)/$(TOP)
-# a trial's settings, read after the top's own: make TOP_TRIAL=FILE BUILD=FOLDER, with FILE
-# in the checkout, so that every top stage runs again in a build folder of its own
+# a trial's settings, read after the top's own: make TOP_TRIAL="FILES" BUILD=FOLDER, with the
+# files in the checkout, so that every top stage runs again in a build folder of its own
 TOP_TRIAL ?=
 export FLOW_TRIAL := $(TOP_TRIAL)
 TOP_FLOW := flow/top/settings.tcl flow/top/timing.tcl flow/top/ties.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) $(TOP_TRIAL)

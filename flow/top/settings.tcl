@@ -123,8 +123,10 @@ set route_threads 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # a trial's settings
-# A run that judges a change before it enters the flow names a file of settings that are read
+# A run that judges a change before it enters the flow names files of settings that are read
 # after these, given to make as TOP_TRIAL.
-if {[info exists ::env(FLOW_TRIAL)] && [string trim $::env(FLOW_TRIAL)] ne ""} {
-  source [string trim $::env(FLOW_TRIAL)]
+if {[info exists ::env(FLOW_TRIAL)]} {
+  foreach trial $::env(FLOW_TRIAL) {
+    source $trial
+  }
 }

@@ -1,0 +1,2 @@
+# Trial: global placement from seed 2
+set place_seed 2
