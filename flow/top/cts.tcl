@@ -27,11 +27,15 @@ flow_read_constraints [flow_env FLOW_SDC]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set_timing_derate -early [expr {(1.0 - $derate) * $hold_wire_share}] -net_delay
 if {$hold_repair} {
+  lassign [top_long_nets $hold_wire_length] long_nets long_drivers
+  set_timing_derate -early -net_delay [expr {(1.0 - $derate) * $hold_wire_share}] $long_nets
+  set_timing_derate -early -cell_delay [expr {(1.0 - $derate) * $hold_wire_share}] $long_drivers
   repair_timing -hold -hold_margin $hold_margin
+  top_mend_hold $hold_margin $hold_end_cell $hold_end_setup -placement
+  set_timing_derate -early -net_delay [expr {1.0 - $derate}] $long_nets
+  set_timing_derate -early -cell_delay [expr {1.0 - $derate}] $long_drivers
 }
-set_timing_derate -early [expr {1.0 - $derate}] -net_delay
 
 # legalize
 detailed_placement -max_displacement $max_displacement

@@ -45,6 +45,10 @@ set strip_scan_budget 3.7
 set strip_scan_pins {scan_in* scan_out*}
 set strip_input_hold 0.1
 set strip_output_hold 0.0
+# Once the top's tree is built, the budget views keep the partition's own input hold and earliest
+# output change from its final layout. The budgets' figures cost the boundary 345 hold cells that
+# the partition's own views on extraction do not need (run hold-1).
+set strip_hold_from_view 1
 
 # power grid
 set rail_width 0.44
@@ -100,13 +104,17 @@ set max_displacement 300
 # tied macro pins that share one tie cell, the kit's fanout limit
 set tie_group 8
 set tie_span 40.0
-# The estimates give the fast corner up to twice the extracted wire capacitance on long routes
-# over sparse layers, 1.18 times on average, so those ends read hold up to 0.17 ns better than
-# extraction (run rc-1). Hold repair therefore counts early wire delays at 0.8 of the estimate,
-# which charges the long routes and leaves short register-to-register paths alone, and aims at
-# 0.1 ns. Setup reads within 0.08 ns once the vias take the LEF's resistance.
+# The estimates read hold up to 0.16 ns better than extraction at the fast corner on ends whose
+# worst net is longer than 100 um, and within 0.02 ns on the rest (run hold-1). On those nets
+# they overstate the capacitance, and with it the wire's delay and that of the cell driving it.
+# Hold repair therefore counts the early delays of nets longer than 100 um and of their drivers
+# at 0.8 of the estimate, and aims at 0.1 ns. Setup reads within 0.08 ns once the vias take the
+# LEF's resistance.
 set hold_margin 0.10
 set hold_wire_share 0.8
+set hold_wire_length 100.0
+set hold_end_cell sg13g2_dlygate4sd3_1
+set hold_end_setup 2.0
 set setup_margin 0.1
 set hold_repair 1
 

@@ -62,3 +62,56 @@ proc top_open_built {} {
   set ::clock_tree_built 1
   flow_read_constraints [flow_env FLOW_SDC]
 }
+
+# nets longer than a length, by their pins' bounding box, and the cells that drive them
+proc top_long_nets {length} {
+  set block [ord::get_db_block]
+  set limit [expr {$length * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set nets {}
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $limit} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+  flow_step [format "%d nets longer than %.0f um, %d cells drive them" [llength $nets] $length [llength $drivers]]
+  return [list [get_nets $nets] [get_cells [lsort -unique $drivers]]]
+}
+
+# mend the ends that hold repair leaves
+# Hold repair can give up on an end rather than delay the other loads of its net (RSZ-0064),
+# such as a store bank's data pin on a register output that also feeds the register's own
+# enable loop. Each such end with setup slack to spare gets a delay cell of its own ahead of the
+# pin, a round at a time.
+proc top_mend_hold {margin cell setup_spare parasitics} {
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+      if {$setup ne "" && [get_property $setup slack] > $setup_spare} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_end -net_name hold_end
+      incr mended
+    }
+    estimate_parasitics $parasitics
+  }
+  flow_step "$mended delay cells ahead of ends that hold repair left"
+}
