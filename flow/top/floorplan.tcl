@@ -44,8 +44,8 @@ set store_h [um [[[lindex $stores 0] getMaster] getHeight]]
 flow_step [format "partition %.2f x %.2f um, store bank %.2f x %.2f um" $strip_w $strip_h $store_w $store_h]
 
 # size the band
-# The band must hold the top's cells, grown by the scan swap, at the band utilization, beside
-# the store banks.
+# The band must hold the top's cells as routed, which are the synthesized cells and the scan
+# swap grown by what layout adds, at the band utilization, beside the store banks.
 set cell_area [flow_cell_area $block]
 set swap_area [scan_swap_area [scan_plain_flops $block] $scan_master]
 set store_area [expr {2 * ($store_w + $store_halo) * ($store_h + $store_halo)}]
@@ -53,9 +53,11 @@ set site_w [um [[flow_find_site $site] getWidth]]
 set row_h [um [[flow_find_site $site] getHeight]]
 set row_w [expr {4 * $strip_w + 3 * $channel}]
 set band_w [expr {$row_w + 2 * $edge_x}]
-set band_need [expr {(($cell_area + $swap_area) / $band_utilization + $store_area) / $band_w}]
+set routed_area [expr {($cell_area + $swap_area) * (1.0 + $band_growth)}]
+set band_need [expr {($routed_area / $band_utilization + $store_area) / $band_w}]
 set band_need [expr {max($band_need, $band_min)}]
-flow_step [format "cells %.1f um2, scan swap adds %.1f um2, band needs %.2f um" $cell_area $swap_area $band_need]
+flow_step [format "cells %.1f um2, scan swap adds %.1f um2, %.1f um2 as routed, band needs %.2f um" \
+  $cell_area $swap_area $routed_area $band_need]
 
 # derive the outline
 # The partitions and channels set the width and the 2:1 outline the height. The die grows

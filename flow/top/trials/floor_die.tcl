@@ -1,3 +1,3 @@
 # Trial: the die at its floor, the band at 283.5 um under the partitions
-# The synthesized cells and the scan swap then fill 65% of the band beside the store banks.
-set band_utilization 0.65
+# The top's cells as routed then fill 72% of the band beside the store banks.
+set band_utilization 0.72
