@@ -330,7 +330,7 @@ ci:
 
 # every level from the RTL to GDS, their sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
-# is release 1.2: make signoff HANDOFF_RUN=name
+# is release 1.3: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
   top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
   top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
