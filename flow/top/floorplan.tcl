@@ -67,7 +67,7 @@ set die_h [expr {ceil(($row_w + 2 * $edge_x) / 2 / $row_h) * $row_h}]
 set band_h [expr {$die_h - 2 * $edge_y - $strip_h - $strip_halo}]
 if {$band_h < $band_need} {
   flow_step [format "band of %.2f um is under %.2f um, so the die grows" $band_h $band_need]
-  set die_h [expr {ceil((2 * $edge_y + $strip_h + $strip_halo + $band_need) / $row_h + 1) * $row_h}]
+  set die_h [expr {ceil((2 * $edge_y + $strip_h + $strip_halo + $band_need) / $row_h - 1e-6) * $row_h}]
 }
 set die_w [expr {2 * $die_h}]
 set core_x0 [snap $edge_x $site_w]
@@ -90,7 +90,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place the partitions side by side along the north edge
 # x stays on the 0.48 um pitch, so that the partition pins, mirrored or not, land on the top's tracks.
-set strip_y [expr {floor(($die_h - $edge_y - $strip_h) / $row_h) * $row_h}]
+set strip_y [expr {floor(($die_h - $edge_y - $strip_h) / $row_h + 1e-6) * $row_h}]
 set strip_x [snap [expr {($die_w - $row_w) / 2}] 0.48]
 set strip_pitch [snap [expr {$strip_w + $channel}] 0.48]
 foreach strip $strips orientation $strip_orientations {
@@ -99,7 +99,7 @@ foreach strip $strips orientation $strip_orientations {
   flow_step [format "partition %s at %.2f %.2f %s" [$strip getName] $strip_x $strip_y $orientation]
   set strip_x [expr {$strip_x + $strip_pitch}]
 }
-set band_top [expr {floor(($strip_y - $strip_halo) / $row_h) * $row_h}]
+set band_top [expr {floor(($strip_y - $strip_halo) / $row_h + 1e-6) * $row_h}]
 flow_step [format "band %.2f to %.2f um" $core_y0 $band_top]
 
 # place the store banks side by side at the east end of the south edge

@@ -1,0 +1,2 @@
+# Trial: global placement from seed 1
+set place_seed 1
