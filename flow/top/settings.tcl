@@ -118,7 +118,7 @@ set tie_span 40.0
 set hold_margin 0.10
 set hold_wire_share 0.8
 set hold_wire_length 100.0
-set hold_end_cell sg13g2_dlygate4sd3_1
+set hold_end_cell sg13g2_dlygate4sd1_1
 set hold_end_setup 2.0
 set setup_margin 0.1
 set hold_repair 1

@@ -91,27 +91,33 @@ proc top_long_nets {length} {
 # mend the ends that hold repair leaves
 # Hold repair can give up on an end rather than delay the other loads of its net (RSZ-0064),
 # such as a store bank's data pin on a register output that also feeds the register's own
-# enable loop. Each such end with setup slack to spare gets a delay cell of its own ahead of the
-# pin, a round at a time.
+# enable loop. Each end that it leaves failing, with setup slack to spare, gets delay cells of
+# its own ahead of the pin, one a round, until it meets the margin.
 proc top_mend_hold {margin cell setup_spare parasitics} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup ne "" && [get_property $setup slack] > $setup_spare} {
+      lappend pins $pin
+    }
+  }
   set mended 0
-  for {set round 0} {$round < 4} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-      if {$setup ne "" && [get_property $setup slack] > $setup_spare} {
-        lappend pins $pin
+  for {set round 0} {$round < 6} {incr round} {
+    set short {}
+    foreach pin $pins {
+      if {[get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack] < $margin} {
+        lappend short $pin
       }
     }
-    if {[llength $pins] == 0} {
+    if {[llength $short] == 0} {
       break
     }
-    foreach pin $pins {
+    foreach pin $short {
       insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_end -net_name hold_end
       incr mended
     }
     estimate_parasitics $parasitics
   }
-  flow_step "$mended delay cells ahead of ends that hold repair left"
+  flow_step "$mended delay cells ahead of [llength $pins] ends that hold repair left failing"
 }
