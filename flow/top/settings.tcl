@@ -18,9 +18,9 @@ set channel_limit 40.0
 set strip_halo 7.56
 set band_min 245.70
 # The band holds the top's cells as routed, the synthesized cells and the scan swap grown by 11%
-# in layout (run route-2), at 66.5% of its free area beside the store banks. At 72%, the die at
-# its floor, global routes ended 17 to 106 tracks over on three placement seeds, against 6 to 51
-# here (run route-2).
+# in layout, at 66.5% of its free area beside the store banks. At 72%, the die at its floor,
+# global routes ended 6 to 143 tracks over on three placement seeds (mean 61), against 6 to 87
+# (mean 45) here (run route-2).
 set band_growth 0.11
 set band_utilization 0.665
 set scan_master sg13g2_sdfrbpq_1
