@@ -44,9 +44,10 @@ set early_derate [expr {1.0 - $derate}]
 set modes [list extracted estimate_charged estimate]
 
 # tell a hold cell by its name
-# The repair names its cells hold and a number, and nothing else in the top is named so.
+# The repair names its cells hold and a number, and the delay cells ahead of the ends that it
+# leaves hold_end and a number. Nothing else in the top is named so.
 proc hold_is_cell {name} {
-  return [regexp {^hold[0-9]+$} $name]
+  return [regexp {^hold(_end)?[0-9]+$} $name]
 }
 
 # name the kind of a path's start or end
@@ -245,6 +246,9 @@ set masters [dict create]
 foreach inst [lsort -command flow_compare_names [$block getInsts]] {
   set name [$inst getName]
   if {![hold_is_cell $name]} {
+    if {[string match hold* $name]} {
+      flow_fail "$name looks like a hold cell but matches neither name of the repair's cells"
+    }
     continue
   }
   set master [[$inst getMaster] getName]
@@ -288,7 +292,8 @@ foreach inst [lsort -command flow_compare_names [$block getInsts]] {
   dict set cell_rows $name [dict create master $master class $class classes $path_classes ends $ends starts $starts \
     worst $worst]
 }
-flow_step "traced [dict size $cell_rows] hold cells"
+set end_cells [llength [lsearch -all -glob [dict keys $cell_rows] hold_end*]]
+flow_step "traced [dict size $cell_rows] hold cells, $end_cells of them ahead of ends that the repair left"
 
 # take the cells' delay off the ends that they serve
 # Each run of hold cells on a path is cut out from the first cell's input to the next pin, which
@@ -523,6 +528,7 @@ foreach class [concat $classes none] {
 }
 set text [join [lmap master [lsort [dict keys $masters]] {format "%s %d" $master [dict get $masters $master]}] ", "]
 puts $stream [format "%-5s %-15s %6d %s" cells all [dict size $cell_rows] $text]
+puts $stream [format "%-5s %-15s %6d" cells hold_end $end_cells]
 puts $stream ""
 
 # add the cells on paths of several classes

@@ -138,19 +138,27 @@ def main():
     # cells by class
     cells = runs["with", "budget"]["cells"]
     own_cells = runs["with", "own"]["cells"]
+    # The repair's cells are named hold and a number, the delay cells ahead of the ends that it
+    # leaves hold_end and a number.
+    def masters_of(members):
+        return [sum(cell["master"] == master for cell in members) for master in MASTERS] + \
+            [sum(cell["master"] not in MASTERS for cell in members),
+             sum(cell["cell"].startswith("hold_end") for cell in members)]
+
     rows = []
     for name in CLASSES + ["none"]:
         members = [cell for cell in cells.values() if cell["class"] == name]
         if name == "none" and not members:
             continue
-        rows.append([name, len(members)] + [sum(cell["master"] == master for cell in members) for master in MASTERS]
+        rows.append([name, len(members)] + masters_of(members)
                     + [sum("," in cell["classes"] for cell in members),
                        sum(own_cells[cell["cell"]]["class"] != name for cell in members if cell["cell"] in own_cells)])
-    rows.append(["all", len(cells)] + [sum(cell["master"] == master for cell in cells.values()) for master in MASTERS]
+    rows.append(["all", len(cells)] + masters_of(list(cells.values()))
                 + [sum("," in cell["classes"] for cell in cells.values()),
                    sum(own_cells[name]["class"] != cell["class"] for name, cell in cells.items() if name in own_cells)])
     table(lines, "Hold cells by class, layout with hold cells, budget views, fast corner, extraction",
-          ["class", "cells", "buf_1", "buf_2", "dly1", "dly2", "dly3", "several", "other_class_own"], rows)
+          ["class", "cells", "buf_1", "buf_2", "dly1", "dly2", "dly3", "other_master", "hold_end", "several",
+           "other_class_own"], rows)
 
     # gated branches by register groups
     pairs = {}
