@@ -41,7 +41,7 @@ unit_netlist = $(UNIT_SYNTH)/$(1)/$(call unit_run_name,$(2))/$(1).v
 
 # $(call unit_synth,LEVEL,RUN,MODULES,RTL,SDC,INCLUDE,DEFINES,ALWAYS_BOXED)
 define unit_synth
-$(call unit_netlist,$(1),$(2)): $(call stamped,$(4) $(5) $(SYNTH_SCRIPT) tools/tools.mk)
+$(call unit_netlist,$(1),$(2)): $(call stamped,$(4) $(5) $(SYNTH_SCRIPT) tools/tools.mk) $(call MACRO_LIBS,slow_1p08V_125C)
 	@mkdir -p $$(@D)
 	@echo "synthesis: $(1) run $(call unit_run_name,$(2)), the other units black boxes"
 	DESIGN_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=$(5) \
@@ -71,19 +71,20 @@ unit_table = $(PYTHON) scripts/unit_table.py --level $(1) --from $(8) --out $(9)
   --stages "$(2)" --setup-stages "$(UNIT_SETUP_STAGES)" --liberty $(4) \
   $(foreach part,$(3),--part $(part)) $(call unit_alone_args,$(1),$(5),$(6),$(7))
 
-unit-table: $(UNIT_STRIP_NETLISTS) $(UNIT_TOP_NETLISTS) scripts/unit_table.py
+unit-table: $(UNIT_STRIP_NETLISTS) $(UNIT_TOP_NETLISTS) scripts/unit_table.py $(call MACRO_LIBS,slow_1p08V_125C)
 	@mkdir -p $(UNIT_DIR)
 	$(call unit_table,$(STRIP),$(UNIT_STRIP_STAGES),$(UNIT_STRIP_PARTS),$(FLOW_LIBS_SLOW),$(UNIT_STRIP_RUNS),$(UNIT_STRIP_ALONE),$(UNIT_STRIP_MODULES),$(UNIT_FROM)/$(STRIP),$(UNIT_DIR)/$(STRIP))
 	$(call unit_table,$(TOP),$(UNIT_TOP_STAGES),$(UNIT_TOP_PARTS),$(FLOW_LIBS_SLOW) $(UNIT_FROM)/$(STRIP)/views/$(STRIP)_slow.lib,$(UNIT_TOP_RUNS),$(UNIT_TOP_ALONE),$(UNIT_TOP_MODULES),$(UNIT_FROM)/$(TOP),$(UNIT_DIR)/$(TOP))
 
-# the table must refuse a cut-off netlist and a missing stage
+# the table must refuse a cut-off netlist, a missing stage and a tie cell of no known step
 # Each case is a copy of the partition's build folder made of links, with one stage's netlist
-# cut in half or taken away.
+# cut in half, taken away, or given a tie cell whose name no step gives.
 UNIT_CASE := $(UNIT_DIR)/case
-unit-table-fails: scripts/unit_table.py
+unit-table-fails: scripts/unit_table.py $(call MACRO_LIBS,slow_1p08V_125C)
 	@rm -rf $(UNIT_CASE)
-	@echo "unit table: the partition with its final netlist cut in half, and without its cts stage"
-	@for case in cut missing; do \
+	@echo "unit table: the partition with its final netlist cut in half, without its cts stage," \
+	  "and with a repair tie cell renamed at detail_place"
+	@for case in cut missing tie; do \
 	  mkdir -p $(UNIT_CASE)/$$case/$(STRIP); \
 	  for stage in synth $(UNIT_STRIP_STAGES); do \
 	    ln -s $(abspath $(UNIT_FROM)/$(STRIP)/$$stage) $(UNIT_CASE)/$$case/$(STRIP)/$$stage; \
@@ -94,7 +95,17 @@ unit-table-fails: scripts/unit_table.py
 	head -c $$(( $$(stat -c %s $(UNIT_FROM)/$(STRIP)/final/$(STRIP).v) / 2 )) $(UNIT_FROM)/$(STRIP)/final/$(STRIP).v \
 	  > $(UNIT_CASE)/cut/$(STRIP)/final/$(STRIP).v
 	rm $(UNIT_CASE)/missing/$(STRIP)/cts
-	@for case in cut:'final/$(STRIP).v:[0-9]*: .* cut off' missing:'missing file .*/cts/$(STRIP).v'; do \
+	rm $(UNIT_CASE)/tie/$(STRIP)/detail_place
+	mkdir -p $(UNIT_CASE)/tie/$(STRIP)/detail_place
+	sed -E '0,/^( *sg13g2_tie(hi|lo) +)\\[^ ]+_([0-9]+) /s//\1tie_spare_\3 /' \
+	  $(UNIT_FROM)/$(STRIP)/detail_place/$(STRIP).v > $(UNIT_CASE)/tie/$(STRIP)/detail_place/$(STRIP).v
+	@changed=$$(diff $(UNIT_FROM)/$(STRIP)/detail_place/$(STRIP).v $(UNIT_CASE)/tie/$(STRIP)/detail_place/$(STRIP).v \
+	  | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "unit table: FAIL the tie case renamed $$changed lines of $(UNIT_FROM)/$(STRIP)/detail_place/$(STRIP).v, not 1"; \
+	  exit 1; fi
+	@for case in cut:'final/$(STRIP).v:[0-9]*: .* cut off' missing:'missing file .*/cts/$(STRIP).v' \
+	  tie:'no rule for tie cell tie_spare_[0-9]* '; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  $(call unit_table,$(STRIP),$(UNIT_STRIP_STAGES),$(UNIT_STRIP_PARTS),$(FLOW_LIBS_SLOW),,,,$(UNIT_CASE)/$$name/$(STRIP),$(UNIT_CASE)/$$name/out) \
 	    > $(UNIT_CASE)/$$name.log 2>&1; \

@@ -693,7 +693,8 @@ def attribute_added(graph, added, known, units):
 
 # classify added cells
 
-COUNTED = re.compile(r"^(rebuffer|split|clone|remap|fanout|load_slew|max_cap|max_length|wire|hold|input|output)(\d+)$")
+COUNTED = re.compile(
+    r"^(rebuffer|split|clone|remap|fanout|load_slew|max_cap|max_length|wire|hold_end|hold|input|output)(\d+)$")
 DESIGN_PREFIXES = ("fanout", "load_slew", "max_cap", "max_length", "wire")
 PREFIX_REASONS = {
     "fanout": ("repair_design", "fanout"),
@@ -704,6 +705,7 @@ PREFIX_REASONS = {
     "input": ("buffer_ports", "port buffer"),
     "output": ("buffer_ports", "port buffer"),
     "hold": ("repair_timing -hold", "hold"),
+    "hold_end": ("insert_buffer", "hold"),
     "rebuffer": ("repair_timing -setup", "setup"),
     "split": ("repair_timing -setup", "setup"),
     "clone": ("repair_timing -setup", "setup"),
@@ -713,6 +715,8 @@ PREFIX_REASONS = {
 # them. Both draw on one counter, which goes on from the highest number in the stage's input, so
 # the design repair's count in the stage log marks where the setup repair's numbers begin.
 REPAIR_DESIGN_COUNT = re.compile(r"Inserted (\d+) buffers in \d+ nets\.")
+# The top ties its registers' reset and D pins in groups before global placement.
+REGISTER_TIE = re.compile(r"tie_(hi|lo)_\d+_cell$")
 
 
 def counter_of(instance):
@@ -734,12 +738,12 @@ def prefix_of(name):
     return re.sub(r"[\d_]+$", "", name) or name
 
 
-def classify(stage, name, instance, design_limit, sinks, max_fanout):
+def classify(stage, name, instance, design_limit, sinks, max_fanout, loads):
     kind = instance.cell.kind
     if kind == "fill":
         return "filler_placement", "fill"
     if kind == "tie":
-        return "repair_design", "tie cell"
+        return classify_tie(stage, name, instance, loads)
     if kind == "diode":
         if name.startswith("boundary_diode"):
             return "diodes at the partitions", "antenna"
@@ -759,6 +763,22 @@ def classify(stage, name, instance, design_limit, sinks, max_fanout):
     if prefix in DESIGN_PREFIXES and design_limit is not None and number > design_limit:
         return "repair_timing -setup", "setup"
     return PREFIX_REASONS[prefix]
+
+
+# The design repair names each tie cell after the instance whose pin it ties, with a number.
+def classify_tie(stage, name, instance, loads):
+    if REGISTER_TIE.match(name):
+        if stage != "place":
+            raise Failure(f"register tie cell {name} added at {stage}, not at global placement")
+        return "ties at the registers", "tie cell"
+    match = re.match(r"(.+)_\d+$", name)
+    if match and match.group(1) in loads:
+        return "repair_design", "tie cell"
+    raise Failure(f"no rule for tie cell {name} ({instance.master}) added at {stage}")
+
+
+def load_names(graph, name):
+    return {load for net in graph.outputs.get(name, []) for load, _ in graph.loads.get(net, [])}
 
 
 def repair_design_limit(log_path, previous_counter):
@@ -940,7 +960,8 @@ def run(args):
             limit = repair_design_limit(os.path.join(args.source, stage, f"{stage}.log"), previous_counter)
         for name in new:
             instance = present[name]
-            command, reason = classify(stage, name, instance, limit, len(sinks.get(roots.get(name), ())), max_fanout)
+            command, reason = classify(stage, name, instance, limit, len(sinks.get(roots.get(name), ())), max_fanout,
+                                       load_names(graph, name))
             added.append((name, stage, command, reason, prefix_of(name), instance.cell.area))
         removed.extend((name, stage) for name in gone)
         known.update(unit_of)
@@ -1050,6 +1071,10 @@ def run(args):
     kind_header = ["kind", "nets", "sinks", "added", f"least_at_fanout_{max_fanout:g}", "reasons"]
     write_tsv(os.path.join(args.out, "kinds.tsv"), kind_header, kind_rows)
 
+    # write the final cells by kind
+    final_rows = final_table(final, synth_units, origin, roots)
+    write_tsv(os.path.join(args.out, "final.tsv"), ["kind", "cells", "area_um2"], final_rows)
+
     # compare with the units synthesized alone
     alone_rows = alone_table(args, cells, rows, header, totals, level)
 
@@ -1083,7 +1108,8 @@ def run(args):
     summary += [f"nets that took the most added cells, of {len(net_rows)}", "",
                 text_table(["root", "net", "sinks", "added", "reasons"],
                            [[row[0], row[2], row[4], row[6], row[7]] for row in net_rows[:args.nets]]), "",
-                "added cells by the kind of net", "", text_table(kind_header[:5], [row[:5] for row in kind_rows]), ""]
+                "added cells by the kind of net", "", text_table(kind_header[:5], [row[:5] for row in kind_rows]), "",
+                "final cells by kind", "", text_table(["kind", "cells", "area_um2"], final_rows), ""]
     if alone_rows:
         summary += ["units synthesized alone, the rest of the level a black box", "",
                     text_table(alone_rows[0], alone_rows[1:]), ""]
@@ -1163,7 +1189,7 @@ def net_kind(graph, key, pins, max_fanout):
     if driver == "port":
         return f"port {pin}" if pins > max_fanout else "ports"
     if driver == "tie":
-        return "tie cells of the repair"
+        return "tie cells of layout"
     if driver == "none":
         return "undriven"
     cell = graph.instance(driver).cell
@@ -1177,6 +1203,48 @@ def net_kind(graph, key, pins, max_fanout):
     return f"{'registers' if cell.kind == 'register' else 'logic'}, {size} the fanout limit"
 
 
+FINAL_KINDS = ["synthesis logic", "synthesis tie cells", "tie cells of layout", "tie tree buffers", "diodes",
+               "hold cells", "setup buffers", "fanout buffers", "slew and capacitance buffers", "long wire buffers",
+               "port buffers", CLOCK]
+FINAL_REASONS = {"hold": "hold cells", "setup": "setup buffers", "fanout": "fanout buffers",
+                 "slew": "slew and capacitance buffers", "capacitance": "slew and capacitance buffers",
+                 "slew or capacitance": "slew and capacitance buffers", "long wire": "long wire buffers",
+                 "port buffer": "port buffers", CLOCK: CLOCK}
+
+
+# Fill and macros stand apart from the total. A buffer of any reason whose tree starts at a tie
+# cell counts with the tie trees.
+def final_table(graph, synth_units, origin, roots):
+    counts = Counter()
+    areas = Counter()
+    for name, instance in graph.netlist.instances.items():
+        cell = instance.cell
+        if cell.kind in ("fill", "macro"):
+            kind = cell.kind
+        elif name in synth_units:
+            kind = "synthesis tie cells" if cell.kind == "tie" else "synthesis logic"
+        elif cell.kind == "tie":
+            kind = "tie cells of layout"
+        elif cell.kind == "diode":
+            kind = "diodes"
+        else:
+            driver = roots[name][0]
+            if driver == "tie" or (driver not in ("port", "none") and graph.instance(driver).cell.kind == "tie"):
+                kind = "tie tree buffers"
+            else:
+                reason = origin[name][2]
+                if reason not in FINAL_REASONS:
+                    raise Failure(f"final cell {name} added for {reason}, which has no kind")
+                kind = FINAL_REASONS[reason]
+        counts[kind] += 1
+        areas[kind] += cell.area
+    rows = [[kind, counts[kind], areas[kind]] for kind in FINAL_KINDS]
+    rows.append(["total without fill and macros", sum(counts[kind] for kind in FINAL_KINDS),
+                 sum(areas[kind] for kind in FINAL_KINDS)])
+    rows += [[kind, counts[kind], areas[kind]] for kind in ("macro", "fill")]
+    return rows
+
+
 def kind_table(net_rows, max_fanout):
     kinds = defaultdict(Counter)
     reasons = defaultdict(Counter)
@@ -1185,7 +1253,7 @@ def kind_table(net_rows, max_fanout):
         kind["nets"] += 1
         kind["pins"] += row[4]
         kind["added"] += row[6]
-        if row[4] > max_fanout and not row[3].startswith("tie cells of the repair"):
+        if row[4] > max_fanout and not row[3].startswith("tie cells of layout"):
             kind["least"] += int(-(-(row[4] - max_fanout) // (max_fanout - 1)))
         for item in row[7].split(", "):
             reason, _, count = item.rpartition(" ")
