@@ -35,3 +35,21 @@ signoff-7,2026-12-24,dfc6dd0,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,
 signoff-8,2026-12-24,f597dc2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
 signoff-8,2026-12-24,f597dc2,rpo_top,final,0.466,0.000,0.042,9,0,581743.8,32046,92.04
 hold-1,2026-12-24,3926c65+local,rpo_top,final,0.661,0.000,-0.630,60,0,561373.5,30001,91.70
+route-2a,2026-12-24,0e44894,rpo_top,groute,0.032,0.000,0.078,23,not run,555522.1,29006,91.60
+route-2b,2026-12-24,0e44894+local,rpo_top,groute,0.349,0.000,0.085,6,not run,557291.1,29090,91.63
+route-2c,2026-12-24,0e44894+local,rpo_top,groute,0.469,0.000,0.087,51,not run,557156.9,29195,91.63
+route-2d,2026-12-24,0e44894+local,rpo_top,groute,0.468,0.000,0.078,17,not run,555268.1,29091,94.06
+route-2e,2026-12-24,0e44894+local,rpo_top,groute,0.593,0.000,0.084,106,not run,558407.0,29176,94.12
+route-2f,2026-12-24,0e44894+local,rpo_top,groute,0.380,0.000,0.097,84,not run,555384.2,29043,94.07
+route-2g,2026-12-24,f597dc2+local,rpo_top,groute,0.419,0.000,0.105,9,not run,581689.4,32036,92.04
+route-2h,2026-12-24,f597dc2+local,rpo_top,groute,0.655,0.000,0.107,36,not run,575732.7,31554,91.94
+route-2i,2026-12-24,f597dc2+local,rpo_top,groute,0.392,0.000,0.106,15,not run,572851.4,31039,91.89
+route-2j,2026-12-24,0e44894+local,rpo_top,groute,0.163,0.000,0.087,60,not run,560143.4,29318,92.09
+route-2k,2026-12-24,0e44894+local,rpo_top,groute,0.537,0.000,0.093,4,not run,560506.3,29520,92.09
+route-2l,2026-12-24,0e44894+local,rpo_top,groute,0.186,0.000,0.075,7,not run,559658.9,28961,92.08
+route-2m,2026-12-24,c921e67+local,rpo_top,groute,0.646,0.000,0.074,42,not run,559404.9,29152,92.07
+route-2n,2026-12-24,c921e67+local,rpo_top,groute,0.527,0.000,0.052,6,not run,559199.9,29413,92.07
+route-2o,2026-12-24,c921e67+local,rpo_top,groute,0.452,0.000,0.075,87,not run,558889.6,28937,92.06
+route-2p,2026-12-24,c921e67+local,rpo_top,groute,0.383,0.000,0.045,35,not run,560337.5,29355,94.15
+route-2q,2026-12-24,c921e67+local,rpo_top,groute,0.308,0.000,0.050,143,not run,557095.2,29218,94.10
+route-2r,2026-12-24,c921e67+local,rpo_top,groute,0.489,0.000,0.070,6,not run,552786.0,28815,94.02
