@@ -53,3 +53,4 @@ route-2o,2026-12-24,c921e67+local,rpo_top,groute,0.452,0.000,0.075,87,not run,55
 route-2p,2026-12-24,c921e67+local,rpo_top,groute,0.383,0.000,0.045,35,not run,560337.5,29355,94.15
 route-2q,2026-12-24,c921e67+local,rpo_top,groute,0.308,0.000,0.050,143,not run,557095.2,29218,94.10
 route-2r,2026-12-24,c921e67+local,rpo_top,groute,0.489,0.000,0.070,6,not run,552786.0,28815,94.02
+hold-2,2026-12-24,c921e67,rpo_top,final,0.558,0.000,-0.513,77,0,553312.2,28623,91.97
