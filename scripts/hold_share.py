@@ -9,7 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("lefs", nargs="+")
 parser.add_argument("--limit-pct", type=float, default=10.0)
-parser.add_argument("--prefix", default="hold")
+parser.add_argument("--prefix", nargs="+", default=["hold", "hold_end"])
 args = parser.parse_args()
 
 
@@ -40,7 +40,7 @@ if not sizes:
 # sum the instances
 # Fill, decap and antenna cells are physical only and stay out of the cell area.
 physical = re.compile(r"_(fill|decap|antenna)")
-hold_name = re.compile(rf"^{re.escape(args.prefix)}[0-9]+$")
+hold_name = re.compile(rf"^({'|'.join(map(re.escape, args.prefix))})[0-9]+$")
 instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[^\s(]+)\s*\(")
 cell_area = 0.0
 hold_area = 0.0
