@@ -227,3 +227,145 @@ and the other the outlines and sizes. The plan carries every fix below.
      - minor
      - The plan counts 412 and groups pins of one value.
      - The detailed-placement log of the top in the release run.
+
+Release 1.3 changes
+-------------------
+
+The band's new rule, the outline and the top's boundary as release 1.3 lays
+them out were written into the plan first and read by two reviewers who had
+only the requirements and the plan. One worked the outline's arithmetic and
+rule through, the other the floorplan and the boundary as the block's user.
+The plan carries every fix below. Findings C1 and D5 were the same fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1, D5
+     - The rule's own figures give a die of 459 rows (3,470.04 x 1,735.02 um,
+       6.021 mm2) with the band's 301.08 um, and the plan kept 460 rows
+       without a reason.
+     - serious
+     - The die was one row too tall, because the partitions' and the band's
+       positions were floored in floating point. The rows are counted
+       exactly, and the die is 459 rows. The plan states the rounding: whole
+       rows, the core on the site grid.
+     - The top's floorplan step in the release run; run record *Band,
+       outline and global route of the 1.3 top (route-2)*, runs 2j to 2o.
+   * - C2
+     - The rule says "as routed", but the plan's figure of the top was named
+       "as placed".
+     - serious
+     - The plan gives the top's cells in its final layout, the same basis as
+       the growth's measurement.
+     - Run record *Cells of the top before and after the layout's mending
+       (area-3)*.
+   * - C3
+     - The rule cannot be recomputed from the plan, and its growth belongs
+       to one layout, since the same netlist placed 32,046 cells in 1.2 and
+       29,063 in a trial of 1.3.
+     - serious
+     - The plan gives the inputs in a table with their sources, and each
+       release measures the growth again on its routed top.
+     - The top's floorplan step, which prints each input and the need, in
+       the release run; route-2.
+   * - C4
+     - The new rule gives nearly the height of the old one (1.11 / 0.665
+       against 1 / 0.60), and the plan gave no seed count or figures.
+     - minor
+     - The plan says so, and cites the three-seed trials.
+     - The plan; route-2.
+   * - C5
+     - The band width of 3,427.20 um is not the core width of any die, and
+       the figures hold at a window of 12 only.
+     - minor
+     - The plan defines the width as the row with its edges, the narrowest
+       a die can have, and says that another window derives the inputs
+       again.
+     - The plan.
+   * - C6
+     - The partition's 52% counts its banks and the band's 66.5% leaves the
+       store SRAMs out.
+     - minor
+     - The plan states both definitions. The band's utilization has no own
+       check, as the partition's has.
+     - The plan; the band's utilization stays unchecked by CI.
+   * - C7, D6
+     - The top's cell breakdown did not add up (29,067 against 29,063), left
+       out the clock tree and mixed stages with the partition's count.
+     - minor
+     - The plan counts both levels in their final layouts, lists the clock
+       tree among what layout adds and implies no sum.
+     - area-3.
+   * - C8
+     - *Clocking, reset and test* said the pipeline drives the flops' reset
+       pins, and release 1.3 ties reset pins.
+     - minor
+     - The plan says that the 4,386 flops without a reset have their reset
+       pins tied high.
+     - The plan; the unit table's ties at the registers.
+   * - C9
+     - Run records were cited by run name or by a title without its kind.
+     - minor
+     - The plan cites them as run records by title.
+     - The plan.
+   * - D1
+     - With hold repaired against the partition's own figures, a partition
+       laid out again within its budgets could fail hold at the top.
+     - serious
+     - The plan states that hold and antennas are closed against the
+       partition as laid out, and that new partition views lay the top out
+       again. Sign-off times the top with the partition's own views, so a
+       stale top fails there.
+     - The top's stages, which rerun when the partition's views change by
+       content; sign-off's slack check in the release run.
+   * - D2
+     - The plan did not say what the top's setup is closed against.
+     - minor
+     - The plan says that setup at the partition pins is closed against the
+       partition's budgets.
+     - ``make top-budgets`` in the release run.
+   * - D3
+     - Without a diode at every partition pin, a partition input reached
+       through the partition's own long wire could pass the top's check.
+     - serious
+     - The plan states that the abstract carries gate and diffusion areas
+       and the partition's own metal per layer on each pin, that new views
+       lay the top out again, and that the stricter deck checks the merged
+       GDS with the partition's wires.
+     - ``make top-antenna-strict`` and its failing case
+       ``make antenna-partition-fails`` in the release run.
+   * - D4
+     - The band rule uses a fixed growth, so a top 10% larger would fill 72%
+       of the band, where routes overflowed more, while the rule still
+       reports a fit.
+     - serious
+     - Each release measures the growth again and derives the band from it
+       (plan). The flow does not check the band's routed utilization on
+       every run.
+     - route-2 gives the release's figure; the check on every run is not
+       made and is listed in the release notes.
+   * - D7
+     - The plan gave no hold-buffer area, which is what release 1.3 moves.
+     - minor
+     - The release notes give each level's hold-buffer share of cell area.
+     - ``make top-hold-share`` and ``make check-hold-share`` in the release
+       run.
+   * - D8
+     - Where the die's spare width goes, and so where the west pins stand,
+       was not stated.
+     - minor
+     - The plan puts the row of partitions in the middle of the die's width.
+       *Serandite-RPO top-level floorplan* gives the pins' ranges by edge.
+     - ``make top-channels`` in the release run.
+   * - D9
+     - The 120 um gap could be read to the core (116.24 um) or to the edge
+       (120.08 um).
+     - minor
+     - The plan measures it to the partition's edge.
+     - The plan.

@@ -321,7 +321,9 @@ and insertion stays under 5.1 ns.
 
 ``rst_n`` is synchronous to ``clk``. It is registered once at the top and
 again at each partition boundary, with as many stages as ``pix_``, and the
-pipeline drives the flops' reset pins. The interface gives the minimum reset.
+pipeline drives the reset pins of the flops that have a reset. The flops
+without one, 4,386 at the top, have their reset pins tied high. The
+interface gives the minimum reset.
 
 Full scan: plain flops are swapped for ``sg13g2_sdfrbpq_1`` after the
 floorplan and stitched by location after global placement, four chains per
@@ -368,9 +370,10 @@ Size and outline
 The first estimate of 17,000 cells in each partition and 14,000 in the top,
 82,000 in all, did not hold. At a window of 12, the smallest the design
 allows, release 1.1 placed 22,843 cells in each partition and 31,543 in the
-top after the clock trees and repair, 122,915 in the design (runs strip-r3
-and top-r16). The syntheses in *Window sizing at the first synthesis* give
-the reason. The partition's two recursion steps, whose alignment shifters
+top after the clock trees and repair, 122,915 in the design (run records
+*Strip partition on its final outline (strip-r2, strip-r3)* and *Top level
+on the reshaped outline (top-r6 to top-r16)*). The syntheses of run record
+*Window sizing at the first synthesis* give the reason. The partition's two recursion steps, whose alignment shifters
 grow with the window, and the top's lateral stage are larger than estimated.
 
 Release 1.2 takes out what the function does not need. The two passes share
@@ -383,9 +386,10 @@ store SRAM in place of 206. In 1.1 that was 632 cells in each partition and
 412 in the top.
 
 The partition's width is fixed by its bank column. The gaps beside the
-column carry the upper banks' beats and must be at least 120 um wide, so the
-partition is at least 596.48 + 2 x 120 = 836.48 um wide, 836.64 um on the
-site grid. Its core holds the placed cells and the banks at 52%, so a
+column carry the upper banks' beats and must be at least 120 um wide from
+the column to the partition's edge, so the partition is at least
+596.48 + 2 x 120 = 836.48 um wide, 836.64 um on the site grid, which leaves
+gaps of 120.08 um. Its core holds the placed cells and the banks at 52%, so a
 partition with fewer cells grows shorter:
 
 .. code-block:: text
@@ -395,16 +399,54 @@ partition with fewer cells grows shorter:
 
 The 52% holds as routed, so the partition is at about 50% after global
 placement. The row of four partitions with channels of 20.16 um and edges of
-10.08 um is then 3,427.20 um wide, and the 2:1 die 3,427.20 x 1,713.60 um
-(5.87 mm2). The die cannot be smaller without a narrower bank column. From
-the north, the die holds an edge of 11.34 um, the partitions, a halo of
-7.56 um and the top's band, which ends at a south edge of 11.34 um. The band
-takes the height that the partitions leave, and it must hold the top's
-placed cells at 60% beside the store SRAMs over the band's width. If it
-cannot, the die grows at 2:1 with the partitions at their least width,
-which leaves die width unused beside the row. A wider and shorter partition
-would waste less in that case, but this release keeps the bank column and
-the partition's width as they are.
+10.08 um is then 3,427.20 um wide. The die is 2:1 and a whole number of
+3.78 um rows tall, so its floor is 454 rows, 3,432.24 x 1,716.12 um
+(5.89 mm2). The core, not the die's edge, keeps to the 0.48 um site grid.
+The die cannot be smaller without a narrower bank column. From the north,
+the die holds an edge of 11.34 um, the partitions, a halo of 7.56 um and the
+top's band, which ends at a south edge of 11.34 um. The band takes the
+height that the partitions leave, 283.50 um (75 rows) at the floor, and it
+must hold the top's cells as routed beside the store SRAMs:
+
+.. code-block:: text
+
+   band height = ((synthesized area + scan swap) x (1 + growth) / 0.665
+                  + store SRAMs with halos) / 3,427.20 um
+
+================================ ============================ ===============
+Input                            Source                       Release 1.3
+================================ ============================ ===============
+synthesized area                 the top's synthesized        425,803.4 um2
+                                 netlist
+scan swap                        each plain flop's area       75,246.8 um2
+                                 against ``sg13g2_sdfrbpq_1``
+growth                           routed cells of the last     11%
+                                 release against the two
+                                 above
+store SRAMs with halos           2 x 789.52 x 123.82 um       195,517 um2
+band width                       the row of partitions with   3,427.20 um
+                                 its two edges
+================================ ============================ ===============
+
+The band width is the narrowest that a die holding the row can have, so a
+grown die holds the band with room to spare. The growth is what the clock
+tree, repair, tie cells and diodes add to the top's synthesized cells, and
+each release measures it again on its routed top. The 66.5% is the
+utilization at which the top's global route overflowed least over three
+placement seeds, and 72% at the floor overflowed more (run record *Band,
+outline and global route of the 1.3 top (route-2)*). It leaves the store
+SRAMs out, where the partition's 52% counts its banks in. Releases 1.0 to 1.2
+took the synthesized cells and the scan swap at 60%, which gives nearly the
+same height, since 1.11 / 0.665 lies within 0.2% of 1 / 0.60. The figures
+above hold at a window of 12. A window of 13 to 16 takes 64-bit banks, and
+the bank column, the partition's width and the band's inputs are then
+derived again.
+
+If the band is too low at the floor, the die grows at 2:1 by whole rows until
+the band holds its need, with the partitions at their least width and in the
+middle of the die's width. That leaves die width unused beside the row. A
+wider and shorter partition would waste less in that case, but the bank
+column and the partition's width stay as they are.
 
 In release 1.2 the partition synthesizes to 15,129 cells, 247,829 um2 with
 39,656 um2 more from the scan swap (2,732 flops), so its core is
@@ -414,8 +456,35 @@ leaves the band 283.50 um, where the top's cells need 300.71 um, so the die
 grows to 3,477.60 x 1,738.80 um (6.047 mm2 against 6.393 in 1.1). The
 partition is 6.7% above its estimate of 17,000 cells, the top, at 32,046
 cells, 129% above its 14,000, and the design at 104,590 cells 28% above
-82,000. *Serandite-RPO release notes*, section *Release 1.2*, gives the
-release run and what holds each level above its estimate.
+82,000.
+
+Release 1.3 keeps the partition and mends the top's layout. Without the
+blanket diodes at the partition boundary, with the registers' reset pins
+tied in groups by place and with hold repaired against the partition's own
+figures, the top holds 29,193 cells in its final layout, 559,628 um2, where it
+synthesizes to 23,835. It stays 109% above its estimate of 14,000. Its RTL
+holds 5,184 registers, and the layout adds the scan enable's buffer tree,
+the clock tree, 630 tie cells, 580 hold cells and the repair buffers of the
+long buses along the band. The band needs 301.08 um, so the die grows to 459
+rows, 3,470.04 x 1,735.02 um (6.021 mm2), and the design holds 101,737 cells
+in the final layouts of both levels, 24% above 82,000. *Serandite-RPO
+release notes*, section *Release 1.3*, gives the release run and the figures
+of each level.
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+The top closes setup at the partition pins against the partition's port
+budgets (*Serandite-RPO constraints*), so that the partition can be laid
+out again within them. Hold and antennas are closed against the partition as
+laid out. The top's hold repair reads the partition's own earliest output
+changes and input hold from the timing views of its final layout, and the
+top's antenna repair reads the gate and diffusion areas and the partition's
+own metal on each pin, per layer, from its abstract. Each level's views are
+written from its final layout, and a new partition layout gives new views,
+which lay the top out again. Sign-off times the top against the partition's
+own views, and a stricter copy of the kit's antenna deck checks the merged
+GDS, which holds the partition's own wires.
 
 Power
 -----
