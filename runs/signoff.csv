@@ -15,18 +15,18 @@ rpo_strip,timed_endpoints,14376
 rpo_strip,wire_length_um,1.08497e+06
 rpo_top,bench_frame_cycles,1088
 rpo_top,bench_solve_latency_cycles,1068
-rpo_top,cell_area_um2,581744
-rpo_top,core_area_um2,1.04553e+06
-rpo_top,die_area_um2,6.04685e+06
+rpo_top,cell_area_um2,559628
+rpo_top,core_area_um2,1.04321e+06
+rpo_top,die_area_um2,6.02059e+06
 rpo_top,excepted_endpoints,0
 rpo_top,exceptions,4
-rpo_top,hold_slack_ns,0.04228
+rpo_top,hold_slack_ns,0.063039
 rpo_top,period_ns,7.407
-rpo_top,power_mw,161.731
-rpo_top,setup_slack_ns,0.466239
+rpo_top,power_mw,161.184
+rpo_top,setup_slack_ns,0.774249
 rpo_top,synth_cells,23835
 rpo_top,timed_endpoints,22556
-rpo_top,wire_length_um,3.17726e+06
+rpo_top,wire_length_um,3.05915e+06
 rpo_top-eco1,bench_frame_cycles,1088
 rpo_top-eco1,bench_solve_latency_cycles,1068
 rpo_top-eco1,cell_area_um2,576457
