@@ -7,7 +7,7 @@ floorplan scripts ``flow/strip/floorplan.tcl`` and ``flow/top/floorplan.tcl``
 derive every size below from the partition's bank column, the synthesized
 netlists, the partition's abstract and the store SRAM's LEF, with the margins
 in ``flow/strip/settings.tcl`` and ``flow/top/settings.tcl``. The figures on
-this page are those of release 1.2's run signoff-8, at a window of 12, with
+this page are those of release 1.3's run signoff-9, at a window of 12, with
 the partition at 836.64 x 1,402.38 um.
 
 Die and band
@@ -19,23 +19,27 @@ column carry the upper banks' four-beat transfers and must be at least
 site grid. Its height holds its placed cells, grown by what the clock tree
 and repairs add (10.4%), and its four banks at 52% utilization (see
 *Serandite-RPO plan*, section *Size and outline*). Release 1.1 chose the
-width so that the row of partitions spanned a 2:1 die over a set band; in
+width so that the row of partitions spanned a 2:1 die over a set band. Since
 1.2 the band is what the partitions leave.
 
-The band needs the synthesized cell area, the area that the scan swap adds,
-and the two store SRAMs with their 5.04 um halos, over the band's width.
-The cells are placed at a utilization of 60% of the band, which leaves room
-for the repeaters that the long buses along the band take, the clock tree
-and hold repair.
+The band needs the top's cells as routed and the two store SRAMs with their
+5.04 um halos, over the band's width. The cells as routed are the synthesized
+cells and the scan swap, grown by the 11% that the clock tree, repair, tie
+cells and diodes add in layout. They fill 66.5% of the band, the utilization
+at which the top's global route overflowed least over three placement seeds
+(run record *Band, outline and global route of the 1.3 top (route-2)*).
+Releases 1.0 to 1.2 took the synthesized cells and the scan swap at 60%,
+which asked for 300.71 um.
 
 .. code-block:: text
 
    synthesized cells                      425,803.4 um2
    scan swap (5,184 flops)                 75,246.8 um2
+   cells as routed          501,050 x 1.11 = 556,166 um2
    store SRAMs with halos   2 x 789.52 x 123.82 = 195,517 um2
-   band width               4 x 836.64 + 3 x 20.16 + 2 x 10.08 = 3,426.24 um
+   band width               4 x 836.64 + 3 x 20.16 + 2 x 10.08 = 3,427.20 um
 
-   band height = (501,050 / 0.60 + 195,517) / 3,426.24 = 300.71 um
+   band height = (556,166 / 0.665 + 195,517) / 3,427.20 = 301.08 um
 
 The partitions leave the band less than that, so the die grows at 2:1 until
 the band holds the need, with the partitions at their least width:
@@ -46,19 +50,29 @@ Size                                    Derivation                   Value
 partition                               bank column and gaps, 52%    836.64 x
                                                                      1,402.38 um
 row of partitions                       4 x 836.64 + 3 x 20.16       3,406.08 um
-die height at the row's width           (row + 2 x 10.08) / 2, in    1,713.60 um
+die height at the row's width           (row + 2 x 10.08) / 2, in    1,716.12 um
                                         whole rows
-band left there                         1,713.60 - 2 x 11.34 -       283.50 um
+band left there                         1,716.12 - 2 x 11.34 -       283.50 um
                                         1,402.38 - 7.56, in rows
-die, grown to the band's need           2:1                          3,477.60 x
-                                                                     1,738.80 um
-die area                                1.1: 6.393 mm2               6.047 mm2
+die, grown to the band's need           2:1, in whole rows           3,470.04 x
+                                                                     1,735.02 um
+die area                                1.2: 6.047 mm2               6.021 mm2
 ======================================= ============================ ===========
 
-The partitions stand in the middle of the die's width, 35.04 um inside the
-west edge, with the rest of the grown width beside the outer pair. The rows
-of the band end at the last whole row under the partitions' halo,
-313.74 um above the die's south edge.
+The die is 459 rows of 3.78 um, the least that holds the band's 80 rows
+(302.40 um). Release 1.2 grew one row more, because the positions were
+floored in floating point and lost a row. The partitions stand in the middle
+of the die's width, 31.68 um inside the west edge, with the rest of the
+grown width beside the outer pair. The rows of the band end at the last
+whole row under the partitions' halo, 313.74 um above the die's south edge.
+In run signoff-9 the routed cells fill 66.0% of the band's rows beside the
+store SRAMs.
+
+At the floor's outline, 3,432.24 x 1,716.12 um (5.890 mm2), the same cells
+would fill 72% of a band of 75 rows. Its global routes overflowed more on
+average over three placement seeds (mean 61 tracks against 45 on the grown
+outline, run record *Band, outline and global route of the 1.3 top
+(route-2)*), so the die keeps the grown outline.
 
 Band contents
 -------------
@@ -68,24 +82,24 @@ from the core's east edge, and are mirrored about x (MX) so that their pins
 face the logic above them. Rows above the band are removed, and rows under
 the SRAMs and their halos are cut. The placer is free within the band. In
 the run, the registers of the output and the profile store gather at the
-east end (centres at x = 3,308 and 2,877 um), beside the ``prof_*`` pins,
-and those of the lateral stage at x = 1,148 um, west of the die centre
-(1,738.80 um), between the ``vsum_`` pins of the outer partitions. The front
+east end (centres at x = 3,299 and 2,835 um), beside the ``prof_*`` pins,
+and those of the lateral stage at x = 1,269 um, west of the die centre
+(1,735.02 um), between the ``vsum_`` pins of the outer partitions. The front
 end's registers spread along the band, because each moves toward what it
-feeds: its input registers (``in_*``) centre at x = 1,244 um, the pixel
-registers (``pix_*``) at 2,164 um and the prior registers (``prior_*``) at
-2,815 um. Each centre is the mean of the registers' cell centres in the
+feeds: its input registers (``in_*``) centre at x = 1,036 um, the pixel
+registers (``pix_*``) at 2,266 um and the prior registers (``prior_*``) at
+2,904 um. Each centre is the mean of the registers' cell centres in the
 final layout.
 
 ======================= =========================== ===========
 Instance                Origin (um)                 Orientation
 ======================= =========================== ===========
-``u_strip0``            35.04, 321.30               R0
-``u_strip1``            891.84, 321.30              R0
-``u_strip2``            1,748.64, 321.30            MY
-``u_strip3``            2,605.44, 321.30            MY
-``u_store0`` SRAM       1,848.00, 11.34             MX
-``u_store1`` SRAM       2,642.40, 11.34             MX
+``u_strip0``            31.68, 321.30               R0
+``u_strip1``            888.48, 321.30              R0
+``u_strip2``            1,745.28, 321.30            MY
+``u_strip3``            2,602.08, 321.30            MY
+``u_store0`` SRAM       1,840.32, 11.34             MX
+``u_store1`` SRAM       2,634.72, 11.34             MX
 ======================= =========================== ===========
 
 The partition x positions lie on the 0.48 um routing pitch, so that the
@@ -106,9 +120,11 @@ Input registers and port buffers
 
 The front end registers the disparity stream once and sends each beat to all
 four partitions. The placer puts its input registers (``u_front_end.in_*``)
-where their fan-out is. In the run, 39 of the 52 lie more than 500 um from
-the west edge, the farthest 2.2 mm from its pin, and only the 13 that head
-scan chains stay beside the pins.
+where their fan-out is. In run signoff-9, 28 of the 52 lie more than 500 um
+from the west edge, against 39 in release 1.2, and the farthest, that of
+``disp_valid``, lies 2.5 mm from its pin. Of the other 24, the 20 that head
+the scan chains and two that follow them stay within 56 um of their pins,
+and two stand 333 and 342 um from the west edge.
 
 Release 1.0 let each pin drive the wire to its register. The registers sat
 up to 1.3 mm from the pins, so 27 inputs presented 0.18 to 0.45 pF to the
@@ -117,15 +133,16 @@ a port's wire as one load on the driver, differed from sign-off by up to
 0.178 ns on those ports. Release 1.1 mended this with ECO 1 on the routed
 1.0 layout.
 
-Release 1.2 has no ECO. The top's detailed placement
+Since release 1.2 the top has no ECO. The top's detailed placement
 (``flow/top/detail_place.tcl``) gives every input but ``clk`` one
 ``sg13g2_buf_4`` on its net and places it beside the pin. The buffer and the
 net from the pin are held against repair, so no later step sizes the buffer
 or moves another load onto the pin's net. Each input then presents its pin,
 a short wire and one buffer input, and the buffer drives the wire into the
-band. In the run the 76 buffers stand within 32 um of their pins, and the
-largest input presents 9.05 fF at the slow corner on sign-off's parasitics
-(``disp_data[41]``, against 18.13 fF in 1.1 and a limit of 20 fF).
+band. In run signoff-9 the 76 buffers stand within 27 um of their pins, and
+the largest input presents 9.61 fF at the slow corner on sign-off's
+parasitics (``disp_data[46]``, against 9.05 fF in release 1.2, 18.13 fF in
+1.1 and a limit of 20 fF).
 *Serandite-RPO integration guide* gives the figures of every port.
 
 Power grid
@@ -143,6 +160,11 @@ are the top's supply pins. They join the partitions' TopMetal1 supply pins
 and the pairs in the channels. Metal5 straps cross both supply-pin bands of
 each store SRAM.
 
+In run signoff-9 the band's ``VDD`` straps stand at x = 16.60 um and every
+285.6 um after it, each ``VSS`` strap 10 um east of its ``VDD`` strap. The
+pairs in the channels have their ``VDD`` straps at x = 873.40, 1,730.20 and
+2,587.00 um.
+
 The straps' vias down to the rails are kept to four cuts each, because the
 via stacks take Metal2 to Metal5 tracks in a column under every strap. At a
 pitch of 75.6 um with full 5 um via arrays, the band's global routes
@@ -151,10 +173,16 @@ overflowed in a column under every strap (run top-r9). On the 1.2 outline at
 columns under the straps where the lateral stage's buses cross them. Half as
 many straps took the overflow from 243 to 93 tracks (run record *Global
 route overflow of the top on the 1.2 outline (route-1)*, runs route-1a and
-route-1c). In run signoff-8 the global route ended 9 tracks over, all in the
-columns under the straps at x = 1,162 and 1,734 um, against 735 in release
-1.1. The wider pitch raises the top's static drop to 0.360%, from 0.275% in
-1.1, which is still far below its share of 1.5%.
+route-1c). In run signoff-9 the global route ended 42 tracks over, in the
+columns under the straps at x = 873, 1,159, 1,445 and 2,016 um, against 9 in
+release 1.2 and 735 in release 1.1. Over three placement seeds 1.3 ended 6 to
+87 tracks over and 1.2 9 to 36 (route-2). The router reports each such edge
+with free tracks left, and the detailed router routes it without a
+violation.
+
+The wider pitch raised the top's static drop from 0.275% in release 1.1 to
+0.360% in 1.2. In run signoff-9 the drop is 0.444% at the same pitch, still
+far below its share of 1.5%. The cause of the rise from 1.2 was not traced.
 
 Clock tree
 ----------
@@ -174,15 +202,17 @@ insertion, clock port to any flop or SRAM pin   5.1 ns
 spread of arrivals over flops and SRAM pins     0.7 ns
 =============================================== ==========
 
-The partition's own spread at the slow corner is about 0.12 ns (1.860 to
-1.978 ns over the flops of ``u_strip0`` in the flat clock table), which
-leaves about 0.58 ns for the top's tree and the offset between the two
-levels. The flat clock table (``make top-clock-table``) measures both
-figures over every flop and SRAM pin of both levels. In run signoff-8 it
-gave an insertion of 2.262 ns and a spread of 0.358 ns at the slow corner,
-and 0.982 and 0.171 ns at the fast one. Release 1.1 had 2.055 and 0.454 ns
-at slow and 0.926 and 0.228 ns at fast. The four partition clock pins are
-reached between 0.701 and 0.787 ns (early, slow), not at one latency.
+The partition's own spread at the slow corner is about 0.12 ns (1.774 to
+1.893 ns over the flops of ``u_strip0`` in the flat clock table of run
+signoff-9), which leaves about 0.58 ns for the top's tree and the offset
+between the two levels. The flat clock table (``make top-clock-table``)
+measures both figures over every flop and SRAM pin of both levels. In run signoff-9 it
+gave an insertion of 2.143 ns and a spread of 0.314 ns at the slow corner,
+and 0.942 and 0.154 ns at the fast one. Release 1.2 (run signoff-8) had
+2.262 and 0.358 ns at slow and 0.982 and 0.171 ns at fast, and release 1.1
+2.055 and 0.454 ns at slow and 0.926 and 0.228 ns at fast. The four
+partition clock pins are reached between 0.642 and 0.722 ns (early, slow),
+not at one latency.
 
 Scan chains
 -----------
@@ -202,8 +232,8 @@ chains 16 to 19 in four lanes. Each lane takes the same share of every 30 um
 column of the band, so that every lane runs its whole width, also over the
 store SRAMs.
 
-Each partition holds 2,732 flops in four chains of 683. In the run of this
-page the chains are:
+Each partition holds 2,732 flops in four chains of 683. In run signoff-9,
+as in release 1.2, the scan stitch and the chain check give these chains:
 
 ======================== ========== ================ ==========
 Chains                   Top flops  Partition flops  Length
@@ -214,8 +244,9 @@ Chains                   Top flops  Partition flops  Length
 ======================== ========== ================ ==========
 
 The chains hold 16,112 flops, and a pattern takes 806 shift cycles. Apart
-from the port flops, the west leg holds 13 flops for ``u_strip0`` and 110
-for ``u_strip3``, and the east leg the rest.
+from the port flops, the west leg holds 13 flops for ``u_strip0``, 40 for
+``u_strip1``, 81 for ``u_strip2`` and 110 for ``u_strip3``, and the east
+leg the rest.
 
 Checking the floorplan
 ----------------------

@@ -54,3 +54,5 @@ route-2p,2026-12-24,c921e67+local,rpo_top,groute,0.383,0.000,0.045,35,not run,56
 route-2q,2026-12-24,c921e67+local,rpo_top,groute,0.308,0.000,0.050,143,not run,557095.2,29218,94.10
 route-2r,2026-12-24,c921e67+local,rpo_top,groute,0.489,0.000,0.070,6,not run,552786.0,28815,94.02
 hold-2,2026-12-24,c921e67,rpo_top,final,0.558,0.000,-0.513,77,0,553312.2,28623,91.97
+signoff-9,2026-12-24,b4fa203+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+signoff-9,2026-12-24,b4fa203+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
