@@ -89,7 +89,7 @@ proc top_long_nets {length} {
 }
 
 # mend the ends that hold repair leaves
-# Hold repair can give up on an end rather than delay the other loads of its net (RSZ-0064),
+# Hold repair can give up on an end rather than delay the other loads of its net,
 # such as a store bank's data pin on a register output that also feeds the register's own
 # enable loop. Each end that it leaves failing, with setup slack to spare, gets delay cells of
 # its own ahead of the pin, one a round, until it meets the margin.
