@@ -141,7 +141,10 @@ holds in both modes.
 The minimum input delay assumes that no input changes earlier than 0.1 ns
 after the partition's mean clock arrival, at the fast corner. The minimum
 output delay of 0.0 ns asks the partition to hold every output until its own
-mean clock arrival. The top must meet both, by its hold repair where needed.
+mean clock arrival. The partition's sign-off assumes both. Since release 1.3
+the top's hold repair meets the partition's own hold figures from its final
+layout instead (section *Budget views*), which are what the partition's
+registers need.
 
 ==================================== ============== ==============
 Partition pins                       Input          Output
@@ -191,6 +194,16 @@ every register is timed as ideal, so the views used before the tree take
 ``ins`` as zero. Those used from the tree on carry it, and the tree builder
 reads the same insertion from the clock tree paths, so it brings the
 partition pins forward by that much.
+
+Since release 1.3 the views used from the tree on move only the setup arcs
+and the late output delays. The input hold and early output tables are the
+partition's own, from the views of its final layout, because the budgets'
+figures cost the top 345 hold cells on paths that met hold under the
+partition's own views on extraction (run record *Hold cells of the top by
+path class (hold-1)*). Setup at the partition pins is still closed against
+the budgets. A partition laid out again gives new views, and the top's
+stages run again on them (*Serandite-RPO plan*, section *Partition
+boundary*).
 
 With these views, a path into or out of a partition misses only if the top
 takes more than the partition's budget. Each stage from the clock tree on
