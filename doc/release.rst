@@ -1,6 +1,146 @@
 Serandite-RPO release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends the top's layout at its causes and keeps release 1.2's
+partition, RTL, constraints, testbench and model. The partition's GDS is
+1.2's byte for byte (sha256 dede7a57...), and the top's RTL is the one that
+1.0 built, so no lockstep run was needed.
+
+Release 1.3 is commit d33ef99. ``make signoff HANDOFF_RUN=signoff-10``
+from a clean checkout of it with an empty build folder, beside the locked
+limits, testbench and model, passed (run record *Release 1.3 runs
+(signoff-9, signoff-10)*): SIGNOFF PASS at ``rpo_strip`` (30 checks) and
+``rpo_top`` (31), with the lock check and the record check passed at both,
+and every own step of the project. Hand-off 1.3 holds 35 files, each naming
+release 1.3, run signoff-10 and commit d33ef99. CI passed on a clean clone
+of the release's flow. The record check compares with the figures that run
+signoff-9 wrote, a ``make signoff RECORD=1`` of the same layouts.
+
+What changed
+~~~~~~~~~~~~
+
+Each change was measured on 1.2's top first, and the band's rule and the
+outline were written into *Serandite-RPO plan* and reviewed
+(*Serandite-RPO design review*, findings C1 to C9 and D1 to D9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Change
+     - Cause and measurement
+     - Cells of the top, 1.2 to 1.3
+   * - no blanket diodes at the partition boundary; the antenna repair
+       works from the abstract's figures
+     - 950 diodes whether a net needed one or not (run record *Stricter
+       antenna deck on the first top without blanket diodes (antenna-1)*)
+     - diodes 960 to 42
+   * - the top's hold repair reads the partition's own hold figures, and
+       charges the estimate's error only on nets over 100 um and their
+       drivers; ends that it leaves failing get the smallest delay cell
+     - 345 boundary hold cells answered the budget views only, and the
+       error sits on the long nets (run records *Hold cells of the top by
+       path class (hold-1)* and *Hold cells of the top by path class on the
+       release layout (hold-2)*)
+     - hold cells 1,889 to 580
+   * - the reset pins of the 4,386 registers without a reset tied in groups
+       of eight by place, held against buffering
+     - placement built a tree of 755 buffers on one tie net of 4,441 pins
+     - tie cells and tie trees 835 to 630
+   * - the band sized from the top's cells as routed; the die grows by
+       whole rows
+     - the die grew one row more than its band needed (run record *Band,
+       outline and global route of the 1.3 top (route-2)*)
+     - die 6.047 to 6.021 mm2
+   * - a new global route after the route stage's repairs
+     - the incremental update left the repaired nets around the rest
+     - none
+
+The top holds 29,193 cells in its final layout against 32,046, 559,628 um2
+against 581,744 (run record *Cells of the top before and after the layout's
+mending (area-3)*). The design holds 101,737 cells, 4 x 18,136 + 29,193.
+
+- The stricter antenna deck on the merged GDS got a failing case of a
+  partition input on a long top wire with no diode
+  (``antenna-partition-fails``), and *Serandite-RPO integration guide*
+  tells what you must check at the partition pins.
+- The hold table, the unit table and the hold-buffer share count the new
+  delay cells and register ties, each stopping on a name it cannot explain.
+- The floor's outline, 3,432.24 x 1,716.12 um, was tried over three
+  placement seeds in two rounds and routed worse on average (mean 69 and 61
+  tracks against 27 and 45), so the die keeps the band's need.
+
+Targets
+~~~~~~~
+
+The README's targets table gives the figures of the release run. The main
+ones: setup slack +0.953 ns at the partition and +0.774 ns at the top
+(+0.466 in 1.2), hold slack +0.063 ns flat at the fast corner (+0.042 in
+1.2), clock insertion 2.143 ns and skew 0.314 ns over both levels (2.262 and
+0.358 in 1.2), the partition at 51.79% as routed, die areas of 1.173 and
+6.021 mm2, static IR drop 0.079% and 0.444% (0.360% in 1.2), hold cells
+2.23% and 0.94% of the cell area (3.19% at the top in 1.2), solve latency
+1,068 cycles, frame interval 1,088 cycles, every input at most 9.61 fF,
+every port within 14 ps of sign-off through the top's views, and 101,737
+cells as placed. With the same workload activity, the sign-off's power of
+the top is 161.2 mW, against 161.7 mW in 1.2. The partition's figures are
+1.2's, since its layout is.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The top's global route ends 42 tracks over, in single columns under the
+  band's straps where the lateral stage's buses cross them (9 in 1.2).
+  Over three placement seeds it ends 6 to 87 tracks over, against 9 to 36
+  for 1.2's flow, every such edge over its adjusted capacity only. The
+  detailed router routes it without a violation. A new global route after
+  the repairs took the mean of three seeds from 62 to 30 tracks on the
+  first flow without diodes, but the figure of one seed moves by an order
+  of magnitude with small changes (route-2).
+- The die is 6.021 mm2, not the 5.89 mm2 of the floor's outline, where the
+  band would hold the top's routed cells at 72% and routed worse on
+  average. The band needs 301.08 um of its 302.40 um.
+- The design is 24% above the planned 82,000 cells: the partition 6.7%
+  above 17,000 and the top, whose RTL is 1.0's, 109% above 14,000 with
+  29,193 cells. What holds the top there is its 5,184 registers, the scan
+  enable's tree (908 cells), the clock tree (982), the repair buffers of the
+  band's long buses and the 630 tie cells (area-3).
+- 325 of the top's 580 hold cells serve ends that read above the 0.1 ns
+  margin on extraction without them, 205 with a guard band and the slow
+  corner: 140 placed at global route on partition outputs, where the
+  estimate reads the capture clock late, and scan and store paths that the
+  long nets' charge takes below the margin (hold-2). A hold repair on
+  extracted wires after routing was not built.
+- The band's routed utilization (66.0%) is measured in run records and not
+  checked on every run (design review, finding D4).
+- The top's static drop rose from 0.360% to 0.444%, within its share of
+  1.5%. Its cause was not traced.
+- The partition clock pins are reached up to 80 ps apart (86 in 1.2).
+- Mutant 95 of the partition survives every test; the pending list gives
+  the reason.
+- The kit's density rules were not run. Its extra DRC rules passed on the
+  1.3 top's GDS (862 rules, no marker), with the partitions and the kit's
+  SRAMs as black boxes.
+- The top's views, the hand-off and the own checks follow file dates.
+- Crosstalk was not analyzed.
+
+Rebuilding
+~~~~~~~~~~
+
+.. code-block:: text
+
+   git checkout d33ef99
+   make signoff HANDOFF_RUN=name
+
+Release 1.2 is rebuilt from f597dc2, 1.1 from 93efee3, both with ``make
+signoff HANDOFF_RUN=name``, and 1.0 from 98fabfa with ``make signoff``.
+The repository has no tags, so these commits name the releases. The flow
+repeats exactly at a fixed thread count (``PNR_THREADS``, 8 in these
+releases).
+
 Release 1.2
 -----------
 

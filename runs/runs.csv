@@ -56,3 +56,5 @@ route-2r,2026-12-24,c921e67+local,rpo_top,groute,0.489,0.000,0.070,6,not run,552
 hold-2,2026-12-24,c921e67,rpo_top,final,0.558,0.000,-0.513,77,0,553312.2,28623,91.97
 signoff-9,2026-12-24,b4fa203+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
 signoff-9,2026-12-24,b4fa203+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
+signoff-10,2026-12-24,d33ef99,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+signoff-10,2026-12-24,d33ef99,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
