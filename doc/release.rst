@@ -6,8 +6,9 @@ Release 1.3
 
 Release 1.3 mends the top's layout at its causes and keeps release 1.2's
 partition, RTL, constraints, testbench and model. The partition's GDS is
-1.2's byte for byte (sha256 dede7a57...), and the top's RTL is the one that
-1.0 built, so no lockstep run was needed.
+1.2's byte for byte (sha256 dede7a57...), and the RTL is 1.2's, so no
+lockstep test against 1.2's RTL was needed. The lockstep test against 1.1's
+RTL ran in the release run and passed as in 1.2.
 
 Release 1.3 is commit d33ef99. ``make signoff HANDOFF_RUN=signoff-10``
 from a clean checkout of it with an empty build folder, beside the locked
