@@ -64,6 +64,10 @@ The top holds 29,193 cells in its final layout against 32,046, 559,628 um2
 against 581,744 (run record *Cells of the top before and after the layout's
 mending (area-3)*). The design holds 101,737 cells, 4 x 18,136 + 29,193.
 
+- Without the diodes' load, no net to or from a partition broke sign-off's
+  slew, capacitance or fanout limits (electrical check, 19 of 19 items on
+  the first layout without them and in the release run), so the repair's
+  slew, capacitance and wire-length settings stay as they were.
 - The stricter antenna deck on the merged GDS got a failing case of a
   partition input on a long top wire with no diode
   (``antenna-partition-fails``), and *Serandite-RPO integration guide*
