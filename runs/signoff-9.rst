@@ -86,7 +86,9 @@ checks. Hand-off 1.3 holds 35 files, each naming release 1.3, run
 signoff-10 and commit d33ef99.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit
-71a4a56, whose flow and checks are d33ef99's.
+71a4a56, whose flow and checks are d33ef99's, and again on 7f98070, which
+adds documents, a log excerpt in ``tools/`` and one comment of the top's
+flow.
 
 Not run
 -------
