@@ -72,6 +72,23 @@ proc flow_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args
 }
 
+# space the clock nets at the registers
+# The tree builder gives its rule to the upper levels only. A spacing of 0 leaves the register nets on the default rule.
+proc flow_space_clock_leaves {spacing} {
+  if {$spacing == 0} {
+    return
+  }
+  create_ndr -name clock_leaf -spacing "*$spacing"
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr clock_leaf -net [$net getName]
+      incr count
+    }
+  }
+  flow_step "clock_leaf rule on $count register clock nets"
+}
+
 # count the router's violations on the routed wires
 # Only the layout tool's own check can count them, so a tool without one fails here.
 proc flow_route_violations {report} {

@@ -12,7 +12,8 @@ set_dont_use $dont_use
 # build the tree
 # Leaf clusters stay at the kit's fanout limit of 8, and the skew bound keeps the builder from trading skew for slack.
 estimate_parasitics -placement
-flow_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -no_gate_clones
+flow_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -no_gate_clones -apply_ndr $clock_ndr
+flow_space_clock_leaves $clock_leaf_spacing
 report_cts -out_file $out/cts.rpt
 
 # port budgets from the built tree

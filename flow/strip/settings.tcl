@@ -65,6 +65,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_
   sg13g2_dlhq_* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn_* sg13g2_einvn_*}
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# clock nets' routing rule: the tree's levels that get it, and the spacing of the register nets
+set clock_ndr half
+set clock_leaf_spacing 0
 # Hold is repaired to 0.1 ns. With the vias at the LEF's resistance the estimates read hold on the
 # routed partition within 0.02 ns of the extraction at the fast corner (run rc-1).
 set hold_margin 0.10

@@ -16,7 +16,8 @@ set_dont_use $dont_use
 # the builder from trading skew for slack.
 estimate_parasitics -placement
 flow_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr
+flow_space_clock_leaves $clock_leaf_spacing
 report_cts -out_file $out/cts.rpt
 
 # constrain the ports against the built tree

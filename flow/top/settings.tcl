@@ -96,6 +96,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.25
+# clock nets' routing rule: the tree's levels that get it, and the spacing of the register nets
+set clock_ndr full
+set clock_leaf_spacing 0
 set clock_insertion_limit 5.1
 set clock_skew_limit 0.7
 
