@@ -263,12 +263,13 @@ mutant-tests: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
 # the bench must stop on each surviving mutant of the sign-off's mutants check, applied to a copy of the RTL
 MUTANT_BAD := $(MUTANT_DIR)/bad
 MUTANT_BAD_SEED ?= 1
-MUTANT_NAMES := down_minimum up_minimum up_side vote_select down_abort
+MUTANT_NAMES := down_minimum up_minimum up_side vote_select down_abort up_tail
 MUTANT_EXPECT_down_minimum := bank word of frame [0-9]* row [0-9]* candidate [0-9]*: C [0-9]*, Ldown
 MUTANT_EXPECT_up_minimum := vsum of frame [0-9]* row [0-9]* candidate [0-9]*: V
 MUTANT_EXPECT_up_side := u_up.side is .* while the reset is asserted
 MUTANT_EXPECT_vote_select := u_vote.vote_select is .* while the reset is asserted
 MUTANT_EXPECT_down_abort := down pass valids .* in the cycle after an abort
+MUTANT_EXPECT_up_tail := u_up.tail_valid is .* while the reset is asserted
 mutant_fails = $(call mutant_run,$(MUTANT_BAD)/$(1)/run,$(MUTANT_BAD_SEED),$(MUTANT_BAD)/$(1)) > $(MUTANT_BAD)/$(1).log 2>&1; \
   status=$$?; \
   if [ $$status -eq 1 ] && grep -q "^strip passes: FAIL $(MUTANT_EXPECT_$(1))" $(MUTANT_BAD)/$(1).log; then \
@@ -305,8 +306,12 @@ mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
 	  $(MUTANT_BAD)/down_abort/rpo_down_pass.v
 	grep -q 'sum_valid     <= aligned_valid;$$' $(MUTANT_BAD)/down_abort/rpo_down_pass.v
 
+# u_up.tail_valid stuck at 1 for every reader, in reset too
+	sed -i 's/^\( *\)\/\/ Track the stages$$/\1initial force tail_valid = 1'"'"'b1;/' $(MUTANT_BAD)/up_tail/rpo_up_pass.v
+	grep -q "initial force tail_valid = 1'b1;" $(MUTANT_BAD)/up_tail/rpo_up_pass.v
+
 	@for change in down_minimum:rpo_down_pass.v up_minimum:rpo_up_pass.v up_side:rpo_up_pass.v \
-	  vote_select:rpo_vote.v down_abort:rpo_down_pass.v; do \
+	  vote_select:rpo_vote.v down_abort:rpo_down_pass.v up_tail:rpo_up_pass.v; do \
 	  name=$${change%%:*}; file=$${change#*:}; \
 	  if cmp -s rtl/$$file $(MUTANT_BAD)/$$name/$$file; then \
 	    echo "mutant tests: FAIL the $$name copy of $$file equals the RTL"; exit 1; fi; \
@@ -318,6 +323,7 @@ mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
 	@$(call mutant_fails,up_side)
 	@$(call mutant_fails,vote_select)
 	@$(call mutant_fails,down_abort)
+	@$(call mutant_fails,up_tail)
 
 # the shared step's assertions on the step alone: quiet where the passes keep their phases, and
 # firing where the down pass starts on the up pass's phase or an up-pass stage is dropped
