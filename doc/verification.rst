@@ -210,7 +210,7 @@ Target                       Does
 ``lockstep-fails``           the same on two copies one cycle late, both of
                              which must fail
 ``mutant-tests``             the partition bench of both passes
-``mutant-tests-fails``       the same on five mutated copies, each of which
+``mutant-tests-fails``       the same on six mutated copies, each of which
                              must fail
 ``step-assertions``          the shared step alone, with legal phases
 ``step-assertions-fails``    the shared step with colliding passes and with
@@ -339,46 +339,123 @@ Mutants
 ~~~~~~~
 
 Sign-off draws 30 mutants over all modules, of which 26 must be caught, and
-20 in control logic, of which 14 must be caught. Before is the bench as first
-written, run on the RTL before commit ``f5d15ed``, when the partition's bench
-had only the ``workload`` run.
+20 in control logic, of which 14 must be caught. A mutant that a proof shows
+to change no output, or that only touches a RAM's idle pins, is replaced by
+another draw. The draws below were made on the release 1.3 RTL, which is
+release 1.2's, by sign-off 1.6d's mutants check run alone at each level on
+commit ``a66491c``:
 
-============ ============== ============== ============== ==============
-Level        All, before    All, after     Control,       Control,
-                                           before         after
-============ ============== ============== ============== ==============
-top          27 of 30       28 of 30       18 of 20       19 of 20
-partition    26 of 30       29 of 30       16 of 20       16 of 20
-============ ============== ============== ============== ==============
+.. code-block:: text
 
-The new checks caught these former survivors: a window base bit stuck at 0
-(default prior 3,000 in ``corners``), the store's slot counter without reset
-(exact ``stat_done`` cycle), and at the partition a staged cost-map and a
-penalty write enable and the vote unit's column keep (the full run list).
-The mutants that still survive need no test that could exist, for these
-reasons.
+   signoff run signoff/rpo_top.toml --only mutants --out build/signoff/top.mutants
+   signoff run signoff/rpo_strip.toml --only mutants --out build/signoff/strip.mutants
 
-- Top 2, ``u_config.committed`` in ``rpo_strip_config`` never reset. Its
-  gated clock runs during reset and loads the staged registers, which are
-  reset, so any reset of one cycle or more gives the same value.
-- Top 24, ``flight_killed[0]`` in ``rpo_output`` stuck at 0. A cut never
-  meets a live read of the cut frame in flight. A read lowers ``read_row``,
-  and the writer, one row every four cycles, had not reached the row read,
-  so the next write can't be at or below it. The ``flight_killed`` terms
-  themselves do become true: at every cut of the ``stall`` and ``planner``
-  runs all three are 1, because the index pipeline still holds the cut
-  frame while no read is in flight. A term then clears a ``flight_live`` bit
-  that is already 0, so mutants of any of the three terms change no output.
-  The assertion of `Output cut`_ checks this argument in every bench run,
-  and ``output-checks-fails`` shows it firing on a copy with a term tied
-  to 1.
+========== ============== ============== ========================================
+Level      All            Control        Replaced
+========== ============== ============== ========================================
+top        28 of 30       19 of 20       9 and 23 set aside (a RAM's idle pins
+                                         and word order), 27, 29, 33 and 34
+                                         proved to change no output
+partition  26 of 30       18 of 20       10, 12 and 93 set aside (scan mode, a
+                                         RAM's idle pins), 94 proved to change
+                                         no output
+========== ============== ============== ========================================
+
+Every survivor has an own test that stops it or a reason below.
+
+========= ====== ================================== ==========================
+Level     Mutant Change                             Answer
+========= ====== ================================== ==========================
+top       2      ``rpo_strip_config.v:125``,        reason below
+                 ``u_strip3.u_config.committed``
+                 never reset
+top       24     ``rpo_output.v:102``, the index    reason below, and the
+                 compare of ``flight_killed[0]``    assertion of `Output cut`_
+                 stuck at 0
+top       107    ``rpo_up_pass.v:206``,             reason below, and the
+                 ``u_strip3.u_up.tail_valid`` stuck ``up_tail`` copy
+                 at 1 (control)
+partition 3      ``rpo_down_pass.v:112``,           ``down_minimum`` copy
+                 ``u_down.minimum[2]`` stuck at 0
+partition 25     ``rpo_vote.v:90``,                 ``vote_select`` copy
+                 ``u_vote.vote_select`` never reset
+partition 26     ``rpo_up_pass.v:229``,             ``up_side`` copy
+                 ``u_up.side`` never reset
+partition 27     ``rpo_up_pass.v:242``,             ``up_minimum`` copy
+                 ``u_up.minimum[4]`` cleared while
+                 the register holds
+partition 95     ``rpo_down_pass.v:175``, the write reason in the pending
+                 address loaded in every cycle      list, see `Partition
+                 (control)                          bench of both passes`_
+partition 104    ``rpo_down_pass.v:89``, ``~abort`` ``down_abort`` copy
+                 stuck at 1 in ``u_down.sum_valid``
+                 (control)
+========= ====== ================================== ==========================
+
+The copies are those of ``mutant-tests-fails`` (see `Partition bench of
+both passes`_). The reasons for the top's survivors follow.
+
+- Top 2, ``committed`` never reset. Its gated clock runs during the reset,
+  and each edge loads it from the staged registers, which are held at their
+  reset values. No configuration word reaches a partition during its
+  reset, because the top resets its ``cfg_valid`` two cycles before the
+  partition's reset begins, and the partition leaves its reset two cycles
+  after the top. Any reset of one cycle or more therefore gives the same
+  value.
+- Top 24, ``flight_killed[0]`` held at 0. A cut never meets a live read of
+  the cut frame in flight. A read lowers ``read_row``, and the writer, one
+  row every four cycles, had not reached the row read, so the next write
+  can't be at or below it. The ``flight_killed`` terms themselves do become
+  true: at every cut of the ``stall`` and ``planner`` runs all three are 1,
+  because the index pipeline still holds the cut frame while no read is in
+  flight. A term then clears a ``flight_live`` bit that is already 0, so
+  mutants of any of the three terms change no output. The assertion of
+  `Output cut`_ checks this argument in every bench run, and
+  ``output-checks-fails`` shows it firing on a copy with a term tied to 1.
+- Top 107, the up pass's ``tail_valid`` held at 1. No input at the ports
+  tells it apart, because the slot counter fixes the phase of every stage.
+  The down pass aligns a row on phase 3 and takes its tail stage on phase 2.
+  The up pass aligns on phase 0, caps on 1, sums on 2, takes its tail on 3
+  and its minimum on 0, rows four cycles apart. Held at 1, the valid keeps
+  both gated clocks running and loads the up pass's ``side``, the shared
+  ``group_minimum`` and, one cycle behind them, the up pass's ``minimum``,
+  ``group_ceiling`` and ``group_least`` in every cycle. The up pass reads
+  ``side`` on phase 0, the ceilings and least group on phase 1 and
+  ``minimum`` on phase 2. Only the loads at the end of phases 2 and 3 can
+  take other values, because the down pass's tail and minimum stages then
+  drive the shared step with the down pass's path and penalties. Each of
+  these registers is loaded again from the up pass's own path before its
+  read: ``side`` and ``group_minimum`` at the end of phase 3, the ceilings,
+  least group and ``minimum`` at the end of phase 0, and ``minimum`` again
+  at the end of phase 1. The up pass's path changes only at the end of
+  phase 2. The first row of a pass reads none of them. The clock that keeps
+  running between passes changes only the collected word, which takes four
+  fresh beats before each row's sum stage. Top mutant 27, the shared
+  ``group_minimum`` loaded in every cycle, was proved to change no output in
+  the same draw.
+
+For top 107 this was checked by simulation of the partition bench, seed 1
+to 8, on copies of the RTL and bench. A count of every stage valid by slot
+phase over seed 1 found each on the one phase named above. The ``up_tail``
+copy, with the register forced to 1 for every reader, stops at cycle 1 on
+the register's reset value. With that one check taken out of the bench, the
+shared step's assertion on the up pass's stage order stops it two cycles
+after the first reset is released. With the assertions also left out (``SYNTHESIS``
+defined), seeds 1 to 8 passed with every bank word and ``vsum_`` beat equal
+to the bench's reference. Both checks that stop it look inside the design,
+and sign-off's bench carries neither, so the mutant stays a survivor of the
+top's control draw. No proof of the argument was run, and sign-off's own
+proof of this mutant ended undecided.
+
+Release 1.1's draw, on its own RTL before the shared step, left top 2 and
+24 as above and these survivors of the partition, for these reasons.
+
 - Partition 22, ``u_vote.vote_select`` never reset. It is read only by the
   vote bins and the row's no-vote flag, whose gated clocks run on
   ``vote_valid`` and ``vote_eol``. Both are reset, and the first cycle after
   the reset loads ``vote_select`` from ``select_next`` before either can be
   1, so its value during and right after the reset never reaches a register.
-  It survived in the sign-off runs of this release, signoff-2 and
-  signoff-3, where the table above had 30 of 30 from an earlier run.
+  The partition bench now stops the same change on its reset value.
 - Top 105 and partition 102, ``clear`` ignored in the down pass's
   ``sum_valid`` and ``tail_valid``. After an abort the extra stage writes
   the aborted row to the address that row would have taken. The frame
@@ -393,12 +470,6 @@ reasons.
 - Partition 110, the down pass's neighbour terms loaded every cycle. They
   only differ when ``P1`` changes, at a frame start, and row 0 of a frame
   does not use them.
-
-The list above is release 1.1's. On the 1.2 RTL the partition's draw over
-all modules catches 26 of 30, the least that passes, and its control draw
-18 of 20. Five of its six survivors are killed by the own partition bench,
-and the sixth stands in the pending list (see `Partition bench of both
-passes`_).
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -449,8 +520,9 @@ the down pass's valids in the cycle after an abort in each stage, that no
 bank write follows an abort, and the reset values of 76 registers of the
 vote unit, both passes and the shared step while the reset is held.
 ``make mutant-tests`` runs three seeds. ``make mutant-tests-fails`` applies
-each of five mutants that survive sign-off's mutants check on the 1.2 RTL to
-a copy of it and passes only if the bench stops on each:
+each of six mutants that survive sign-off's mutants check (see `Mutants`_)
+to a copy of the RTL and passes only if the bench stops on each. On the
+release 1.3 RTL, at seed 1, it stops them as follows:
 
 ==================================== ========================================
 Mutant                               Stopped by
@@ -461,14 +533,17 @@ held
 up pass neighbour terms not reset    reset value while the reset is held
 ``u_vote.vote_select`` not reset     reset value while the reset is held
 down pass sum valid without abort    down pass valids after an abort
+up pass tail valid stuck at 1        reset value while the reset is held
 ==================================== ========================================
 
 The two minimum mutants add a constant to a row's path costs, which the
-top's lateral stage cancels, so the top-level bench passes them. The sixth
-survivor, the down pass's write address loaded in every cycle, differs from
-the RTL only when a row starts within four cycles of row 255's bank write,
-which the interface rules out. It is listed in the sign-off pending list
-with that reason.
+top's lateral stage cancels, so the top-level bench passes them. The up
+pass's tail valid held at 1 is drawn at the top only, and is stopped only
+on its reset value, because no input at the ports tells it apart. The
+partition's sixth survivor, the down pass's write address loaded in every
+cycle, differs from the RTL only when a row starts within four cycles of
+row 255's bank write, which the interface rules out. It is listed in the
+sign-off pending list with that reason.
 
 Shared step assertions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -513,6 +588,11 @@ Not checked, or weak
   other seven tests, ``random`` with seed 1 only, passed on the whole
   hierarchy once from ``x`` (``HIER_TESTS``), and are not part of the
   target.
+- The partition bench stops three of its six mutant copies only on a
+  register's value while the reset is held, which it reads inside the
+  design. For the up pass's tail valid held at 1 no test at the ports can
+  exist (see `Mutants`_), and the argument for it was checked by simulation
+  only, not proved.
 - The output cut assertion is not in sign-off's bench, so sign-off's bench,
   gate-level, coverage and mutant runs don't carry it. It runs only in
   ``output-checks``, on the RTL. A gate-level netlist has no ``rpo_output``
