@@ -1,0 +1,2 @@
+# Trial: global placement from seed 4
+set place_seed 4

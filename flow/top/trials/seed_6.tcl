@@ -1,0 +1,2 @@
+# Trial: global placement from seed 6
+set place_seed 6

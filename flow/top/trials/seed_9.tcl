@@ -1,0 +1,2 @@
+# Trial: global placement from seed 9
+set place_seed 9
