@@ -81,7 +81,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
   top-cts top-groute top-route top-final top-gds top-picture \
   top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
-  top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean
+  top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean top-route-columns
 
 # synthesis, the partition a black box
 $(TOP_DIR)/synth/$(TOP).v: $(call stamped,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
@@ -300,6 +300,13 @@ top-flat-case: scripts/flat_timing.tcl scripts/clock_table.tcl scripts/flat_desi
 	    echo "flat case: $$script fails on the heavy partition, as it must"; \
 	  else echo "flat case: FAIL $$script ended with exit $$status on the heavy partition"; exit 1; fi; \
 	done
+
+# global route demand on Metal3 and Metal5 in the gcell columns under the band's straps
+top-route-columns: $(TOP_DIR)/groute/$(TOP).odb scripts/route_columns.tcl flow/top/settings.tcl
+	@echo "route columns: $(TOP) groute"
+	FLOW_IN=$< FLOW_REPORT=$(TOP_DIR)/groute/columns.rpt FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	$(call pnr_run,scripts/route_columns.tcl,$(TOP_DIR)/groute/columns.log)
+	@cat $(TOP_DIR)/groute/columns.rpt
 
 # early sign-off of the placed top
 top-early: $(TOP_DIR)/detail_place/$(TOP).odb
