@@ -78,6 +78,91 @@ add_pdn_stripe -grid stores -layer $store_strap_layer -width $store_strap_width 
 add_pdn_connect -grid stores -layers [list Metal4 $store_strap_layer]
 add_pdn_connect -grid stores -layers [list $store_strap_layer $band_strap_layer]
 pdngen -dont_add_pins -skip_trim
+
+# hold the strap vias off the bus crossings
+# Inside each area of band_via_holdoff the via stacks from the band straps to the rails are
+# removed, or with band_via_holdoff_alternate every other one at each strap, shifted by one
+# rail from strap to strap, so that each rail there still reaches every second strap.
+set core_y0_dbu [[$block getCoreArea] yMin]
+set row_dbu [[flow_find_site $site] getHeight]
+set stacks [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set x [expr {[$sbox xCenter] / double($dbu)}]
+      set y [expr {[$sbox yCenter] / double($dbu)}]
+      foreach area $band_via_holdoff {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          dict lappend stacks [list [$sbox xCenter] [$sbox yCenter]] $sbox
+          break
+        }
+      }
+    }
+  }
+}
+set held 0
+dict for {place boxes} $stacks {
+  lassign $place x y
+  set rail [expr {round(double($y - $core_y0_dbu) / $row_dbu) / 2}]
+  set strap [expr {round(($x / double($dbu) - $core_x0 - $strap_offset) / $strap_pitch)}]
+  if {$band_via_holdoff_alternate && ($rail + $strap) % 2 == 0} {
+    continue
+  }
+  foreach sbox $boxes {
+    odb::dbSBox_destroy $sbox
+  }
+  incr held
+}
+flow_step "held $held strap via stacks off [llength $band_via_holdoff] areas"
+
+# check that every rail reaches a strap
+set rails 0
+set unfed {}
+foreach net_name {VDD VSS} {
+  set rail_boxes {}
+  set rail_vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          lappend rail_vias [list [$sbox xCenter] [$sbox yCenter]]
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "Metal1" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rail_boxes $sbox
+      }
+    }
+  }
+  foreach rail $rail_boxes {
+    incr rails
+    set fed 0
+    foreach via $rail_vias {
+      lassign $via x y
+      if {$x >= [$rail xMin] && $x <= [$rail xMax] && $y >= [$rail yMin] && $y <= [$rail yMax]} {
+        set fed 1
+        break
+      }
+    }
+    if {!$fed} {
+      lappend unfed [format "%s rail at y = %.2f um, x = %.2f to %.2f um" $net_name \
+        [expr {[$rail yCenter] / double($dbu)}] [expr {[$rail xMin] / double($dbu)}] [expr {[$rail xMax] / double($dbu)}]]
+    }
+  }
+}
+flow_step "$rails rails, [llength $unfed] without a via to a strap"
+if {[llength $unfed] > 0} {
+  foreach line [lrange $unfed 0 9] {
+    flow_step "  $line"
+  }
+  flow_fail "[llength $unfed] rails reach no strap"
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }

@@ -64,6 +64,10 @@ set band_strap_width 5.0
 # (run route-1). The pitch is fitted to a whole number of straps per partition, 285.6 um here.
 set band_strap_pitch 302.4
 set band_via_columns 4
+# areas {x0 y0 x1 y1} in um where the straps' via stacks to the rails are held off, and whether
+# every other stack is kept there
+set band_via_holdoff {}
+set band_via_holdoff_alternate 0
 set die_strap_layer TopMetal2
 set die_strap_width 10.0
 set die_strap_pitch 90.0
