@@ -58,3 +58,33 @@ signoff-9,2026-12-24,b4fa203+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.
 signoff-9,2026-12-24,b4fa203+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
 signoff-10,2026-12-24,d33ef99,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
 signoff-10,2026-12-24,d33ef99,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
+route-3r1,2026-12-24,4c7d9d7,rpo_top,groute,0.646,0.000,0.074,42,not run,559404.9,29152,92.07
+route-3r2,2026-12-24,4c7d9d7+local,rpo_top,groute,0.527,0.000,0.052,6,not run,559199.9,29413,92.07
+route-3r3,2026-12-24,4c7d9d7+local,rpo_top,groute,0.452,0.000,0.075,87,not run,558889.6,28937,92.06
+route-3r4,2026-12-24,4c7d9d7+local,rpo_top,groute,0.556,0.000,0.069,36,not run,556919.2,29068,92.03
+route-3r5,2026-12-24,4c7d9d7+local,rpo_top,groute,0.230,0.000,0.044,51,not run,554408.1,28993,91.99
+route-3r6,2026-12-24,4c7d9d7+local,rpo_top,groute,0.398,0.000,0.072,5,not run,555676.3,28950,92.01
+route-3r7,2026-12-24,4c7d9d7+local,rpo_top,groute,0.503,0.000,0.041,57,not run,555041.3,28900,92.00
+route-3r8,2026-12-24,4c7d9d7+local,rpo_top,groute,0.230,0.000,0.082,31,not run,557801.0,28927,92.05
+route-3r9,2026-12-24,4c7d9d7+local,rpo_top,groute,0.174,0.000,0.076,31,not run,559864.0,29437,92.08
+route-3r10,2026-12-24,4c7d9d7+local,rpo_top,groute,0.479,0.000,0.087,151,not run,556393.0,29228,92.02
+route-3a1,2026-12-24,4c7d9d7+local,rpo_top,groute,0.541,0.000,0.054,13,not run,557703.0,29194,92.04
+route-3a2,2026-12-24,4c7d9d7+local,rpo_top,groute,0.107,0.000,0.061,3,not run,555177.4,28923,92.00
+route-3a3,2026-12-24,4c7d9d7+local,rpo_top,groute,0.715,0.000,0.065,4,not run,562349.7,29586,92.12
+route-3a4,2026-12-24,4c7d9d7+local,rpo_top,groute,0.648,0.000,0.044,2,not run,559176.3,28991,92.07
+route-3a5,2026-12-24,4c7d9d7+local,rpo_top,groute,0.177,0.000,0.068,6,not run,560045.4,29324,92.08
+route-3a6,2026-12-24,4c7d9d7+local,rpo_top,groute,0.483,0.000,0.080,3,not run,557331.1,29110,92.04
+route-3a7,2026-12-24,4c7d9d7+local,rpo_top,groute,0.390,0.000,0.073,34,not run,560043.6,29473,92.08
+route-3a8,2026-12-24,4c7d9d7+local,rpo_top,groute,0.463,0.000,0.045,12,not run,555259.0,28919,92.00
+route-3a9,2026-12-24,4c7d9d7+local,rpo_top,groute,0.261,0.000,0.088,0,not run,554852.6,28990,92.00
+route-3a10,2026-12-24,4c7d9d7+local,rpo_top,groute,0.432,0.000,0.088,27,not run,556120.9,29002,92.02
+route-3b1,2026-12-24,4c7d9d7+local,rpo_top,groute,0.639,0.000,0.090,10,not run,560731.2,29164,92.10
+route-3b2,2026-12-24,4c7d9d7+local,rpo_top,groute,0.403,0.000,0.095,58,not run,555681.8,28906,92.01
+route-3b3,2026-12-24,4c7d9d7+local,rpo_top,groute,0.643,0.000,0.076,68,not run,562841.4,29162,92.13
+route-3b4,2026-12-24,4c7d9d7+local,rpo_top,groute,0.735,0.000,0.061,37,not run,558183.8,29011,92.05
+route-3b5,2026-12-24,4c7d9d7+local,rpo_top,groute,0.600,0.000,0.051,30,not run,558782.6,29312,92.06
+route-3b6,2026-12-24,4c7d9d7+local,rpo_top,groute,0.213,0.000,0.066,40,not run,559580.9,29011,92.08
+route-3b7,2026-12-24,4c7d9d7+local,rpo_top,groute,0.520,0.000,0.092,74,not run,555560.2,28893,92.01
+route-3b8,2026-12-24,4c7d9d7+local,rpo_top,groute,0.665,0.000,0.057,2,not run,557153.3,28946,92.04
+route-3b9,2026-12-24,4c7d9d7+local,rpo_top,groute,0.673,0.000,0.082,0,not run,558260.0,29139,92.05
+route-3b10,2026-12-24,4c7d9d7+local,rpo_top,groute,0.419,0.000,0.083,33,not run,556044.7,29134,92.02
