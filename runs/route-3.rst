@@ -13,7 +13,7 @@ partition, libraries, stamps and the top's synthesis::
    make top-record RUN=route-3xN BUILD=DIR TOP_RECORD_STAGE=groute
 
 The control runs (route-3r1 to 3r10) used commit 56e685c, the trials
-(3a and 3b) commit 4c7d9d7, whose grid is 1.3's unless a trial sets it. The
+(3a and 3b) the files of commit 4c7d9d7, before it was made, whose grid is 1.3's unless a trial sets it. The
 rows of the table of runs name the commit of the recording, 4c7d9d7, with
 ``+local`` for this record's own edit.
 
@@ -51,7 +51,7 @@ Attempts
 (a) ``via_holdoff.tcl`` holds every other via stack of each strap off the
 band above y = 170 um between x = 860 and 2,030 um, shifted by one rail from
 strap to strap, so that each rail there still reaches every second strap.
-The grid stage now fails where a rail reaches no strap, and all 114 rails
+It holds 97 stacks off. The grid stage now fails where a rail reaches no strap, and all 114 rails
 passed in every run.
 
 (b) ``strap_pitch_2.tcl`` sets two band straps to the partition pitch,
