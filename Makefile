@@ -86,11 +86,19 @@ help:
 # Rules depend on the stamps of their inputs, which are rewritten only when an input's content changes.
 # A touched file, or a stage that gives the same result again, then reruns nothing after it.
 # STAMP_DIR and stamped are set in the top's makefile, which is read first.
+# The stamps are taken in a dry run too (make -n), which otherwise takes every stamp for new and
+# lists every stage after it. A file is hashed again only when its size, inode, modification or
+# change time differs from the key kept beside its stamp, because hashing every layout and
+# parasitics file in each step of a sign-off run takes minutes. The change time cannot be set back,
+# so a file written or copied in place is always hashed again.
 .PHONY: FORCE
 $(STAMP_DIR)/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sum=$$(sha256sum $< | cut -d' ' -f1); \
-	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+	+@mkdir -p $(@D)
+	+@key=$$(stat -L -c '%s %i %.9Y %.9Z' $<); \
+	if [ -f $@ ] && [ "$$(cat $@.key 2>/dev/null)" = "$$key" ]; then exit 0; fi; \
+	sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi; \
+	echo "$$key" > $@.key
 
 # synthesis
 $(STRIP_DIR)/synth/$(STRIP).v: $(call stamped,$(STRIP_RTL) $(STRIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIB_FILES))
@@ -127,6 +135,7 @@ $(eval $(call strip_stage,final,$(STRIP_DIR)/route/$(STRIP).odb))
 
 # files written beside each checkpoint
 $(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;
+$(STRIP_DIR)/floorplan/floorplan.rpt: $(STRIP_DIR)/floorplan/$(STRIP).odb ;
 
 # GDS of the final layout, cells drawn from the kit's GDS
 $(STRIP_DIR)/final/$(STRIP).gds: $(call stamped,$(STRIP_DIR)/final/$(STRIP).def flow/common/stream_gds.py)
@@ -182,10 +191,12 @@ $(STRIP_DIR)/views/$(STRIP)_%.lib: $(STRIP_VIEW_INPUTS)
 strip-views: $(STRIP_VIEWS)
 
 # pictures of the routed partition
-strip-pictures: $(STRIP_DIR)/final/$(STRIP).odb flow/common/pictures.tcl
+$(eval $(call marked_step,strip-pictures,$(STRIP_DIR)/final/$(STRIP).def $(wildcard flow/common/*.tcl)))
+$(call mark,strip-pictures):
 	@mkdir -p $(STRIP_DIR)/pictures
 	FLOW_DEF=$(STRIP_DIR)/final/$(STRIP).def FLOW_OUT=$(STRIP_DIR)/pictures \
 	$(call picture_run,flow/common/pictures.tcl,$(STRIP_DIR)/pictures/pictures.log)
+	@touch $@
 
 # own floorplan check
 # The placed partition is held to the utilization that the floorplan predicted for it, and the
@@ -197,25 +208,32 @@ floorplan_key = $$(awk '/^$(1) / {print $$2}' $(STRIP_DIR)/floorplan/floorplan.r
 # $(call floorplan_check,DEF,REPORT,LOG,KEY,TOLERANCE)
 floorplan_check = FLOW_DEF=$(1) FLOW_REPORT=$(2) CHECK_UTILIZATION=$(call floorplan_key,$(4)) \
   CHECK_TOLERANCE=$(5) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(3) 2>&1
-check-floorplan: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_INPUTS := $(STRIP_DIR)/floorplan/floorplan.rpt scripts/check_floorplan.tcl $(STRIP_FLOW) Makefile
+$(eval $(call marked_step,check-floorplan,$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def $(FLOORPLAN_CHECK_INPUTS),$(CHECK_PLACED_TOLERANCE)))
+$(call mark,check-floorplan):
 	@echo "check: floorplan and scan of $(STRIP) $(CHECK_STAGE)"
 	$(call floorplan_check,$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def,$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.rpt,$(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log,predicted_placed_pct,$(CHECK_PLACED_TOLERANCE)); \
 	status=$$?; grep -h '^check' $(STRIP_DIR)/$(CHECK_STAGE)/check_floorplan.log; exit $$status
-check-floorplan-routed: $(STRIP_DIR)/final/$(STRIP).odb scripts/check_floorplan.tcl
+	@touch $@
+$(eval $(call marked_step,check-floorplan-routed,$(STRIP_DIR)/final/$(STRIP).def $(FLOORPLAN_CHECK_INPUTS),$(CHECK_ROUTED_TOLERANCE)))
+$(call mark,check-floorplan-routed):
 	@echo "check: floorplan and scan of the routed $(STRIP)"
 	$(call floorplan_check,$(STRIP_DIR)/final/$(STRIP).def,$(STRIP_DIR)/final/check_floorplan.rpt,$(STRIP_DIR)/final/check_floorplan.log,target_routed_pct,$(CHECK_ROUTED_TOLERANCE)); \
 	status=$$?; grep -h '^check' $(STRIP_DIR)/final/check_floorplan.log; exit $$status
+	@touch $@
 
 # placement checks of the stitched partition
-$(STRIP_DIR)/checks/checks.rpt: $(STRIP_DIR)/scan_stitch/$(STRIP).odb flow/strip/checks.tcl $(STRIP_FLOW) $(STRIP_SDC)
+$(STRIP_DIR)/checks/checks.rpt: $(call stamped,$(STRIP_DIR)/scan_stitch/$(STRIP).odb flow/strip/checks.tcl $(STRIP_FLOW) $(STRIP_SDC))
 	@mkdir -p $(@D)
 	@echo "checks: $(STRIP) after global placement"
-	FLOW_IN=$< FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) \
+	FLOW_IN=$(STRIP_DIR)/scan_stitch/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) \
 	$(call pnr_run,flow/strip/checks.tcl,$(@D)/checks.log)
 
 # the floorplan check must fail on a turned bank, a cut chain and cells grown past the target
 BAD_DIR := $(STRIP_DIR)/check_bad
-check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb $(STRIP_DIR)/final/$(STRIP).odb scripts/check_floorplan.tcl
+$(eval $(call marked_step,check-floorplan-fails,$(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def $(STRIP_DIR)/final/$(STRIP).def \
+  $(FLOORPLAN_CHECK_INPUTS),$(CHECK_PLACED_TOLERANCE) $(CHECK_ROUTED_TOLERANCE) $(BANK)))
+$(call mark,check-floorplan-fails):
 	@mkdir -p $(BAD_DIR)
 	@echo "check: the floorplan check on bad layouts"
 	sed -E '/^ *- u_bank1[^ ]* $(BANK) /s/\) N ;/) S ;/' $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).def > $(BAD_DIR)/turned.def
@@ -239,6 +257,7 @@ check-floorplan-fails: $(STRIP_DIR)/$(CHECK_STAGE)/$(STRIP).odb $(STRIP_DIR)/fin
 	  else \
 	    echo "check: FAIL the $$name layout did not fail $$expect (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # partition through routing, with its checks
 ci-flow: $(STRIP_DIR)/checks/checks.rpt check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails
@@ -290,11 +309,18 @@ check-hold-share-fails: scripts/hold_share.py tests/cases/hold_share_heavy.v
 	else echo "check: FAIL the hold-heavy netlist ended with exit $$status, not 1"; exit 1; fi
 
 # sign-off of the routed partition: make strip-signoff [ONLY=slack,electrical] [RECORD=1]
+# A whole run leaves a mark and runs again when what it reads of the checkout or the build
+# changes. A run with ONLY or RECORD always runs, and one with ONLY leaves the mark as it was.
 SIGNOFF_JOBS ?= 8
+# what sign-off reads of the checkout beside the layout: $(call signoff_reads,NAME)
+signoff_reads = $(wildcard signoff/$(1).*toml) signoff/pending designs/$(1).json $(wildcard constraints/$(1).*.sdc) \
+  $(wildcard rtl/* tb/* model/*) doc/plan.rst runs/signoff.csv
 STRIP_SIGNOFF_INPUTS := $(STRIP_DIR)/synth/$(STRIP).v $(STRIP_DIR)/final/$(STRIP).def $(STRIP_DIR)/final/$(STRIP).gds
-strip-signoff: $(STRIP_SIGNOFF_INPUTS)
+$(eval $(call marked_step,strip-signoff,$(STRIP_SIGNOFF_INPUTS) $(call signoff_reads,$(STRIP))))
+$(call mark,strip-signoff): $(if $(ONLY)$(RECORD),FORCE)
 	$(SIGNOFF) run signoff/$(STRIP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(STRIP).only,--out $(BUILD)/signoff/$(STRIP))
+	@$(if $(ONLY),true,touch $@)
 
 # early sign-off of the placed partition
 strip-early: $(STRIP_DIR)/detail_place/$(STRIP).odb
@@ -339,9 +365,12 @@ SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff t
   step-assertions step-assertions-fails top-inputs top-inputs-fails \
   top-antenna-strict antenna-strict-fails antenna-partition-fails handoff handoff-check handoff-fails handoff-ports \
   handoff-ports-fails
-top-signoff: $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds
+$(eval $(call marked_step,top-signoff,$(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds \
+  $(STRIP_VIEWS) $(STRIP_DIR)/final/$(STRIP).gds $(call signoff_reads,$(TOP))))
+$(call mark,top-signoff): $(if $(ONLY)$(RECORD),FORCE)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/$(TOP).only,--out $(BUILD)/signoff/$(TOP))
+	@$(if $(ONLY),true,touch $@)
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -31,22 +31,22 @@ handoff_commit = $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(test 
 
 # top constraints without the drivers, for the timing views
 # A view must not carry the drivers' delays, because the next level adds its own.
-$(TOP_VIEWS)/$(TOP).views.sdc: $(TOP_SDC)
+$(TOP_VIEWS)/$(TOP).views.sdc: $(call stamped,$(TOP_SDC))
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: FAIL $@ still sets a driving cell"; exit 1; fi
 
 # the layout that sign-off passed
-# Rules here wait on the sign-off records and never on the layouts' own rules, because a newer
-# date upstream of a signed-off layout would start its stages again. The top's DEF must be one
-# that its sign-off read, so a layout folder that moved on after sign-off is refused.
-$(TOP_VIEWS)/$(TOP).signed: $(HANDOFF_TOP_RECORD) scripts/handoff.py
+# Rules here wait on the stamps of the sign-off records and never on the layouts' own rules,
+# because a changed input upstream of a signed-off layout would start its stages again. The top's
+# DEF must be one that its sign-off read, so a layout folder that moved on after sign-off is refused.
+$(TOP_VIEWS)/$(TOP).signed: $(call stamped,$(HANDOFF_TOP_RECORD) scripts/handoff.py)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff.py signed $(HANDOFF_TOP_RECORD) $(HANDOFF_LAYOUT_DIR)/$(TOP).def > $@ || { cat $@; rm -f $@; exit 1; }
 
 # abstract and timing views of the routed top, one session per corner
 TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
-TOP_VIEW_INPUTS := $(TOP_VIEWS)/$(TOP).signed flow/top/views.tcl $(TOP_FLOW) $(TOP_VIEWS)/$(TOP).views.sdc
+TOP_VIEW_INPUTS := $(call stamped,$(TOP_VIEWS)/$(TOP).signed flow/top/views.tcl $(TOP_FLOW) $(TOP_VIEWS)/$(TOP).views.sdc)
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS)
 	@echo "views: $(TOP) abstract"
 	FLOW_IN=$(HANDOFF_LAYOUT_DIR)/$(TOP).odb FLOW_OUT=$(@D) FLOW_CORNER=abstract $(TOP_LIBS) \
@@ -54,7 +54,7 @@ $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_INPUTS)
 
 # $(call top_view,CORNER)
 define top_view
-$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef
+$(TOP_VIEWS)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(call stamped,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef)
 	@echo "views: $(TOP) $(1)"
 	FLOW_IN=$(HANDOFF_LAYOUT_DIR)/$(TOP).odb FLOW_OUT=$$(@D) FLOW_SDC=$(TOP_VIEWS)/$(TOP).views.sdc FLOW_CORNER=$(1) \
 	FLOW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(1)).spef $(TOP_LIBS) \
@@ -68,11 +68,11 @@ top-views: $(TOP_VIEW_FILES)
 # registers, so each corner has numbers of its own.
 # $(call handoff_sdc,FOLDER,SIGNOFF,WORK,MODE,CORNER)
 define handoff_sdc
-$(1)/$(TOP).$(4).$(5).sdc: constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
-  $(2)/report.json $(2)/layout/final.odb $(2)/parasitics/$(handoff_spef_$(5)).spef
+$(1)/$(TOP).$(4).$(5).sdc: $(call stamped,constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
+  flow/common/session.tcl $(2)/report.json $(2)/layout/final.odb $(2)/parasitics/$(handoff_spef_$(5)).spef)
 	@mkdir -p $$(@D) $(3)
 	@echo "handoff: $(TOP) $(4) constraints at $(5) from $(2)"
-	FLOW_SDC=$$< HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$$@ HANDOFF_RAW=$(3)/$(TOP).$(4).$(5).raw.sdc \
+	FLOW_SDC=constraints/$(TOP).$(4).sdc HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_SDC=$$@ HANDOFF_RAW=$(3)/$(TOP).$(4).$(5).raw.sdc \
 	HANDOFF_ODB=$(2)/layout/final.odb HANDOFF_SPEF=$(2)/parasitics/$(handoff_spef_$(5)).spef \
 	$(TOP_LIBS) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl \
 	  > $(3)/sdc_$(4)_$(5).log 2>&1 || { tail -20 $(3)/sdc_$(4)_$(5).log; exit 1; }
@@ -80,33 +80,39 @@ $(1)/$(TOP).$(4).$(5).sdc: constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl s
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(HANDOFF),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_WORK),$(mode),$(corner)))))
+$(HANDOFF_WORK)/$(TOP).%.raw.sdc: $(HANDOFF)/$(TOP).%.sdc ;
 
 # partition budgets, from the top's settings and the partition's constraints
-$(HANDOFF)/$(STRIP).budgets.tcl: scripts/strip_budgets.tcl flow/top/settings.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(STRIP).$(mode).sdc)
+$(HANDOFF)/$(STRIP).budgets.tcl: $(call stamped,scripts/strip_budgets.tcl flow/top/settings.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(STRIP).$(mode).sdc))
 	@mkdir -p $(@D)
 	tclsh scripts/strip_budgets.tcl $@ $(SYNTH_SDC_DIRS)/sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$(STRIP).$(mode).sdc)
 
-# flat clock table of the hand-off's layout, again whenever either level's sign-off run is newer
-$(HANDOFF_CLOCKS)/clock_slow.rpt $(HANDOFF_CLOCKS)/clock_fast.rpt &: scripts/clock_table.tcl scripts/flat_design.tcl \
-  $(foreach level,$(HANDOFF_TOP_SIGNOFF) $(TOP_FLAT_STRIP),$(level)/layout/final.v $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef))
+# flat clock table of the hand-off's layout, again whenever either level's sign-off run changes
+# The table's own mark is taken away, so that it runs whenever this rule does.
+$(HANDOFF_CLOCKS)/clock_slow.rpt $(HANDOFF_CLOCKS)/clock_fast.rpt &: $(call stamped,scripts/clock_table.tcl scripts/flat_design.tcl \
+  $(foreach level,$(HANDOFF_TOP_SIGNOFF) $(TOP_FLAT_STRIP),$(level)/layout/final.v $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef)))
+	rm -f $(call mark,top-clock-table)
 	$(MAKE) --no-print-directory top-clock-table TOP_FLAT_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_FLAT_DIR=$(HANDOFF_CLOCKS)
 
-# scan chains of the hand-off's netlist as the shift test traced them, again whenever either netlist is newer
-# The top's report names each partition chain, whose registers are in the partition's report.
+# scan chains of the hand-off's netlist as the shift test traced them, again whenever either
+# level's sign-off run changes
+# The top's report names each partition chain, whose registers are in the partition's report. The
+# shift test's own mark is taken away, so that it runs whenever this rule does.
 HANDOFF_CHAINS := $(HANDOFF_TESTS)/scan_top/chains.rpt
 HANDOFF_STRIP_CHAINS := $(HANDOFF_TESTS)/scan_top/partition_chains.rpt
-$(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(HANDOFF_TOP_RECORD) $(HANDOFF_STRIP_RECORD) tests/scan_shift.py
+$(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(call stamped,$(HANDOFF_TOP_RECORD) $(HANDOFF_STRIP_RECORD) tests/scan_shift.py)
+	rm -f $(call mark,scan-shift-top)
 	$(MAKE) --no-print-directory -o $(HANDOFF_LAYOUT_DIR)/$(TOP).v -o $(SCAN_STRIP_NETLIST) scan-shift-top \
 	  SCAN_TOP_NETLIST=$(HANDOFF_LAYOUT_DIR)/$(TOP).v VERIF_DIR=$(HANDOFF_TESTS)
 
 # the hand-off's files, each with its level, kind, corner, mode, the step that made it and
 # the sign-off run that it must match ("input" for a file that sign-off read, "run" for one it wrote)
-# A file with a record to wait on is copied again when that record is newer.
+# A file with a record to wait on is copied again when that record changes.
 # $(call handoff_file,NAME,SOURCE,LEVEL,KIND,CORNER,MODE,STEP,SIGNOFF[,RECORD])
 HANDOFF_ENTRIES :=
 HANDOFF_FILES :=
 define handoff_copy
-$(HANDOFF)/$(1): $(3)
+$(HANDOFF)/$(1): $(call stamped,$(3))
 	@mkdir -p $$(@D)
 	cp $(2) $$@
 endef
@@ -157,7 +163,7 @@ $(HANDOFF_WORK)/release.txt: FORCE
 
 # list, check and record the hand-off
 handoff_entries = mkdir -p $(HANDOFF_WORK) && printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' ' ' > $(1)
-$(HANDOFF)/manifest.csv: $(HANDOFF_WORK)/release.txt $(HANDOFF_FILES) scripts/handoff.py
+$(HANDOFF)/manifest.csv: $(call stamped,$(HANDOFF_WORK)/release.txt $(HANDOFF_FILES) scripts/handoff.py)
 	@$(call handoff_entries,$(HANDOFF_WORK)/entries.txt)
 	@for corner in slow fast; do \
 	  test "$$(grep -c '^clock_table .* PASS$$' $(HANDOFF)/clock_$$corner.rpt)" = 2 || \
@@ -194,11 +200,18 @@ handoff_check_run = HANDOFF_DIR=$(1) HANDOFF_VIEW=$(2) HANDOFF_MODE=$(3) HANDOFF
 handoff_check_step = echo "handoff check: $(2) at $(3) on the $(1)"; \
   $(call handoff_check_run,$(HANDOFF),$(1),$(2),$(3),$(HANDOFF_WORK)/check_$(1)_$(2)_$(3)) || failed=1; \
   grep -h '^check' $(HANDOFF_WORK)/check_$(1)_$(2)_$(3).log || { tail -20 $(HANDOFF_WORK)/check_$(1)_$(2)_$(3).log; failed=1; };
-handoff-check: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+# what the hand-off's timing checks read beside the hand-off
+HANDOFF_CHECK_INPUTS := $(HANDOFF)/manifest.csv scripts/handoff_check.tcl scripts/flat_design.tcl flow/common/session.tcl \
+  $(HANDOFF_TOP_RECORD) $(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef_$(corner)).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_SIGNOFF)/timing/$(mode)/$(handoff_spef_$(corner))/sta.tsv)) flow/handoff.mk
+$(eval $(call marked_step,handoff-check,$(HANDOFF_CHECK_INPUTS),$(HANDOFF_WORK) $(HANDOFF_LAYOUT_TOLERANCE) $(HANDOFF_SLACK_TOLERANCE)))
+$(call mark,handoff-check):
 	@mkdir -p $(HANDOFF_WORK)
 	@failed=0; \
 	$(foreach run,$(HANDOFF_CHECKS),$(call handoff_check_step,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))))) \
 	exit $$failed
+	@touch $@
 
 # every port through the abstract and timing views within 20 ps of sign-off at every corner
 HANDOFF_PORT_TOLERANCE ?= 0.02
@@ -207,12 +220,14 @@ HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 handoff_ports_step = echo "handoff ports: every port at $(3) through the views in $(1)"; \
   HANDOFF_PER_PORT=1 $(call handoff_check_run,$(1),abstract,func,$(3),$(4),$(HANDOFF_PORT_TOLERANCE),$(2)); \
   status=$$?; grep -h '^check' $(4).log || { tail -20 $(4).log; status=2; };
-handoff-ports: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+$(eval $(call marked_step,handoff-ports,$(HANDOFF_CHECK_INPUTS),$(HANDOFF_PORTS) $(HANDOFF_PORT_TOLERANCE)))
+$(call mark,handoff-ports):
 	@mkdir -p $(HANDOFF_PORTS)
 	@failed=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports_step,$(HANDOFF),$(HANDOFF_TOP_SIGNOFF),$(corner),$(HANDOFF_PORTS)/func_$(corner)) \
 	  [ $$status -eq 0 ] || failed=1;) \
 	exit $$failed
+	@touch $@
 
 # the per-port check must fail where sign-off's slacks of one input port are 50 ps away from what
 # the views give
@@ -220,7 +235,8 @@ handoff-ports: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 HANDOFF_PORTS_CASE := $(HANDOFF_WORK)/ports_case
 HANDOFF_PORTS_CASE_SIGNOFF := $(HANDOFF_PORTS_CASE)/signoff
 HANDOFF_PORTS_CASE_SHIFT ?= 0.05
-handoff-ports-fails: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
+$(eval $(call marked_step,handoff-ports-fails,$(HANDOFF_CHECK_INPUTS),$(HANDOFF_PORTS_CASE) $(HANDOFF_PORT_TOLERANCE) $(HANDOFF_PORTS_CASE_SHIFT)))
+$(call mark,handoff-ports-fails):
 	@rm -rf $(HANDOFF_PORTS_CASE) && mkdir -p $(HANDOFF_PORTS_CASE_SIGNOFF)
 	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/layout $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics $(HANDOFF_PORTS_CASE_SIGNOFF)/
 	@$(foreach corner,$(HANDOFF_CORNERS),\
@@ -240,6 +256,7 @@ handoff-ports-fails: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 	    && grep -q 'beyond [0-9.]* per port, .* FAIL$$' $(HANDOFF_PORTS_CASE)/func_$(corner).log; then \
 	    echo "handoff ports case: the check fails at $(corner) on the changed port, as it must"; \
 	  else echo "handoff ports case: FAIL the check at $(corner) ended with exit $$status without a port beyond"; exit 1; fi;) true
+	@touch $@
 
 # each check must refuse a bad input: the project's own SDC, which sources the sign-off
 # procedures, a hand-off SDC with a source line, a hand-off without one of its files, a
@@ -249,7 +266,10 @@ handoff-ports-fails: $(HANDOFF)/manifest.csv scripts/handoff_check.tcl
 # clock port instead of from the mean clock arrival
 # The case folders hold hard links to the hand-off, so nothing in them is written in place.
 HANDOFF_CASE := $(HANDOFF_WORK)/case
-handoff-fails: $(HANDOFF)/manifest.csv scripts/handoff.py scripts/strip_budgets.tcl
+$(eval $(call marked_step,handoff-fails,$(HANDOFF_CHECK_INPUTS) scripts/handoff.py scripts/strip_budgets.tcl \
+  $(HANDOFF_LAYOUT_DIR)/$(TOP).def $(HANDOFF_WORK)/$(TOP).func.slow.raw.sdc constraints/$(TOP).func.sdc \
+  constraints/$(STRIP).func.sdc,$(HANDOFF_CASE) $(HANDOFF_RELEASE)))
+$(call mark,handoff-fails):
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	@echo "handoff case: eight bad inputs to the hand-off checks"
 	cp constraints/$(TOP).func.sdc $(HANDOFF_CASE)/project.sdc
@@ -289,3 +309,5 @@ handoff-fails: $(HANDOFF)/manifest.csv scripts/handoff.py scripts/strip_budgets.
 	  else \
 	    echo "handoff case: FAIL the $$name input ended with exit $$status"; cat $(HANDOFF_CASE)/$$name.log; exit 1; fi; \
 	done
+	@touch $@
+

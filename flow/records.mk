@@ -41,7 +41,7 @@ unit_netlist = $(UNIT_SYNTH)/$(1)/$(call unit_run_name,$(2))/$(1).v
 
 # $(call unit_synth,LEVEL,RUN,MODULES,RTL,SDC,INCLUDE,DEFINES,ALWAYS_BOXED)
 define unit_synth
-$(call unit_netlist,$(1),$(2)): $(call stamped,$(4) $(5) $(SYNTH_SCRIPT) tools/tools.mk) $(call MACRO_LIBS,slow_1p08V_125C)
+$(call unit_netlist,$(1),$(2)): $(call stamped,$(4) $(5) $(SYNTH_SCRIPT) tools/tools.mk $(call MACRO_LIBS,slow_1p08V_125C))
 	@mkdir -p $$(@D)
 	@echo "synthesis: $(1) run $(call unit_run_name,$(2)), the other units black boxes"
 	DESIGN_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=$(5) \

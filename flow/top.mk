@@ -12,6 +12,22 @@ PYTHON ?= python3
 STAMP_DIR := $(BUILD)/stamps
 stamped = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
+# marks of steps that leave no file of their own: checks, pictures and sign-off runs
+# A step that succeeds touches its mark, which waits on the stamps of its inputs and on the list
+# of its inputs and settings. The list is rewritten only when it changes, so that a step given
+# another layout folder, stage or limit on the command line runs again. A failing step leaves
+# no new mark and runs again next time.
+# $(eval $(call marked_step,NAME,INPUTS[,SETTINGS])), then a rule for $(call mark,NAME)
+MARK_DIR := $(BUILD)/marks
+mark = $(MARK_DIR)/$(1)
+define marked_step
+.PHONY: $(1)
+$(1): $(MARK_DIR)/$(1)
+$(MARK_DIR)/$(1): $(call stamped,$(2)) $(MARK_DIR)/$(1).inputs
+$(MARK_DIR)/$(1).inputs: FORCE
+	+@mkdir -p $$(@D); echo '$(strip $(2) $(3))' | cmp -s - $$@ || echo '$(strip $(2) $(3))' > $$@
+endef
+
 # top sources
 TOP := rpo_top
 TOP_DESIGN := designs/$(TOP).json
@@ -128,6 +144,9 @@ $(eval $(call top_stage,groute,$(TOP_DIR)/cts/$(TOP).odb,built))
 $(eval $(call top_stage,route,$(TOP_DIR)/groute/$(TOP).odb,built))
 $(eval $(call top_stage,final,$(TOP_DIR)/route/$(TOP).odb,built))
 
+# files written beside each checkpoint
+$(TOP_DIR)/%/$(TOP).def $(TOP_DIR)/%/$(TOP).v: $(TOP_DIR)/%/$(TOP).odb ;
+
 top-floorplan: $(TOP_DIR)/floorplan/$(TOP).odb
 top-scan-swap: $(TOP_DIR)/scan_swap/$(TOP).odb
 top-pdn: $(TOP_DIR)/pdn/$(TOP).odb
@@ -167,23 +186,30 @@ $(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_ST
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 
 # picture of the final top
-top-picture: $(TOP_DIR)/final/$(TOP).odb flow/top/picture.tcl scripts/floorplan_picture.py
+$(eval $(call marked_step,top-picture,$(TOP_DIR)/final/$(TOP).def flow/top/picture.tcl scripts/floorplan_picture.py \
+  flow/common/session.tcl $(TOP_STRIP_LEF)))
+$(call mark,top-picture):
 	@mkdir -p $(TOP_DIR)/pictures
 	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_OUT=$(TOP_DIR)/pictures $(TOP_LIBS) \
 	$(call picture_run,flow/top/picture.tcl,$(TOP_DIR)/pictures/picture.log)
 	$(PYTHON) scripts/floorplan_picture.py $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/pictures/rpo_top_floorplan.png \
 	  --lef $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS) --width 1200
+	@touch $@
 
 # channels between the placed partitions
-top-channels: $(TOP_DIR)/detail_place/$(TOP).odb scripts/check_channels.tcl
+$(eval $(call marked_step,top-channels,$(TOP_DIR)/detail_place/$(TOP).def scripts/check_channels.tcl $(TOP_FLOW) $(TOP_STRIP_LEF)))
+$(call mark,top-channels):
 	FLOW_DEF=$(TOP_DIR)/detail_place/$(TOP).def FLOW_REPORT=$(TOP_DIR)/detail_place/channels.rpt $(TOP_LIBS) \
 	$(call pnr_run,scripts/check_channels.tcl,$(TOP_DIR)/detail_place/check_channels.log)
 	@cat $(TOP_DIR)/detail_place/channels.rpt
+	@touch $@
 
 # the channel check must fail on a partition moved 30 um east
-top-channels-case: $(TOP_DIR)/floorplan/$(TOP).odb scripts/check_channels.tcl tests/cases/channels_wide.tcl
+$(eval $(call marked_step,top-channels-case,$(TOP_DIR)/floorplan/$(TOP).odb scripts/check_channels.tcl tests/cases/channels_wide.tcl \
+  $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) flow/top.mk))
+$(call mark,top-channels-case):
 	@mkdir -p $(TOP_DIR)/channels_case
-	FLOW_IN=$< FLOW_OUT=$(TOP_DIR)/channels_case FLOW_SDC=$(TOP_SDC) $(TOP_LIBS) \
+	FLOW_IN=$(TOP_DIR)/floorplan/$(TOP).odb FLOW_OUT=$(TOP_DIR)/channels_case FLOW_SDC=$(TOP_SDC) $(TOP_LIBS) \
 	$(call pnr_run,tests/cases/channels_wide.tcl,$(TOP_DIR)/channels_case/move.log)
 	@if FLOW_DEF=$(TOP_DIR)/channels_case/$(TOP).def FLOW_REPORT=$(TOP_DIR)/channels_case/channels.rpt $(TOP_LIBS) \
 	  $(PNR) -exit -no_init scripts/check_channels.tcl > $(TOP_DIR)/channels_case/check_channels.log 2>&1; then \
@@ -191,21 +217,26 @@ top-channels-case: $(TOP_DIR)/floorplan/$(TOP).odb scripts/check_channels.tcl te
 	else \
 	  cat $(TOP_DIR)/channels_case/channels.rpt; echo "channels: the check failed on the wide channel, as it must"; \
 	fi
+	@touch $@
 
 # scan chains of the placed top, each with the partition chain that it passes through
 TOP_CHAIN_STAGE ?= detail_place
 TOP_CHAIN_DEF := $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).def
-top-chains: $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).odb $(TOP_STRIP_CHAINS) $(TOP_CHAIN_SCRIPTS)
+TOP_CHAIN_INPUTS := $(TOP_CHAIN_DEF) $(TOP_STRIP_CHAINS) $(TOP_CHAIN_SCRIPTS) $(TOP_FLOW) $(TOP_STRIP_LEF)
+$(eval $(call marked_step,top-chains,$(TOP_CHAIN_INPUTS)))
+$(call mark,top-chains):
 	@echo "check: scan chains of $(TOP) $(TOP_CHAIN_STAGE)"
 	FLOW_DEF=$(TOP_CHAIN_DEF) FLOW_STRIP_CHAINS=$(TOP_STRIP_CHAINS) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	FLOW_REPORT=$(TOP_DIR)/$(TOP_CHAIN_STAGE)/chains_check.rpt \
 	$(call pnr_run,scripts/check_chains.tcl,$(TOP_DIR)/$(TOP_CHAIN_STAGE)/check_chains.log)
 	@cat $(TOP_DIR)/$(TOP_CHAIN_STAGE)/chains_check.rpt
+	@touch $@
 
 # the chain check must fail on a partition chain 100 flops longer than the stitch took,
 # on a chain cut at u_strip1 and on scan_in[3] moved to y = 1,500 um
 TOP_CHAIN_CASE := $(TOP_DIR)/chains_case
-top-chains-case: $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).odb $(TOP_STRIP_CHAINS) $(TOP_CHAIN_SCRIPTS)
+$(eval $(call marked_step,top-chains-case,$(TOP_CHAIN_INPUTS) flow/top.mk))
+$(call mark,top-chains-case):
 	@mkdir -p $(TOP_CHAIN_CASE)
 	@echo "chain case: three bad inputs to the chain check"
 	cp $(TOP_CHAIN_DEF) $(TOP_CHAIN_CASE)/good.def
@@ -226,6 +257,7 @@ top-chains-case: $(TOP_DIR)/$(TOP_CHAIN_STAGE)/$(TOP).odb $(TOP_STRIP_CHAINS) $(
 	  else \
 	    echo "chain case: FAIL the $$name input did not fail $$expect (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # flat timing and clock table of both levels
 # Each level's netlist and extracted parasitics come from its own sign-off run, and each
@@ -240,8 +272,12 @@ flat_corner_fast := fast_1p32V_m40C
 flat_env = FLAT_TOP=$(TOP) FLAT_STRIP=rpo_strip FLAT_CORNER=$(1) \
   FLAT_TOP_NETLIST=$(TOP_FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(TOP_FLAT_TOP)/parasitics/$(flat_corner_$(1)).spef \
   FLAT_STRIP_NETLIST=$(TOP_FLAT_STRIP)/layout/final.v FLAT_STRIP_SPEF=$(TOP_FLAT_STRIP)/parasitics/$(flat_corner_$(1)).spef
+# what the flat runs read of both levels' sign-off runs
+TOP_FLAT_INPUTS := $(foreach level,$(TOP_FLAT_TOP) $(TOP_FLAT_STRIP),$(level)/layout/final.v \
+  $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef)) scripts/flat_design.tcl flow/common/session.tcl
 
-top-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
+$(eval $(call marked_step,top-flat-timing,$(TOP_FLAT_INPUTS) scripts/flat_timing.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc,$(TOP_FLAT_DIR)))
+$(call mark,top-flat-timing):
 	@mkdir -p $(TOP_FLAT_DIR)
 	@failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
@@ -252,8 +288,10 @@ top-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
 	  grep -h '^check' $(TOP_FLAT_DIR)/$${mode}_$$corner.log || { tail -5 $(TOP_FLAT_DIR)/$${mode}_$$corner.log; failed=1; }; \
 	done; done; \
 	exit $$failed
+	@touch $@
 
-top-clock-table: scripts/clock_table.tcl scripts/flat_design.tcl
+$(eval $(call marked_step,top-clock-table,$(TOP_FLAT_INPUTS) scripts/clock_table.tcl flow/top/settings.tcl $(TOP_SDC),$(TOP_FLAT_DIR)))
+$(call mark,top-clock-table):
 	@mkdir -p $(TOP_FLAT_DIR)
 	@failed=0; \
 	for corner in slow fast; do \
@@ -264,18 +302,24 @@ top-clock-table: scripts/clock_table.tcl scripts/flat_design.tcl
 	  grep -h '^check' $(TOP_FLAT_DIR)/clock_$$corner.log || { tail -5 $(TOP_FLAT_DIR)/clock_$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed
+	@touch $@
 
 # partition budgets of the final top, on its extracted wires
-top-budgets: $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/extract/$(TOP)_slow.spef scripts/check_budgets.tcl
+$(eval $(call marked_step,top-budgets,$(TOP_DIR)/final/$(TOP).odb $(foreach corner,slow typ fast,$(TOP_DIR)/extract/$(TOP)_$(corner).spef) \
+  scripts/check_budgets.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,built)))
+$(call mark,top-budgets):
 	@echo "check: partition budgets of $(TOP)"
-	FLOW_IN=$< FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/extract FLOW_REPORT=$(TOP_DIR)/final/budgets_check.rpt \
+	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/extract FLOW_REPORT=$(TOP_DIR)/final/budgets_check.rpt \
 	$(call top_budget_views,built) $(call pnr_run,scripts/check_budgets.tcl,$(TOP_DIR)/final/check_budgets.log)
 	@grep -h '^check' $(TOP_DIR)/final/check_budgets.log | tail -1
+	@touch $@
 
 # the budget check must fail with u_strip3's pixel registers at the west edge
-top-budgets-case: $(TOP_DIR)/cts/$(TOP).odb scripts/check_budgets.tcl tests/cases/budget_far.tcl
+$(eval $(call marked_step,top-budgets-case,$(TOP_DIR)/cts/$(TOP).odb scripts/check_budgets.tcl tests/cases/budget_far.tcl \
+  $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,built) flow/top.mk))
+$(call mark,top-budgets-case):
 	@mkdir -p $(TOP_DIR)/budget_case
-	FLOW_IN=$< FLOW_OUT=$(TOP_DIR)/budget_case FLOW_SDC=$(TOP_SDC) $(call top_budget_views,built) \
+	FLOW_IN=$(TOP_DIR)/cts/$(TOP).odb FLOW_OUT=$(TOP_DIR)/budget_case FLOW_SDC=$(TOP_SDC) $(call top_budget_views,built) \
 	$(call pnr_run,tests/cases/budget_far.tcl,$(TOP_DIR)/budget_case/move.log)
 	@if FLOW_IN=$(TOP_DIR)/budget_case/$(TOP).odb FLOW_SDC=$(TOP_SDC) FLOW_REPORT=$(TOP_DIR)/budget_case/budgets.rpt \
 	  $(call top_budget_views,built) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init scripts/check_budgets.tcl > $(TOP_DIR)/budget_case/check.log 2>&1; then \
@@ -283,10 +327,13 @@ top-budgets-case: $(TOP_DIR)/cts/$(TOP).odb scripts/check_budgets.tcl tests/case
 	else \
 	  grep -h 'MISS' $(TOP_DIR)/budget_case/budgets.rpt; echo "budgets: the check failed on the far pixel registers, as it must"; \
 	fi
+	@touch $@
 
 # both checks must fail on partitions whose wires load ten times as much
 TOP_FLAT_CASE := $(TOP_DIR)/flat_case
-top-flat-case: scripts/flat_timing.tcl scripts/clock_table.tcl scripts/flat_design.tcl
+$(eval $(call marked_step,top-flat-case,$(TOP_FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_table.tcl flow/top/settings.tcl \
+  $(TOP_SDC) flow/top.mk,$(TOP_FLAT_CASE)))
+$(call mark,top-flat-case):
 	@mkdir -p $(TOP_FLAT_CASE)
 	@echo "flat case: the partition's parasitics with ten times the capacitance"
 	awk '/^\*C_UNIT/ {$$2 = $$2 * 10} {print}' $(TOP_FLAT_STRIP)/parasitics/$(flat_corner_slow).spef > $(TOP_FLAT_CASE)/heavy.spef
@@ -300,6 +347,7 @@ top-flat-case: scripts/flat_timing.tcl scripts/clock_table.tcl scripts/flat_desi
 	    echo "flat case: $$script fails on the heavy partition, as it must"; \
 	  else echo "flat case: FAIL $$script ended with exit $$status on the heavy partition"; exit 1; fi; \
 	done
+	@touch $@
 
 # global route demand on Metal3 and Metal5 in the gcell columns under the band's straps
 top-route-columns: $(TOP_DIR)/groute/$(TOP).odb scripts/route_columns.tcl flow/top/settings.tcl
@@ -331,14 +379,18 @@ TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
 top_inputs_run = CHECK_CAP_LIMIT=$(TOP_CAP_LIMIT) CHECK_CLOCK_PORTS=clk CHECK_DEF=$(TOP_DIR)/final/$(TOP).def \
   CHECK_SPEF=$(1) CHECK_REPORT=$(2).rpt FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_inputs.tcl > $(2).log 2>&1
-top-inputs: scripts/check_inputs.tcl
+TOP_INPUTS_READS := scripts/check_inputs.tcl flow/common/session.tcl $(TOP_SIGNOFF_SPEF) $(TOP_DIR)/final/$(TOP).def $(TOP_STRIP_LEF)
+$(eval $(call marked_step,top-inputs,$(TOP_INPUTS_READS),$(TOP_CAP_LIMIT)))
+$(call mark,top-inputs):
 	@mkdir -p $(TOP_INPUTS_DIR)
 	@echo "check: input capacitance of $(TOP)"
 	@$(call top_inputs_run,$(TOP_SIGNOFF_SPEF),$(TOP_INPUTS_DIR)/inputs); \
 	status=$$?; grep -h '^check' $(TOP_INPUTS_DIR)/inputs.log || tail -5 $(TOP_INPUTS_DIR)/inputs.log; exit $$status
+	@touch $@
 
 # the check must fail where one input's wire carries 25 fF more
-top-inputs-fails: scripts/check_inputs.tcl tests/cases/spef_heavy_input.py
+$(eval $(call marked_step,top-inputs-fails,$(TOP_INPUTS_READS) tests/cases/spef_heavy_input.py flow/top.mk,$(TOP_CAP_LIMIT)))
+$(call mark,top-inputs-fails):
 	@mkdir -p $(TOP_INPUTS_DIR)/case
 	@echo "check case: the input capacitance check on parasitics with a heavy disp_valid"
 	$(PYTHON) tests/cases/spef_heavy_input.py $(TOP_SIGNOFF_SPEF) $(TOP_INPUTS_DIR)/case/heavy.spef disp_valid 25
@@ -348,6 +400,7 @@ top-inputs-fails: scripts/check_inputs.tcl tests/cases/spef_heavy_input.py
 	  && grep -q '^check inputs .* FAIL$$' $(TOP_INPUTS_DIR)/case/heavy.log; then \
 	  echo "check case: the heavy input fails, as it must"; grep -h '^check' $(TOP_INPUTS_DIR)/case/heavy.log; \
 	else echo "check case: FAIL the heavy input did not fail (exit $$status)"; exit 1; fi
+	@touch $@
 
 # the kit's antenna deck made stricter, on the top's merged GDS
 # The kit's deck counts any diffusion on a net as a diode, so a gate whose driver joins it only
@@ -363,31 +416,39 @@ ANTENNA_THREADS ?= $(PNR_THREADS)
 # $(call antenna_run,DECK,GDS,TOPCELL,NAME)
 antenna_run = $(KLAYOUT) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR)/$(4).lyrdb) \
   -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(4).log 2>&1 || { tail -20 $(ANTENNA_DIR)/$(4).log; exit 1; }
-$(ANTENNA_DIR)/strict.drc: scripts/antenna_deck.py $(ANTENNA_KIT_DECK)
+$(ANTENNA_DIR)/strict.drc: $(call stamped,scripts/antenna_deck.py) $(ANTENNA_KIT_DECK)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/antenna_deck.py strict $(ANTENNA_KIT_DECK) $@
-top-antenna-strict: $(ANTENNA_DIR)/strict.drc $(TOP_DIR)/final/$(TOP).gds
+$(eval $(call marked_step,top-antenna-strict,$(ANTENNA_DIR)/strict.drc $(TOP_DIR)/final/$(TOP).gds scripts/antenna_deck.py))
+$(call mark,top-antenna-strict):
 	@echo "antenna: stricter deck on $(TOP_DIR)/final/$(TOP).gds"
 	@rm -f $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log
-	$(call antenna_run,$<,$(TOP_DIR)/final/$(TOP).gds,$(TOP),$(TOP))
+	$(call antenna_run,$(ANTENNA_DIR)/strict.drc,$(TOP_DIR)/final/$(TOP).gds,$(TOP),$(TOP))
 	$(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(TOP).lyrdb $(ANTENNA_DIR)/$(TOP).log --none
+	@touch $@
 # $(call antenna_check,DECK,GDS,TOPCELL,NAME,--some|--none)
 antenna_check = $(call antenna_run,$(1),$(2),$(3),$(4)) && \
   $(PYTHON) scripts/antenna_deck.py count $(ANTENNA_DIR)/$(4).lyrdb $(ANTENNA_DIR)/$(4).log $(5)
-antenna-strict-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_diffusion_above.py
+$(eval $(call marked_step,antenna-strict-fails,$(ANTENNA_DIR)/strict.drc tests/cases/antenna_diffusion_above.py \
+  scripts/antenna_deck.py flow/top.mk))
+$(call mark,antenna-strict-fails):
 	@rm -f $(ANTENNA_DIR)/case*
 	$(KLAYOUT) -b -r tests/cases/antenna_diffusion_above.py -rd out=$(abspath $(ANTENNA_DIR)/case.gds)
-	$(call antenna_check,$<,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict,--some)
+	$(call antenna_check,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_DIR)/case.gds,antenna_case,case_strict,--some)
 	$(call antenna_check,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit,--none)
 	@echo "antenna case: the stricter deck marks the gate that the kit's deck passes, as it must"
-antenna-partition-fails: $(ANTENNA_DIR)/strict.drc tests/cases/antenna_partition_input.py
+	@touch $@
+$(eval $(call marked_step,antenna-partition-fails,$(ANTENNA_DIR)/strict.drc tests/cases/antenna_partition_input.py \
+  scripts/antenna_deck.py flow/top.mk))
+$(call mark,antenna-partition-fails):
 	@rm -f $(ANTENNA_DIR)/partition*
 	$(KLAYOUT) -b -r tests/cases/antenna_partition_input.py -rd out=$(abspath $(ANTENNA_DIR)/partition.gds)
-	$(call antenna_check,$<,$(ANTENNA_DIR)/partition.gds,antenna_partition_case,partition_strict,--some)
+	$(call antenna_check,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_DIR)/partition.gds,antenna_partition_case,partition_strict,--some)
 	$(call antenna_check,$(ANTENNA_KIT_DECK),$(ANTENNA_DIR)/partition.gds,antenna_partition_case,partition_kit,--none)
 	@echo "antenna partition case: the stricter deck marks the input with no diode, which the kit's deck must pass"
 	$(KLAYOUT) -b -r tests/cases/antenna_partition_input.py -rd diode=1 -rd out=$(abspath $(ANTENNA_DIR)/partition_diode.gds)
-	$(call antenna_check,$<,$(ANTENNA_DIR)/partition_diode.gds,antenna_partition_case,partition_diode_strict,--none)
+	$(call antenna_check,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_DIR)/partition_diode.gds,antenna_partition_case,partition_diode_strict,--none)
 	@echo "antenna partition case: the stricter deck passes the input with a diode at its gate, as it must"
+	@touch $@
 
 .PHONY: top-inputs top-inputs-fails top-antenna-strict antenna-strict-fails antenna-partition-fails

@@ -22,25 +22,34 @@ VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
+# what every simulation reads beside its sources
+VERIF_SIM := $(wildcard tools/sim/*.sh designs/*.json) tests/tests.mk
+
 # run the scan shift script: $(call scan_shift,WORK,CHAINS,NETLIST[,PARTITION])
 scan_shift = $(PYTHON) tests/scan_shift.py --netlist $(3) $(if $(4),--partition $(4)) --chains $(2) \
   --liberty $(VERIF_LIBERTY) --models $(SCAN_MODELS) --bench tests/scan_shift_tb.sv \
   --threads $(VERIF_THREADS) --work $(1)
 
 # scan shift through every chain of the routed netlists
-scan-shift-strip: $(SCAN_STRIP_NETLIST) tests/scan_shift.py tests/scan_shift_tb.sv $(SCAN_MODELS)
+SCAN_INPUTS := tests/scan_shift.py tests/scan_shift_tb.sv $(SCAN_MODELS) $(VERIF_SIM)
+$(eval $(call marked_step,scan-shift-strip,$(SCAN_STRIP_NETLIST) $(SCAN_INPUTS),$(VERIF_DIR)))
+$(call mark,scan-shift-strip):
 	@echo "scan: shift through the chains of $(SCAN_STRIP_NETLIST)"
 	$(call scan_shift,$(VERIF_DIR)/scan_strip,4,$(SCAN_STRIP_NETLIST))
+	@touch $@
 
-scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_STRIP_NETLIST) tests/scan_shift.py tests/scan_shift_tb.sv $(SCAN_MODELS)
+$(eval $(call marked_step,scan-shift-top,$(SCAN_TOP_NETLIST) $(SCAN_STRIP_NETLIST) $(SCAN_INPUTS),$(VERIF_DIR)))
+$(call mark,scan-shift-top):
 	@echo "scan: shift through the chains of $(SCAN_TOP_NETLIST) with the partitions"
 	$(call scan_shift,$(VERIF_DIR)/scan_top,20,$(SCAN_TOP_NETLIST),$(SCAN_STRIP_NETLIST))
+	@touch $@
 
 scan-shift: scan-shift-strip scan-shift-top
 
 # the shift check must fail on a flop that leaves shift mode and on a cut chain
 SCAN_BAD := $(VERIF_DIR)/scan_bad
-scan-shift-fails: $(SCAN_STRIP_NETLIST) tests/scan_shift.py tests/scan_shift_tb.sv $(SCAN_MODELS)
+$(eval $(call marked_step,scan-shift-fails,$(SCAN_STRIP_NETLIST) $(SCAN_INPUTS),$(VERIF_DIR)))
+$(call mark,scan-shift-fails):
 	@mkdir -p $(SCAN_BAD)
 	@echo "scan: the shift check on bad netlists"
 	awk 'done == 0 && /^ *\.SCE\(/ {sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); done = 1} {print}' \
@@ -58,15 +67,19 @@ scan-shift-fails: $(SCAN_STRIP_NETLIST) tests/scan_shift.py tests/scan_shift_tb.
 	  else \
 	    echo "scan: FAIL the $$name netlist did not fail its $$expect check (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # four-state simulation of the RTL top from X
-four-state: tests/four_state_tb.sv $(VERIF_RTL)
+$(eval $(call marked_step,four-state,tests/four_state_tb.sv $(VERIF_RTL) $(VERIF_SIM)))
+$(call mark,four-state):
 	@echo "four-state: control outputs after the minimum reset"
 	$(FOUR_STATE_RUN) $(VERIF_DIR)/four_state rtl tests/four_state_tb.sv $(VERIF_RTL)
+	@touch $@
 
 # the four-state check must fail on RTL with a reset taken out
 FOUR_STATE_BAD := $(VERIF_DIR)/four_state_bad
-four-state-fails: tests/four_state_tb.sv $(VERIF_RTL)
+$(eval $(call marked_step,four-state-fails,tests/four_state_tb.sv $(wildcard rtl/*) $(VERIF_SIM)))
+$(call mark,four-state-fails):
 	@mkdir -p $(FOUR_STATE_BAD)/busy $(FOUR_STATE_BAD)/slot
 	@echo "four-state: the check on RTL without the reset of stat_busy and of the slot counters"
 	cp rtl/*.v rtl/*.vh $(FOUR_STATE_BAD)/busy/
@@ -84,6 +97,7 @@ four-state-fails: tests/four_state_tb.sv $(VERIF_RTL)
 	  else \
 	    echo "four-state: FAIL the $$name copy passed (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # the bench's runs on the RTL with the output cut checks bound in, in the simulator and in Verilator
 # The checks stay out of the sign-off's bench, which must not reach inside the design.
@@ -92,14 +106,18 @@ OUTPUT_RUNS := $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open(
 OUTPUT_DIR := $(VERIF_DIR)/output_checks
 output_checks = BENCH_RUN=$(BENCH_RUN) BENCH_THREADS=$(VERIF_THREADS) VERILATOR_MODELS="$(VERIF_SRAM_MODELS) tests/models/sg13g2_slgcp_1.v" \
   tests/output_checks.sh $(1) $(2) "$(3)" $(4) $(VERIF_BENCH) $(OUTPUT_CHECKS)
-output-checks: $(VERIF_RTL) $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_checks.sh $(BENCH_RUN)
+OUTPUT_INPUTS := $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_checks.sh tests/models/sg13g2_slgcp_1.v $(VERIF_SIM)
+$(eval $(call marked_step,output-checks,$(VERIF_RTL) $(OUTPUT_INPUTS)))
+$(call mark,output-checks):
 	@echo "output checks: every bench run with the cut checks bound into rpo_output"
 	@$(call output_checks,$(OUTPUT_DIR),rtl,$(OUTPUT_RUNS),$(VERIF_RTL))
+	@touch $@
 
 # the output checks must fire on RTL with a flight_killed term forced true
 OUTPUT_BAD := $(VERIF_DIR)/output_checks_bad
 OUTPUT_MESSAGE := a cut killed a read in flight
-output-checks-fails: $(VERIF_RTL) $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_checks.sh $(BENCH_RUN)
+$(eval $(call marked_step,output-checks-fails,$(wildcard rtl/*) $(OUTPUT_INPUTS)))
+$(call mark,output-checks-fails):
 	@mkdir -p $(OUTPUT_BAD)/rtl
 	@echo "output checks: the workload run on RTL with flight_killed[0] forced true"
 	cp rtl/*.v rtl/*.vh $(OUTPUT_BAD)/rtl/
@@ -113,6 +131,7 @@ output-checks-fails: $(VERIF_RTL) $(VERIF_BENCH) $(OUTPUT_CHECKS) tests/output_c
 	    echo "output checks: $$log stops on \"$$(grep -m1 -o '[^ ]*: $(OUTPUT_MESSAGE).*' $$log)\", as it must"; \
 	  else echo "output checks: FAIL $$log has no message of the checks (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # bench runs on the whole hierarchy at gate level: the top's final netlist with the partition's in all four places
 HIER_TOP_NETLIST ?= $(BUILD)/rpo_top/final/rpo_top.v
@@ -123,9 +142,12 @@ HIER_TIMEOUT_S ?= 300
 HIER_DIR := $(VERIF_DIR)/hier_sim
 hier_sim = BENCH_RUN=$(BENCH_RUN) BENCH_THREADS=$(VERIF_THREADS) BENCH_TIMEOUT_S=$(HIER_TIMEOUT_S) \
   tests/hier_sim.sh $(1) $(2) $(3) "$(4)" "$(5)" $(VERIF_BENCH)
-hier-sim: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(BENCH_RUN) $(VERIF_BENCH)
+HIER_INPUTS := $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh $(VERIF_BENCH) $(VERIF_SIM)
+$(eval $(call marked_step,hier-sim,$(HIER_INPUTS),$(HIER_TESTS) $(HIER_STARTS) $(HIER_TIMEOUT_S)))
+$(call mark,hier-sim):
 	@echo "hier-sim: $(HIER_TESTS) from $(HIER_STARTS) on the whole hierarchy"
 	@$(call hier_sim,$(HIER_DIR),$(HIER_TOP_NETLIST),$(HIER_STRIP_NETLIST),$(HIER_TESTS),$(HIER_STARTS))
+	@touch $@
 
 # the whole-hierarchy run must fail with one gate of the partition changed
 # The gate is taken from the fan-in of vsum_row[7] of the up pass, the row count that the
@@ -137,7 +159,8 @@ HIER_BAD := $(VERIF_DIR)/hier_sim_bad
 HIER_BAD_REGISTER ?= u_up.vsum_row[7]
 HIER_BAD_LIBS ?= $(VERIF_LIBERTY) $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_,\
   256x48_c2_bm_bist_typ_1p20V_25C.lib 256x64_c2_bm_bist_typ_1p20V_25C.lib)
-hier-sim-fails: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh tests/cone_gate.tcl $(BENCH_RUN) $(VERIF_BENCH)
+$(eval $(call marked_step,hier-sim-fails,$(HIER_INPUTS) tests/cone_gate.tcl,$(HIER_BAD_REGISTER) $(HIER_TIMEOUT_S)))
+$(call mark,hier-sim-fails):
 	@mkdir -p $(HIER_BAD)
 	@echo "hier-sim: the workload run with one gate before $(HIER_BAD_REGISTER) of the partition changed"
 	@PICK_NETLIST=$(HIER_STRIP_NETLIST) PICK_MODULE=rpo_strip PICK_REGISTER='$(HIER_BAD_REGISTER)' \
@@ -153,19 +176,24 @@ hier-sim-fails: $(HIER_TOP_NETLIST) $(HIER_STRIP_NETLIST) tests/hier_sim.sh test
 	if [ $$status -eq 1 ] && grep -q 'BENCH FAIL' $(HIER_BAD)/run.log; then \
 	  echo "hier-sim: the changed netlist fails ($$(grep -m1 -o 'BENCH FAIL.*' $(HIER_BAD)/run.log)), as it must"; \
 	else echo "hier-sim: FAIL the changed netlist ended with exit $$status without a bench failure"; exit 1; fi
+	@touch $@
 
 # four-state simulation of the whole hierarchy at gate level from X
 FOUR_STATE_TOP_NETLIST ?= $(HIER_TOP_NETLIST)
 FOUR_STATE_STRIP_NETLIST ?= $(HIER_STRIP_NETLIST)
 FOUR_STATE_NETLIST_DIR ?= $(VERIF_DIR)/four_state_netlist
-four-state-netlist: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+FOUR_STATE_NETLIST_INPUTS := tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST) $(VERIF_SIM)
+$(eval $(call marked_step,four-state-netlist,$(FOUR_STATE_NETLIST_INPUTS),$(FOUR_STATE_NETLIST_DIR)))
+$(call mark,four-state-netlist):
 	@echo "four-state: control outputs of the gate-level hierarchy after the minimum reset"
 	$(FOUR_STATE_RUN) $(FOUR_STATE_NETLIST_DIR) rtl tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+	@touch $@
 
 # the gate-level check must fail with the reset of stat_error[0] cut in the top's netlist
 # The bit is sticky, so without its reset it keeps the unknown start value.
 FOUR_STATE_NETLIST_BAD ?= $(VERIF_DIR)/four_state_netlist_bad
-four-state-netlist-fails: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_STRIP_NETLIST)
+$(eval $(call marked_step,four-state-netlist-fails,$(FOUR_STATE_NETLIST_INPUTS),$(FOUR_STATE_NETLIST_BAD)))
+$(call mark,four-state-netlist-fails):
 	@mkdir -p $(FOUR_STATE_NETLIST_BAD)
 	@echo "four-state: the gate-level check with the reset of stat_error[0] tied off"
 	sed '/^ *[a-z0-9_]* \\stat_error\[0\]\$$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' \
@@ -180,6 +208,7 @@ four-state-netlist-fails: tests/four_state_tb.sv $(FOUR_STATE_TOP_NETLIST) $(FOU
 	  echo "four-state: the cut netlist fails ($$(grep -m1 'unknown control output' $(FOUR_STATE_NETLIST_BAD)/run.log)), as it must"; \
 	else \
 	  echo "four-state: FAIL the cut netlist passed (exit $$status)"; exit 1; fi
+	@touch $@
 
 # lockstep simulation of the RTL beside release 1.1, at the top and at the partition
 # The bench instantiates rpo11_top and rpo11_strip, so the prefix is fixed.
@@ -199,16 +228,20 @@ lockstep_run = SIM=$(SIM) LOCKSTEP_RUN=$(LOCKSTEP_RUN) LOCKSTEP_THREADS=$(VERIF_
   LOCKSTEP_TIMEOUT_S=$(LOCKSTEP_TIMEOUT_S) LOCKSTEP_SEEDS="$(2)" LOCKSTEP_UNKNOWN_SEEDS="$(LOCKSTEP_UNKNOWN_SEEDS)" \
   LOCKSTEP_WINDOW_RUNS="$(6)" LOCKSTEP_FRAMES=$(3) tests/lockstep.sh $(1) $(4) $(LOCKSTEP_DIR)/release/files.f -- $(LOCKSTEP_BENCH) $(5)
 
-lockstep: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
+LOCKSTEP_SETTINGS = $(LOCKSTEP_RELEASE) $(LOCKSTEP_SEEDS) $(LOCKSTEP_UNKNOWN_SEEDS) $(LOCKSTEP_WINDOW_RUNS) $(LOCKSTEP_FRAMES) $(LOCKSTEP_TIMEOUT_S)
+$(eval $(call marked_step,lockstep,$(VERIF_RTL) $(LOCKSTEP_SOURCES) $(VERIF_SIM),$(LOCKSTEP_SETTINGS)))
+$(call mark,lockstep):
 	@echo "lockstep: the RTL beside release 1.1 ($(LOCKSTEP_RELEASE)), seeds $(LOCKSTEP_SEEDS), window runs $(LOCKSTEP_WINDOW_RUNS)"
 	@$(call lockstep_release,$(LOCKSTEP_DIR)/release)
 	@$(call lockstep_run,$(LOCKSTEP_DIR)/run,$(LOCKSTEP_SEEDS),$(LOCKSTEP_FRAMES),rtl,$(VERIF_RTL),$(LOCKSTEP_WINDOW_RUNS))
+	@touch $@
 
 # the lockstep test must fail on RTL copies with stat_done and with the partition's vsum_ bus one cycle late
 LOCKSTEP_BAD := $(BUILD)/lockstep_bad
 LOCKSTEP_BAD_SEED ?= 1
 LOCKSTEP_BAD_FRAMES ?= 2
-lockstep-fails: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
+$(eval $(call marked_step,lockstep-fails,$(wildcard rtl/*) $(LOCKSTEP_SOURCES) $(VERIF_SIM),$(LOCKSTEP_SETTINGS) $(LOCKSTEP_BAD_SEED) $(LOCKSTEP_BAD_FRAMES)))
+$(call mark,lockstep-fails):
 	@echo "lockstep: the test on RTL copies with one extra register on stat_done and on the partition's vsum_ bus"
 	@$(call lockstep_release,$(LOCKSTEP_DIR)/release)
 	@rm -rf $(LOCKSTEP_BAD)/stat_done $(LOCKSTEP_BAD)/vsum
@@ -242,6 +275,7 @@ lockstep-fails: $(VERIF_RTL) $(LOCKSTEP_SOURCES)
 	    tail -n 3 $(LOCKSTEP_BAD)/$$name.log; \
 	    echo "lockstep: FAIL the $$name copy did not fail on $$level $$port (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 
 # partition bench of both vertical passes: bank words and vsum beats against a reference of the
 # recursion, the down pass after an abort in each stage, and reset values
@@ -254,11 +288,13 @@ MUTANT_DIR := $(VERIF_DIR)/mutant_tests
 mutant_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(MUTANT_TIMEOUT_S) \
   $(MUTANT_RUN) $(1) strip_passes_tb "strip passes" "+seed=$(2)" $(3) $(patsubst rtl/%,$(3)/%,$(MUTANT_RTL)) $(MUTANT_BENCH)
 
-mutant-tests: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
+$(eval $(call marked_step,mutant-tests,$(MUTANT_RTL) $(MUTANT_BENCH) $(VERIF_SIM),$(MUTANT_SEEDS) $(MUTANT_TIMEOUT_S)))
+$(call mark,mutant-tests):
 	@echo "mutant tests: the partition bench on the RTL, seeds $(MUTANT_SEEDS)"
 	@for seed in $(MUTANT_SEEDS); do \
 	  $(call mutant_run,$(MUTANT_DIR)/rtl/seed_$$seed,$$seed,rtl) || exit 1; \
 	done
+	@touch $@
 
 # the bench must stop on each surviving mutant of the sign-off's mutants check, applied to a copy of the RTL
 MUTANT_BAD := $(MUTANT_DIR)/bad
@@ -279,7 +315,8 @@ mutant_fails = $(call mutant_run,$(MUTANT_BAD)/$(1)/run,$(MUTANT_BAD_SEED),$(MUT
     echo "mutant tests: FAIL the $(1) copy did not stop on \"$(MUTANT_EXPECT_$(1))\" (exit $$status)"; exit 1; \
   fi
 
-mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
+$(eval $(call marked_step,mutant-tests-fails,$(wildcard rtl/*) $(MUTANT_BENCH) $(VERIF_SIM),$(MUTANT_BAD_SEED) $(MUTANT_TIMEOUT_S)))
+$(call mark,mutant-tests-fails):
 	@echo "mutant tests: the partition bench on RTL copies with $(MUTANT_NAMES) changed"
 	@rm -rf $(MUTANT_BAD)
 	@for name in $(MUTANT_NAMES); do mkdir -p $(MUTANT_BAD)/$$name && cp rtl/*.v rtl/*.vh $(MUTANT_BAD)/$$name/ || exit 1; done
@@ -324,6 +361,7 @@ mutant-tests-fails: $(MUTANT_RTL) $(MUTANT_BENCH) $(MUTANT_RUN)
 	@$(call mutant_fails,vote_select)
 	@$(call mutant_fails,down_abort)
 	@$(call mutant_fails,up_tail)
+	@touch $@
 
 # the shared step's assertions on the step alone: quiet where the passes keep their phases, and
 # firing where the down pass starts on the up pass's phase or an up-pass stage is dropped
@@ -331,11 +369,15 @@ STEP_DIR := $(VERIF_DIR)/step_assertions
 STEP_BENCH := tests/step_assertions_tb.sv
 step_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(MUTANT_TIMEOUT_S) \
   $(MUTANT_RUN) $(STEP_DIR)/$(1) step_assertions_tb "step assertions" "+case=$(1)" rtl rtl/rpo_path_step.v rtl/rpo_clock_gate.v $(STEP_BENCH)
-step-assertions: rtl/rpo_path_step.v $(STEP_BENCH) $(MUTANT_RUN)
+STEP_INPUTS := rtl/rpo_path_step.v rtl/rpo_clock_gate.v $(STEP_BENCH) $(VERIF_SIM)
+$(eval $(call marked_step,step-assertions,$(STEP_INPUTS),$(MUTANT_TIMEOUT_S)))
+$(call mark,step-assertions):
 	@echo "step assertions: the step with both passes on their own phases"
 	@$(call step_run,legal)
+	@touch $@
 
-step-assertions-fails: rtl/rpo_path_step.v $(STEP_BENCH) $(MUTANT_RUN)
+$(eval $(call marked_step,step-assertions-fails,$(STEP_INPUTS),$(MUTANT_TIMEOUT_S)))
+$(call mark,step-assertions-fails):
 	@echo "step assertions: the step with colliding passes and with a dropped up-pass stage"
 	@for name in collide skip; do \
 	  $(call step_run,$$name) > $(STEP_DIR)/$$name.log 2>&1; \
@@ -345,4 +387,5 @@ step-assertions-fails: rtl/rpo_path_step.v $(STEP_BENCH) $(MUTANT_RUN)
 	  else \
 	    tail -n 3 $(STEP_DIR)/$$name.log; echo "step assertions: FAIL the $$name case did not stop on the step's assertion (exit $$status)"; exit 1; fi; \
 	done
+	@touch $@
 .PHONY: step-assertions step-assertions-fails
