@@ -38,3 +38,10 @@ gds_run = $(KLAYOUT) -zz -r $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 equiv_try = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) \
   tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) > $(5) 2>&1
 equiv_run = $(equiv_try) || { tail -40 $(5); exit 1; }
+
+# timing with switching neighbours, and extraction with couplings by pairs
+# $(call xtalk_run,LOG) and $(call xtalk_extract_run,LOG)
+XTALK_SCRIPT ?= tools/crosstalk.tcl
+XTALK_EXTRACT_SCRIPT ?= tools/coupling_extract.tcl
+xtalk_run = $(PNR) -exit -no_init $(XTALK_SCRIPT) > $(1) 2>&1
+xtalk_extract_run = $(PNR) -exit -no_init $(XTALK_EXTRACT_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
