@@ -452,3 +452,109 @@ $(call mark,antenna-partition-fails):
 	@touch $@
 
 .PHONY: top-inputs top-inputs-fails top-antenna-strict antenna-strict-fails antenna-partition-fails
+
+# timing with switching neighbours, flat over both levels
+# Both levels' final layouts are joined into one flat layout, and their parasitics into one file
+# for each corner, so that the layout tool finds each net's neighbours across the whole die.
+# Every mode and corner is timed grounded and with timing windows by the layout tool, and in the
+# open timer as the reference, with couplings doubled late and dropped early. The step fails on
+# any end below zero with windows. The parasitics are sign-off's unless XTALK_PARASITICS=pairs,
+# which takes the extraction with couplings by pairs (make top-coupling-extract).
+XTALK_DIR ?= $(TOP_DIR)/crosstalk
+XTALK_TOP_DEF ?= $(TOP_DIR)/final/$(TOP).def
+XTALK_STRIP_DEF ?= $(BUILD)/rpo_strip/final/rpo_strip.def
+XTALK_TOP_ODB ?= $(TOP_DIR)/final/$(TOP).odb
+XTALK_STRIP_ODB ?= $(BUILD)/rpo_strip/final/rpo_strip.odb
+XTALK_PARASITICS ?= signoff
+XTALK_EXTRACT := $(XTALK_DIR)/extract
+XTALK_THRESHOLD ?= 0.1
+XTALK_HOLD_MARGIN ?= 0.10
+XTALK_STRIPS := u_strip0 u_strip1 u_strip2 u_strip3
+XTALK_OUT = $(XTALK_DIR)/$(XTALK_PARASITICS)
+xtalk_checks_slow := setup hold
+xtalk_checks_fast := hold
+# $(call xtalk_top_spef,CORNER) and $(call xtalk_strip_spef,CORNER)
+xtalk_top_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/top/$(TOP)_$(1).spef,$(TOP_FLAT_TOP)/parasitics/$(flat_corner_$(1)).spef)
+xtalk_strip_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/strip/rpo_strip_$(1).spef,$(TOP_FLAT_STRIP)/parasitics/$(flat_corner_$(1)).spef)
+XTALK_LEFS = $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)
+
+.PHONY: top-coupling-extract top-crosstalk top-crosstalk-reference top-crosstalk-fails
+
+# both levels extracted with their couplings kept by pairs of nets
+top-coupling-extract:
+	@mkdir -p $(XTALK_EXTRACT)/strip $(XTALK_EXTRACT)/top
+	@echo "extraction: couplings by pairs of rpo_strip and $(TOP)"
+	FLOW_LEVEL=strip FLOW_IN=$(XTALK_STRIP_ODB) FLOW_OUT=$(XTALK_EXTRACT)/strip XTALK_THRESHOLD=$(XTALK_THRESHOLD) \
+	$(call xtalk_extract_run,$(XTALK_EXTRACT)/strip/extract.log)
+	FLOW_LEVEL=top FLOW_IN=$(XTALK_TOP_ODB) FLOW_OUT=$(XTALK_EXTRACT)/top XTALK_THRESHOLD=$(XTALK_THRESHOLD) \
+	$(call xtalk_extract_run,$(XTALK_EXTRACT)/top/extract.log)
+	$(PYTHON) scripts/coupling_table.py compare $(XTALK_EXTRACT)/strip/rpo_strip_typ.spef $(TOP_FLAT_STRIP)/parasitics/typ_1p20V_25C.spef \
+	  | tee $(XTALK_EXTRACT)/strip/compare.rpt
+	$(PYTHON) scripts/coupling_table.py compare $(XTALK_EXTRACT)/top/$(TOP)_typ.spef $(TOP_FLAT_TOP)/parasitics/typ_1p20V_25C.spef \
+	  | tee $(XTALK_EXTRACT)/top/compare.rpt
+
+# the flat layout and its parasitics
+$(XTALK_DIR)/flat.def: $(call stamped,$(XTALK_TOP_DEF) $(XTALK_STRIP_DEF) scripts/flat_layout.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/flat_layout.py def $(XTALK_TOP_DEF) $(XTALK_STRIP_DEF) $@.part --part-cell rpo_strip --lef $(XTALK_LEFS)
+	mv $@.part $@
+# $(call xtalk_flat_spef,CORNER)
+define xtalk_flat_spef
+$(XTALK_OUT)/flat_$(1).spef: $(call xtalk_top_spef,$(1)) $(call xtalk_strip_spef,$(1)) scripts/flat_layout.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/flat_layout.py spef $(call xtalk_top_spef,$(1)) $(call xtalk_strip_spef,$(1)) $$@.part --instances $(XTALK_STRIPS)
+	mv $$@.part $$@
+endef
+$(foreach corner,slow fast,$(eval $(call xtalk_flat_spef,$(corner))))
+
+# $(call xtalk_env,MODE,CORNER,SDC,OUT)
+xtalk_env = XTALK_MODE=$(1) XTALK_CORNER=$(2) XTALK_SDC=$(3) XTALK_OUT=$(4) XTALK_CHECKS="$(xtalk_checks_$(2))" \
+  XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) XTALK_DEF=$(XTALK_DIR)/flat.def XTALK_SPEF=$(XTALK_OUT)/flat_$(2).spef
+
+top-crosstalk: $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef $(XTALK_OUT)/flat_fast.spef \
+  $(XTALK_SCRIPT) scripts/crosstalk_classes.tcl
+	@mkdir -p $(XTALK_OUT)
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  echo "crosstalk: $$mode at $$corner, grounded and with timing windows ($(XTALK_PARASITICS) parasitics)"; \
+	  if [ $$corner = slow ]; then checks="$(xtalk_checks_slow)"; else checks="$(xtalk_checks_fast)"; fi; \
+	  $(call xtalk_env,$$mode,$$corner,constraints/$(TOP).$$mode.sdc,$(XTALK_OUT)) XTALK_CHECKS="$$checks" \
+	    $(call xtalk_run,$(XTALK_OUT)/windows_$${mode}_$$corner.log) || failed=1; \
+	  grep -h '^check' $(XTALK_OUT)/windows_$${mode}_$$corner.log || { tail -5 $(XTALK_OUT)/windows_$${mode}_$$corner.log; failed=1; }; \
+	done; done; \
+	$(MAKE) --no-print-directory top-crosstalk-reference || failed=1; \
+	exit $$failed
+
+# the reference in the open timer, each level's parasitics read at its instances
+top-crosstalk-reference: $(foreach corner,slow fast,$(call xtalk_top_spef,$(corner)) $(call xtalk_strip_spef,$(corner))) scripts/crosstalk_reference.tcl scripts/crosstalk_classes.tcl scripts/flat_design.tcl
+	@mkdir -p $(XTALK_OUT)
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  echo "crosstalk: $$mode at $$corner, reference"; \
+	  if [ $$corner = slow ]; then env="$(call flat_env,slow) FLAT_TOP_SPEF=$(call xtalk_top_spef,slow) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,slow) XTALK_CHECKS='$(xtalk_checks_slow)'"; \
+	  else env="$(call flat_env,fast) FLAT_TOP_SPEF=$(call xtalk_top_spef,fast) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,fast) XTALK_CHECKS='$(xtalk_checks_fast)'"; fi; \
+	  eval env $$env XTALK_ANALYSIS=reference XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) FLAT_MODE=$$mode \
+	    FLAT_SDC=constraints/$(TOP).$$mode.sdc FLAT_REPORT=$(XTALK_OUT)/reference_$${mode}_$$corner.rpt \
+	    $(STA) -no_init -no_splash -exit scripts/crosstalk_reference.tcl > $(XTALK_OUT)/reference_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -h '^check\|^clock' $(XTALK_OUT)/reference_$${mode}_$$corner.log || { tail -5 $(XTALK_OUT)/reference_$${mode}_$$corner.log; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+# the step must fail where the setup uncertainty leaves the grounded timing all but no slack
+# The case raises the uncertainty by the grounded worst setup slack less 0.02 ns, so that the
+# grounded check passes and only the neighbours' delay can take an end below zero.
+XTALK_CASE := $(XTALK_OUT)/case
+top-crosstalk-fails: $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef tests/cases/crosstalk_tight.sdc $(XTALK_SCRIPT)
+	@mkdir -p $(XTALK_CASE)
+	@test -f $(XTALK_OUT)/grounded_func_slow.rpt || { echo "crosstalk case: FAIL run make top-crosstalk first"; exit 1; }
+	@worst=$$(awk '$$1 == "check" && $$2 == "grounded" && $$3 == "func" && $$5 == "setup" {print $$7}' $(XTALK_OUT)/grounded_func_slow.rpt); \
+	test -n "$$worst" || { echo "crosstalk case: FAIL no grounded setup slack in $(XTALK_OUT)/grounded_func_slow.rpt"; exit 1; }; \
+	extra=$$(awk -v worst=$$worst 'BEGIN {printf "%.4f", worst - 0.02}'); \
+	echo "crosstalk case: setup uncertainty raised by $$extra ns"; \
+	$(call xtalk_env,func,slow,tests/cases/crosstalk_tight.sdc,$(XTALK_CASE)) XTALK_CHECKS=setup XTALK_CASE_EXTRA=$$extra \
+	  $(call xtalk_run,$(XTALK_CASE)/case.log); \
+	status=$$?; grep -h '^check' $(XTALK_CASE)/case.log; \
+	if [ $$status -eq 1 ] && grep -q '^check grounded func slow setup .* PASS$$' $(XTALK_CASE)/case.log \
+	  && grep -q '^check windows func slow setup .* FAIL$$' $(XTALK_CASE)/case.log; then \
+	  echo "crosstalk case: the tightened setup passes grounded and fails with windows, as it must"; \
+	else echo "crosstalk case: FAIL the step ended with exit $$status without that result"; exit 1; fi

@@ -2,8 +2,9 @@
 
 # read both levels' netlists and parasitics at one corner
 # The partition's Liberty view is left out, so that every partition instance links to its
-# own netlist and is timed cell by cell.
-proc flat_read {corner} {
+# own netlist and is timed cell by cell. Each entry of readings is read_spef's options for one
+# reading of the files, such as the late and the early side.
+proc flat_read {corner {readings {{}}}} {
   foreach lib [flow_env FLOW_LIBS_[string toupper $corner]] {
     read_liberty $lib
   }
@@ -24,11 +25,13 @@ proc flat_read {corner} {
   }
 
   # annotate each level's extracted wires
-  puts "flat: parasitics [flow_env FLAT_TOP_SPEF]"
-  read_spef [flow_env FLAT_TOP_SPEF]
-  foreach strip $strips {
-    puts "flat: parasitics [flow_env FLAT_STRIP_SPEF] on [get_full_name $strip]"
-    read_spef -path [get_full_name $strip] [flow_env FLAT_STRIP_SPEF]
+  foreach options $readings {
+    puts "flat: parasitics [flow_env FLAT_TOP_SPEF] $options"
+    read_spef {*}$options [flow_env FLAT_TOP_SPEF]
+    foreach strip $strips {
+      puts "flat: parasitics [flow_env FLAT_STRIP_SPEF] on [get_full_name $strip] $options"
+      read_spef {*}$options -path [get_full_name $strip] [flow_env FLAT_STRIP_SPEF]
+    }
   }
   with_output_to_variable text {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
