@@ -88,3 +88,6 @@ route-3b7,2026-12-24,4c7d9d7+local,rpo_top,groute,0.520,0.000,0.092,74,not run,5
 route-3b8,2026-12-24,4c7d9d7+local,rpo_top,groute,0.665,0.000,0.057,2,not run,557153.3,28946,92.04
 route-3b9,2026-12-24,4c7d9d7+local,rpo_top,groute,0.673,0.000,0.082,0,not run,558260.0,29139,92.05
 route-3b10,2026-12-24,4c7d9d7+local,rpo_top,groute,0.419,0.000,0.083,33,not run,556044.7,29134,92.02
+clock-1a,2026-12-24,a66491c+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+clock-1b,2026-12-24,a66491c+local,rpo_strip,final,0.950,0.000,0.075,0,0,315486.1,18141,51.80
+clock-1c,2026-12-24,a66491c+local,rpo_strip,final,0.917,0.000,0.090,0,0,315268.3,18119,51.78
