@@ -407,7 +407,22 @@ What was not checked
 - The power and leakage data of the timing views.
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
-- The kit's density rules, which were not run on either level's GDS.
+- Metal fill. The block comes without it: both GDS files hold filler cells
+  only, and neither level meets the kit's metal density minimums as
+  shipped. Global density of the 1.3 GDS files, in percent (run record
+  *Metal fill and density of the partition, first pass (fill-1)*):
+
+  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
+  Level     Activ  GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TM1    TM2
+  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
+  partition 33.46  25.18   26.12  13.75  16.22  16.71  6.56   12.55  0.00
+  top       32.53  23.31   26.24  13.45  17.55  15.69  9.57   11.61  21.90
+  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
+
+  TM1 and TM2 are TopMetal1 and TopMetal2. You must fill the metal layers
+  before tape-out, keeping the fill floating and out of the SRAMs. Activ is under the kit's 35% at both levels and
+  can't be raised without drawing over cells. The crosstalk margin that the
+  block's pins take from outside wires was not measured.
 - Inside the kit's SRAMs, which every deck takes as a black box. The top's
   extra rules took the partitions as black boxes too, and the partition's
   own sign-off ran them inside it.
