@@ -26,6 +26,7 @@ flow_read_constraints [flow_env FLOW_SDC]
 
 # repair setup, then hold at both corners
 estimate_parasitics -placement
+set_max_transition $drive_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_repair} {

@@ -21,6 +21,7 @@ global_route -allow_congestion -verbose -congestion_report_file $out/congestion.
 estimate_parasitics -global_routing
 flow_report_timing $out
 global_route -start_incremental
+set_max_transition $drive_slew [current_design]
 repair_design
 # Setup is repaired on the routes only where a path misses its margin, since the repair
 # otherwise buffers paths that already meet it.

@@ -129,6 +129,10 @@ set hold_end_cell sg13g2_dlygate4sd1_1
 set hold_end_setup 2.0
 set setup_margin 0.1
 set hold_repair 1
+# Repair holds the top's edges to 0.35 ns, well inside the library's limit. Slow edges on the
+# band's long nets and the lateral stage's gates lost up to 1 ns a net to switching neighbours,
+# and the ends 0.96 ns of setup, where the grounded timing met with 0.66 ns (run xtalk-3).
+set drive_slew 0.35
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
