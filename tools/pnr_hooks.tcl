@@ -21,3 +21,10 @@ proc hook_route_violations {report} {
   }
   return [lindex $found end]
 }
+
+# route the cells that a repair stage put into a routed layout
+# The repair on extracted wires routes the changed nets and extracts again. With the margins at
+# zero and the grounded timing met it changes no other cell.
+proc hook_route_patch {} {
+  repair_routed_timing -rounds 1 -skip_design -setup_margin 0.0 -hold_margin 0.0
+}

@@ -1,0 +1,38 @@
+# Ends that switching neighbours take below the aim
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/[string trim $::env(FLOW_LEVEL)]/settings.tcl
+source $root/flow/common/session.tcl
+set aim [flow_env WINDOW_HOLD_AIM]
+set ends_file [flow_env WINDOW_ENDS]
+
+# read the routed layout, its constraints and its extracted wires
+set ::clock_tree_built 1
+flow_open $corners
+flow_read_extracted $corners
+set grounded_setup [worst_slack -max]
+set grounded_hold [worst_slack -min]
+
+# time with the neighbours' timing windows alone
+# The sign-off aim's fitted terms and its virtual clocks that follow the tree stay off, as in the
+# crosstalk step. The session saves no database.
+set_signoff_aim -coupling 2
+set_signoff_parts -fitted_terms 0 -follow_tree 0
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+
+# list the hold ends below the aim and the setup ends below zero
+file mkdir [file dirname $ends_file]
+set stream [open $ends_file.part w]
+puts $stream "# ends with timing windows, [file tail [flow_env FLOW_SDC]], hold below $aim ns, setup below 0 ns"
+set count 0
+foreach side {min max} check {hold setup} limit [list $aim 0.0] {
+  foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    puts $stream [format "%s %s %.4f" $check [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr count
+  }
+}
+close $stream
+file rename -force $ends_file.part $ends_file
+puts [format "window ends: grounded setup %.3f hold %.3f, windows setup %.3f hold %.3f, %d ends named" \
+  $grounded_setup $grounded_hold $setup $hold $count]
