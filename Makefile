@@ -70,13 +70,13 @@ STRIP_DIR := $(BUILD)/$(STRIP)
 STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 .PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
-  strip-detail-place strip-cts strip-groute strip-route strip-final strip-gds strip-views strip-pictures \
+  strip-detail-place strip-cts strip-groute strip-route strip-eco strip-final strip-gds strip-views strip-pictures \
   strip-signoff strip-early equiv-strip check-floorplan check-floorplan-routed check-floorplan-fails check-hold-share \
   check-hold-share-fails equiv-strip-fails ci-flow strip-record strip-clean
 
 help:
 	@echo "strip stages: strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place"
-	@echo "              strip-scan-stitch strip-detail-place strip-cts strip-groute strip-route"
+	@echo "              strip-scan-stitch strip-detail-place strip-cts strip-groute strip-route strip-eco"
 	@echo "              strip-final strip-gds strip-views strip-pictures"
 	@echo "checks:       ci-flow check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails"
 	@echo "              equiv-strip equiv-strip-fails strip-early strip-signoff [ONLY=checks]"
@@ -131,7 +131,33 @@ $(eval $(call strip_stage,detail_place,$(STRIP_DIR)/scan_stitch/$(STRIP).odb))
 $(eval $(call strip_stage,cts,$(STRIP_DIR)/detail_place/$(STRIP).odb))
 $(eval $(call strip_stage,groute,$(STRIP_DIR)/cts/$(STRIP).odb))
 $(eval $(call strip_stage,route,$(STRIP_DIR)/groute/$(STRIP).odb))
-$(eval $(call strip_stage,final,$(STRIP_DIR)/route/$(STRIP).odb))
+# wires of the routed layout, and the ends that switching neighbours take below the aim
+$(STRIP_DIR)/route/extract/$(STRIP)_slow.spef: $(call stamped,$(STRIP_DIR)/route/$(STRIP).def flow/common/extract.tcl flow/strip/settings.tcl)
+	@mkdir -p $(@D)
+	@echo "extraction: $(STRIP) route"
+	FLOW_LEVEL=strip FLOW_DEF=$(STRIP_DIR)/route/$(STRIP).def FLOW_OUT=$(@D) \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+define strip_window_ends
+$(STRIP_DIR)/eco/ends_$(1).txt: $(call stamped,$(STRIP_DIR)/route/$(STRIP).odb $(STRIP_DIR)/route/extract/$(STRIP)_slow.spef \
+  $(WINDOW_ENDS_SCRIPT) $(STRIP_FLOW) constraints/$(STRIP).$(1).sdc)
+	@mkdir -p $$(@D)
+	@echo "window ends: $(STRIP) route, $(1)"
+	FLOW_LEVEL=strip FLOW_IN=$(STRIP_DIR)/route/$(STRIP).odb FLOW_SDC=constraints/$(STRIP).$(1).sdc \
+	FLOW_SPEF_DIR=$(STRIP_DIR)/route/extract WINDOW_ENDS=$$@ WINDOW_HOLD_AIM=$(STRIP_WINDOW_HOLD_AIM) \
+	$$(call window_ends_run,$$(@D)/ends_$(1).log)
+	@grep -h '^window ends' $$(@D)/ends_$(1).log
+endef
+STRIP_WINDOW_HOLD_AIM := $(shell sed -n 's/^set window_hold_aim //p' flow/strip/settings.tcl)
+$(foreach mode,func shift,$(eval $(call strip_window_ends,$(mode))))
+STRIP_ENDS := $(STRIP_DIR)/eco/ends_func.txt $(STRIP_DIR)/eco/ends_shift.txt
+
+# named ends mended on the routed layout
+$(STRIP_DIR)/eco/$(STRIP).odb: $(call stamped,$(STRIP_DIR)/route/$(STRIP).odb $(STRIP_ENDS) flow/strip/eco.tcl $(STRIP_FLOW) $(STRIP_SDC))
+	@mkdir -p $(@D)
+	@echo "layout: $(STRIP) eco"
+	FLOW_IN=$(STRIP_DIR)/route/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_SPEF_DIR=$(STRIP_DIR)/route/extract \
+	FLOW_ENDS="$(STRIP_ENDS)" $(call pnr_run,flow/strip/eco.tcl,$(@D)/eco.log)
+$(eval $(call strip_stage,final,$(STRIP_DIR)/eco/$(STRIP).odb))
 
 # files written beside each checkpoint
 $(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;
@@ -155,6 +181,7 @@ strip-detail-place: $(STRIP_DIR)/detail_place/$(STRIP).odb
 strip-cts: $(STRIP_DIR)/cts/$(STRIP).odb
 strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
 strip-route: $(STRIP_DIR)/route/$(STRIP).odb
+strip-eco: $(STRIP_DIR)/eco/$(STRIP).odb
 strip-final: $(STRIP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them

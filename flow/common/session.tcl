@@ -98,6 +98,38 @@ proc flow_route_violations {report} {
   return [::hook_route_violations $report]
 }
 
+# route the cells that a repair stage put into a routed layout
+proc flow_route_patch {} {
+  if {[info procs ::hook_route_patch] eq ""} {
+    flow_fail "the layout tool has no patch router"
+  }
+  ::hook_route_patch
+}
+
+# ends named by the timing with neighbours, as a dict of pin and worst slack for one check
+# A file that holds a line of another form, or no header, stops the stage.
+proc flow_read_window_ends {files check} {
+  set ends [dict create]
+  foreach file $files {
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    if {![string match "# ends with timing windows*" [lindex $lines 0]]} {
+      flow_fail "$file is no list of ends with timing windows"
+    }
+    foreach line [lrange $lines 1 end] {
+      if {[llength $line] != 3 || [lindex $line 0] ni {setup hold} || ![string is double -strict [lindex $line 2]]} {
+        flow_fail "unread line in $file: $line"
+      }
+      lassign $line kind pin slack
+      if {$kind eq $check && (![dict exists $ends $pin] || [dict get $ends $pin] > $slack)} {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  return $ends
+}
+
 # constraints again once the tree is built and the wires are estimated or extracted
 # The port budgets then count from the register nearest the mean clock arrival.
 proc flow_read_built_constraints {} {

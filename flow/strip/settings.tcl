@@ -72,6 +72,11 @@ set clock_leaf_spacing 0
 # routed partition within 0.02 ns of the extraction at the fast corner (run rc-1).
 set hold_margin 0.10
 set setup_margin 0.0
+# Ends that switching neighbours take below 0.03 ns of hold on the routed layout get one delay
+# cell each, the smallest whose hold at the fast corner covers the shortfall. The figures are what
+# one cell added at A_DIN[44] of a bank SRAM (run xtalk-3).
+set window_hold_aim 0.03
+set window_hold_cells {sg13g2_dlygate4sd1_1 0.05 sg13g2_dlygate4sd2_1 0.09 sg13g2_dlygate4sd3_1 0.22}
 
 # global route and antennas
 # Metal2 and Metal3 carry the cells' pin access, so the router is told to leave more of them free.
