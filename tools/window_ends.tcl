@@ -7,8 +7,13 @@ set aim [flow_env WINDOW_HOLD_AIM]
 set ends_file [flow_env WINDOW_ENDS]
 
 # read the routed layout, its constraints and its extracted wires
-set ::clock_tree_built 1
-flow_open $corners
+if {[string trim $::env(FLOW_LEVEL)] eq "top"} {
+  source $root/flow/top/timing.tcl
+  top_open_built
+} else {
+  set ::clock_tree_built 1
+  flow_open $corners
+}
 flow_read_extracted $corners
 set grounded_setup [worst_slack -max]
 set grounded_hold [worst_slack -min]
