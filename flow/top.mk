@@ -95,7 +95,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
 	else echo "budget case: FAIL the script ended with exit $$status without refusing the missing corner"; exit 1; fi
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
-  top-cts top-groute top-route top-final top-gds top-picture \
+  top-cts top-groute top-route top-eco top-final top-gds top-picture \
   top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean top-route-columns
 
@@ -142,7 +142,34 @@ $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch/$(TOP).odb,ideal))
 $(eval $(call top_stage,cts,$(TOP_DIR)/detail_place/$(TOP).odb,built))
 $(eval $(call top_stage,groute,$(TOP_DIR)/cts/$(TOP).odb,built))
 $(eval $(call top_stage,route,$(TOP_DIR)/groute/$(TOP).odb,built))
-$(eval $(call top_stage,final,$(TOP_DIR)/route/$(TOP).odb,built))
+# wires of the routed layout, and the ends that switching neighbours take below the aim
+$(TOP_DIR)/route/extract/$(TOP)_slow.spef: $(call stamped,$(TOP_DIR)/route/$(TOP).def flow/common/extract.tcl flow/top/settings.tcl $(TOP_STRIP_LEF))
+	@mkdir -p $(@D)
+	@echo "extraction: $(TOP) route"
+	FLOW_LEVEL=top FLOW_DEF=$(TOP_DIR)/route/$(TOP).def FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+define top_window_ends
+$(TOP_DIR)/eco/ends_$(1).txt: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/extract/$(TOP)_slow.spef \
+  $(WINDOW_ENDS_SCRIPT) $(TOP_FLOW) constraints/$(TOP).$(1).sdc $(call top_budget_libs,built))
+	@mkdir -p $$(@D)
+	@echo "window ends: $(TOP) route, $(1)"
+	FLOW_LEVEL=top FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_SDC=constraints/$(TOP).$(1).sdc \
+	FLOW_SPEF_DIR=$(TOP_DIR)/route/extract WINDOW_ENDS=$$@ WINDOW_HOLD_AIM=$(TOP_WINDOW_HOLD_AIM) $$(call top_budget_views,built) \
+	$$(call window_ends_run,$$(@D)/ends_$(1).log)
+	@grep -h '^window ends' $$(@D)/ends_$(1).log
+endef
+TOP_WINDOW_HOLD_AIM := $(shell sed -n 's/^set window_hold_aim //p' flow/top/settings.tcl)
+$(foreach mode,func shift,$(eval $(call top_window_ends,$(mode))))
+TOP_ENDS := $(TOP_DIR)/eco/ends_func.txt $(TOP_DIR)/eco/ends_shift.txt
+
+# named ends mended on the routed layout
+$(TOP_DIR)/eco/$(TOP).odb: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_ENDS) flow/top/eco.tcl $(TOP_FLOW) $(TOP_SDC) \
+  $(TOP_STRIP_LEF) $(call top_budget_libs,built))
+	@mkdir -p $(@D)
+	@echo "layout: $(TOP) eco"
+	FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/route/extract \
+	FLOW_ENDS="$(TOP_ENDS)" $(call top_budget_views,built) $(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log)
+$(eval $(call top_stage,final,$(TOP_DIR)/eco/$(TOP).odb,built))
 
 # files written beside each checkpoint
 $(TOP_DIR)/%/$(TOP).def $(TOP_DIR)/%/$(TOP).v: $(TOP_DIR)/%/$(TOP).odb ;
@@ -156,6 +183,7 @@ top-detail-place: $(TOP_DIR)/detail_place/$(TOP).odb
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
+top-eco: $(TOP_DIR)/eco/$(TOP).odb
 top-final: $(TOP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them

@@ -133,6 +133,10 @@ set hold_repair 1
 # band's long nets and the lateral stage's gates lost up to 1 ns a net to switching neighbours,
 # and the ends 0.96 ns of setup, where the grounded timing met with 0.66 ns (run xtalk-3).
 set drive_slew 0.35
+# Ends that switching neighbours take below 0.03 ns of hold on the routed layout get one delay
+# cell each, as in the partition.
+set window_hold_aim 0.03
+set window_hold_cells {sg13g2_dlygate4sd1_1 0.05 sg13g2_dlygate4sd2_1 0.09 sg13g2_dlygate4sd3_1 0.22}
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
