@@ -334,6 +334,63 @@ has a top-level flop beside it, in its chain. Clock gates are
 enable on ``scan_en``, on the vote bins, the up pass, the recursion step,
 the lateral stage and the configuration registers.
 
+Clock nets' routing rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage of each level gives the upper levels of its tree one
+non-default rule. It keeps the default widths and spaces the wires wider
+than the default, as the table gives. In the partition the rule covers the
+upper half of the tree's levels (23 of 664 clock nets in release 1.3). In
+the top it covers every level but the register nets, the nets into the
+partitions included (302 of 1,006), because the partitions cover more than a
+quarter of the core. The register nets of both levels keep the default
+rule.
+
+========== ========== ============
+Layer      Width (um) Spacing (um)
+========== ========== ============
+Metal1     0.16       0.52
+Metal2     0.20       0.56
+Metal3     0.20       0.44
+Metal4     0.20       0.56
+Metal5     0.20       0.44
+TopMetal1  1.64       1.64
+TopMetal2  2.00       4.00
+========== ========== ============
+
+Release 1.4 keeps this rule. It was tried on the partition against the rule
+on every level but the register nets, and against that with the register
+nets at twice the default spacing (run record *Clock nets' routing rule of
+the partition (clock-1)*). No rule moved a clock arrival under switching
+neighbours. The wider leaf spacing took the clock's coupling share from
+48.7% to 45.7% and cost 33 ps of setup, and the windowed misses of the
+partition were on data nets under every rule. There is no shielding in the
+flow.
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off and the layout stages time every coupling as grounded. The
+release's layout is also timed flat with switching neighbours, once with
+the layout tool's timing windows, which is an own step of the sign-off run,
+and once in the open timer as a reference with the couplings doubled on the
+late side and dropped on the early side (*Serandite-RPO constraints*,
+section *Timing with switching neighbours*).
+
+On release 1.3's top, the windows took 1.6 ns of setup from paths whose
+grounded timing met. Each loss sat on a slow edge: a weak buffer, inverter
+or gate driving a long net along the band or a net of fanout four in the
+lateral stage, whose edges the library allowed up to its own limit. The top's
+repairs therefore hold every edge to 0.35 ns. This cost 11% of the top's
+cell area, and with it the top's setup met with windows (run record
+*Crosstalk repairs of the top (xtalk-3)*).
+
+A few hold ends at SRAM pins remain below the aim with windows. Each level
+has a repair stage between detailed routing and the final database for
+them: the routed layout is extracted, the windowed timing names the hold
+ends below 0.03 ns, and each gets one delay cell, chosen and checked with
+the ordinary timing, so that no other stage pays the crosstalk margin.
+
 Floorplan
 ---------
 
