@@ -358,8 +358,8 @@ ci:
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
 # is release 1.3: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
-  top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
-  top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
+  top-flat-timing top-crosstalk top-crosstalk-fails top-clock-table top-budgets top-budgets-case top-budget-case \
+  top-budget-clock-case top-channels top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
   hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails mutant-tests mutant-tests-fails \
   step-assertions step-assertions-fails top-inputs top-inputs-fails \

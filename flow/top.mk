@@ -469,6 +469,8 @@ XTALK_PARASITICS ?= signoff
 XTALK_EXTRACT := $(XTALK_DIR)/extract
 XTALK_THRESHOLD ?= 0.1
 XTALK_HOLD_MARGIN ?= 0.10
+XTALK_INSERTION_LIMIT ?= 5.1
+XTALK_SKEW_LIMIT ?= 0.7
 XTALK_STRIPS := u_strip0 u_strip1 u_strip2 u_strip3
 XTALK_OUT = $(XTALK_DIR)/$(XTALK_PARASITICS)
 xtalk_checks_slow := setup hold
@@ -477,8 +479,15 @@ xtalk_checks_fast := hold
 xtalk_top_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/top/$(TOP)_$(1).spef,$(TOP_FLAT_TOP)/parasitics/$(flat_corner_$(1)).spef)
 xtalk_strip_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/strip/rpo_strip_$(1).spef,$(TOP_FLAT_STRIP)/parasitics/$(flat_corner_$(1)).spef)
 XTALK_LEFS = $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)
+XTALK_SPEFS = $(foreach corner,slow fast,$(call xtalk_top_spef,$(corner)) $(call xtalk_strip_spef,$(corner)))
+XTALK_REFERENCE_INPUTS = $(XTALK_SPEFS) $(TOP_FLAT_TOP)/layout/final.v $(TOP_FLAT_STRIP)/layout/final.v \
+  scripts/crosstalk_reference.tcl scripts/crosstalk_classes.tcl scripts/flat_design.tcl flow/common/session.tcl \
+  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+XTALK_WINDOW_INPUTS = $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef $(XTALK_OUT)/flat_fast.spef $(XTALK_SCRIPT) \
+  tools/crosstalk_design.tcl scripts/crosstalk_classes.tcl flow/common/session.tcl
+XTALK_SETTINGS = $(XTALK_OUT) $(XTALK_HOLD_MARGIN) $(XTALK_INSERTION_LIMIT) $(XTALK_SKEW_LIMIT)
 
-.PHONY: top-coupling-extract top-crosstalk top-crosstalk-reference top-crosstalk-fails
+.PHONY: top-coupling-extract top-crosstalk-reference top-crosstalk-paths
 
 # both levels extracted with their couplings kept by pairs of nets
 top-coupling-extract:
@@ -492,6 +501,16 @@ top-coupling-extract:
 	  | tee $(XTALK_EXTRACT)/strip/compare.rpt
 	$(PYTHON) scripts/coupling_table.py compare $(XTALK_EXTRACT)/top/$(TOP)_typ.spef $(TOP_FLAT_TOP)/parasitics/typ_1p20V_25C.spef \
 	  | tee $(XTALK_EXTRACT)/top/compare.rpt
+	@echo "extraction: coupling shares of the clock, reset, scan enable and SRAM pin nets"
+	FLOW_DEF=$(XTALK_STRIP_DEF) FLOW_REPORT=$(XTALK_EXTRACT)/strip/nets.rpt CHECK_CLOCK_PORT=clk CHECK_SCAN_PORT=scan_en \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_rules.tcl > $(XTALK_EXTRACT)/strip/nets.log 2>&1 \
+	  || { tail -20 $(XTALK_EXTRACT)/strip/nets.log; exit 1; }
+	FLOW_DEF=$(XTALK_TOP_DEF) FLOW_REPORT=$(XTALK_EXTRACT)/top/nets.rpt CHECK_CLOCK_PORT=clk CHECK_SCAN_PORT=scan_en \
+	  FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/clock_rules.tcl \
+	  > $(XTALK_EXTRACT)/top/nets.log 2>&1 || { tail -20 $(XTALK_EXTRACT)/top/nets.log; exit 1; }
+	$(PYTHON) scripts/coupling_table.py classes --spef $(XTALK_EXTRACT)/top/$(TOP)_typ.spef \
+	  rpo_strip:$(XTALK_EXTRACT)/strip/rpo_strip_typ.spef --lists $(XTALK_EXTRACT)/top/nets.rpt \
+	  rpo_strip:$(XTALK_EXTRACT)/strip/nets.rpt | tee $(XTALK_EXTRACT)/noise.rpt
 
 # the flat layout and its parasitics
 $(XTALK_DIR)/flat.def: $(call stamped,$(XTALK_TOP_DEF) $(XTALK_STRIP_DEF) scripts/flat_layout.py)
@@ -500,7 +519,7 @@ $(XTALK_DIR)/flat.def: $(call stamped,$(XTALK_TOP_DEF) $(XTALK_STRIP_DEF) script
 	mv $@.part $@
 # $(call xtalk_flat_spef,CORNER)
 define xtalk_flat_spef
-$(XTALK_OUT)/flat_$(1).spef: $(call xtalk_top_spef,$(1)) $(call xtalk_strip_spef,$(1)) scripts/flat_layout.py
+$(XTALK_OUT)/flat_$(1).spef: $(call stamped,$(call xtalk_top_spef,$(1)) $(call xtalk_strip_spef,$(1)) scripts/flat_layout.py)
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/flat_layout.py spef $(call xtalk_top_spef,$(1)) $(call xtalk_strip_spef,$(1)) $$@.part --instances $(XTALK_STRIPS)
 	mv $$@.part $$@
@@ -511,42 +530,76 @@ $(foreach corner,slow fast,$(eval $(call xtalk_flat_spef,$(corner))))
 xtalk_env = XTALK_MODE=$(1) XTALK_CORNER=$(2) XTALK_SDC=$(3) XTALK_OUT=$(4) XTALK_CHECKS="$(xtalk_checks_$(2))" \
   XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) XTALK_DEF=$(XTALK_DIR)/flat.def XTALK_SPEF=$(XTALK_OUT)/flat_$(2).spef
 
-top-crosstalk: $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef $(XTALK_OUT)/flat_fast.spef \
-  $(XTALK_SCRIPT) scripts/crosstalk_classes.tcl
+# the reference in the open timer, each level's parasitics read at its instances
+# $(call xtalk_reference,MODE,CORNER)
+xtalk_reference = $(call flat_env,$(2)) FLAT_TOP_SPEF=$(call xtalk_top_spef,$(2)) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,$(2)) \
+  XTALK_CHECKS="$(xtalk_checks_$(2))" XTALK_ANALYSIS=reference XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) FLAT_MODE=$(1) \
+  FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_REPORT=$(XTALK_OUT)/reference_$(1)_$(2).rpt \
+  $(STA) -no_init -no_splash -exit scripts/crosstalk_reference.tcl > $(XTALK_OUT)/reference_$(1)_$(2).log 2>&1
+top-crosstalk-reference: $(call stamped,$(XTALK_REFERENCE_INPUTS))
 	@mkdir -p $(XTALK_OUT)
 	@failed=0; \
-	for mode in func shift; do for corner in slow fast; do \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "crosstalk: $$mode at $$corner, reference"; \
+	  rm -f $(XTALK_OUT)/reference_$${mode}_$$corner.*; \
+	  if [ $$corner = slow ]; then $(call xtalk_reference,$${mode},slow) || failed=1; \
+	  else $(call xtalk_reference,$${mode},fast) || failed=1; fi; \
+	  grep -h '^check\|^clock\|timed in' $(XTALK_OUT)/reference_$${mode}_$$corner.log \
+	    || { tail -5 $(XTALK_OUT)/reference_$${mode}_$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# windowed timing of both modes, the reference, and the tables by class
+$(eval $(call marked_step,top-crosstalk,$(XTALK_WINDOW_INPUTS) $(XTALK_REFERENCE_INPUTS) scripts/crosstalk_report.py,$(XTALK_SETTINGS)))
+$(call mark,top-crosstalk):
+	@mkdir -p $(XTALK_OUT)
+	@failed=0; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
 	  echo "crosstalk: $$mode at $$corner, grounded and with timing windows ($(XTALK_PARASITICS) parasitics)"; \
 	  if [ $$corner = slow ]; then checks="$(xtalk_checks_slow)"; else checks="$(xtalk_checks_fast)"; fi; \
+	  rm -f $(XTALK_OUT)/grounded_$${mode}_$$corner.* $(XTALK_OUT)/windows_$${mode}_$$corner.*; \
 	  $(call xtalk_env,$$mode,$$corner,constraints/$(TOP).$$mode.sdc,$(XTALK_OUT)) XTALK_CHECKS="$$checks" \
-	    $(call xtalk_run,$(XTALK_OUT)/windows_$${mode}_$$corner.log) || failed=1; \
-	  grep -h '^check' $(XTALK_OUT)/windows_$${mode}_$$corner.log || { tail -5 $(XTALK_OUT)/windows_$${mode}_$$corner.log; failed=1; }; \
-	done; done; \
+	    $(call xtalk_run,$(XTALK_OUT)/windows_$${mode}_$$corner.log); \
+	  grep -h '^check\|^clock\|timed in' $(XTALK_OUT)/windows_$${mode}_$$corner.log \
+	    || { tail -5 $(XTALK_OUT)/windows_$${mode}_$$corner.log; failed=1; }; \
+	done; \
 	$(MAKE) --no-print-directory top-crosstalk-reference || failed=1; \
+	$(PYTHON) scripts/crosstalk_report.py $(XTALK_OUT) $(XTALK_OUT)/classes.rpt --margin $(XTALK_HOLD_MARGIN) \
+	  --insertion $(XTALK_INSERTION_LIMIT) --skew $(XTALK_SKEW_LIMIT) --parasitics $(XTALK_PARASITICS) || failed=1; \
 	exit $$failed
+	@touch $@
 
-# the reference in the open timer, each level's parasitics read at its instances
-top-crosstalk-reference: $(foreach corner,slow fast,$(call xtalk_top_spef,$(corner)) $(call xtalk_strip_spef,$(corner))) scripts/crosstalk_reference.tcl scripts/crosstalk_classes.tcl scripts/flat_design.tcl
-	@mkdir -p $(XTALK_OUT)
-	@failed=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  echo "crosstalk: $$mode at $$corner, reference"; \
-	  if [ $$corner = slow ]; then env="$(call flat_env,slow) FLAT_TOP_SPEF=$(call xtalk_top_spef,slow) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,slow) XTALK_CHECKS='$(xtalk_checks_slow)'"; \
-	  else env="$(call flat_env,fast) FLAT_TOP_SPEF=$(call xtalk_top_spef,fast) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,fast) XTALK_CHECKS='$(xtalk_checks_fast)'"; fi; \
-	  eval env $$env XTALK_ANALYSIS=reference XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) FLAT_MODE=$$mode \
-	    FLAT_SDC=constraints/$(TOP).$$mode.sdc FLAT_REPORT=$(XTALK_OUT)/reference_$${mode}_$$corner.rpt \
-	    $(STA) -no_init -no_splash -exit scripts/crosstalk_reference.tcl > $(XTALK_OUT)/reference_$${mode}_$$corner.log 2>&1 || failed=1; \
-	  grep -h '^check\|^clock' $(XTALK_OUT)/reference_$${mode}_$$corner.log || { tail -5 $(XTALK_OUT)/reference_$${mode}_$$corner.log; failed=1; }; \
-	done; done; \
-	exit $$failed
+# the worst paths with their neighbours and windows: those below zero in the reference only, and
+# the twenty worst with windows of each check
+XTALK_PATHS := $(XTALK_OUT)/paths
+XTALK_WORST ?= 20
+# $(call xtalk_paths_list,CORNER,CHECKS)
+xtalk_paths_list = { awk '$$1 == "end" && $$2 == "func" && $$3 == "$(1)" {print $$4, $$9}' $(XTALK_OUT)/classes.rpt; \
+  for check in $(2); do awk -v check=$$check '$$4 == check && $$6 < 0 {print $$6, check, $$7}' $(XTALK_OUT)/windows_func_$(1).ends \
+    | sort -g | head -$(XTALK_WORST) | cut -d' ' -f2-; done; } | sort -u > $(XTALK_PATHS)/ends_$(1).txt
+top-crosstalk-paths: $(call stamped,$(XTALK_OUT)/classes.rpt $(XTALK_WINDOW_INPUTS) tools/crosstalk_paths.tcl)
+	@mkdir -p $(XTALK_PATHS)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then $(call xtalk_paths_list,slow,$(xtalk_checks_slow)); \
+	  else $(call xtalk_paths_list,fast,$(xtalk_checks_fast)); fi; \
+	  echo "crosstalk paths: $$(wc -l < $(XTALK_PATHS)/ends_$$corner.txt) ends at $$corner"; \
+	  $(call xtalk_env,func,$$corner,constraints/$(TOP).func.sdc,$(XTALK_OUT)) XTALK_ENDS=$(XTALK_PATHS)/ends_$$corner.txt \
+	    XTALK_REPORT=$(XTALK_PATHS)/paths_$$corner.rpt XTALK_PARTNERS=3 \
+	    $(call xtalk_paths_run,$(XTALK_PATHS)/paths_$$corner.log) || exit 1; \
+	  grep -h 'wrote' $(XTALK_PATHS)/paths_$$corner.log; \
+	done
 
-# the step must fail where the setup uncertainty leaves the grounded timing all but no slack
+# the case: a setup uncertainty that passes grounded and fails with windows
 # The case raises the uncertainty by the grounded worst setup slack less 0.02 ns, so that the
 # grounded check passes and only the neighbours' delay can take an end below zero.
 XTALK_CASE := $(XTALK_OUT)/case
-top-crosstalk-fails: $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef tests/cases/crosstalk_tight.sdc $(XTALK_SCRIPT)
+$(eval $(call marked_step,top-crosstalk-fails,$(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef $(XTALK_OUT)/grounded_func_slow.rpt \
+  tests/cases/crosstalk_tight.sdc constraints/$(TOP).func.sdc $(XTALK_SCRIPT) tools/crosstalk_design.tcl scripts/crosstalk_classes.tcl \
+  flow/common/session.tcl,$(XTALK_CASE)))
+$(call mark,top-crosstalk-fails):
 	@mkdir -p $(XTALK_CASE)
-	@test -f $(XTALK_OUT)/grounded_func_slow.rpt || { echo "crosstalk case: FAIL run make top-crosstalk first"; exit 1; }
 	@worst=$$(awk '$$1 == "check" && $$2 == "grounded" && $$3 == "func" && $$5 == "setup" {print $$7}' $(XTALK_OUT)/grounded_func_slow.rpt); \
 	test -n "$$worst" || { echo "crosstalk case: FAIL no grounded setup slack in $(XTALK_OUT)/grounded_func_slow.rpt"; exit 1; }; \
 	extra=$$(awk -v worst=$$worst 'BEGIN {printf "%.4f", worst - 0.02}'); \
@@ -558,3 +611,4 @@ top-crosstalk-fails: $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef tests/cas
 	  && grep -q '^check windows func slow setup .* FAIL$$' $(XTALK_CASE)/case.log; then \
 	  echo "crosstalk case: the tightened setup passes grounded and fails with windows, as it must"; \
 	else echo "crosstalk case: FAIL the step ended with exit $$status without that result"; exit 1; fi
+	@touch $@

@@ -87,7 +87,9 @@ def compare(args):
 def classes(args):
     nets = {}
     for path in args.spef:
-        nets.update(read_spef(path))
+        level, _, path = path.rpartition(":")
+        prefix = f"{level}/" if level else ""
+        nets.update((prefix + name, net) for name, net in read_spef(path).items())
     rows = {}
     for path in args.lists:
         level = path.split(":")[0] if ":" in path else ""
@@ -103,7 +105,7 @@ def classes(args):
     shares = []
     absent = 0
     for (level, name), (kind, rule, driver) in rows.items():
-        key = f"{level}/{name}" if level and f"{level}/{name}" in nets else name
+        key = f"{level}/{name}" if level else name
         net = nets.get(key)
         if net is None:
             absent += 1
@@ -140,7 +142,7 @@ def main():
     against.add_argument("--least-ff", type=float, default=2.0)
     against.add_argument("--tolerance", type=float, default=0.05)
     kinds = commands.add_parser("classes")
-    kinds.add_argument("--spef", nargs="+", required=True)
+    kinds.add_argument("--spef", nargs="+", required=True, help="[LEVEL:]FILE, names taken below LEVEL")
     kinds.add_argument("--lists", nargs="+", required=True, help="LEVEL:FILE, LEVEL empty for the top")
     kinds.add_argument("--count", type=int, default=20)
     kinds.add_argument("--partners", type=int, default=3)

@@ -143,3 +143,14 @@ proc xtalk_tables {analysis mode corner checks margin report} {
   close $stream
   return $misses
 }
+
+# peak resident memory of this session in MB
+proc xtalk_peak_mb {} {
+  set stream [open /proc/self/status]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^VmHWM:\s+(\d+) kB} $text -> peak]} {
+    flow_fail "no peak memory in /proc/self/status"
+  }
+  return [expr {$peak / 1024}]
+}

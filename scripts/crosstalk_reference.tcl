@@ -14,17 +14,17 @@ file mkdir [file dirname $report]
 # The reference takes each coupling at twice its value on the late side and leaves it out on the
 # early side, so that a data path and its capture clock each take their worse side.
 switch -- $analysis {
-  grounded { set readings {{}} }
-  reference { set readings {{-max -coupling_reduction_factor 2} {-min -coupling_reduction_factor 0}} }
+  grounded { set factors {} }
+  reference { set factors {2 0} }
   default { flow_fail "analysis $analysis is neither grounded nor reference" }
 }
 
 # load the flat design
 set start [clock milliseconds]
-flat_read $corner $readings
+flat_read $corner $factors
 flat_read_constraints [flow_env FLAT_SDC]
 puts "flat: loaded in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
 # write the tables
 set misses [xtalk_tables $analysis $mode $corner [flow_env XTALK_CHECKS] [flow_env XTALK_HOLD_MARGIN] $report]
-puts "flat: $analysis $mode $corner timed in [expr {([clock milliseconds] - $start) / 1000.0}] s, $misses ends below zero"
+puts "flat: $analysis $mode $corner timed in [expr {([clock milliseconds] - $start) / 1000.0}] s, peak [xtalk_peak_mb] MB, $misses ends below zero"

@@ -2,10 +2,11 @@
 
 # read both levels' netlists and parasitics at one corner
 # The partition's Liberty view is left out, so that every partition instance links to its
-# own netlist and is timed cell by cell. Each entry of readings is read_spef's options for one
-# reading of the files, such as the late and the early side.
-proc flat_read {corner {readings {{}}}} {
-  foreach lib [flow_env FLOW_LIBS_[string toupper $corner]] {
+# own netlist and is timed cell by cell. Factors, where given, are the late and the early side's
+# factors on the couplings.
+proc flat_read {corner {factors {}}} {
+  set libs [flow_env FLOW_LIBS_[string toupper $corner]]
+  foreach lib $libs {
     read_liberty $lib
   }
   puts "flat: netlists [flow_env FLAT_TOP_NETLIST] [flow_env FLAT_STRIP_NETLIST]"
@@ -25,23 +26,32 @@ proc flat_read {corner {readings {{}}}} {
   }
 
   # annotate each level's extracted wires
-  foreach options $readings {
+  # The timer keeps only the last of several unnamed late or early readings, so each side is read
+  # under a name of its own and given to a scene.
+  set sides [expr {[llength $factors] == 2 ? [list late [lindex $factors 0] early [lindex $factors 1]] : {{} {}}}]
+  foreach {side factor} $sides {
+    set options [expr {$side eq "" ? {} : [list -name $side -coupling_reduction_factor $factor]}]
     puts "flat: parasitics [flow_env FLAT_TOP_SPEF] $options"
     read_spef {*}$options [flow_env FLAT_TOP_SPEF]
     foreach strip $strips {
       puts "flat: parasitics [flow_env FLAT_STRIP_SPEF] on [get_full_name $strip] $options"
       read_spef {*}$options -path [get_full_name $strip] [flow_env FLAT_STRIP_SPEF]
     }
+    set name [expr {$side eq "" ? {} : [list -name $side]}]
+    with_output_to_variable text [list report_parasitic_annotation {*}$name]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+      puts $text
+      flow_fail "no annotation summary from the timer"
+    }
+    if {$bare > 0 || $partial > 0} {
+      with_output_to_variable text [list report_parasitic_annotation {*}$name -report_unannotated]
+      puts [join [lrange [split $text "\n"] 0 20] "\n"]
+      flow_fail "$bare drivers without parasitics and $partial only in part"
+    }
   }
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    puts $text
-    flow_fail "no annotation summary from the timer"
-  }
-  if {$bare > 0 || $partial > 0} {
-    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-    puts [join [lrange [split $text "\n"] 0 20] "\n"]
-    flow_fail "$bare drivers without parasitics and $partial only in part"
+  if {$side ne ""} {
+    define_scene [flow_env FLAT_CORNER] -liberty $libs -spef_min early -spef_max late
+    puts "flat: scene [get_scenes], couplings times [lindex $factors 0] late and [lindex $factors 1] early"
   }
   puts "flat: every driver annotated"
   return $strips
