@@ -216,6 +216,68 @@ registers of ``u_strip3`` stand at the west edge. The sign-off command times
 the top by the partition's own views, and the flat timing (``make
 top-flat-timing``) times both levels cell by cell.
 
+Timing with switching neighbours
+--------------------------------
+
+Sign-off and every other timing run of the project count each coupling
+capacitance as grounded at its extracted value. ``make top-crosstalk`` times
+the whole design flat with switching neighbours, in both modes, with setup at
+the slow corner and hold at the fast and the slow corner. It works on copies
+of both levels' final layouts, joined into one flat layout, and on sign-off's
+parasitics of both levels, joined into one file for each corner. It saves no
+layout, so no layout stage and no repair takes its settings. With
+``XTALK_PARASITICS=pairs`` it reads the extraction of ``make
+top-coupling-extract`` instead, which keeps every coupling over 0.1 fF by
+pairs of nets and grounds the rest.
+
+Each mode and corner is timed three ways:
+
+- Grounded, by the layout tool, as sign-off does.
+- With timing windows, by the layout tool. A late edge is delayed by its
+  net's share of coupling and by the neighbours whose timing windows meet
+  its own. An early edge is hastened by that share alone, so hold takes
+  every neighbour, whatever its window. Only the tool's crosstalk terms are
+  on. Its fitted factors on late and early data and on gates with several
+  inputs, and the virtual clocks that follow the tree, are off, so that the
+  grounded and windowed timings differ by crosstalk alone. With the
+  crosstalk terms off as well, the design times exactly as grounded.
+- As a reference, in the open timer, with every coupling at twice its
+  value on the late side and at zero on the early side, so that a data
+  path and its capture clock each take their worse side. The reference is
+  no bound, because a neighbour that switches faster in the same direction
+  can speed a victim further.
+
+The step fails on any end below zero with windows, and on a clock insertion
+over 5.1 ns or a skew over 0.7 ns with windows, both over the flops and SRAM
+clock pins of both levels. The reference fails nothing. Its misses are
+listed by class. For hold, the ends below the 0.10 ns hold margin are
+counted as well.
+
+Paths are classed by their start and end, as below. An end at an SRAM or at
+a clock gate sets the class whatever the start.
+
+========================== ===================================================
+Class                      Paths
+========================== ===================================================
+``partition``              start and end in the same partition
+``partition_to_top``       from a partition to a top register or output
+``top_to_partition``       from a top register or input into a partition
+``partition_to_partition`` from one partition into another
+``top``                    start and end in the top
+``sram``                   into an SRAM of either level
+``clock``                  into the enable of a clock gate
+========================== ===================================================
+
+The report ``build/rpo_top/crosstalk/signoff/classes.rpt`` holds the worst
+slack of each class grounded, with windows and in the reference, the ends
+below zero and below the hold margin, the clock's insertion and skew in each
+timing, and the ends below zero in the reference only. ``make
+top-crosstalk-paths`` reads the paths to those ends and to the twenty worst
+ends of each check with windows, with each stage's loss against the same
+path grounded and the largest neighbours of each net with their windows.
+``make top-crosstalk-fails`` confirms that the step fails once the setup
+uncertainty is raised so far that grounded setup meets by 0.02 ns.
+
 Checking the constraints
 ------------------------
 
