@@ -479,7 +479,9 @@ xtalk_checks_fast := hold
 xtalk_top_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/top/$(TOP)_$(1).spef,$(TOP_FLAT_TOP)/parasitics/$(flat_corner_$(1)).spef)
 xtalk_strip_spef = $(if $(filter pairs,$(XTALK_PARASITICS)),$(XTALK_EXTRACT)/strip/rpo_strip_$(1).spef,$(TOP_FLAT_STRIP)/parasitics/$(flat_corner_$(1)).spef)
 XTALK_LEFS = $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)
-XTALK_SPEFS = $(foreach corner,slow fast,$(call xtalk_top_spef,$(corner)) $(call xtalk_strip_spef,$(corner)))
+XTALK_LATE = $(XTALK_OUT)/late
+XTALK_SPEFS = $(foreach corner,slow fast,$(call xtalk_top_spef,$(corner)) $(call xtalk_strip_spef,$(corner)) \
+  $(XTALK_LATE)/top_$(corner).spef $(XTALK_LATE)/strip_$(corner).spef)
 XTALK_REFERENCE_INPUTS = $(XTALK_SPEFS) $(TOP_FLAT_TOP)/layout/final.v $(TOP_FLAT_STRIP)/layout/final.v \
   scripts/crosstalk_reference.tcl scripts/crosstalk_classes.tcl scripts/flat_design.tcl flow/common/session.tcl \
   constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
@@ -530,9 +532,20 @@ $(foreach corner,slow fast,$(eval $(call xtalk_flat_spef,$(corner))))
 xtalk_env = XTALK_MODE=$(1) XTALK_CORNER=$(2) XTALK_SDC=$(3) XTALK_OUT=$(4) XTALK_CHECKS="$(xtalk_checks_$(2))" \
   XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) XTALK_DEF=$(XTALK_DIR)/flat.def XTALK_SPEF=$(XTALK_OUT)/flat_$(2).spef
 
+# copies of each level's parasitics with their couplings doubled, for the reference's late side
+# $(call xtalk_late_spef,LEVEL,CORNER)
+define xtalk_late_spef
+$(XTALK_LATE)/$(1)_$(2).spef: $(call stamped,$(call xtalk_$(1)_spef,$(2)) scripts/coupling_scale.py)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/coupling_scale.py $(call xtalk_$(1)_spef,$(2)) $$@.part --factor 2
+	mv $$@.part $$@
+endef
+$(foreach level,top strip,$(foreach corner,slow fast,$(eval $(call xtalk_late_spef,$(level),$(corner)))))
+
 # the reference in the open timer, each level's parasitics read at its instances
 # $(call xtalk_reference,MODE,CORNER)
 xtalk_reference = $(call flat_env,$(2)) FLAT_TOP_SPEF=$(call xtalk_top_spef,$(2)) FLAT_STRIP_SPEF=$(call xtalk_strip_spef,$(2)) \
+  FLAT_TOP_LATE_SPEF=$(XTALK_LATE)/top_$(2).spef FLAT_STRIP_LATE_SPEF=$(XTALK_LATE)/strip_$(2).spef \
   XTALK_CHECKS="$(xtalk_checks_$(2))" XTALK_ANALYSIS=reference XTALK_HOLD_MARGIN=$(XTALK_HOLD_MARGIN) FLAT_MODE=$(1) \
   FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_REPORT=$(XTALK_OUT)/reference_$(1)_$(2).rpt \
   $(STA) -no_init -no_splash -exit scripts/crosstalk_reference.tcl > $(XTALK_OUT)/reference_$(1)_$(2).log 2>&1

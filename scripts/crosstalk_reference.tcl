@@ -10,18 +10,18 @@ set analysis [flow_env XTALK_ANALYSIS]
 set report [flow_env FLAT_REPORT]
 file mkdir [file dirname $report]
 
-# choose the coupling factors
+# choose the reading
 # The reference takes each coupling at twice its value on the late side and leaves it out on the
 # early side, so that a data path and its capture clock each take their worse side.
 switch -- $analysis {
-  grounded { set factors {} }
-  reference { set factors {2 0} }
+  grounded { set reference 0 }
+  reference { set reference 1 }
   default { flow_fail "analysis $analysis is neither grounded nor reference" }
 }
 
 # load the flat design
 set start [clock milliseconds]
-flat_read $corner $factors
+flat_read $corner $reference
 flat_read_constraints [flow_env FLAT_SDC]
 puts "flat: loaded in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 

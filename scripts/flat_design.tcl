@@ -2,9 +2,9 @@
 
 # read both levels' netlists and parasitics at one corner
 # The partition's Liberty view is left out, so that every partition instance links to its
-# own netlist and is timed cell by cell. Factors, where given, are the late and the early side's
-# factors on the couplings.
-proc flat_read {corner {factors {}}} {
+# own netlist and is timed cell by cell. The reference reads the late side from copies with every
+# coupling doubled (FLAT_TOP_LATE_SPEF, FLAT_STRIP_LATE_SPEF) and the early side with none.
+proc flat_read {corner {reference 0}} {
   set libs [flow_env FLOW_LIBS_[string toupper $corner]]
   foreach lib $libs {
     read_liberty $lib
@@ -27,15 +27,20 @@ proc flat_read {corner {factors {}}} {
 
   # annotate each level's extracted wires
   # The timer keeps only the last of several unnamed late or early readings, so each side is read
-  # under a name of its own and given to a scene.
-  set sides [expr {[llength $factors] == 2 ? [list late [lindex $factors 0] early [lindex $factors 1]] : {{} {}}}]
-  foreach {side factor} $sides {
-    set options [expr {$side eq "" ? {} : [list -name $side -coupling_reduction_factor $factor]}]
-    puts "flat: parasitics [flow_env FLAT_TOP_SPEF] $options"
-    read_spef {*}$options [flow_env FLAT_TOP_SPEF]
+  # under a name of its own and given to a scene. Its coupling factor takes effect only at zero
+  # (a factor of 2 times as 1), so the late side's couplings are doubled in the files themselves.
+  if {$reference} {
+    set sides [list late [flow_env FLAT_TOP_LATE_SPEF] [flow_env FLAT_STRIP_LATE_SPEF] {-name late} \
+      early [flow_env FLAT_TOP_SPEF] [flow_env FLAT_STRIP_SPEF] {-name early -coupling_reduction_factor 0}]
+  } else {
+    set sides [list {} [flow_env FLAT_TOP_SPEF] [flow_env FLAT_STRIP_SPEF] {}]
+  }
+  foreach {side top_spef strip_spef options} $sides {
+    puts "flat: parasitics $top_spef $options"
+    read_spef {*}$options $top_spef
     foreach strip $strips {
-      puts "flat: parasitics [flow_env FLAT_STRIP_SPEF] on [get_full_name $strip] $options"
-      read_spef {*}$options -path [get_full_name $strip] [flow_env FLAT_STRIP_SPEF]
+      puts "flat: parasitics $strip_spef on [get_full_name $strip] $options"
+      read_spef {*}$options -path [get_full_name $strip] $strip_spef
     }
     set name [expr {$side eq "" ? {} : [list -name $side]}]
     with_output_to_variable text [list report_parasitic_annotation {*}$name]
@@ -49,9 +54,9 @@ proc flat_read {corner {factors {}}} {
       flow_fail "$bare drivers without parasitics and $partial only in part"
     }
   }
-  if {$side ne ""} {
+  if {$reference} {
     define_scene [flow_env FLAT_CORNER] -liberty $libs -spef_min early -spef_max late
-    puts "flat: scene [get_scenes], couplings times [lindex $factors 0] late and [lindex $factors 1] early"
+    puts "flat: scene [get_scenes], couplings doubled late and dropped early"
   }
   puts "flat: every driver annotated"
   return $strips
