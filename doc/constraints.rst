@@ -243,9 +243,11 @@ Each mode and corner is timed three ways:
   crosstalk terms off as well, the design times exactly as grounded.
 - As a reference, in the open timer, with every coupling at twice its
   value on the late side and at zero on the early side, so that a data
-  path and its capture clock each take their worse side. The reference is
-  no bound, because a neighbour that switches faster in the same direction
-  can speed a victim further.
+  path and its capture clock each take their worse side. The late side
+  reads copies of the parasitics with every coupling doubled, because the
+  open timer's own coupling factor takes effect only at zero. The
+  reference is no bound, because a neighbour that switches faster in the
+  same direction can speed a victim further.
 
 The step fails on any end below zero with windows, and on a clock insertion
 over 5.1 ns or a skew over 0.7 ns with windows, both over the flops and SRAM

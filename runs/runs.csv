@@ -92,3 +92,5 @@ clock-1a,2026-12-24,a66491c+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7
 clock-1b,2026-12-24,a66491c+local,rpo_strip,final,0.950,0.000,0.075,0,0,315486.1,18141,51.80
 clock-1c,2026-12-24,a66491c+local,rpo_strip,final,0.917,0.000,0.090,0,0,315268.3,18119,51.78
 fill-1,2026-12-24,a66491c+local,rpo_strip,final,,,,,0,,,
+xtalk-2a,2026-12-24,9f451b2,rpo_top,final,-0.649,,-0.131,,,,,
+xtalk-2b,2026-12-24,9f451b2,rpo_top,final,-0.703,,-0.134,,,,,
