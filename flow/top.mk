@@ -458,8 +458,9 @@ $(call mark,antenna-partition-fails):
 # for each corner, so that the layout tool finds each net's neighbours across the whole die.
 # Every mode and corner is timed grounded and with timing windows by the layout tool, and in the
 # open timer as the reference, with couplings doubled late and dropped early. The step fails on
-# any end below zero with windows. The parasitics are sign-off's unless XTALK_PARASITICS=pairs,
-# which takes the extraction with couplings by pairs (make top-coupling-extract).
+# any end below zero with windows, and on a clock beyond its insertion or skew limit with them.
+# The parasitics are sign-off's unless XTALK_PARASITICS=pairs, which takes the extraction with
+# couplings by pairs (make top-coupling-extract).
 XTALK_DIR ?= $(TOP_DIR)/crosstalk
 XTALK_TOP_DEF ?= $(TOP_DIR)/final/$(TOP).def
 XTALK_STRIP_DEF ?= $(BUILD)/rpo_strip/final/rpo_strip.def
