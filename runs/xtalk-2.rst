@@ -162,6 +162,54 @@ the net and its three largest neighbours. The reports are
 are the findings, from sign-off's parasitics unless the pairs extraction is
 named.
 
+On sign-off's parasitics these are the 18 ends that fail only in the
+reference, in functional mode, with the stage of each windowed path that
+loses most against the same path grounded. Slacks are in ns. Where the
+stage is ``u_front_end.in_data[42]``, the windowed path starts there rather
+than at the reference's worst start.
+
+============================================= =========== ====== ======= ======== =========================
+End                                           Check       Ref.   Windows Grounded Stage losing most
+============================================= =========== ====== ======= ======== =========================
+u_config.g_stage_prior[1].u_group.value[23]/D setup, slow -0.524 +0.018  +1.948   max_cap5148/X
+u_config.u_shadow.value[47]/D                 setup, slow -0.492 +0.013  +1.938   max_cap5148/X
+u_config.g_stage_prior[0].u_group.value[23]/D setup, slow -0.471 +0.059  +1.986   max_cap5148/X
+u_lateral.u_west.u_gate.u_cell/GATE           setup, slow -0.469 +0.038  +1.198   _19797_/Y
+u_config.u_shadow.value[23]/D                 setup, slow -0.421 +0.073  +1.995   max_cap5148/X
+u_config.u_shadow.value[133]/D                setup, slow -0.240 +0.145  +1.755   u_front_end.in_data[42]/Q
+u_config.u_shadow.value[132]/D                setup, slow -0.217 +0.172  +1.772   u_front_end.in_data[42]/Q
+u_front_end.cfg_data[27]/D                    setup, slow -0.194 +0.281  +2.203   max_cap5148/X
+u_config.u_stage_penalty.value[5]/D           setup, slow -0.191 +0.179  +1.792   u_front_end.in_data[42]/Q
+u_front_end.pix_data[27]/D                    setup, slow -0.185 +0.287  +2.208   max_cap5148/X
+u_config.u_stage_penalty.value[4]/D           setup, slow -0.180 +0.192  +1.795   u_front_end.in_data[42]/Q
+u_config.u_stage_penalty.value[11]/D          setup, slow -0.110 +0.283  +2.212   max_cap5148/X
+u_lateral.u_subbin.remainder_4[10]/D          setup, slow -0.105 +0.189  +1.119   fanout5264/X
+u_config.u_shadow.value[139]/D                setup, slow -0.094 +0.298  +2.229   max_cap5148/X
+u_lateral.mismatch/D                          setup, slow -0.052 +0.267  +1.854   u_lateral.row_0[4]/Q
+u_store.upr_prior[22]/D                       setup, slow -0.038 +0.058  +1.259   _36841_/Y
+store SRAM 0 A_ADDR[4]                        hold, fast  -0.007 +0.030  +0.175   u_store.address[4]/Q
+store SRAM 0 A_ADDR[3]                        hold, fast  -0.004 +0.018  +0.153   u_store.address[3]/Q
+============================================= =========== ====== ======= ======== =========================
+
+========================= ==== ===================== ============== ====================== ===============
+Stage                     Loss Coupled of total (fF) Window (ns)    Largest neighbour (fF) Its window (ns)
+========================= ==== ===================== ============== ====================== ===============
+max_cap5148/X             0.96 107 of 165            2.422 to 4.664 net5695, 7.2           2.696 to 5.049
+_19797_/Y                 0.29 75 of 135             2.501 to 3.744 net5111, 9.9           2.373 to 4.368
+u_front_end.in_data[42]/Q 0.79 54 of 126             2.287 to 3.731 net1668, 12.5          2.376 to 4.220
+fanout5264/X              0.38 37 of 72              2.310 to 3.354 _18579_, 3.7           2.341 to 6.778
+u_lateral.row_0[4]/Q      0.72 66 of 111             2.303 to 3.632 net5704, 8.3           2.373 to 3.449
+_36841_/Y                 0.46 44 of 64              2.528 to 8.257 _00416_, 11.8          2.313 to 3.824
+u_store.address[4]/Q      0.12 61 of 118             1.028 to 1.581 net1847, 7.7           1.046 to 1.627
+u_store.address[3]/Q      0.11 51 of 108             1.024 to 1.527 net1274, 13.9          2.591 to 2.995
+========================= ==== ===================== ============== ====================== ===============
+
+Losses are in ns, and windows are the rising ones, at the slow corner for
+setup and at the fast one for hold. Every neighbour's window meets its
+victim's but ``net1274``'s, a read data bit, which counts for hold all the
+same.
+
+
 - Configuration writes, setup. The worst ends that fail in the reference
   only are the same on both parasitics (-0.52 ns on sign-off's, -1.98 ns on
   the pairs extraction): registers written from ``u_front_end.in_data[*]``
@@ -301,9 +349,9 @@ reference session, each mode and corner        39 to 51 s 1.3 to 1.7 GB
 ``make top-coupling-extract``, with the noise  20 s       0.4 GB
 ============================================== ========== ============
 
-The step's times include the copies with doubled couplings. The flat layout
-and parasitics were made once, in under a minute each, and were not timed
-apart.
+The step's times include the copies with doubled couplings. Run again from
+an empty crosstalk folder, with the flat layout and parasitics made anew, it
+took 4.0 min and 1.5 GB and gave the same figures.
 
 ``make top-crosstalk-fails`` raised the setup uncertainty by 0.753 ns:
 grounded setup met by +0.020 ns, and with windows 1,356 ends fell below zero
