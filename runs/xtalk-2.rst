@@ -284,6 +284,27 @@ What would mend them at the cause:
 Noise
 -----
 
+The couplings of these nets by class, on the pairs extraction at the
+typical corner, with the nets found by walking each level's final layout
+from its clock and scan enable ports and back from every reset pin:
+
+========= ============ ===== ============ ========== =====
+Level     Class        Nets  Coupled (fF) Total (fF) Share
+========= ============ ===== ============ ========== =====
+top       clock        1,005     13,600.4   21,932.1   62%
+top       reset          726      6,740.8   11,030.8   61%
+top       scan enable    909     12,629.9   18,475.7   68%
+top       SRAM address    16        107.7      137.0   79%
+top       SRAM clock       1         52.9      107.8   49%
+top       SRAM enable      6         15.7       25.2   62%
+partition clock          660      4,340.7    8,917.6   49%
+partition reset          519      3,706.6    6,954.1   53%
+partition scan enable    512      4,377.1    7,515.3   58%
+partition SRAM address    32         48.2       92.0   52%
+partition SRAM clock       4          2.2        3.9   56%
+partition SRAM enable     12         26.4       53.3   50%
+========= ============ ===== ============ ========== =====
+
 The 20 nets with the largest coupling share among the clock nets, the reset
 and scan enable trees and the SRAMs' clock, enable and address pins of both
 levels, on the pairs extraction at the typical corner:
