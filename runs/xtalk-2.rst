@@ -121,8 +121,8 @@ pairs, reference     2.640     0.294     1.148     0.153
 The windows moved no clock arrival, as in run records *Clock nets' routing
 rule of the partition (clock-1)* and *Crosstalk on the 1.3 layouts, first
 look (xtalk-1)*. The top's 983 nets named for the clock hold 8.7% of their
-capacitance as couplings in sign-off's file, and the reference's doubling adds 21 ps to the
-insertion. The pairs extraction keeps 62% of the top's clock capacitance as
+capacitance as couplings in sign-off's file, and the reference's doubling
+adds 21 ps to the insertion. The pairs extraction keeps 62% of the top's clock capacitance as
 couplings, and its reference adds 0.48 ns. The skew hardly moves in either,
 since the added delay is much the same on every branch.
 
@@ -164,8 +164,8 @@ named.
 
 On sign-off's parasitics these are the 18 ends that fail only in the
 reference, in functional mode, with the stage of each windowed path that
-loses most against the same path grounded. Slacks are in ns. Where the
-stage is ``u_front_end.in_data[42]``, the windowed path starts there rather
+loses most against the same path grounded. Slacks are in ns, the grounded
+one of the same path as the windowed one. Where the stage is ``u_front_end.in_data[42]``, the windowed path starts there rather
 than at the reference's worst start.
 
 ============================================= =========== ====== ======= ======== =========================
@@ -385,6 +385,8 @@ Not checked
   ``top-crosstalk`` until the layout stages mend the misses. No mending was
   tried in these runs.
 - No noise pulse was computed, as said above.
+- The coupling threshold of sign-off's own extraction was not read. The
+  pairs extraction grounds every coupling under 0.1 fF.
 - The windowed timing ran on the flat layout of both levels joined by
   ``scripts/flat_layout.py``. Its nets that cross a partition pin are joined
   into one, and 48 nets that the two levels name otherwise are found by
