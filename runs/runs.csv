@@ -95,3 +95,5 @@ fill-1,2026-12-24,a66491c+local,rpo_strip,final,,,,,0,,,
 xtalk-3a,2026-12-24,d33ef99,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
 xtalk-3d,2026-12-24,c534a94+local,rpo_top,final,0.400,0.000,0.073,31,0,673594.2,36949,94.01
 xtalk-3f,2026-12-24,c534a94+local,rpo_top,final,0.828,0.000,0.063,9,0,621232.4,34049,93.12
+xtalk-2a,2026-12-24,9f451b2,rpo_top,final,-0.649,,-0.131,,,,,
+xtalk-2b,2026-12-24,9f451b2,rpo_top,final,-0.703,,-0.134,,,,,
