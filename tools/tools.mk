@@ -45,8 +45,8 @@ XTALK_SCRIPT ?= tools/crosstalk.tcl
 XTALK_EXTRACT_SCRIPT ?= tools/coupling_extract.tcl
 xtalk_run = $(PNR) -exit -no_init $(XTALK_SCRIPT) > $(1) 2>&1
 xtalk_extract_run = $(PNR) -exit -no_init $(XTALK_EXTRACT_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+xtalk_paths_run = $(PNR) -exit -no_init tools/crosstalk_paths.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # ends that switching neighbours take below the aim, on a routed layout
 WINDOW_ENDS_SCRIPT ?= tools/window_ends.tcl
 window_ends_run = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init $(WINDOW_ENDS_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
-xtalk_paths_run = $(PNR) -exit -no_init tools/crosstalk_paths.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
