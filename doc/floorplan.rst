@@ -180,9 +180,25 @@ release 1.2 and 735 in release 1.1. Over three placement seeds 1.3 ended 6 to
 with free tracks left, and the detailed router routes it without a
 violation.
 
+The stacks are held off where the buses cross. In the upper band,
+from x = 860 to 2,030 um and y = 170 to 314 um, every other via stack of
+each strap is removed, shifted by one rail from strap to strap, so that each
+rail there still reaches every second strap. This removes 97 stacks. The
+grid stage fails if a rail reaches no strap, and all 114 rails of the band
+are fed. Over placement seeds 1 to 10 the global route ended 10.4 tracks
+over on average and 34 at worst, against 49.7 and 151 with every stack in
+place (run record *Global route of the top, third attempt (route-3)*). On
+the release layout at seed 1 it ends 13 tracks over, 12 of them in the strap
+columns, every edge with free tracks left (run record *Band grid with held
+via stacks on the release layout (route-4)*).
+
 The wider pitch raised the top's static drop from 0.275% in release 1.1 to
 0.360% in 1.2. In run signoff-9 the drop is 0.444% at the same pitch, still
 far below its share of 1.5%. The cause of the rise from 1.2 was not traced.
+With the stacks held off, a rail in the held rows is fed every 571.2 um
+instead of every 285.6 um. The drop then rises to 0.507% on ``VDD`` and
+0.472% on ``VSS`` (run route-4), worst in those rows at the band's north
+edge, and stays within the share.
 
 Clock tree
 ----------

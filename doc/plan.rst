@@ -497,3 +497,15 @@ and horizontal TopMetal2 straps across the die, joined to the partitions'
 TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1. The
 static IR-drop limit of 3% per rail is shared, 1.5% for each level, because
 the drops of the two levels add.
+
+Over the upper band, where the lateral stage's buses cross the TopMetal1
+straps, every other via stack from a strap down to the rails is held off,
+shifted by one rail from strap to strap, so that each rail there is fed at
+every second strap. The stacks take the Metal3 and Metal5 tracks in a column
+under each strap, and the top's global routes overflowed where the buses
+cross those columns. Over ten placement seeds the hold-off lowered the
+overflow from 49.7 tracks on average and 151 at worst to 10.4 and 34 (run
+record *Global route of the top, third attempt (route-3)*). The held rails
+span up to 571.2 um between feeds instead of 285.6 um, and the top's static
+drop rose from 0.444% to 0.507%, within its share (run record *Band grid
+with held via stacks on the release layout (route-4)*).
