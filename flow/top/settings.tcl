@@ -66,8 +66,11 @@ set band_strap_pitch 302.4
 set band_via_columns 4
 # areas {x0 y0 x1 y1} in um where the straps' via stacks to the rails are held off, and whether
 # every other stack is kept there
-set band_via_holdoff {}
-set band_via_holdoff_alternate 0
+# Every other stack is held off the upper band across the lateral stage, where the stacks took
+# the Metal3 and Metal5 tracks under the buses' crossings. Over ten placement seeds the global
+# routes then ended 10.4 tracks over on average and 34 at worst, against 49.7 and 151 (run route-3).
+set band_via_holdoff {{860.0 170.0 2030.0 314.0}}
+set band_via_holdoff_alternate 1
 set die_strap_layer TopMetal2
 set die_strap_width 10.0
 set die_strap_pitch 90.0
