@@ -97,3 +97,4 @@ xtalk-3d,2026-12-24,c534a94+local,rpo_top,final,0.400,0.000,0.073,31,0,673594.2,
 xtalk-3f,2026-12-24,c534a94+local,rpo_top,final,0.828,0.000,0.063,9,0,621232.4,34049,93.12
 xtalk-2a,2026-12-24,9f451b2,rpo_top,final,-0.649,,-0.131,,,,,
 xtalk-2b,2026-12-24,9f451b2,rpo_top,final,-0.703,,-0.134,,,,,
+route-4,2026-12-24,2c1b2dc,rpo_top,final,0.557,0.000,0.063,13,0,557969.7,29243,92.05
