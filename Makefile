@@ -70,14 +70,14 @@ STRIP_DIR := $(BUILD)/$(STRIP)
 STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 .PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
-  strip-detail-place strip-cts strip-groute strip-route strip-final strip-gds strip-views strip-pictures \
+  strip-detail-place strip-cts strip-groute strip-route strip-fill strip-final strip-gds strip-views strip-pictures \
   strip-signoff strip-early equiv-strip check-floorplan check-floorplan-routed check-floorplan-fails check-hold-share \
   check-hold-share-fails equiv-strip-fails ci-flow strip-record strip-clean
 
 help:
 	@echo "strip stages: strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place"
 	@echo "              strip-scan-stitch strip-detail-place strip-cts strip-groute strip-route"
-	@echo "              strip-final strip-gds strip-views strip-pictures"
+	@echo "              strip-fill strip-final strip-gds strip-views strip-pictures"
 	@echo "checks:       ci-flow check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails"
 	@echo "              equiv-strip equiv-strip-fails strip-early strip-signoff [ONLY=checks]"
 	@echo "records:      strip-record RUN=name"
@@ -131,7 +131,25 @@ $(eval $(call strip_stage,detail_place,$(STRIP_DIR)/scan_stitch/$(STRIP).odb))
 $(eval $(call strip_stage,cts,$(STRIP_DIR)/detail_place/$(STRIP).odb))
 $(eval $(call strip_stage,groute,$(STRIP_DIR)/cts/$(STRIP).odb))
 $(eval $(call strip_stage,route,$(STRIP_DIR)/groute/$(STRIP).odb))
-$(eval $(call strip_stage,final,$(STRIP_DIR)/route/$(STRIP).odb))
+$(eval $(call strip_stage,fill,$(STRIP_DIR)/route/$(STRIP).odb))
+$(eval $(call strip_stage,final,$(STRIP_DIR)/fill/$(STRIP).odb))
+
+# metal fill of the partition's own layers, from a run-time copy of the platform's rules
+# The platform's shapes (2 x 5 um, 1.2 um apart and 1.0 um from other metal) left Metal2 to
+# Metal4 of the partition at 27 to 34%, under the kit's least global density of 35%, and
+# Metal1 unfilled (run fill-1). Metal1 to Metal5 take smaller shapes besides, 0.6 um apart and
+# from other metal, where the kit asks 0.42 um.
+FILL_METAL := --metal-space 0.6 --metal-sizes 5x2 3x1.2 1.5x1.2
+STRIP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+STRIP_FILL_RULES := $(STRIP_DIR)/fill/fill_rules.json
+$(STRIP_FILL_RULES): $(call stamped,scripts/fill_rules.py) $(PLATFORM)/fill.json
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $@ $(@D)/fill_edges.tcl --layers $(STRIP_FILL_LAYERS) $(FILL_METAL)
+$(STRIP_DIR)/fill/fill_edges.tcl: $(STRIP_FILL_RULES) ;
+$(STRIP_DIR)/fill/$(STRIP).odb: $(call stamped,$(STRIP_FILL_RULES) $(STRIP_DIR)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
+$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_RULES := $(STRIP_FILL_RULES)
+$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_EDGES := $(STRIP_DIR)/fill/fill_edges.tcl
+$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_LAYERS := $(STRIP_FILL_LAYERS)
 
 # files written beside each checkpoint
 $(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;
@@ -155,6 +173,7 @@ strip-detail-place: $(STRIP_DIR)/detail_place/$(STRIP).odb
 strip-cts: $(STRIP_DIR)/cts/$(STRIP).odb
 strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
 strip-route: $(STRIP_DIR)/route/$(STRIP).odb
+strip-fill: $(STRIP_DIR)/fill/$(STRIP).odb
 strip-final: $(STRIP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them

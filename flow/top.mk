@@ -95,7 +95,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
 	else echo "budget case: FAIL the script ended with exit $$status without refusing the missing corner"; exit 1; fi
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
-  top-cts top-groute top-route top-final top-gds top-picture \
+  top-cts top-groute top-route top-fill top-final top-gds top-picture \
   top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean top-route-columns
 
@@ -142,7 +142,21 @@ $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch/$(TOP).odb,ideal))
 $(eval $(call top_stage,cts,$(TOP_DIR)/detail_place/$(TOP).odb,built))
 $(eval $(call top_stage,groute,$(TOP_DIR)/cts/$(TOP).odb,built))
 $(eval $(call top_stage,route,$(TOP_DIR)/groute/$(TOP).odb,built))
-$(eval $(call top_stage,final,$(TOP_DIR)/route/$(TOP).odb,built))
+$(eval $(call top_stage,fill,$(TOP_DIR)/route/$(TOP).odb,built))
+$(eval $(call top_stage,final,$(TOP_DIR)/fill/$(TOP).odb,built))
+
+# metal fill of the band, channels and edges, and TopMetal2 over the whole die
+# The partitions' views cover Metal1 to TopMetal1, so that fill keeps out of them.
+TOP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+TOP_FILL_RULES := $(TOP_DIR)/fill/fill_rules.json
+$(TOP_FILL_RULES): $(call stamped,scripts/fill_rules.py) $(PLATFORM)/fill.json
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $@ $(@D)/fill_edges.tcl --layers $(TOP_FILL_LAYERS) $(FILL_METAL)
+$(TOP_DIR)/fill/fill_edges.tcl: $(TOP_FILL_RULES) ;
+$(TOP_DIR)/fill/$(TOP).odb: $(call stamped,$(TOP_FILL_RULES) $(TOP_DIR)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
+$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_RULES := $(TOP_FILL_RULES)
+$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_EDGES := $(TOP_DIR)/fill/fill_edges.tcl
+$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_LAYERS := $(TOP_FILL_LAYERS)
 
 # files written beside each checkpoint
 $(TOP_DIR)/%/$(TOP).def $(TOP_DIR)/%/$(TOP).v: $(TOP_DIR)/%/$(TOP).odb ;
@@ -156,6 +170,7 @@ top-detail-place: $(TOP_DIR)/detail_place/$(TOP).odb
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
+top-fill: $(TOP_DIR)/fill/$(TOP).odb
 top-final: $(TOP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them

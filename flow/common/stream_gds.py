@@ -39,6 +39,17 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"gds: read {def_file}, top cell {top.name}")
 
+# move the fill into the top cell
+# The DEF reader puts fill into a cell of its own, and sign-off takes fill only in the top cell.
+fill_cells = [layout.cell(index) for index in top.each_child_cell() if layout.cell(index).name == f"{top.name}_DEF_FILL"]
+for cell in fill_cells:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == cell.cell_index():
+            instance.flatten()
+    cell.delete()
+if fill_cells:
+    print(f"gds: fill moved into {top.name}")
+
 # every placed cell drawn from GDS
 drawn = set()
 for path in cell_gds:
