@@ -134,22 +134,26 @@ $(eval $(call strip_stage,route,$(STRIP_DIR)/groute/$(STRIP).odb))
 $(eval $(call strip_stage,fill,$(STRIP_DIR)/route/$(STRIP).odb))
 $(eval $(call strip_stage,final,$(STRIP_DIR)/fill/$(STRIP).odb))
 
-# metal fill of the partition's own layers, from a run-time copy of the platform's rules
-# The platform's shapes (2 x 5 um, 1.2 um apart and 1.0 um from other metal) left Metal2 to
-# Metal4 of the partition at 27 to 34%, under the kit's least global density of 35%, and
-# Metal1 unfilled (run fill-1). Metal1 to Metal5 take smaller shapes besides, 0.6 um apart and
-# from other metal, where the kit asks 0.42 um.
-FILL_METAL := --metal-space 0.6 --metal-sizes 5x2 3x1.2 1.5x1.2
-STRIP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-STRIP_FILL_RULES := $(STRIP_DIR)/fill/fill_rules.json
-$(STRIP_FILL_RULES): $(call stamped,scripts/fill_rules.py) $(PLATFORM)/fill.json
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $@ $(@D)/fill_edges.tcl --layers $(STRIP_FILL_LAYERS) $(FILL_METAL)
-$(STRIP_DIR)/fill/fill_edges.tcl: $(STRIP_FILL_RULES) ;
-$(STRIP_DIR)/fill/$(STRIP).odb: $(call stamped,$(STRIP_FILL_RULES) $(STRIP_DIR)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
-$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_RULES := $(STRIP_FILL_RULES)
-$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_EDGES := $(STRIP_DIR)/fill/fill_edges.tcl
-$(STRIP_DIR)/fill/$(STRIP).odb: export FLOW_FILL_LAYERS := $(STRIP_FILL_LAYERS)
+# run-time fill rules of a level, from the platform's rules and the project's shapes
+# $(eval $(call fill_rules,FOLDER,DESIGN,LAYERS))
+FILL_SHAPES := flow/common/fill_shapes.toml
+define fill_rules
+$(1)/fill/fill_rules.json: $(call stamped,scripts/fill_rules.py $(FILL_SHAPES)) $(PLATFORM)/fill.json
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $(FILL_SHAPES) $$@ $$(@D)/fill_edges.tcl --layers $(3)
+$(1)/fill/fill_edges.tcl: $(1)/fill/fill_rules.json ;
+$(1)/fill/$(2).odb: $(call stamped,$(1)/fill/fill_rules.json $(1)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
+$(1)/fill/$(2).odb: export FLOW_FILL_RULES := $(1)/fill/fill_rules.json
+$(1)/fill/$(2).odb: export FLOW_FILL_EDGES := $(1)/fill/fill_edges.tcl
+$(1)/fill/$(2).odb: export FLOW_FILL_LAYERS := $(3)
+endef
+
+# the partition fills its own layers within its outline
+$(eval $(call fill_rules,$(STRIP_DIR),$(STRIP),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1))
+
+# the top fills its band, channels and edges, and TopMetal2 over the whole die
+# The partitions' views cover Metal1 to TopMetal1, so that fill keeps out of them.
+$(eval $(call fill_rules,$(TOP_DIR),$(TOP),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2))
 
 # files written beside each checkpoint
 $(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;

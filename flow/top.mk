@@ -145,19 +145,6 @@ $(eval $(call top_stage,route,$(TOP_DIR)/groute/$(TOP).odb,built))
 $(eval $(call top_stage,fill,$(TOP_DIR)/route/$(TOP).odb,built))
 $(eval $(call top_stage,final,$(TOP_DIR)/fill/$(TOP).odb,built))
 
-# metal fill of the band, channels and edges, and TopMetal2 over the whole die
-# The partitions' views cover Metal1 to TopMetal1, so that fill keeps out of them.
-TOP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-TOP_FILL_RULES := $(TOP_DIR)/fill/fill_rules.json
-$(TOP_FILL_RULES): $(call stamped,scripts/fill_rules.py) $(PLATFORM)/fill.json
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $@ $(@D)/fill_edges.tcl --layers $(TOP_FILL_LAYERS) $(FILL_METAL)
-$(TOP_DIR)/fill/fill_edges.tcl: $(TOP_FILL_RULES) ;
-$(TOP_DIR)/fill/$(TOP).odb: $(call stamped,$(TOP_FILL_RULES) $(TOP_DIR)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
-$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_RULES := $(TOP_FILL_RULES)
-$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_EDGES := $(TOP_DIR)/fill/fill_edges.tcl
-$(TOP_DIR)/fill/$(TOP).odb: export FLOW_FILL_LAYERS := $(TOP_FILL_LAYERS)
-
 # files written beside each checkpoint
 $(TOP_DIR)/%/$(TOP).def $(TOP_DIR)/%/$(TOP).v: $(TOP_DIR)/%/$(TOP).odb ;
 
