@@ -29,7 +29,10 @@ def fail(message):
 
 
 # run the kit's density deck
+# Results of an earlier run are removed first, because the report reads the one marker file it finds.
 os.makedirs(args.run_dir, exist_ok=True)
+for stale in glob.glob(os.path.join(args.run_dir, "*.lyrdb")):
+    os.remove(stale)
 log_file = os.path.join(args.run_dir, "density.log")
 command = [sys.executable, os.path.join(kit_drc, "run_drc.py"), f"--path={os.path.abspath(args.gds)}",
            f"--topcell={args.top}", "--density_only", f"--density_thr={args.threads}",

@@ -1,0 +1,46 @@
+# density of both levels by the kit's density deck
+
+# This file is read after the main settings and the top's rules, whose variables it uses.
+# The top's sign-off runs without the density rules, because Activ cannot reach its global
+# minimum without drawing over cells. This step gives every rule its figure on the partition's
+# GDS and on the top's merged GDS, fails on a metal rule and lists the front-end rules.
+DENSITY_DIR := $(BUILD)/density
+DENSITY_THREADS ?= 4
+# $(call density_run,GDS,TOP,FOLDER[,OPTIONS])
+density_run = $(PYTHON) scripts/density_report.py $(1) $(2) $(3) $(3)/density.rpt --threads $(DENSITY_THREADS) $(4) \
+  > $(3).log 2>&1
+
+.PHONY: top-density top-density-fails
+
+$(eval $(call marked_step,top-density,$(STRIP_DIR)/final/$(STRIP).gds $(TOP_DIR)/final/$(TOP).gds scripts/density_report.py))
+$(call mark,top-density):
+	@mkdir -p $(DENSITY_DIR)
+	@failed=0; \
+	for level in $(STRIP) $(TOP); do \
+	  echo "density: $$level"; \
+	  if [ $$level = $(STRIP) ]; then gds=$(STRIP_DIR)/final/$(STRIP).gds; owned="--not-owned TopMetal2"; \
+	  else gds=$(TOP_DIR)/final/$(TOP).gds; owned=; fi; \
+	  $(call density_run,$$gds,$$level,$(DENSITY_DIR)/$$level,$$owned) || failed=1; \
+	  grep -h '^density: \(rule\|FAIL\|front\|every\)' $(DENSITY_DIR)/$$level.log || { tail -5 $(DENSITY_DIR)/$$level.log; failed=1; }; \
+	done; \
+	exit $$failed
+	@touch $@
+
+# the report must fail on thin Metal3 and list thin Activ without failing
+DENSITY_CASE := $(DENSITY_DIR)/case
+$(eval $(call marked_step,top-density-fails,scripts/density_report.py tests/cases/density_sparse.py flow/density.mk))
+$(call mark,top-density-fails):
+	@rm -rf $(DENSITY_CASE); mkdir -p $(DENSITY_CASE)
+	@echo "density case: layouts with thin Metal3 and thin Activ"
+	$(PYTHON) tests/cases/density_sparse.py $(DENSITY_CASE)
+	@$(call density_run,$(DENSITY_CASE)/thin_metal3.gds,density_case,$(DENSITY_CASE)/thin_metal3); \
+	status=$$?; grep -h '^density: \(rule M3\|FAIL\)' $(DENSITY_CASE)/thin_metal3.log; \
+	if [ $$status -eq 1 ] && grep -q '^rule M3\.j .* FAIL$$' $(DENSITY_CASE)/thin_metal3/density.rpt; then \
+	  echo "density case: thin Metal3 fails M3.j, as it must"; \
+	else echo "density case: FAIL thin Metal3 ended with exit $$status without failing M3.j"; exit 1; fi
+	@$(call density_run,$(DENSITY_CASE)/thin_activ.gds,density_case,$(DENSITY_CASE)/thin_activ); \
+	status=$$?; grep -h '^density: \(rule AFil.g \|FAIL\|front\)' $(DENSITY_CASE)/thin_activ.log; \
+	if [ $$status -eq 0 ] && grep -q '^rule AFil\.g .* LISTED$$' $(DENSITY_CASE)/thin_activ/density.rpt; then \
+	  echo "density case: thin Activ is listed and passes, as it must"; \
+	else echo "density case: FAIL thin Activ ended with exit $$status without listing AFil.g"; exit 1; fi
+	@touch $@
