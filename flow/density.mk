@@ -1,4 +1,4 @@
-# density of both levels by the kit's density deck
+# density and fill load of both levels
 
 # This file is read after the main settings and the top's rules, whose variables it uses.
 # The top's sign-off runs without the density rules, because Activ cannot reach its global
@@ -44,3 +44,27 @@ $(call mark,top-density-fails):
 	  echo "density case: thin Activ is listed and passes, as it must"; \
 	else echo "density case: FAIL thin Activ ended with exit $$status without listing AFil.g"; exit 1; fi
 	@touch $@
+
+# load of the fill, bounded with every fill shape joined to VSS
+# The extraction reads no fill, so the filled layouts' parasitics equal the unfilled ones'.
+# This step writes copies of both final layouts with the fill on VSS, extracts them as sign-off
+# does and times them flat into $(TOP_DIR)/flat_ground. The copies are never streamed or signed off.
+FILL_GROUND_SIGNOFF := $(BUILD)/signoff
+# $(call fill_ground_run,DEF,OUT,MACRO_LEFS,LOG)
+fill_ground_run = FLOW_DEF=$(1) FLOW_OUT=$(2) FLOW_MACRO_LEFS="$(3)" \
+  $(OPENROAD) -no_init -no_splash -exit scripts/fill_ground.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+.PHONY: fill-load
+fill-load: $(STRIP_DIR)/final/$(STRIP).def $(TOP_DIR)/final/$(TOP).def scripts/fill_ground.tcl
+	@mkdir -p $(STRIP_DIR)/ground $(TOP_DIR)/ground
+	@echo "fill load: fill joined to VSS in copies of both layouts"
+	$(call fill_ground_run,$(STRIP_DIR)/final/$(STRIP).def,$(STRIP_DIR)/ground/$(STRIP).def,$(FLOW_MACRO_LEFS),$(STRIP_DIR)/ground/ground.log)
+	$(call fill_ground_run,$(TOP_DIR)/final/$(TOP).def,$(TOP_DIR)/ground/$(TOP).def,$(TOP_MACRO_LEFS),$(TOP_DIR)/ground/ground.log)
+	@grep -h '^fill ground' $(STRIP_DIR)/ground/ground.log $(TOP_DIR)/ground/ground.log
+	sed 's#^def = "$(STRIP_DIR)/final/$(STRIP).def"#def = "$(STRIP_DIR)/ground/$(STRIP).def"#' signoff/$(STRIP).toml \
+	  > $(STRIP_DIR)/ground/$(STRIP)_ground.toml
+	@grep -q '^def = "$(STRIP_DIR)/ground/' $(STRIP_DIR)/ground/$(STRIP)_ground.toml || \
+	  { echo "fill load: FAIL signoff/$(STRIP).toml names no layout at $(STRIP_DIR)/final"; exit 1; }
+	$(SIGNOFF) run $(STRIP_DIR)/ground/$(STRIP)_ground.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FILL_GROUND_SIGNOFF)/strip.ground
+	$(SIGNOFF) run signoff/$(TOP).toml -D layout=ground --only parasitics -j $(SIGNOFF_JOBS) --out $(FILL_GROUND_SIGNOFF)/top.ground
+	$(MAKE) --no-print-directory top-flat-timing top-clock-table TOP_FLAT_TOP=$(FILL_GROUND_SIGNOFF)/top.ground \
+	  TOP_FLAT_STRIP=$(FILL_GROUND_SIGNOFF)/strip.ground TOP_FLAT_DIR=$(TOP_DIR)/flat_ground
