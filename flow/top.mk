@@ -178,13 +178,18 @@ $(TOP_DIR)/final/timing.rpt: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_SP
 # GDS of the final layout, cells, store banks and partitions drawn from their GDS
 # The paths are absolute, because the stream reader takes relative ones from the DEF's folder.
 TOP_STRIP_GDS ?= $(BUILD)/rpo_strip/final/rpo_strip.gds
-$(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py)
+$(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py \
+  scripts/activ_fill.py)
 	@echo "gds: $(TOP)"
 	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_GDS=$@ \
 	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \
 	FLOW_CELL_GDS="$(abspath $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(STORE).gds $(TOP_STRIP_GDS))" \
 	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
 	$(call gds_run,flow/common/stream_gds.py,$(TOP_DIR)/final/gds.log)
+	@echo "gds: Activ fill of $(TOP)"
+	$(PYTHON) scripts/activ_fill.py $@ $(TOP) $(TOP_DIR)/final/activ_fill.rpt --blocks rpo_strip \
+	  > $(TOP_DIR)/final/activ_fill.log 2>&1 || { tail -20 $(TOP_DIR)/final/activ_fill.log; exit 1; }
+	@grep -h '^activ fill: activ' $(TOP_DIR)/final/activ_fill.log
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 
 # picture of the final top
