@@ -381,7 +381,7 @@ ci:
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
 # is release 1.3: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
-  top-density top-density-fails \
+  strip-density strip-density-fails \
   top-flat-timing top-clock-table top-budgets top-budgets-case top-budget-case top-budget-clock-case top-channels \
   top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
@@ -407,7 +407,7 @@ signoff:
 # hand-off to chip integration
 include flow/handoff.mk
 
-# density of both levels
+# density of the partition and the load of the fill
 include flow/density.mk
 
 # run records and the parasitics comparison

@@ -1,35 +1,32 @@
-# density and fill load of both levels
+# density of the partition and the load of the fill
 
 # This file is read after the main settings and the top's rules, whose variables it uses.
-# The top's sign-off runs without the density rules, because Activ cannot reach its global
-# minimum without drawing over cells. This step gives every rule its figure on the partition's
-# GDS and on the top's merged GDS, fails on a metal rule and lists the front-end rules.
+# The top's sign-off judges the kit's density rules on the merged GDS. The partition's does not,
+# because its GDS holds no TopMetal2, so this step gives every rule its figure on the partition's
+# GDS, fails on a metal rule that the partition's own fill must meet and lists the front-end
+# rules, which the top's Activ fill meets on the merged GDS.
 DENSITY_DIR := $(BUILD)/density
 DENSITY_THREADS ?= 4
 # $(call density_run,GDS,TOP,FOLDER[,OPTIONS])
 density_run = $(PYTHON) scripts/density_report.py $(1) $(2) $(3) $(3)/density.rpt --threads $(DENSITY_THREADS) $(4) \
   > $(3).log 2>&1
 
-.PHONY: top-density top-density-fails
+.PHONY: strip-density strip-density-fails
 
-$(eval $(call marked_step,top-density,$(STRIP_DIR)/final/$(STRIP).gds $(TOP_DIR)/final/$(TOP).gds scripts/density_report.py))
-$(call mark,top-density):
+$(eval $(call marked_step,strip-density,$(STRIP_DIR)/final/$(STRIP).gds scripts/density_report.py))
+$(call mark,strip-density):
 	@mkdir -p $(DENSITY_DIR)
-	@failed=0; \
-	for level in $(STRIP) $(TOP); do \
-	  echo "density: $$level"; \
-	  if [ $$level = $(STRIP) ]; then gds=$(STRIP_DIR)/final/$(STRIP).gds; owned="--not-owned TopMetal2"; \
-	  else gds=$(TOP_DIR)/final/$(TOP).gds; owned=; fi; \
-	  $(call density_run,$$gds,$$level,$(DENSITY_DIR)/$$level,$$owned) || failed=1; \
-	  grep -h '^density: \(rule\|FAIL\|front\|every\)' $(DENSITY_DIR)/$$level.log || { tail -5 $(DENSITY_DIR)/$$level.log; failed=1; }; \
-	done; \
-	exit $$failed
+	@echo "density: $(STRIP)"
+	@$(call density_run,$(STRIP_DIR)/final/$(STRIP).gds,$(STRIP),$(DENSITY_DIR)/$(STRIP),--not-owned TopMetal2); \
+	status=$$?; grep -h '^density: \(rule\|FAIL\|front\|every\)' $(DENSITY_DIR)/$(STRIP).log \
+	  || { tail -5 $(DENSITY_DIR)/$(STRIP).log; status=1; }; \
+	exit $$status
 	@touch $@
 
 # the report must fail on thin Metal3 and list thin Activ without failing
 DENSITY_CASE := $(DENSITY_DIR)/case
-$(eval $(call marked_step,top-density-fails,scripts/density_report.py tests/cases/density_sparse.py flow/density.mk))
-$(call mark,top-density-fails):
+$(eval $(call marked_step,strip-density-fails,scripts/density_report.py tests/cases/density_sparse.py flow/density.mk))
+$(call mark,strip-density-fails):
 	@rm -rf $(DENSITY_CASE); mkdir -p $(DENSITY_CASE)
 	@echo "density case: layouts with thin Metal3 and thin Activ"
 	$(PYTHON) tests/cases/density_sparse.py $(DENSITY_CASE)

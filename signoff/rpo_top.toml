@@ -7,3 +7,8 @@ layout = "final"
 # the release run leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# The kit's density rules are judged here, on the merged GDS, where each layer is judged with the
+# level that owns it: the partitions' metal fill is their own, and the top fills the rest and
+# draws Activ fill outside every cell.
+density = true
