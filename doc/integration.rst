@@ -349,6 +349,55 @@ Before you sign off a top of your own, you must check two things:
 In run signoff-9 the top held 42 diodes against 960 in release 1.2, and
 sign-off's antenna check and the stricter deck found no marker.
 
+Metal fill and density
+----------------------
+
+The flow on main fills both levels, and a block built by it comes filled.
+The partition fills Metal1 to TopMetal1 within its outline, and the top
+fills Metal1 to TopMetal1 in its band, channels and edges and TopMetal2 over
+the whole block. The fill is floating, is drawn on datatype 22 in each
+level's top cell, and is part of the routed database, so that it is streamed
+with the wires. The top also draws Activ fill (datatype 22) where no cell,
+partition or SRAM lies, because the cells alone give 32.53% Activ against
+the kit's 35%.
+GatPoly is not filled.
+
+Global density of each layer, in percent of the outline (run record *Metal
+fill, Activ fill and density of both levels (fill-2)*, on release 1.3's
+routes):
+
+========== ========== ========== ==========
+Layer      Limits     Partition  Block
+========== ========== ========== ==========
+Activ      35 to 55   33.46      35.29
+GatPoly    15 min     25.18      23.31
+Metal1     35 to 60   43.56      43.20
+Metal2     35 to 60   38.72      37.33
+Metal3     35 to 60   38.86      38.03
+Metal4     35 to 60   45.53      44.44
+Metal5     35 to 60   51.35      49.38
+TopMetal1  25 to 70   42.36      41.12
+TopMetal2  25 to 70   none       47.21
+========== ========== ========== ==========
+
+The partition owns Metal1 to TopMetal1 inside its outline, and its Activ and
+GatPoly are its cells'. Its Activ is under 35% on its own and is met only
+in the block, which is where the kit's density rules are judged. In the
+block's worst 800 um window Metal2 is at 28.11% and Metal5 at 56.35%,
+within 25 to 75%.
+
+Keep every shape of yours off the block's outline, fill included, on every
+layer from Activ to TopMetal2. The block's metal fill stays 0.6 um from its
+edge on Metal1 to Metal5 and 4.9 um on TopMetal1 and TopMetal2, and its
+Activ fill 2 um, so your fill must keep the kit's fill spacing from the
+outline itself. Count the block at the figures above in your chip's density.
+
+The fill adds no capacitance that the extraction reads. With every fill
+shape joined to VSS instead, which bounds its load, the block's flat setup
+slack at the slow corner falls from +0.774 to +0.617 ns, flat hold stays met
+(+0.078 ns at the fast corner), and the clock's insertion rises from 2.143 to
+2.254 ns and its skew from 0.314 to 0.331 ns (fill-2).
+
 What was checked
 ----------------
 
@@ -407,22 +456,10 @@ What was not checked
 - The power and leakage data of the timing views.
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
-- Metal fill. The block comes without it: both GDS files hold filler cells
-  only, and neither level meets the kit's metal density minimums as
-  shipped. Global density of the 1.3 GDS files, in percent (run record
-  *Metal fill and density of the partition, first pass (fill-1)*):
-
-  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
-  Level     Activ  GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TM1    TM2
-  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
-  partition 33.46  25.18   26.12  13.75  16.22  16.71  6.56   12.55  0.00
-  top       32.53  23.31   26.24  13.45  17.55  15.69  9.57   11.61  21.90
-  ========= ====== ======= ====== ====== ====== ====== ====== ====== ======
-
-  TM1 and TM2 are TopMetal1 and TopMetal2. You must fill the metal layers
-  before tape-out, keeping the fill floating and out of the SRAMs. Activ is under the kit's 35% at both levels and
-  can't be raised without drawing over cells. The crosstalk margin that the
-  block's pins take from outside wires was not measured.
+- Crosstalk through the floating fill, which no extractor on the machine
+  reads, and the kit's extra DRC rules on the Activ fill (its width and
+  spacing, which the fill script checks itself). The crosstalk margin that
+  the block's pins take from outside wires was not measured.
 - Inside the kit's SRAMs, which every deck takes as a black box. The top's
   extra rules took the partitions as black boxes too, and the partition's
   own sign-off ran them inside it.

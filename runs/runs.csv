@@ -92,3 +92,5 @@ clock-1a,2026-12-24,a66491c+local,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7
 clock-1b,2026-12-24,a66491c+local,rpo_strip,final,0.950,0.000,0.075,0,0,315486.1,18141,51.80
 clock-1c,2026-12-24,a66491c+local,rpo_strip,final,0.917,0.000,0.090,0,0,315268.3,18119,51.78
 fill-1,2026-12-24,a66491c+local,rpo_strip,final,,,,,0,,,
+fill-2,2026-12-24,667cde2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+fill-2,2026-12-24,667cde2+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
