@@ -359,8 +359,7 @@ the whole block. The fill is floating, is drawn on datatype 22 in each
 level's top cell, and is part of the routed database, so that it is streamed
 with the wires. The top also draws Activ fill (datatype 22) where no cell,
 partition or SRAM lies, because the cells alone give 32.53% Activ against
-the kit's 35%.
-GatPoly is not filled.
+the kit's 35%. GatPoly is not filled.
 
 Global density of each layer, in percent of the outline (run record *Metal
 fill, Activ fill and density of both levels (fill-2)*, on release 1.3's
@@ -382,9 +381,9 @@ TopMetal2  25 to 70   none       47.21
 
 The partition owns Metal1 to TopMetal1 inside its outline, and its Activ and
 GatPoly are its cells'. Its Activ is under 35% on its own and is met only
-in the block, which is where the kit's density rules are judged. In the
-block's worst 800 um window Metal2 is at 28.11% and Metal5 at 56.35%,
-within 25 to 75%.
+in the block, which is where the kit's density rules are judged. The
+block's 800 um windows lie between 28.11% (Metal2) and 56.35% (Metal5) on
+the metal layers, within 25 to 75%.
 
 Keep every shape of yours off the block's outline, fill included, on every
 layer from Activ to TopMetal2. The block's metal fill stays 0.6 um from its
@@ -392,8 +391,8 @@ edge on Metal1 to Metal5 and 4.9 um on TopMetal1 and TopMetal2, and its
 Activ fill 2 um, so your fill must keep the kit's fill spacing from the
 outline itself. Count the block at the figures above in your chip's density.
 
-The fill adds no capacitance that the extraction reads. With every fill
-shape joined to VSS instead, which bounds its load, the block's flat setup
+Sign-off's extraction does not read the fill. With every fill shape joined
+to VSS instead, which bounds its load, the block's flat setup
 slack at the slow corner falls from +0.774 to +0.617 ns, flat hold stays met
 (+0.078 ns at the fast corner), and the clock's insertion rises from 2.143 to
 2.254 ns and its skew from 0.314 to 0.331 ns (fill-2).

@@ -14,7 +14,7 @@ What was run
 ------------
 
 - ``make strip-gds top-gds PNR_THREADS=4`` with the fill stages of both
-  levels (commits d9fb3a4 and cb7a6b0): OpenROAD's density fill from the
+  levels (commits d9fb3a4 and e6c0cd3): OpenROAD's density fill from the
   platform's rules, with the project's smaller shapes on Metal1 to Metal5
   (``flow/common/fill_shapes.toml``), and then the top's Activ fill in the
   GDS (``scripts/activ_fill.py``, commit 99c627e). The partition's views
