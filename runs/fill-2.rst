@@ -130,6 +130,25 @@ density log gives the figures of the table above::
    Metal2     Density % = 37.33%  [Min = 35.00%,  Max = 60.00%]
    TopMetal2  Density % = 47.21%  [Min = 25.00%,  Max = 70.00%]
 
+Whole sign-off of both levels
+-----------------------------
+
+``make strip-signoff SIGNOFF_JOBS=4`` and ``make top-signoff
+SIGNOFF_JOBS=4`` then signed off the filled layouts, with the top's density
+rules in. The top's GDS, streamed again by make with the committed Activ
+fill, came out byte for byte equal to top.fill2's (SHA-256 0731ffa4; the
+partition's is 6c017bf6)::
+
+   SIGNOFF PASS rpo_strip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rpo_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 11 minutes and the top's 23, of which its drc with
+the density rules 1,252 s. Setup (+0.774 ns), hold (+0.063 ns) and power
+(161.18 mW) at the top, and setup (+0.953 ns) and hold (+0.087 ns) of the
+partition, are release 1.3's. ``make top-flat-timing top-clock-table`` on
+these runs gave release 1.3's flat figures exactly, since the parasitics are
+the same.
+
 Times
 -----
 
