@@ -70,14 +70,14 @@ STRIP_DIR := $(BUILD)/$(STRIP)
 STRIP_FLOW := flow/strip/settings.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 .PHONY: help strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place strip-scan-stitch \
-  strip-detail-place strip-cts strip-groute strip-route strip-eco strip-final strip-gds strip-views strip-pictures \
+  strip-detail-place strip-cts strip-groute strip-route strip-eco strip-fill strip-final strip-gds strip-views strip-pictures \
   strip-signoff strip-early equiv-strip check-floorplan check-floorplan-routed check-floorplan-fails check-hold-share \
   check-hold-share-fails equiv-strip-fails ci-flow strip-record strip-clean
 
 help:
 	@echo "strip stages: strip-synth strip-floorplan strip-pdn strip-scan-swap strip-place"
 	@echo "              strip-scan-stitch strip-detail-place strip-cts strip-groute strip-route strip-eco"
-	@echo "              strip-final strip-gds strip-views strip-pictures"
+	@echo "              strip-fill strip-final strip-gds strip-views strip-pictures"
 	@echo "checks:       ci-flow check-floorplan check-floorplan-fails check-hold-share check-hold-share-fails"
 	@echo "              equiv-strip equiv-strip-fails strip-early strip-signoff [ONLY=checks]"
 	@echo "records:      strip-record RUN=name"
@@ -157,7 +157,29 @@ $(STRIP_DIR)/eco/$(STRIP).odb: $(call stamped,$(STRIP_DIR)/route/$(STRIP).odb $(
 	@echo "layout: $(STRIP) eco"
 	FLOW_IN=$(STRIP_DIR)/route/$(STRIP).odb FLOW_OUT=$(@D) FLOW_SDC=$(STRIP_SDC) FLOW_SPEF_DIR=$(STRIP_DIR)/route/extract \
 	FLOW_ENDS="$(STRIP_ENDS)" $(call pnr_run,flow/strip/eco.tcl,$(@D)/eco.log)
-$(eval $(call strip_stage,final,$(STRIP_DIR)/eco/$(STRIP).odb))
+$(eval $(call strip_stage,fill,$(STRIP_DIR)/eco/$(STRIP).odb))
+$(eval $(call strip_stage,final,$(STRIP_DIR)/fill/$(STRIP).odb))
+
+# run-time fill rules of a level, from the platform's rules and the project's shapes
+# $(eval $(call fill_rules,FOLDER,DESIGN,LAYERS))
+FILL_SHAPES := flow/common/fill_shapes.toml
+define fill_rules
+$(1)/fill/fill_rules.json: $(call stamped,scripts/fill_rules.py $(FILL_SHAPES)) $(PLATFORM)/fill.json
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/fill_rules.py $(PLATFORM)/fill.json $(FILL_SHAPES) $$@ $$(@D)/fill_edges.tcl --layers $(3)
+$(1)/fill/fill_edges.tcl: $(1)/fill/fill_rules.json ;
+$(1)/fill/$(2).odb: $(call stamped,$(1)/fill/fill_rules.json $(1)/fill/fill_edges.tcl scripts/fill_shapes.tcl)
+$(1)/fill/$(2).odb: export FLOW_FILL_RULES := $(1)/fill/fill_rules.json
+$(1)/fill/$(2).odb: export FLOW_FILL_EDGES := $(1)/fill/fill_edges.tcl
+$(1)/fill/$(2).odb: export FLOW_FILL_LAYERS := $(3)
+endef
+
+# the partition fills its own layers within its outline
+$(eval $(call fill_rules,$(STRIP_DIR),$(STRIP),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1))
+
+# the top fills its band, channels and edges, and TopMetal2 over the whole die
+# The partitions' views cover Metal1 to TopMetal1, so that fill keeps out of them.
+$(eval $(call fill_rules,$(TOP_DIR),$(TOP),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2))
 
 # files written beside each checkpoint
 $(STRIP_DIR)/%/$(STRIP).def $(STRIP_DIR)/%/$(STRIP).v: $(STRIP_DIR)/%/$(STRIP).odb ;
@@ -182,6 +204,7 @@ strip-cts: $(STRIP_DIR)/cts/$(STRIP).odb
 strip-groute: $(STRIP_DIR)/groute/$(STRIP).odb
 strip-route: $(STRIP_DIR)/route/$(STRIP).odb
 strip-eco: $(STRIP_DIR)/eco/$(STRIP).odb
+strip-fill: $(STRIP_DIR)/fill/$(STRIP).odb
 strip-final: $(STRIP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them
@@ -385,6 +408,7 @@ ci:
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
 # is release 1.3: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
+  strip-density strip-density-fails \
   top-flat-timing top-crosstalk top-crosstalk-fails top-clock-table top-budgets top-budgets-case top-budget-case \
   top-budget-clock-case top-channels top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
@@ -409,6 +433,9 @@ signoff:
 
 # hand-off to chip integration
 include flow/handoff.mk
+
+# density of the partition and the load of the fill
+include flow/density.mk
 
 # run records and the parasitics comparison
 include flow/records.mk

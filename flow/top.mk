@@ -95,7 +95,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
 	else echo "budget case: FAIL the script ended with exit $$status without refusing the missing corner"; exit 1; fi
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-detail-place \
-  top-cts top-groute top-route top-eco top-final top-gds top-picture \
+  top-cts top-groute top-route top-eco top-fill top-final top-gds top-picture \
   top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean top-route-columns
 
@@ -169,7 +169,8 @@ $(TOP_DIR)/eco/$(TOP).odb: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_ENDS
 	@echo "layout: $(TOP) eco"
 	FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/route/extract \
 	FLOW_ENDS="$(TOP_ENDS)" $(call top_budget_views,built) $(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log)
-$(eval $(call top_stage,final,$(TOP_DIR)/eco/$(TOP).odb,built))
+$(eval $(call top_stage,fill,$(TOP_DIR)/eco/$(TOP).odb,built))
+$(eval $(call top_stage,final,$(TOP_DIR)/fill/$(TOP).odb,built))
 
 # files written beside each checkpoint
 $(TOP_DIR)/%/$(TOP).def $(TOP_DIR)/%/$(TOP).v: $(TOP_DIR)/%/$(TOP).odb ;
@@ -184,6 +185,7 @@ top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
 top-eco: $(TOP_DIR)/eco/$(TOP).odb
+top-fill: $(TOP_DIR)/fill/$(TOP).odb
 top-final: $(TOP_DIR)/final/timing.rpt
 
 # wires of the final layout, extracted outside the layout tool as sign-off extracts them
@@ -204,13 +206,18 @@ $(TOP_DIR)/final/timing.rpt: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_SP
 # GDS of the final layout, cells, store banks and partitions drawn from their GDS
 # The paths are absolute, because the stream reader takes relative ones from the DEF's folder.
 TOP_STRIP_GDS ?= $(BUILD)/rpo_strip/final/rpo_strip.gds
-$(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py)
+$(TOP_DIR)/final/$(TOP).gds: $(call stamped,$(TOP_DIR)/final/$(TOP).odb $(TOP_STRIP_GDS) flow/common/stream_gds.py \
+  scripts/activ_fill.py)
 	@echo "gds: $(TOP)"
 	FLOW_DEF=$(TOP_DIR)/final/$(TOP).def FLOW_GDS=$@ \
 	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \
 	FLOW_CELL_GDS="$(abspath $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(STORE).gds $(TOP_STRIP_GDS))" \
 	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
 	$(call gds_run,flow/common/stream_gds.py,$(TOP_DIR)/final/gds.log)
+	@echo "gds: Activ fill of $(TOP)"
+	$(PYTHON) scripts/activ_fill.py $@ $(TOP) $(TOP_DIR)/final/activ_fill.rpt --blocks rpo_strip \
+	  > $(TOP_DIR)/final/activ_fill.log 2>&1 || { tail -20 $(TOP_DIR)/final/activ_fill.log; exit 1; }
+	@grep -h '^activ fill: activ' $(TOP_DIR)/final/activ_fill.log
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 
 # picture of the final top

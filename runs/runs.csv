@@ -98,3 +98,5 @@ xtalk-3f,2026-12-24,c534a94+local,rpo_top,final,0.828,0.000,0.063,9,0,621232.4,3
 xtalk-2a,2026-12-24,9f451b2,rpo_top,final,-0.649,,-0.131,,,,,
 xtalk-2b,2026-12-24,9f451b2,rpo_top,final,-0.703,,-0.134,,,,,
 route-4,2026-12-24,2c1b2dc,rpo_top,final,0.557,0.000,0.063,13,0,557969.7,29243,92.05
+fill-2,2026-12-24,667cde2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,51.79
+fill-2,2026-12-24,667cde2+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
