@@ -40,6 +40,7 @@ $(TOP_VIEWS)/$(TOP).views.sdc: $(call stamped,$(TOP_SDC))
 # Rules here wait on the stamps of the sign-off records and never on the layouts' own rules,
 # because a changed input upstream of a signed-off layout would start its stages again. The top's
 # DEF must be one that its sign-off read, so a layout folder that moved on after sign-off is refused.
+# The signed file names the DEF's SHA-256, so that the views follow the layout and not only the record.
 $(TOP_VIEWS)/$(TOP).signed: $(call stamped,$(HANDOFF_TOP_RECORD) scripts/handoff.py)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff.py signed $(HANDOFF_TOP_RECORD) $(HANDOFF_LAYOUT_DIR)/$(TOP).def > $@ || { cat $@; rm -f $@; exit 1; }
@@ -94,16 +95,18 @@ $(HANDOFF_CLOCKS)/clock_slow.rpt $(HANDOFF_CLOCKS)/clock_fast.rpt &: $(call stam
 	rm -f $(call mark,top-clock-table)
 	$(MAKE) --no-print-directory top-clock-table TOP_FLAT_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_FLAT_DIR=$(HANDOFF_CLOCKS)
 
-# scan chains of the hand-off's netlist as the shift test traced them, again whenever either
-# level's sign-off run changes
+# scan chains of the hand-off's netlist as the shift test traced them, looked at again whenever
+# either level's sign-off run changes
 # The top's report names each partition chain, whose registers are in the partition's report. The
-# shift test's own mark is taken away, so that it runs whenever this rule does.
+# shift test runs again only when its own mark is out of date or a report is missing, because the
+# records' stamps are first taken here, after the test of the same netlists in the same run.
 HANDOFF_CHAINS := $(HANDOFF_TESTS)/scan_top/chains.rpt
 HANDOFF_STRIP_CHAINS := $(HANDOFF_TESTS)/scan_top/partition_chains.rpt
 $(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS) &: $(call stamped,$(HANDOFF_TOP_RECORD) $(HANDOFF_STRIP_RECORD) tests/scan_shift.py)
-	rm -f $(call mark,scan-shift-top)
+	@test -f $(HANDOFF_CHAINS) && test -f $(HANDOFF_STRIP_CHAINS) || rm -f $(call mark,scan-shift-top)
 	$(MAKE) --no-print-directory -o $(HANDOFF_LAYOUT_DIR)/$(TOP).v -o $(SCAN_STRIP_NETLIST) scan-shift-top \
 	  SCAN_TOP_NETLIST=$(HANDOFF_LAYOUT_DIR)/$(TOP).v VERIF_DIR=$(HANDOFF_TESTS)
+	@touch $(HANDOFF_CHAINS) $(HANDOFF_STRIP_CHAINS)
 
 # the hand-off's files, each with its level, kind, corner, mode, the step that made it and
 # the sign-off run that it must match ("input" for a file that sign-off read, "run" for one it wrote)

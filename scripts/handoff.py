@@ -176,9 +176,10 @@ def check_signed(args):
     for path in args.files:
         if not os.path.isfile(path):
             fail(f"no {path}")
-        if sha256(path) not in record.get("inputs", {}).values():
+        digest = sha256(path)
+        if digest not in record.get("inputs", {}).values():
             fail(f"{path} is not a file that sign-off read ({args.record})")
-        print(f"handoff: {path} is the file that sign-off {record.get('version', '')} passed ({args.record})")
+        print(f"handoff: {path} (SHA-256 {digest}) is the file that sign-off {record.get('version', '')} passed ({args.record})")
 
 
 def release_names(args):
