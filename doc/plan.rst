@@ -566,3 +566,33 @@ record *Global route of the top, third attempt (route-3)*). The held rails
 span up to 571.2 um between feeds instead of 285.6 um, and the top's static
 drop rose from 0.444% to 0.507%, within its share (run record *Band grid
 with held via stacks on the release layout (route-4)*).
+
+Metal fill and density
+----------------------
+
+Each level fills the metal layers it owns in a stage of its own between the
+named-end repair and the final database, so that the fill is part of the
+routed database, is streamed with the wires and can be seen by any
+extraction that reads it. The partition fills Metal1 to TopMetal1 within its
+outline. The top fills Metal1 to TopMetal1 in its band, its channels and
+along its edges, keeping out of the partitions' and the SRAMs' obstructions,
+and TopMetal2 over the whole die. The fill is OpenROAD's density fill with
+the flow platform's fill rules, and smaller shapes on Metal1 to Metal5 where
+the platform's largest shape leaves gaps. It is floating.
+
+The kit's deck also asks 35% Activ and 15% GatPoly over the die, and allows
+no device layer over a cell. The cells alone give under 35% Activ at both
+levels, so the top draws Activ fill in its GDS where no cell, partition or
+SRAM lies, held off the cells, the n-wells and the die's edge. The partition
+has no room for Activ fill between its cells, so its Activ is met only in
+the block. GatPoly is above 15% at both levels and is not filled.
+
+The kit's density rules are judged at the top, on the merged GDS, by the
+top's sign-off. The partition's GDS holds no TopMetal2, so its own sign-off
+does not run them, and the flow reports the partition's density on every
+layer it owns.
+
+Sign-off's extraction does not read the fill, so its load is bounded on a
+copy with every fill shape joined to VSS, and flat setup and hold must stay
+met with that bound (run record *Metal fill, Activ fill and density of both
+levels (fill-2)*).
