@@ -280,6 +280,28 @@ path grounded and the largest neighbours of each net with their windows.
 ``make top-crosstalk-fails`` confirms that the step fails once the setup
 uncertainty is raised so far that grounded setup meets by 0.02 ns.
 
+Each level's repair stage after detailed routing uses the same windowed
+timing on its own routed layout and its own extraction, before fill, to name
+the hold ends below 0.03 ns. It mends them with the ordinary grounded timing,
+so no repair pays the crosstalk margin twice. The aim of 0.03 ns stands above
+the sign-off limit of zero because the stage reads the layout tool's
+extraction of the routed layout, not sign-off's extraction of the final one. The 0.10 ns margin of
+the tables is only a count, the same as in the grounded hold tables, and no
+step fails on it.
+
+These are not counted:
+
+- Couplings between a top wire and a partition wire across the partition's
+  outline, which neither level's parasitics hold. The partitions'
+  obstructions keep the top's wires off Metal1 to TopMetal1 over them, so
+  such couplings lie in the halo and at the pins only.
+- Couplings through the floating metal fill, which no extractor on the
+  machine reads.
+- Noise pulses (glitches) on quiet nets. No tool on the machine computes
+  them. ``make top-coupling-extract`` lists the 20 nets with the largest
+  share of coupling in their total capacitance instead.
+- The typical corner.
+
 Checking the constraints
 ------------------------
 

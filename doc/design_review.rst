@@ -369,3 +369,165 @@ The plan carries every fix below. Findings C1 and D5 were the same fault.
      - minor
      - The plan measures it to the partition's edge.
      - The plan.
+
+Release 1.4 changes
+-------------------
+
+The band grid's held via stacks, the clock nets' rule, the crosstalk
+analysis and its repair stage, and the metal fill were written into the
+plan and the top-level floorplan, and then read in two review passes, each
+given only the requirements and those documents: one worked the grid and the
+floorplan through, the other the clock rule, crosstalk and fill as the
+block's user. The reviews came after these changes had been built and run,
+not before, so their fixes are to the text and to the lists of what is not
+checked. No finding changed the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - "Shifted by one rail from strap to strap" read over all straps in x
+       order would leave half the VDD rails in the held rows fed 1,713.6 um
+       apart, and the grid stage's only check (every rail reaches a strap)
+       passes such a grid.
+     - minor
+     - The plan states the rule per net: on the i-th strap and the j-th rail
+       of a net in the area, the stack is held when i + j is odd, 97 stacks
+       in all. The grid stage checks that no rail is unfed, not the span
+       between feeds.
+     - The top's grid stage log in the release run (97 held, 114 rails, none
+       unfed). A check of the span is not made.
+   * - E2, E3
+     - The area is given in micrometres of one layout, 0.10 um from rail 42,
+       and the plan and the floorplan name different blocked layers and no
+       common edges.
+     - minor
+     - The plan gives the area's edges and the rails and straps it holds,
+       and names the layers as the floorplan does. The area is a setting of
+       the grid stage and must be moved by hand with the die.
+     - The plan.
+   * - E4
+     - A rail whose segment ends at an SRAM halo could be fed from one side,
+       and each kept four-cut stack now carries twice the rail current. No
+       electromigration figure is given.
+     - minor
+     - The area lies above the store SRAMs' rows, so no held rail ends at a
+       halo. Electromigration of the rails and stacks is not checked, and
+       the release notes list it.
+     - Static IR drop in the release run; electromigration not checked.
+   * - E5
+     - The repair stage and the fill's shapes and rules are named but not
+       defined in one place.
+     - minor
+     - The plan names the repair stage once, in *Crosstalk*, and gives the
+       fill's source and shapes in *Metal fill and density*.
+     - The plan.
+   * - E6
+     - Partition fill and top fill meet at the partition outlines with no
+       spacing margin stated.
+     - minor
+     - The partition's metal fill stays 0.6 um inside its outline on Metal1
+       to Metal5 and 4.9 um on TopMetal1, and the top's fill keeps out of
+       the partitions' obstructions. The merged GDS is judged by sign-off's
+       DRC at the top.
+     - Sign-off's drc of ``rpo_top`` on the merged GDS in the release run.
+   * - E7, F5
+     - Fill joined to VSS bounds the load for setup, not the case of fill on
+       the capture clock only, and the coupling through floating fill is
+       timed nowhere.
+     - minor
+     - The release notes and the integration guide list both as not
+       checked, with the figures of the bound. No extractor on the machine
+       reads the fill.
+     - ``make fill-load`` on the release layout (run record *Release 1.4
+       runs (signoff-12, signoff-13)*).
+   * - E8, F9
+     - The partition's sign-off does not judge the density rules, and the
+       partition's density has no limit of its own.
+     - minor
+     - ``make strip-density`` fails on any metal rule that the partition's
+       own fill must meet, and lists the front-end rules, which are judged
+       on the merged GDS. The plan says so.
+     - ``make strip-density`` and its failing case in the release run.
+   * - E9
+     - Activ at 35% is claimed for the block but its cell Activ is not shown,
+       and the area left for Activ fill is small.
+     - minor
+     - The integration guide gives each level's Activ drawn and with fill,
+       and the margin. A die grown into more top cells or a larger window
+       must measure it again.
+     - Sign-off's drc with the density rules in the release run.
+   * - F1
+     - The repair stage's aim is 0.03 ns of windowed hold, and the tables
+       count ends below a 0.10 ns margin, with no reason for either.
+     - minor
+     - *Serandite-RPO constraints* states both: sign-off passes at zero, the
+       repair aims at 0.03 ns against the estimate's spread between the
+       flow's and sign-off's extraction, and 0.10 ns is the margin at which
+       the tables count ends, as for the grounded hold tables.
+     - The constraints.
+   * - F2
+     - The flat timing joins each level's own parasitics, so a coupling
+       between a top wire and a partition wire across the outline is in
+       neither file.
+     - serious
+     - Listed as not checked in the constraints and the release notes. The
+       partitions' obstructions keep the top's wires off Metal1 to TopMetal1
+       over them, so such couplings are confined to the halo and the pins.
+     - Not covered.
+   * - F3
+     - The partition's own windowed setup misses have no stage that mends
+       them.
+     - minor
+     - The windowed timing judges the partitions' paths flat, in the class
+       *partition*, where they pass in the release run. The edge rule is
+       the top's only.
+     - ``make top-crosstalk`` in the release run.
+   * - F4
+     - The edge rule adds 11% to the top's cells, which the band's rule did
+       not size.
+     - serious
+     - The release keeps the 459-row die and measures the band's
+       utilization with the new cells. The release notes give it, and the
+       band's rule is to be derived again for the next release.
+     - Run record *Release 1.4 runs (signoff-12, signoff-13)*.
+   * - F6
+     - The clock rule's coverage of the partition's root net, the SRAM
+       clock nets and the gate outputs is not named.
+     - minor
+     - The plan says which levels of each tree carry the rule.
+     - The clock nets' rules read by ``make top-coupling-extract`` (run
+       record *Crosstalk tables of the 1.3 layout (xtalk-2)*).
+   * - F7
+     - The integration guide names release 1.3 while it describes fill.
+     - serious
+     - The guide names release 1.4, says that the block comes filled, and
+       gives the release run's clock table.
+     - The integration guide.
+   * - F8
+     - The keep-off distances are not compared with the kit's fill
+       spacings.
+     - minor
+     - Listed in the integration guide as not checked. The block's DRC
+       passes with the fill.
+     - Not covered.
+   * - F10
+     - The block's pins have no crosstalk allowance.
+     - minor
+     - The integration guide gives the windowed slack of the port paths at
+       both corners, which is the delay an outside aggressor may add or
+       take.
+     - ``make top-crosstalk`` in the release run.
+   * - F11
+     - No noise (glitch) check, no typical corner, couplings under 0.1 fF
+       grounded in the pairs extraction.
+     - minor
+     - Listed as not checked in the constraints. No tool on the machine
+       computes a noise pulse.
+     - Not covered.

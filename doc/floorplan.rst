@@ -183,8 +183,12 @@ violation.
 The stacks are held off where the buses cross. In the upper band,
 from x = 860 to 2,030 um and y = 170 to 314 um, every other via stack of
 each strap is removed, shifted by one rail from strap to strap, so that each
-rail there still reaches every second strap. This removes 97 stacks. The
-grid stage fails if a rail reaches no strap, and all 114 rails of the band
+rail there still reaches every second strap. Counting the straps of a net in
+the area from the west and its rails from the south, both from zero, the
+stack on strap i and rail j is removed when i + j is odd. This removes 97
+stacks, on the five straps of each net from x = 873.40 um eastward and the
+rails from y = 170.10 to 313.74 um, above the store SRAMs' rows. The grid
+stage fails if a rail reaches no strap, and all 114 rails of the band
 are fed. Over placement seeds 1 to 10 the global route ended 10.4 tracks
 over on average and 34 at worst, against 49.7 and 151 with every stack in
 place (run record *Global route of the top, third attempt (route-3)*). On

@@ -556,16 +556,26 @@ static IR-drop limit of 3% per rail is shared, 1.5% for each level, because
 the drops of the two levels add.
 
 Over the upper band, where the lateral stage's buses cross the TopMetal1
-straps, every other via stack from a strap down to the rails is held off,
-shifted by one rail from strap to strap, so that each rail there is fed at
-every second strap. The stacks take the Metal3 and Metal5 tracks in a column
-under each strap, and the top's global routes overflowed where the buses
-cross those columns. Over ten placement seeds the hold-off lowered the
-overflow from 49.7 tracks on average and 151 at worst to 10.4 and 34 (run
-record *Global route of the top, third attempt (route-3)*). The held rails
-span up to 571.2 um between feeds instead of 285.6 um, and the top's static
-drop rose from 0.444% to 0.507%, within its share (run record *Band grid
-with held via stacks on the release layout (route-4)*).
+straps, every other via stack from a strap down to the rails is held off.
+The stacks take Metal2 to Metal5 tracks in a column under each strap, and
+the top's global routes overflowed on Metal3 and Metal5 where the buses
+cross those columns. The area is a setting of the top's grid stage, from
+x = 860 to 2,030 um and y = 170 to 314 um on the 459-row die: the five
+straps of each net from the channel between ``u_strip0`` and ``u_strip1``
+eastward, and the rails from y = 170.10 to 313.74 um, above the store SRAMs'
+rows. Counting the straps of a net in the area from the west and its rails from the south,
+both from zero, the stack on strap i and rail j is held when i + j is odd,
+97 stacks in all. Every rail there is then fed at every second strap, and
+the straps at either side of the area keep every stack. The area does not
+follow the straps, so a new die or strap pitch must set it again.
+
+Over ten placement seeds the hold-off lowered the overflow from 49.7 tracks
+on average and 151 at worst to 10.4 and 34 (run record *Global route of the
+top, third attempt (route-3)*). The held rails span 571.2 um between feeds
+instead of 285.6 um, and the top's static drop rose from 0.444% to 0.507%,
+within its share (run record *Band grid with held via stacks on the release
+layout (route-4)*). Each kept stack in the area carries the current of twice
+the rail length. Electromigration of the rails and stacks is not checked.
 
 Metal fill and density
 ----------------------
