@@ -627,7 +627,7 @@ XTALK_WORST ?= 20
 # $(call xtalk_paths_list,CORNER,CHECKS)
 xtalk_paths_list = { awk '$$1 == "end" && $$2 == "func" && $$3 == "$(1)" {print $$4, $$9}' $(XTALK_OUT)/classes.rpt \
   | head -$(XTALK_WORST); \
-  for check in $(2); do awk -v check=$$check '$$4 == check && $$6 < 0 {print $$6, check, $$7}' $(XTALK_OUT)/windows_func_$(1).ends \
+  for check in $(2); do awk -v check=$$check '$$4 == check {print $$6, check, $$7}' $(XTALK_OUT)/windows_func_$(1).ends \
     | sort -g | head -$(XTALK_WORST) | cut -d' ' -f2-; done; } | sort -u > $(XTALK_PATHS)/ends_$(1).txt
 top-crosstalk-paths: $(call stamped,$(XTALK_OUT)/classes.rpt $(XTALK_WINDOW_INPUTS) tools/crosstalk_paths.tcl)
 	@mkdir -p $(XTALK_PATHS)
