@@ -65,3 +65,27 @@ fill-load: $(STRIP_DIR)/final/$(STRIP).def $(TOP_DIR)/final/$(TOP).def scripts/f
 	$(SIGNOFF) run signoff/$(TOP).toml -D layout=ground --only parasitics -j $(SIGNOFF_JOBS) --out $(FILL_GROUND_SIGNOFF)/top.ground
 	$(MAKE) --no-print-directory top-flat-timing top-clock-table TOP_FLAT_TOP=$(FILL_GROUND_SIGNOFF)/top.ground \
 	  TOP_FLAT_STRIP=$(FILL_GROUND_SIGNOFF)/strip.ground TOP_FLAT_DIR=$(TOP_DIR)/flat_ground
+
+# density of both levels without their fill, streamed from the layouts ahead of the fill stage
+# The unfilled metal layers miss the kit's minimums, so a report with figures is all this needs.
+UNFILLED_DIR := $(DENSITY_DIR)/unfilled
+# $(call unfilled_report,GDS,DESIGN,OPTIONS)
+unfilled_report = $(call density_run,$(1),$(2),$(UNFILLED_DIR)/$(2),$(3)); \
+  grep -h '^density: rule' $(UNFILLED_DIR)/$(2).log || { tail -5 $(UNFILLED_DIR)/$(2).log; exit 1; }; \
+  test -s $(UNFILLED_DIR)/$(2)/density.rpt || { echo "density: FAIL no report of $(2) without fill"; exit 1; }
+.PHONY: density-unfilled
+density-unfilled: $(STRIP_DIR)/eco/$(STRIP).def $(TOP_DIR)/eco/$(TOP).def scripts/density_report.py
+	@mkdir -p $(UNFILLED_DIR)
+	@echo "density: $(STRIP) and $(TOP) without fill"
+	FLOW_DEF=$(STRIP_DIR)/eco/$(STRIP).def FLOW_GDS=$(abspath $(UNFILLED_DIR)/$(STRIP).gds) \
+	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS))" \
+	FLOW_CELL_GDS="$(abspath $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(BANK) $(STORE),$(PLATFORM)/gds/$(macro).gds))" \
+	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	$(call gds_run,flow/common/stream_gds.py,$(UNFILLED_DIR)/$(STRIP)_gds.log)
+	FLOW_DEF=$(TOP_DIR)/eco/$(TOP).def FLOW_GDS=$(abspath $(UNFILLED_DIR)/$(TOP).gds) \
+	FLOW_LEFS="$(abspath $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(TOP_MACRO_LEFS))" \
+	FLOW_CELL_GDS="$(abspath $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(STORE).gds $(UNFILLED_DIR)/$(STRIP).gds)" \
+	FLOW_LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	$(call gds_run,flow/common/stream_gds.py,$(UNFILLED_DIR)/$(TOP)_gds.log)
+	@$(call unfilled_report,$(UNFILLED_DIR)/$(STRIP).gds,$(STRIP),--not-owned TopMetal2)
+	@$(call unfilled_report,$(UNFILLED_DIR)/$(TOP).gds,$(TOP),)
