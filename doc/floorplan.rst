@@ -7,8 +7,10 @@ floorplan scripts ``flow/strip/floorplan.tcl`` and ``flow/top/floorplan.tcl``
 derive every size below from the partition's bank column, the synthesized
 netlists, the partition's abstract and the store SRAM's LEF, with the margins
 in ``flow/strip/settings.tcl`` and ``flow/top/settings.tcl``. The figures on
-this page are those of release 1.3's run signoff-9, at a window of 12, with
-the partition at 836.64 x 1,402.38 um.
+this page are those of release 1.4's run signoff-12, at a window of 12, with
+the partition at 836.64 x 1,402.38 um (run record *Release 1.4 runs
+(signoff-12, signoff-13)*). Release 1.4 keeps 1.3's die, outline, partition
+positions and pins, so the sizes derived below are 1.3's.
 
 Die and band
 ------------
@@ -65,14 +67,20 @@ floored in floating point and lost a row. The partitions stand in the middle
 of the die's width, 31.68 um inside the west edge, with the rest of the
 grown width beside the outer pair. The rows of the band end at the last
 whole row under the partitions' halo, 313.74 um above the die's south edge.
-In run signoff-9 the routed cells fill 66.0% of the band's rows beside the
-store SRAMs.
+In release 1.3 the routed cells filled 66.0% of the band's rows beside the
+store SRAMs. In 1.4 the top's repairs hold every edge to 0.35 ns, which
+takes its cells from 29,193 to 33,899 and its cell area from 559,628 to
+633,271 um2 (+13%). Scaled by these areas, the routed cells now fill about
+74.7% of those rows. The band's rule was not derived again for 1.4's cells,
+and the die stays 6.021 mm2.
 
 At the floor's outline, 3,432.24 x 1,716.12 um (5.890 mm2), the same cells
 would fill 72% of a band of 75 rows. Its global routes overflowed more on
 average over three placement seeds (mean 61 tracks against 45 on the grown
 outline, run record *Band, outline and global route of the 1.3 top
-(route-2)*), so the die keeps the grown outline.
+(route-2)*), so the die keeps the grown outline. Release 1.4's band is above
+that 72% with its larger cells, and its global route was run at seed 1 only
+(section *Power grid*).
 
 Band contents
 -------------
@@ -82,14 +90,14 @@ from the core's east edge, and are mirrored about x (MX) so that their pins
 face the logic above them. Rows above the band are removed, and rows under
 the SRAMs and their halos are cut. The placer is free within the band. In
 the run, the registers of the output and the profile store gather at the
-east end (centres at x = 3,299 and 2,835 um), beside the ``prof_*`` pins,
-and those of the lateral stage at x = 1,269 um, west of the die centre
+east end (centres at x = 3,300 and 2,845 um), beside the ``prof_*`` pins,
+and those of the lateral stage at x = 1,266 um, west of the die centre
 (1,735.02 um), between the ``vsum_`` pins of the outer partitions. The front
 end's registers spread along the band, because each moves toward what it
-feeds: its input registers (``in_*``) centre at x = 1,036 um, the pixel
-registers (``pix_*``) at 2,266 um and the prior registers (``prior_*``) at
-2,904 um. Each centre is the mean of the registers' cell centres in the
-final layout.
+feeds: its input registers (``in_*``) centre at x = 1,041 um, the pixel
+registers (``pix_*``) at 2,275 um and the prior registers (``prior_*``) at
+2,897 um. Each centre is the mean of the registers' cell centres in the
+final layout of run signoff-12.
 
 ======================= =========================== ===========
 Instance                Origin (um)                 Orientation
@@ -120,11 +128,11 @@ Input registers and port buffers
 
 The front end registers the disparity stream once and sends each beat to all
 four partitions. The placer puts its input registers (``u_front_end.in_*``)
-where their fan-out is. In run signoff-9, 28 of the 52 lie more than 500 um
-from the west edge, against 39 in release 1.2, and the farthest, that of
-``disp_valid``, lies 2.5 mm from its pin. Of the other 24, the 20 that head
-the scan chains and two that follow them stay within 56 um of their pins,
-and two stand 333 and 342 um from the west edge.
+where their fan-out is. In run signoff-12, as in 1.3, 28 of the 52 lie
+more than 500 um from the west edge, against 39 in release 1.2, and the
+farthest, that of ``disp_valid``, is centred 2,370 um from the west edge.
+Of the other 24, 22 stand within 51 um of the west edge, among them the
+heads of 19 scan chains, and two stand 326 and 337 um from it.
 
 Release 1.0 let each pin drive the wire to its register. The registers sat
 up to 1.3 mm from the pins, so 27 inputs presented 0.18 to 0.45 pF to the
@@ -139,10 +147,10 @@ Since release 1.2 the top has no ECO. The top's detailed placement
 net from the pin are held against repair, so no later step sizes the buffer
 or moves another load onto the pin's net. Each input then presents its pin,
 a short wire and one buffer input, and the buffer drives the wire into the
-band. In run signoff-9 the 76 buffers stand within 27 um of their pins, and
-the largest input presents 9.61 fF at the slow corner on sign-off's
-parasitics (``disp_data[46]``, against 9.05 fF in release 1.2, 18.13 fF in
-1.1 and a limit of 20 fF).
+band. In run signoff-12 the 76 buffers are centred within 25 um of their
+pins, and the largest input presents 9.14 fF at the slow corner on
+sign-off's parasitics (``disp_sof``, against 9.61 fF in release 1.3, 9.05 fF
+in 1.2, 18.13 fF in 1.1 and a limit of 20 fF).
 *Serandite-RPO integration guide* gives the figures of every port.
 
 Power grid
@@ -160,10 +168,10 @@ are the top's supply pins. They join the partitions' TopMetal1 supply pins
 and the pairs in the channels. Metal5 straps cross both supply-pin bands of
 each store SRAM.
 
-In run signoff-9 the band's ``VDD`` straps stand at x = 16.60 um and every
-285.6 um after it, each ``VSS`` strap 10 um east of its ``VDD`` strap. The
-pairs in the channels have their ``VDD`` straps at x = 873.40, 1,730.20 and
-2,587.00 um.
+In run signoff-12, as in 1.3, the band's ``VDD`` straps stand at x = 16.60
+um and every 285.6 um after it, each ``VSS`` strap 10 um east of its ``VDD``
+strap. The pairs in the channels have their ``VDD`` straps at x = 873.40,
+1,730.20 and 2,587.00 um.
 
 The straps' vias down to the rails are kept to four cuts each, because the
 via stacks take Metal2 to Metal5 tracks in a column under every strap. At a
@@ -173,12 +181,12 @@ overflowed in a column under every strap (run top-r9). On the 1.2 outline at
 columns under the straps where the lateral stage's buses cross them. Half as
 many straps took the overflow from 243 to 93 tracks (run record *Global
 route overflow of the top on the 1.2 outline (route-1)*, runs route-1a and
-route-1c). In run signoff-9 the global route ended 42 tracks over, in the
-columns under the straps at x = 873, 1,159, 1,445 and 2,016 um, against 9 in
-release 1.2 and 735 in release 1.1. Over three placement seeds 1.3 ended 6 to
-87 tracks over and 1.2 9 to 36 (route-2). The router reports each such edge
-with free tracks left, and the detailed router routes it without a
-violation.
+route-1c). Release 1.3's global route (run signoff-9) ended 42 tracks over,
+in the columns under the straps at x = 873, 1,159, 1,445 and 2,016 um,
+against 9 in release 1.2 and 735 in release 1.1. Over three placement seeds
+1.3 ended 6 to 87 tracks over and 1.2 9 to 36 (route-2). The router reports
+each such edge with free tracks left, and the detailed router routes it
+without a violation.
 
 The stacks are held off where the buses cross. In the upper band,
 from x = 860 to 2,030 um and y = 170 to 314 um, every other via stack of
@@ -192,17 +200,24 @@ stage fails if a rail reaches no strap, and all 114 rails of the band
 are fed. Over placement seeds 1 to 10 the global route ended 10.4 tracks
 over on average and 34 at worst, against 49.7 and 151 with every stack in
 place (run record *Global route of the top, third attempt (route-3)*). On
-the release layout at seed 1 it ends 13 tracks over, 12 of them in the strap
+1.3's cells at seed 1 it ended 13 tracks over, 12 of them in the strap
 columns, every edge with free tracks left (run record *Band grid with held
-via stacks on the release layout (route-4)*).
+via stacks on the release layout (route-4)*). On release 1.4's layout, with
+the cells that the edge rule adds, the global route at seed 1 ends 38
+tracks over (run signoff-12), each such edge over its adjusted capacity only,
+and the detailed router routes it without a violation. Of the 31 grid cells
+over capacity, 25 lie in the column from x = 864 to 886 um under the strap
+at x = 873.40 um, along the band's whole height, and the rest near x =
+1,159, 2,030 and 2,117 um. Release 1.4 was laid out at seed 1 only.
 
 The wider pitch raised the top's static drop from 0.275% in release 1.1 to
-0.360% in 1.2. In run signoff-9 the drop is 0.444% at the same pitch, still
-far below its share of 1.5%. The cause of the rise from 1.2 was not traced.
-With the stacks held off, a rail in the held rows is fed every 571.2 um
-instead of every 285.6 um. The drop then rises to 0.507% on ``VDD`` and
-0.472% on ``VSS`` (run route-4), worst in those rows at the band's north
-edge, and stays within the share.
+0.360% in 1.2. Release 1.3 had 0.444% at the same pitch, and the cause of
+that rise was not traced. With the stacks held off, a rail in the held rows
+is fed every 571.2 um instead of every 285.6 um. On 1.3's cells the drop
+then rose to 0.507% on ``VDD`` and 0.472% on ``VSS`` (run route-4), worst in
+those rows at the band's north edge. On release 1.4's layout it is 0.600%
+(run signoff-12), still within the share of 1.5%. The rise from 0.507% with
+1.4's cells was not traced.
 
 Clock tree
 ----------
@@ -222,17 +237,26 @@ insertion, clock port to any flop or SRAM pin   5.1 ns
 spread of arrivals over flops and SRAM pins     0.7 ns
 =============================================== ==========
 
-The partition's own spread at the slow corner is about 0.12 ns (1.774 to
-1.893 ns over the flops of ``u_strip0`` in the flat clock table of run
-signoff-9), which leaves about 0.58 ns for the top's tree and the offset
+The partition's own spread at the slow corner is about 0.12 ns (1.766 to
+1.884 ns over the flops of ``u_strip0`` in the flat clock table of run
+signoff-12), which leaves about 0.58 ns for the top's tree and the offset
 between the two levels. The flat clock table (``make top-clock-table``)
-measures both figures over every flop and SRAM pin of both levels. In run signoff-9 it
-gave an insertion of 2.143 ns and a spread of 0.314 ns at the slow corner,
-and 0.942 and 0.154 ns at the fast one. Release 1.2 (run signoff-8) had
-2.262 and 0.358 ns at slow and 0.982 and 0.171 ns at fast, and release 1.1
-2.055 and 0.454 ns at slow and 0.926 and 0.228 ns at fast. The four
-partition clock pins are reached between 0.642 and 0.722 ns (early, slow),
-not at one latency.
+measures both figures over every flop and SRAM pin of both levels:
+
+======== ================ ============= ================ =============
+Release  Insertion, slow  Spread, slow  Insertion, fast  Spread, fast
+======== ================ ============= ================ =============
+1.1      2.055 ns         0.454 ns      0.926 ns         0.228 ns
+1.2      2.262 ns         0.358 ns      0.982 ns         0.171 ns
+1.3      2.143 ns         0.314 ns      0.942 ns         0.154 ns
+1.4      2.159 ns         0.384 ns      0.915 ns         0.160 ns
+======== ================ ============= ================ =============
+
+Release 1.2's figures are from run signoff-8, 1.3's from signoff-9 and
+1.4's from signoff-12. The four partition clock pins are reached between
+0.591 and 0.663 ns (early, slow), not at one latency. The clock nets keep
+1.3's routing rule, and the timing with switching neighbours gives the same
+insertion and spread as grounded.
 
 Scan chains
 -----------
@@ -252,8 +276,9 @@ chains 16 to 19 in four lanes. Each lane takes the same share of every 30 um
 column of the band, so that every lane runs its whole width, also over the
 store SRAMs.
 
-Each partition holds 2,732 flops in four chains of 683. In run signoff-9,
-as in release 1.2, the scan stitch and the chain check give these chains:
+Each partition holds 2,732 flops in four chains of 683. In run signoff-12,
+as in releases 1.2 and 1.3, the scan stitch and the chain check give these
+chains:
 
 ======================== ========== ================ ==========
 Chains                   Top flops  Partition flops  Length

@@ -9,19 +9,26 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-This guide describes release 1.3. It keeps release 1.2's partition byte for
-byte and its top RTL, and lays out the top anew. The top places a diode
-only on a net that needs one, repairs hold against the partition's own
-figures and ties the reset pins of its registers without a reset in groups,
-on a die grown by whole rows to what its band needs. The top's own flow
-still places a buffer beside every input pin (section *Pins*). The release
-run is signoff-10, in which ``make signoff`` builds both levels on commit
-d33ef99 in a clean clone, signs them off, runs every own check and assembles
-and checks the hand-off from the final top (*Serandite-RPO release notes*,
-section *Release 1.3*). It rebuilds the same layouts as run signoff-9, and
-the figures on this page come from signoff-9 unless another run is named. A
-figure marked *estimate* rests on the block's abstract timing views and not
-on its layout. The corners are those of sign-off:
+This guide describes release 1.4. It keeps release 1.3's RTL, constraints,
+floorplan and pins, and lays out both levels again. The top's repairs hold
+every edge to 0.35 ns, which takes the top from 29,193 to 33,899 cells and
+its cell area up by 13%. After detailed routing, a repair stage at each
+level gives every hold end that the timing with switching neighbours puts
+below 0.03 ns one delay cell. Both levels are filled (section *Metal fill
+and density*), every other via stack of the band's TopMetal1 straps is held
+off where the lateral stage's buses cross them (section *Supply*), and the
+timing with switching neighbours is an own check of the release (section
+*Couplings at the pins*). The release run is signoff-13, in which ``make
+signoff HANDOFF_RUN=signoff-13`` builds both levels on commit 701bd43 in a
+clean clone with an empty build folder, signs them off, runs every own check
+and assembles and checks the hand-off from the final top (*Serandite-RPO
+release notes*, section *Release 1.4*). It rebuilds the layouts of run
+signoff-12 (``make signoff RECORD=1``): both GDS files are the same byte for
+byte, and sign-off's figures, the flat timing, the clock table and the input
+capacitance are equal (run record *Release 1.4 runs (signoff-12,
+signoff-13)*). The figures on this page come from signoff-12 unless another
+run is named. A figure marked *estimate* rests on the block's abstract
+timing views and not on its layout. The corners are those of sign-off:
 
 ============ ===================== ==============================
 Corner       Cells and parasitics  SRAM models
@@ -38,21 +45,24 @@ Outline and orientation
 -----------------------
 
 The block is 3,470.04 x 1,735.02 um (LEF ``CLASS BLOCK``, origin at its
-lower left corner), against 3,477.60 x 1,738.80 um in 1.2. As drawn (R0),
-the four partitions, each 836.64 x 1,402.38 um with its south edge at y =
-321.30 um, stand side by side across the northern part. The block's own
-logic fills a band along the south edge, with the two store SRAMs in the
-east half of the band. Only R0 was timed and checked, and the figures below
-hold for it.
+lower left corner), as in 1.3, against 3,477.60 x 1,738.80 um in 1.2. As
+drawn (R0), the four partitions, each 836.64 x 1,402.38 um with its south
+edge at y = 321.30 um, stand side by side across the northern part. The
+block's own logic fills a band along the south edge, with the two store
+SRAMs in the east half of the band. Only R0 was timed and checked, and the
+figures below hold for it.
 
-Releases 1.2 and 1.3 have no ECO. Release 1.1's block was the routed
+Releases 1.2 to 1.4 have no ECO. Release 1.1's block was the routed
 layout of release 1.0 with ECO 1, which placed 36 buffers beside its
-heaviest inputs. In 1.3 the top is placed and routed anew around 1.2's
+heaviest inputs. In 1.3 the top was placed and routed anew around 1.2's
 partition, so the outline, the pins on the east and south edges, the band's
-vertical straps and the clock tree have moved. Release 1.2's layout is
-rebuilt from commit f597dc2, and release 1.1's layout and its ECO from
-commit 93efee3 (*Serandite-RPO release notes*, sections *Release 1.2* and
-*Release 1.1*).
+vertical straps and the clock tree moved. In 1.4 both levels are laid out
+again on 1.3's floorplan, so the outline, the pins and the supply pins stay
+where 1.3 put them, while the cells, wires and clock tree inside the block
+change. Release 1.3's layout is rebuilt from commit d33ef99, release 1.2's
+from commit f597dc2, and release 1.1's layout and its ECO from commit
+93efee3 (*Serandite-RPO release notes*, sections *Release 1.3*, *Release
+1.2* and *Release 1.1*).
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -84,17 +94,18 @@ The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
 
 Every input other than ``clk`` presents at most 20 fF at the slow corner.
-Each drives one ``sg13g2_buf_4`` within 27 um of its pin, which the top's
-flow places at detailed placement and holds against repair, and the buffer
-drives the wire into the band (*Serandite-RPO top-level floorplan*, section
-*Input registers and port buffers*). On sign-off's parasitics at the slow
-corner the 76 inputs present 5.04 to 9.61 fF, the largest on
-``disp_data[46]``, against 5.11 to 9.05 fF in 1.2 and 3.28 to 18.13 fF in
-1.1. The timing views give 5.0 to 9.6 fF at slow and 5.2 to 8.8 fF at fast,
-where 1.2's gave 5.1 to 9.0 and 5.3 to 8.4 fF. In release 1.0, 26 inputs
-presented over 0.2 pF, up to 0.447 pF on ``disp_data[9]``. Sign-off assumes
-``sg13g2_buf_4`` on every input and ``sg13g2_buf_8`` on ``clk``, and a load
-of 20 fF on every output. Drive the inputs at least that strongly.
+Each drives one ``sg13g2_buf_4`` centred within 25 um of its pin, which the
+top's flow places at detailed placement and holds against repair, and the
+buffer drives the wire into the band (*Serandite-RPO top-level floorplan*,
+section *Input registers and port buffers*). On sign-off's parasitics at the
+slow corner the 76 inputs present 5.05 to 9.14 fF, the largest on
+``disp_sof``, against 5.04 to 9.61 fF in 1.3, 5.11 to 9.05 fF in 1.2 and
+3.28 to 18.13 fF in 1.1. The timing views give 5.0 to 9.1 fF at slow and 5.2
+to 8.4 fF at fast, where 1.3's gave 5.0 to 9.6 and 5.2 to 8.8 fF. In release
+1.0, 26 inputs presented over 0.2 pF, up to 0.447 pF on ``disp_data[9]``.
+Sign-off assumes ``sg13g2_buf_4`` on every input and ``sg13g2_buf_8`` on
+``clk``, and a load of 20 fF on every output. Drive the inputs at least that
+strongly.
 
 Supply
 ------
@@ -118,17 +129,31 @@ pins and the band's vertical TopMetal1 straps, which are 5 um wide with one
 16.60 um and every 285.6 um after it, ``VSS`` 10 um east of each). The pairs
 in the three channels between the partitions run on up to the partitions'
 north edge, and the westmost ``VDD`` and eastmost ``VSS`` straps run up
-beside the outer partitions to the core's north edge.
+beside the outer partitions to the core's north edge. Since 1.4, in the
+band's upper rows from x = 860 to 2,030 um, every other via stack from these
+straps down to the rails is left out where the lateral stage's buses cross
+them, so a rail there is fed every 571.2 um instead of every 285.6 um.
 
 With the supply held at these pins, sign-off measured a static drop of
-0.444% (5.33 mV) in the top's grid and 0.079% (0.95 mV) in the partition's,
-at its workload power of 161.2 mW in functional mode at the typical corner,
-of which 124.3 mW are in the partitions and the store SRAMs. Release 1.2 had
-0.360% (4.32 mV) in the top's grid at 161.7 mW, and release 1.1 0.275%
-(3.30 mV) at 163.8 mW. The top's drop rose in 1.2 because its band straps
-stand twice as far apart as in 1.1 (*Serandite-RPO top-level floorplan*,
-section *Power grid*). Its rise in 1.3, at the same pitch, was not traced.
-*Serandite-RPO plan*, section *Power*,
+0.600% (7.20 mV) in the top's grid and 0.079% (0.95 mV) in the partition's,
+at its workload power of 164.0 mW in functional mode at the typical corner,
+of which 124.3 mW are in the partitions and the store SRAMs:
+
+======== ================= ========== ===========================
+Release  Top's static drop Power      Top's grid
+======== ================= ========== ===========================
+1.1      0.275%, 3.30 mV   163.8 mW   straps every 142.8 um
+1.2      0.360%, 4.32 mV   161.7 mW   straps every 285.6 um
+1.3      0.444%, 5.33 mV   161.2 mW   as 1.2
+1.4      0.600%, 7.20 mV   164.0 mW   as 1.2, stacks held off
+======== ================= ========== ===========================
+
+The top's drop rose in 1.2 because its band straps stand twice as far apart
+as in 1.1 (*Serandite-RPO top-level floorplan*, section *Power grid*). With
+the stacks held off on 1.3's cells it was 0.507% (run record *Band grid with
+held via stacks on the release layout (route-4)*), worst in the held rows at
+the band's north edge. The rises in 1.3 and from 0.507% to 0.600% with
+1.4's cells were not traced. *Serandite-RPO plan*, section *Power*,
 allows 1.5% for each of the two levels. Sign-off holds every strap at the
 supply over its whole length, so the drop along the straps from your
 connections is yours to count.
@@ -139,8 +164,8 @@ Clock
 ``clk`` enters at the south pin. The block's own tree drives the four
 partition clock pins, the top's registers and clock gates and the two store
 SRAMs, and each partition drives its own registers and SRAMs. The pin
-presents 0.070 pF at slow and 0.061 pF at fast (estimate), against 0.097
-and 0.082 pF in 1.2.
+presents 0.053 pF at slow and 0.048 pF at fast (estimate), against 0.070
+and 0.061 pF in 1.3.
 
 The flat clock table times both levels cell by cell on sign-off's
 parasitics. Its arrivals from the ``clk`` pin are, in ns:
@@ -148,31 +173,32 @@ parasitics. Its arrivals from the ``clk`` pin are, in ns:
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock ports, first cell, early       0.642-0.722     0.293-0.347
-partition clock ports, first cell, late        0.709-0.798     0.324-0.383
-store SRAM clock pins, late                    1.848, 1.851    0.803, 0.806
-partition SRAM clock pins, late                1.813-1.921     0.781-0.872
-top flops (5,184), midway                      1.828-2.041     0.769-0.897
-partition flops (2,732 each), midway           1.742-1.946     0.743-0.876
-store SRAM clock pins, midway                  1.760-1.763     0.765-0.767
-partition SRAM clock pins, midway              1.727-1.830     0.744-0.831
-insertion, latest arrival at any sink          2.143           0.942
-spread over flops and SRAM pins                0.314           0.154
+partition clock ports, first cell, early       0.591-0.663     0.264-0.321
+partition clock ports, first cell, late        0.653-0.733     0.291-0.355
+store SRAM clock pins, late                    1.756, 1.757    0.749, 0.749
+partition SRAM clock pins, late                1.758-1.857     0.748-0.844
+top flops (5,184), midway                      1.791-2.057     0.758-0.872
+partition flops (2,732 each), midway           1.689-1.884     0.712-0.849
+store SRAM clock pins, midway                  1.673           0.713
+partition SRAM clock pins, midway              1.674-1.769     0.713-0.804
+insertion, latest arrival at any sink          2.159           0.915
+spread over flops and SRAM pins                0.384           0.160
 ============================================== =============== ===============
 
 A midway row gives the least and the most of the sinks' arrivals taken
-midway between early and late. Release 1.2 had an insertion of 2.262 ns and
-a spread of 0.358 ns at slow, and 0.982 and 0.171 ns at fast.
+midway between early and late. Release 1.3 had an insertion of 2.143 ns and
+a spread of 0.314 ns at slow, and 0.942 and 0.154 ns at fast, and release
+1.2 2.262 and 0.358 ns at slow and 0.982 and 0.171 ns at fast.
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
-1.934 ns at slow, 1.228 ns at typical and 0.830 ns at fast (2.024, 1.282
-and 0.861 ns in 1.2).
+1.887 ns at slow, 1.200 ns at typical and 0.807 ns at fast (1.934, 1.228
+and 0.830 ns in 1.3).
 
 If your tree balances the block's clock pin against your own registers,
 take the block's insertion from its timing view, which gives the clock tree
-paths from the pin. At zero input slew, for a rising edge, they are 1.670
-to 1.969 ns at slow, 1.071 to 1.274 ns at typical and 0.730 to 0.878 ns at
+paths from the pin. At zero input slew, for a rising edge, they are 1.613
+to 1.997 ns at slow, 1.023 to 1.273 ns at typical and 0.695 to 0.854 ns at
 fast (estimate).
 
 Port timing
@@ -202,10 +228,10 @@ that arrival:
 ====== ============== ============== ==============================================
 Corner Early arrival  Late arrival   Example, func
 ====== ============== ============== ==============================================
-slow   1.838 ns       2.031 ns       ``disp_*`` input -max 5.331, -min 1.938 ns;
-                                     outputs -max 1.669, -min -1.838 ns
-typ    1.167 ns       1.290 ns       ``disp_*`` input -max 4.590, -min 1.267 ns
-fast   0.789 ns       0.872 ns       ``disp_*`` input -max 4.172, -min 0.889 ns
+slow   1.793 ns       1.981 ns       ``disp_*`` input -max 5.281, -min 1.893 ns;
+                                     outputs -max 1.719, -min -1.793 ns
+typ    1.140 ns       1.260 ns       ``disp_*`` input -max 4.560, -min 1.240 ns
+fast   0.767 ns       0.847 ns       ``disp_*`` input -max 4.147, -min 0.867 ns
 ====== ============== ============== ==============================================
 
 If your clock reaches the block's ``clk`` pin at the same time as it reaches
@@ -213,18 +239,65 @@ the registers that launch and capture these ports, the files apply as they
 stand. If not, add the difference to the delays.
 
 With these budgets, the block's own side of its ports had this worst slack
-in sign-off of run signoff-9, in func mode:
+in sign-off of run signoff-12, in func mode:
 
 ====== ========================= ============================ =========================
 Corner Input setup               Input hold                   Output setup, hold
 ====== ========================= ============================ =========================
-slow   0.948 ns (``prof_ready``) 0.229 ns (``scan_in[2]``)    1.341 ns, 0.614 ns
-typ    1.808 ns (``prof_ready``) 0.177 ns (``scan_in[1]``)    2.247 ns, 0.362 ns
-fast   2.285 ns (``prof_ready``) 0.139 ns (``scan_in[1]``)    2.761 ns, 0.224 ns
+slow   0.682 ns (``prof_ready``) 0.236 ns (``scan_in[14]``)   1.439 ns, 0.438 ns
+typ    1.621 ns (``prof_ready``) 0.168 ns (``scan_in[14]``)   2.259 ns, 0.241 ns
+fast   2.158 ns (``prof_ready``) 0.123 ns (``scan_in[14]``)   2.732 ns, 0.138 ns
 ====== ========================= ============================ =========================
 
-Release 1.2 had 0.798 ns of input setup slack at slow and 0.138 ns of input
-hold slack at fast, and release 1.1 0.280 and 0.098 ns.
+The input setup at ``prof_ready`` is the top's worst setup slack in
+sign-off. Release 1.3 had 0.948 ns of input setup slack at slow and 0.139 ns
+of input hold slack at fast, release 1.2 0.798 and 0.138 ns, and release 1.1
+0.280 and 0.098 ns. Sign-off counts every coupling as grounded. Section
+*Couplings at the pins* gives what is left with switching neighbours.
+
+Couplings at the pins
+---------------------
+
+Sign-off counts every coupling capacitance as grounded. The release run
+also times both levels flat with switching neighbours, using timing windows
+(*Serandite-RPO constraints*, section *Timing with switching neighbours*),
+and every end meets. A wire of yours beside a pin, or beside the block's
+wire behind it, adds delay to the port path when it switches against it and
+takes delay away when it switches with it. The windowed slack of each port
+path, with the block's own neighbours switching, is the most delay that
+such a wire may add to a setup path or take from a hold path. In run
+signoff-12, in func mode, the worst windowed slacks of each pin group are,
+in ns, with the grounded slack of the same flat timing in parentheses:
+
+============== ================================ ===============================
+Pins           Setup, slow                      Hold, fast
+============== ================================ ===============================
+``disp_data``  +0.178 (``disp_data[33]``)       +0.118 (+0.121)
+``prof_ready`` +0.277                           +0.226 (+0.272)
+``scan_in``    over +0.3                        +0.115 (+0.120)
+``rst_n``      over +0.3                        +0.293
+other inputs   over +0.3                        over +0.3
+``prof_data``  over +0.3                        +0.058 (+0.068)
+``scan_out``   over +0.3                        +0.058 (+0.070)
+``prof_valid`` over +0.3                        +0.072 (+0.085)
+``prof_row``   over +0.3                        +0.095 (+0.115)
+``prof_last``  over +0.3                        +0.137 (+0.177)
+``stat_*``     over +0.3                        +0.127 to +0.141 (+0.176 to
+                                                +0.196)
+============== ================================ ===============================
+
+At the slow corner every port path keeps at least +0.217 ns of hold with
+windows. The flat timing gives lower port slacks than sign-off's in section
+*Port timing* (+0.068 against +0.138 ns of hold at ``prof_data[57]`` at the
+fast corner, both grounded), so the table is the smaller margin to work to.
+
+The input and output delays of the hand-off's SDC files are the block's
+whole budget outside its pins. The crosstalk on your side of a port, up to
+its pin, must already be inside the delays that you meet, and only a
+coupling onto the pin and the block's wire from it may take the margins
+above. The hold margins of the outputs, 58 ps at ``prof_data`` and
+``scan_out``, are the smallest. The coupling that the ``clk`` pin takes from
+outside wires was not measured, so keep your aggressors away from it.
 
 Reset
 -----
@@ -275,17 +348,18 @@ capture.
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.3 into
+``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.4 into
 ``build/handoff``, from the final top, and ``make signoff`` passes the
 run's name on. Its ``manifest.csv`` lists every file with its level, kind,
 corner and mode, the step and sign-off run that made it, the file's date,
 the release and the run that made the release, the commit of the tree that
 assembled the hand-off and the file's SHA-256. The top's files come from
 its final layout and its sign-off (``rpo_top-final``), and the partition's
-from the partition and its own sign-off. In run signoff-9 the hand-off held
-35 files with the names of 1.2's, each naming release 1.3 and run
-signoff-9. The release run, signoff-10, writes its own name and commit into
-its manifest.
+from the partition and its own sign-off. In run signoff-12 the hand-off held
+35 files with the names of 1.3's, each naming release 1.4 and run
+signoff-12. The release run, signoff-13, writes its own name and commit
+701bd43 into its manifest. The GDS files hold the metal and Activ fill, and
+the netlists and parasitics hold none of it.
 
 ============================================ ================ ===========================================
 File                                         Corner, mode     Use
@@ -346,56 +420,89 @@ Before you sign off a top of your own, you must check two things:
   kit's deck passes, and passing the same input once a diode stands at the
   pin.
 
-In run signoff-9 the top held 42 diodes against 960 in release 1.2, and
-sign-off's antenna check and the stricter deck found no marker.
+In run signoff-12 the top held 2 diodes, against 42 in release 1.3 and 960
+in 1.2, and sign-off's antenna check and the stricter deck found no marker.
 
 Metal fill and density
 ----------------------
 
-The flow on main fills both levels, and a block built by it comes filled.
-The partition fills Metal1 to TopMetal1 within its outline, and the top
-fills Metal1 to TopMetal1 in its band, channels and edges and TopMetal2 over
-the whole block. The fill is floating, is drawn on datatype 22 in each
-level's top cell, and is part of the routed database, so that it is streamed
-with the wires. The top also draws Activ fill (datatype 22) where no cell,
-partition or SRAM lies, because the cells alone give 32.53% Activ against
-the kit's 35%. GatPoly is not filled.
+The block comes filled. The partition fills Metal1 to TopMetal1 within its
+outline, and the top fills Metal1 to TopMetal1 in its band, channels and
+edges and TopMetal2 over the whole block. The metal fill is floating, is
+drawn on datatype 22 in each level's top cell, and is part of the routed
+database, so that it is streamed with the wires. The top also draws Activ
+fill (datatype 22) into the merged GDS where no cell, partition or SRAM
+lies, because the cells alone give 32.80% Activ against the kit's 35%.
+GatPoly is not filled.
 
-Global density of each layer, in percent of the outline (run record *Metal
-fill, Activ fill and density of both levels (fill-2)*, on release 1.3's
-routes):
+Global density of each layer, in percent of the outline, is given below
+with sign-off's density rules. The filled figures come from the GDS files of
+run signoff-12, the block's from the merged GDS. The unfilled figures come
+from the same layouts streamed ahead of the fill stage (``make
+density-unfilled``), and were read for the metal layers only.
 
-========== ========== ========== ==========
-Layer      Limits     Partition  Block
-========== ========== ========== ==========
-Activ      35 to 55   33.46      35.29
-GatPoly    15 min     25.18      23.31
-Metal1     35 to 60   43.56      43.20
-Metal2     35 to 60   38.72      37.33
-Metal3     35 to 60   38.86      38.03
-Metal4     35 to 60   45.53      44.44
-Metal5     35 to 60   51.35      49.38
-TopMetal1  25 to 70   42.36      41.12
-TopMetal2  25 to 70   none       47.21
-========== ========== ========== ==========
+========== ========== =========== =========== =========== ===========
+Layer      Limits     Partition,  Partition,  Block,      Block,
+                      unfilled    filled      unfilled    filled
+========== ========== =========== =========== =========== ===========
+Activ      35 to 55               33.46       32.80       35.47
+GatPoly    15 min                 25.18                   23.11
+Metal1     35 to 60   26.12       43.56       26.55       43.41
+Metal2     35 to 60   13.75       38.71       13.62       37.07
+Metal3     35 to 60   16.22       38.86       17.77       38.16
+Metal4     35 to 60   16.70       45.53       16.16       43.86
+Metal5     35 to 60   6.56        51.35       9.61        49.45
+TopMetal1  25 to 70   12.55       42.36       11.56       41.33
+TopMetal2  25 to 70   none        none        21.90       47.21
+========== ========== =========== =========== =========== ===========
 
+The block's unfilled Activ is the drawn Activ before the top's Activ fill.
 The partition owns Metal1 to TopMetal1 inside its outline, and its Activ and
-GatPoly are its cells'. Its Activ is under 35% on its own and is met only
-in the block, which is where the kit's density rules are judged. The
-block's 800 um windows lie between 28.11% (Metal2) and 56.35% (Metal5) on
-the metal layers, within 25 to 75%.
+GatPoly are its cells'. Its Activ is under 35% on its own and is met only in
+the block, which is where the kit's density rules are judged. The top's
+sign-off judges them on the merged GDS and found every rule met, Activ with
+a margin of 0.47 points. The partition's worst 800 um windows are 32.45%
+(Metal2) and 55.73% (Metal5), within 25 to 75%, and the block's windows gave
+no marker in the top's sign-off.
 
 Keep every shape of yours off the block's outline, fill included, on every
 layer from Activ to TopMetal2. The block's metal fill stays 0.6 um from its
 edge on Metal1 to Metal5 and 4.9 um on TopMetal1 and TopMetal2, and its
 Activ fill 2 um, so your fill must keep the kit's fill spacing from the
-outline itself. Count the block at the figures above in your chip's density.
+outline itself. Count the block at the filled figures above in your chip's
+density.
 
-Sign-off's extraction does not read the fill. With every fill shape joined
-to VSS instead, which bounds its load, the block's flat setup
-slack at the slow corner falls from +0.774 to +0.617 ns, flat hold stays met
-(+0.078 ns at the fast corner), and the clock's insertion rises from 2.143 to
-2.254 ns and its skew from 0.314 to 0.331 ns (fill-2).
+Sign-off's extraction does not read the fill. A copy of the layouts with
+every fill shape joined to ``VSS`` (``make fill-load``) bounds its load on
+the timing, in run signoff-12:
+
+======================================== =========== ==================
+Figure                                   Sign-off    Fill joined to VSS
+======================================== =========== ==================
+flat setup slack, slow                   +0.703 ns   +0.659 ns
+flat hold slack, fast                    +0.072 ns   +0.070 ns
+flat hold slack, slow                    +0.154 ns   +0.186 ns
+clock insertion, slow                    2.159 ns    2.237 ns
+clock skew, slow                         0.384 ns    0.391 ns
+======================================== =========== ==================
+
+Every check stays met. The fill adds 3.2% to the capacitance of the top's
+nets at the slow corner (707.4 to 730.2 pF) and 11.7% to that of the
+partition's. The largest changes on single nets of the top, in fF at the
+slow corner:
+
+================================================== ========== ==========
+Net                                                Sign-off   Fill to VSS
+================================================== ========== ==========
+to the store SRAM's ``A_DIN[47]`` (``net7418``)    134.72     154.99
+``clk``                                            37.00      44.09
+``clknet_0_clk``                                   177.05     191.90
+lateral stage's heaviest bus bit (``net6020``)     258.13     262.04
+================================================== ========== ==========
+
+The copy grounds the fill, which loads each net more than floating fill
+does, but lets no fill shape pass a switching neighbour's edge on. The case
+of fill that loads only a capture clock was not bounded.
 
 What was checked
 ----------------
@@ -415,36 +522,45 @@ written, or if a file does not pass its check:
 - the flat clock table meets both its limits at both corners.
 
 ``make handoff-check`` then timed the block with the hand-off's SDC files.
-In run signoff-9, on the signed-off layout with its parasitics, every port
+In run signoff-12, on the signed-off layout with its parasitics, every port
 gave sign-off's slack within 1 ps in both modes at all three corners.
 Through ``rpo_top.lef`` and the timing views alone, as you would load them,
-the block's worst boundary slack came within 11 ps of sign-off's at every
+the block's worst boundary slack came within 7 ps of sign-off's at every
 corner (estimate), in func mode:
 
 ====== ============================== ==============================
 Corner Setup, views against sign-off  Hold, views against sign-off
 ====== ============================== ==============================
-slow   0.958 against 0.948 ns         0.218 against 0.229 ns
-typ    1.817 against 1.808 ns         0.167 against 0.177 ns
-fast   2.292 against 2.285 ns         0.132 against 0.139 ns
+slow   0.688 against 0.682 ns         0.229 against 0.236 ns
+typ    1.626 against 1.621 ns         0.162 against 0.168 ns
+fast   2.161 against 2.158 ns         0.119 against 0.123 ns
 ====== ============================== ==============================
 
 The worst setup is at ``prof_ready`` in both at every corner, and the worst
-hold at a ``scan_in`` port. ``make handoff-ports`` compares every port
-alone, setup and hold, at the three corners. In run signoff-9 none of the
+hold at ``scan_in[14]``. ``make handoff-ports`` compares every port
+alone, setup and hold, at the three corners. In run signoff-12 none of the
 174 differs from sign-off by more than 20 ps at slow, typical or fast, and
-the largest difference is 14 ps (``prof_data[24]``, setup at slow). Release
-1.0's views, checked the same way, had 26 ports beyond 20 ps at slow (setup
-and hold) and 25 and 22 at fast, up to 0.178 ns on ``disp_data[9]``,
-because they held each long input wire as a lumped load on your driver.
-``make handoff-fails`` showed that these checks refuse a bad input.
+the largest difference is 9 ps (``prof_data[59]``, setup, and
+``disp_data[3]``, hold, both at slow). Release 1.0's views, checked the same
+way, had 26 ports beyond 20 ps at slow (setup and hold) and 25 and 22 at
+fast, up to 0.178 ns on ``disp_data[9]``, because they held each long input
+wire as a lumped load on your driver. ``make handoff-fails`` showed that
+these checks refuse a bad input.
+
+The top's sign-off judges the kit's density rules on the merged GDS, with
+the fill, and the release run times the block flat with switching
+neighbours (section *Couplings at the pins*). ``make top-crosstalk-fails``
+showed that the crosstalk step fails once grounded setup meets by only
+0.02 ns.
 
 The kit's extra DRC rules at the top run on their own
-(``signoff/rpo_top.extra.toml``, ``--only drc``). On run signoff-9's top
-GDS, which signoff-10 rebuilds, they passed with 862 rules and no marker,
-with the partitions and the kit's SRAMs as black boxes. In run signoff-9 a
-stricter copy of the kit's antenna deck found no marker in the top's merged
-GDS.
+(``signoff/rpo_top.extra.toml``, ``--only drc``). On run signoff-12's top
+GDS, which signoff-13 rebuilds byte for byte, they passed with 862 rules and
+no violation, the metal and Activ fill included, with the partitions and
+the kit's SRAMs as black boxes. Two M2.d markers of one deck, which sign-off
+does not count, lie on Via2 pads of the partitions' own wires inside the
+black boxes of ``u_strip1`` and ``u_strip3``. In run signoff-12 a stricter copy of the
+kit's antenna deck found no marker in the top's merged GDS.
 
 What was not checked
 --------------------
@@ -456,9 +572,19 @@ What was not checked
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
 - Crosstalk through the floating fill, which no extractor on the machine
-  reads, and the kit's extra DRC rules on the Activ fill (its width and
-  spacing, which the fill script checks itself). The crosstalk margin that
-  the block's pins take from outside wires was not measured.
+  reads. The fill's load was bounded only with the fill grounded.
+- Couplings between a top wire and a partition wire across the partition's
+  outline, which neither level's parasitics hold.
+- Noise pulses on quiet nets, because no tool on the machine computes them.
+  The couplings at the pins are margins of delay only, and the ``clk`` pin's
+  coupling from outside wires was not measured.
+- Why the flat timing's port slacks lie below sign-off's (section
+  *Couplings at the pins*).
+- The kit's fill spacings against the keep-off distances of section *Metal
+  fill and density*, which were not compared.
+- The Activ density has a margin of only 0.47 points on the merged GDS
+  (35.47% against 35%), and the partition's own Activ (33.46%) is met only
+  in the block.
 - Inside the kit's SRAMs, which every deck takes as a black box. The top's
   extra rules took the partitions as black boxes too, and the partition's
   own sign-off ran them inside it.

@@ -1,6 +1,157 @@
 Serandite-RPO release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 times the block with switching neighbours, fills both levels
+and judges the kit's density rules, holds the band's via stacks off the
+lateral stage's bus crossings, and rebuilds every result by the content of
+its inputs. The RTL, the constraints, the testbench and the reference model
+are release 1.3's, so no lockstep test against 1.3's RTL was needed; the
+lockstep test against 1.1's RTL ran in the release run and passed as in 1.3.
+Both levels are laid out again: the partition gains its fill and a repair
+stage, and the top its edge rule, repair stage, fill and grid.
+
+Release 1.4 is commit 701bd43. ``make signoff HANDOFF_RUN=signoff-13``
+from a clean checkout of it with an empty build folder, beside the locked
+limits, testbench and model, passed (run record *Release 1.4 runs
+(signoff-12, signoff-13)*): SIGNOFF PASS at ``rpo_strip`` (30 checks) and
+``rpo_top`` (31), the top with the kit's density rules in, with the lock
+check and the record check passed at both, and every own step of the
+project, the timing with switching neighbours among them. Hand-off 1.4
+holds the files of 1.3, each naming release 1.4, run signoff-13 and commit
+701bd43. The record check compares with the figures that run signoff-12
+wrote, a ``make signoff RECORD=1`` of the same layouts.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Change
+     - Cause and measurement
+     - Effect
+   * - the top's repairs hold every edge to 0.35 ns
+     - with neighbours switching, 1.3's top missed setup by 0.65 ns, each
+       loss on a slow edge of a weak driver on a long net (run record
+       *Crosstalk repairs of the top (xtalk-3)*)
+     - top cells 29,193 to 33,899, cell area +13%
+   * - a repair stage after detailed routing at each level gives each hold
+       end below 0.03 ns with windows one delay cell
+     - a bank SRAM's write data at -0.029 ns in the partition, store SRAM
+       write data at the top
+     - 1 end mended in the partition, 7 at the top
+   * - the flat timing with switching neighbours is an own step of ``make
+       signoff``, with a reference in the open timer and a failing case
+     - sign-off times every coupling as grounded (run record *Crosstalk
+       tables of the 1.3 layout (xtalk-2)*)
+     - none on the layout
+   * - both levels fill Metal1 to TopMetal1, the top TopMetal2 over the die
+       and Activ where no cell lies; the top's sign-off judges the kit's
+       density rules
+     - neither GDS met the kit's metal minimums, and Activ was 32.53% of
+       the die (run records *Metal fill, Activ fill and density of both
+       levels (fill-2)* and fill-1)
+     - every density rule met on the merged GDS
+   * - every other via stack of the band's straps held off the lateral
+       stage's bus crossings
+     - the stacks took the Metal3 and Metal5 tracks where the buses cross
+       (run records *Global route of the top, third attempt (route-3)* and
+       *Band grid with held via stacks on the release layout (route-4)*)
+     - mean overflow of ten seeds 49.7 to 10.4 tracks
+   * - views, hand-off, pictures and own checks follow content, not dates
+     - a checkout laid anew over a kept build folder redid or skipped
+       steps by date (run record *Rebuilds that follow content (rebuild-1)*)
+     - none on the layout
+   * - the clock nets keep 1.3's routing rule, now a setting of both tree
+       stages
+     - no rule tried moved a clock arrival with windows (run record *Clock
+       nets' routing rule of the partition (clock-1)*)
+     - none
+   * - the partition bench stops top mutant 107
+     - the up pass's tail valid held at 1 survived sign-off's bench
+     - none on the RTL
+
+The plan and the top-level floorplan carry the grid, the clock rule, the
+crosstalk analysis and the fill, and *Serandite-RPO design review*, section
+*Release 1.4 changes*, gives the findings of their review, which came after
+these changes were built.
+
+Targets
+~~~~~~~
+
+The README's targets table gives the figures of the release run. Setup
+slack is +0.953 ns at the partition and +0.682 ns at the top (+0.774 in
+1.3), and flat +0.703 ns at the slow corner. Flat hold is +0.072 ns at the
+fast corner (+0.063 in 1.3) and +0.154 ns at the slow one. Over the flops
+and SRAM pins of both levels the clock's insertion is 2.159 ns and its skew
+0.384 ns at the slow corner (2.143 and 0.314 in 1.3). The static IR drop is
+0.079% in the partition and 0.600% at the top (0.444% in 1.3), hold cells
+are 2.23% and 0.90% of the cell area, and the partition is 51.79% as routed.
+Solve latency (1,068 cycles), frame interval (1,088), die areas, channels,
+input capacitance and the ports' agreement with sign-off are met as in 1.3.
+
+With switching neighbours, flat setup is +0.032 ns and flat hold +0.031 ns
+at the fast corner and +0.053 ns at the slow one, in both modes. No end is
+below zero with windows or in the reference, so no path fails only in the
+reference. The clock's insertion and skew are the same with windows and
+grounded, and 2.166 and 0.384 ns in the reference.
+
+The design holds 106,447 cells as placed, 4 x 18,137 + 33,899, against
+101,737 in 1.3. With the same workload activity, sign-off's power of the top
+is 164.0 mW, against 161.2 mW in 1.3.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The top's global route ends 38 tracks over at the release's seed (42 in
+  1.3), every such edge over its adjusted capacity only, and the detailed
+  router routes it without a violation. No overflow stays an aim missed
+  after three attempts (route-1, route-2, route-3 and route-4). The best
+  figure is the held stacks' 10.4 tracks on average over ten seeds on 1.3's
+  top, 34 at worst; the release's top, with 16% more cells from the edge
+  rule, was laid out at seed 1 only.
+- The edge rule grew the top's cell area by 13% in a band sized for
+  1.3's cells, and the band's rule was not derived again for them. The die
+  stays 6.021 mm2, and the routed cells fill about 74.7% of the band's rows
+  beside the store SRAMs (66.0% in 1.3, scaled by the cell areas of 633,271
+  and 559,628 um2), above the 72% at which 1.3's global routes overflowed
+  more on average.
+- The design is 30% above the planned 82,000 cells: the partition 6.7%
+  above 17,000, and the top 142% above 14,000.
+- The top's static drop is 0.600%, within its share of 1.5%, and the held
+  rails' current density and the kept stacks' electromigration were not
+  judged.
+- Crosstalk through the floating fill, couplings between top and partition
+  wires across the partition's outline, noise pulses and the typical corner
+  were not timed (*Serandite-RPO constraints*, section *Timing with
+  switching neighbours*). No tool on the machine computes a noise pulse.
+- The fill's load is bounded by a copy with the fill joined to VSS, which
+  takes flat setup from +0.703 to +0.659 ns and keeps hold met; the case of
+  fill on a capture clock only was not bounded.
+- The Activ margin is 0.47 points: 35.47% against 35% on the merged GDS.
+  The partition's own Activ is 33.46%, met only in the block.
+- Mutant 95 of the partition survives every test; the pending list gives
+  the reason.
+- The band's routed utilization is measured in run records and not checked
+  on every run, and the partition clock pins are not reached at one latency.
+
+Rebuilding
+~~~~~~~~~~
+
+.. code-block:: text
+
+   git checkout 701bd43
+   make signoff HANDOFF_RUN=name
+
+Release 1.3 is rebuilt from d33ef99, 1.2 from f597dc2 and 1.1 from 93efee3,
+each with ``make signoff HANDOFF_RUN=name``, and 1.0 from 98fabfa with
+``make signoff``. The flow repeats exactly at a fixed thread count
+(``PNR_THREADS``, 8 in these releases).
+
 Release 1.3
 -----------
 
