@@ -102,3 +102,6 @@ fill-2,2026-12-24,667cde2,rpo_strip,final,0.952,0.000,0.087,1,0,315440.7,18136,5
 fill-2,2026-12-24,667cde2+local,rpo_top,final,0.661,0.000,0.063,42,0,559628.1,29193,92.08
 signoff-12,2026-12-24,1c501ad,rpo_strip,final,0.952,0.000,0.087,1,0,315455.2,18137,51.79
 signoff-12,2026-12-24,1c501ad,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
+signoff-13,2026-12-24,701bd43,rpo_strip,final,0.952,0.000,0.087,1,0,315455.2,18137,51.79
+signoff-13,2026-12-24,701bd43,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
+rebuild-1,2026-12-24,701bd43,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
