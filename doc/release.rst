@@ -7,9 +7,10 @@ Release 1.4
 Release 1.4 times the block with switching neighbours, fills both levels
 and judges the kit's density rules, holds the band's via stacks off the
 lateral stage's bus crossings, and rebuilds every result by the content of
-its inputs. The RTL, the constraints, the testbench and the reference model
-are release 1.3's, so no lockstep test against 1.3's RTL was needed; the
-lockstep test against 1.1's RTL ran in the release run and passed as in 1.3.
+its inputs. The RTL, the constraints and the locked testbench and reference
+model are release 1.3's, so no lockstep test against 1.3's RTL was
+needed. The lockstep test against 1.1's RTL ran in the release run and
+passed as in 1.3.
 Both levels are laid out again: the partition gains its fill and a repair
 stage, and the top its edge rule, repair stage, fill and grid.
 
