@@ -79,8 +79,8 @@ would fill 72% of a band of 75 rows. Its global routes overflowed more on
 average over three placement seeds (mean 61 tracks against 45 on the grown
 outline, run record *Band, outline and global route of the 1.3 top
 (route-2)*), so the die keeps the grown outline. Release 1.4's band is above
-that 72% with its larger cells, and its global route was run at seed 1 only
-(section *Power grid*).
+that 72% with its larger cells, and its global route over ten seeds ended
+10.9 tracks over on average (section *Power grid*).
 
 Band contents
 -------------
@@ -208,7 +208,11 @@ tracks over (run signoff-12), each such edge over its adjusted capacity only,
 and the detailed router routes it without a violation. Of the 31 grid cells
 over capacity, 25 lie in the column from x = 864 to 886 um under the strap
 at x = 873.40 um, along the band's whole height, and the rest near x =
-1,159, 2,030 and 2,117 um. Release 1.4 was laid out at seed 1 only.
+1,159, 2,030 and 2,117 um. Over ten placement seeds the release's flow
+ends 10.9 tracks over on average, 9 at the median and 38 at worst, at the
+release's seed 1 (run record *Global route of the release 1.4 top over ten
+seeds (route-5)*). Most of seed 1's tracks under the channel straps lie
+below the held area, where every stack is kept.
 
 The wider pitch raised the top's static drop from 0.275% in release 1.1 to
 0.360% in 1.2. Release 1.3 had 0.444% at the same pitch, and the cause of

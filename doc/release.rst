@@ -111,10 +111,12 @@ Listed misses
 - The top's global route ends 38 tracks over at the release's seed (42 in
   1.3), every such edge over its adjusted capacity only, and the detailed
   router routes it without a violation. No overflow stays an aim missed
-  after three attempts (route-1, route-2, route-3 and route-4). The best
-  figure is the held stacks' 10.4 tracks on average over ten seeds on 1.3's
-  top, 34 at worst; the release's top, with 16% more cells from the edge
-  rule, was laid out at seed 1 only.
+  after three attempts (route-1, route-2, route-3 and route-4). Over ten
+  placement seeds the release's flow ends 10.9 tracks over on average, 9 at
+  the median and 38 at worst, the release's own seed, where the lateral
+  stage's buses cross the channel straps between ``u_strip0`` and
+  ``u_strip1`` below the held area (run record *Global route of the release
+  1.4 top over ten seeds (route-5)*).
 - The edge rule grew the top's cell area by 13% in a band sized for
   1.3's cells, and the band's rule was not derived again for them. The die
   stays 6.021 mm2, and the routed cells fill about 74.7% of the band's rows

@@ -105,3 +105,13 @@ signoff-12,2026-12-24,1c501ad,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,3389
 signoff-13,2026-12-24,701bd43,rpo_strip,final,0.952,0.000,0.087,1,0,315455.2,18137,51.79
 signoff-13,2026-12-24,701bd43,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
 rebuild-1,2026-12-24,701bd43,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
+route-5s2,2026-12-24,807dd08,rpo_top,groute,0.303,0.000,0.086,4,not run,620192.8,33806,93.10
+route-5s3,2026-12-24,807dd08,rpo_top,groute,0.407,0.000,0.070,7,not run,635110.8,33952,93.35
+route-5s1,2026-12-24,807dd08,rpo_top,groute,0.587,0.000,0.083,38,not run,633158.5,33890,93.32
+route-5s6,2026-12-24,807dd08,rpo_top,groute,0.561,0.000,0.046,10,not run,629693.0,33761,93.26
+route-5s5,2026-12-24,807dd08,rpo_top,groute,0.452,0.000,0.093,9,not run,624765.1,33587,93.18
+route-5s4,2026-12-24,807dd08,rpo_top,groute,0.663,0.000,0.040,4,not run,624044.7,34346,93.17
+route-5s9,2026-12-24,807dd08,rpo_top,groute,0.467,0.000,0.066,9,not run,621479.2,34356,93.12
+route-5s7,2026-12-24,807dd08,rpo_top,groute,0.659,0.000,0.071,9,not run,627486.7,33752,93.23
+route-5s8,2026-12-24,807dd08,rpo_top,groute,0.502,0.000,0.051,6,not run,629342.8,33708,93.26
+route-5s10,2026-12-24,807dd08,rpo_top,groute,0.374,0.000,0.080,13,not run,629306.5,33839,93.26

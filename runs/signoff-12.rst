@@ -288,8 +288,9 @@ AFil.a1 and AFil.b).
 Not run or not checked
 ----------------------
 
-- The top's global route overflow was taken at seed 1 only; the other
-  seeds of route-3 were laid out on 1.3's top.
+- The top's global route overflow of the other nine placement seeds was
+  taken afterwards, to global route only (run record *Global route of the
+  release 1.4 top over ten seeds (route-5)*).
 - Couplings through the fill, couplings across the partitions' outlines,
   noise pulses and the typical corner were not timed with neighbours.
 - The fill's load on a capture clock alone was not bounded.
