@@ -11,9 +11,11 @@ proc xtalk_load {corner def sdc spef args} {
     read_lef $lef
   }
   read_def $def
+  # The parasitics come before the constraints, as in sign-off and the flat timing, since the
+  # constraints set the port budgets from the clock arrivals that they find when read.
+  read_spef {*}$args $spef
   set ::clock_tree_built 1
   flow_read_constraints $sdc
-  read_spef {*}$args $spef
   with_output_to_variable text {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     puts $text

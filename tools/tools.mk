@@ -40,12 +40,14 @@ equiv_try = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) E
 equiv_run = $(equiv_try) || { tail -40 $(5); exit 1; }
 
 # timing with switching neighbours, and extraction with couplings by pairs
-# $(call xtalk_run,LOG), $(call xtalk_extract_run,LOG) and $(call xtalk_paths_run,LOG)
+# $(call xtalk_run,LOG), $(call xtalk_extract_run,LOG), $(call xtalk_paths_run,LOG) and $(call xtalk_ports_run,LOG)
 XTALK_SCRIPT ?= tools/crosstalk.tcl
 XTALK_EXTRACT_SCRIPT ?= tools/coupling_extract.tcl
 xtalk_run = $(PNR) -exit -no_init $(XTALK_SCRIPT) > $(1) 2>&1
 xtalk_extract_run = $(PNR) -exit -no_init $(XTALK_EXTRACT_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 xtalk_paths_run = $(PNR) -exit -no_init tools/crosstalk_paths.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+xtalk_ports_try = $(PNR) -exit -no_init tools/crosstalk_ports.tcl > $(1) 2>&1
+xtalk_ports_run = $(xtalk_ports_try) || { tail -40 $(1); exit 1; }
 
 # ends that switching neighbours take below the aim, on a routed layout
 WINDOW_ENDS_SCRIPT ?= tools/window_ends.tcl
