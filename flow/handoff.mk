@@ -314,3 +314,29 @@ $(call mark,handoff-fails):
 	done
 	@touch $@
 
+
+# port paths with switching neighbours in functional mode, against the hand-off's constraints of
+# each corner, whose port delays count from the clock edge at the clk port as an integrator's do
+XTALK_PORTS := $(XTALK_OUT)/ports
+top-crosstalk-ports: $(call stamped,$(XTALK_WINDOW_INPUTS) tools/crosstalk_ports.tcl $(HANDOFF)/$(TOP).func.slow.sdc \
+  $(HANDOFF)/$(TOP).func.fast.sdc)
+	@mkdir -p $(XTALK_PORTS)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then checks="$(xtalk_checks_slow)"; else checks="$(xtalk_checks_fast)"; fi; \
+	  echo "crosstalk ports: func at $$corner against $(HANDOFF)/$(TOP).func.$$corner.sdc"; \
+	  $(call xtalk_env,func,$$corner,$(HANDOFF)/$(TOP).func.$$corner.sdc,$(XTALK_OUT)) XTALK_CHECKS="$$checks" \
+	    XTALK_CLOCK_PORT=clk XTALK_REPORT=$(XTALK_PORTS)/ports_$$corner.rpt \
+	    $(call xtalk_ports_run,$(XTALK_PORTS)/ports_$$corner.log) || exit 1; \
+	  grep -h '^group\|^untimed' $(XTALK_PORTS)/ports_$$corner.rpt; \
+	done
+
+# the case: constraints without port delays, on which the port table must stop
+top-crosstalk-ports-fails: $(call stamped,$(XTALK_WINDOW_INPUTS) tools/crosstalk_ports.tcl tests/cases/crosstalk_ports_bare.sdc)
+	@mkdir -p $(XTALK_PORTS)/case
+	@$(call xtalk_env,func,fast,tests/cases/crosstalk_ports_bare.sdc,$(XTALK_OUT)) XTALK_CHECKS=hold \
+	  XTALK_CLOCK_PORT=clk XTALK_REPORT=$(XTALK_PORTS)/case/ports_fast.rpt \
+	  $(call xtalk_ports_try,$(XTALK_PORTS)/case/ports_fast.log); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'no port path is timed' $(XTALK_PORTS)/case/ports_fast.log; then \
+	  echo "crosstalk ports case: constraints without port delays stop the table, as they must"; \
+	else echo "crosstalk ports case: FAIL the table ended with exit $$status on constraints without port delays"; exit 1; fi

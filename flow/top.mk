@@ -525,7 +525,7 @@ XTALK_WINDOW_INPUTS = $(XTALK_DIR)/flat.def $(XTALK_OUT)/flat_slow.spef $(XTALK_
   tools/crosstalk_design.tcl scripts/crosstalk_classes.tcl flow/common/session.tcl
 XTALK_SETTINGS = $(XTALK_OUT) $(XTALK_HOLD_MARGIN) $(XTALK_INSERTION_LIMIT) $(XTALK_SKEW_LIMIT)
 
-.PHONY: top-coupling-extract top-crosstalk-reference top-crosstalk-paths
+.PHONY: top-coupling-extract top-crosstalk-reference top-crosstalk-paths top-crosstalk-ports top-crosstalk-ports-fails
 
 # both levels extracted with their couplings kept by pairs of nets
 top-coupling-extract:
@@ -600,7 +600,12 @@ top-crosstalk-reference: $(call stamped,$(XTALK_REFERENCE_INPUTS))
 	exit $$failed
 
 # windowed timing of both modes, the reference, and the tables by class
-$(eval $(call marked_step,top-crosstalk,$(XTALK_WINDOW_INPUTS) $(XTALK_REFERENCE_INPUTS) scripts/crosstalk_report.py,$(XTALK_SETTINGS)))
+# On sign-off's parasitics the grounded column is the flat timing's, which the report holds it to.
+XTALK_FLAT_REPORTS := $(foreach run,func_slow func_fast shift_slow shift_fast,$(TOP_FLAT_DIR)/$(run).rpt)
+$(XTALK_FLAT_REPORTS): $(call mark,top-flat-timing) ;
+xtalk_flat = $(if $(filter signoff,$(XTALK_PARASITICS)),$(1))
+$(eval $(call marked_step,top-crosstalk,$(XTALK_WINDOW_INPUTS) $(XTALK_REFERENCE_INPUTS) scripts/crosstalk_report.py \
+  $(call xtalk_flat,$(XTALK_FLAT_REPORTS)),$(XTALK_SETTINGS)))
 $(call mark,top-crosstalk):
 	@mkdir -p $(XTALK_OUT)
 	@failed=0; \
@@ -616,8 +621,27 @@ $(call mark,top-crosstalk):
 	done; \
 	$(MAKE) --no-print-directory top-crosstalk-reference || failed=1; \
 	$(PYTHON) scripts/crosstalk_report.py $(XTALK_OUT) $(XTALK_OUT)/classes.rpt --margin $(XTALK_HOLD_MARGIN) \
-	  --insertion $(XTALK_INSERTION_LIMIT) --skew $(XTALK_SKEW_LIMIT) --parasitics $(XTALK_PARASITICS) || failed=1; \
+	  --insertion $(XTALK_INSERTION_LIMIT) --skew $(XTALK_SKEW_LIMIT) --parasitics $(XTALK_PARASITICS) \
+	  $(call xtalk_flat,--flat $(TOP_FLAT_DIR)) || failed=1; \
 	exit $$failed
+	@touch $@
+
+# the case: a flat timing whose worst hold at the fast corner is 10 ps above the grounded column's,
+# which the report must refuse
+XTALK_FLAT_CASE := $(XTALK_OUT)/flat_case
+$(eval $(call marked_step,top-crosstalk-flat-fails,$(XTALK_FLAT_REPORTS) $(XTALK_OUT)/classes.rpt scripts/crosstalk_report.py,$(XTALK_FLAT_CASE)))
+$(call mark,top-crosstalk-flat-fails):
+	@rm -rf $(XTALK_FLAT_CASE); mkdir -p $(XTALK_FLAT_CASE)
+	@cp $(XTALK_FLAT_REPORTS) $(XTALK_FLAT_CASE)/
+	@awk '$$1 == "flat" && $$2 == "func" && $$3 == "fast" && $$4 == "hold" {$$6 = sprintf("%.3f", $$6 + 0.010)} {print}' \
+	  $(TOP_FLAT_DIR)/func_fast.rpt > $(XTALK_FLAT_CASE)/func_fast.rpt
+	@$(PYTHON) scripts/crosstalk_report.py $(XTALK_OUT) $(XTALK_FLAT_CASE)/classes.rpt --margin $(XTALK_HOLD_MARGIN) \
+	  --insertion $(XTALK_INSERTION_LIMIT) --skew $(XTALK_SKEW_LIMIT) --parasitics $(XTALK_PARASITICS) --flat $(XTALK_FLAT_CASE) \
+	  > $(XTALK_FLAT_CASE)/case.log 2>&1; \
+	status=$$?; cat $(XTALK_FLAT_CASE)/case.log; \
+	if [ $$status -eq 1 ] && grep -q 'flat_disagree 1 FAIL' $(XTALK_FLAT_CASE)/case.log; then \
+	  echo "crosstalk flat case: a flat timing 10 ps off the grounded column is refused, as it must be"; \
+	else echo "crosstalk flat case: FAIL the report ended with exit $$status without refusing it"; exit 1; fi
 	@touch $@
 
 # the worst paths with their neighbours and windows in functional mode: the twenty worst of those

@@ -55,6 +55,27 @@ def read_ends(path):
     return ends
 
 
+def read_flat(folder, mode, corner):
+    """Worst slack of each check in the flat timing of one mode and corner."""
+    path = os.path.join(folder, f"{mode}_{corner}.rpt")
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    worst = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 6 and fields[0] == "flat" and fields[3] == "unconstrained":
+                continue
+            if len(fields) != 11 or fields[0] != "flat" or fields[1] != mode or fields[2] != corner \
+                    or fields[4] != "wns_ns":
+                fail(f"{path}: line not understood: {line.strip()}")
+            try:
+                worst[fields[3]] = float(fields[5])
+            except ValueError:
+                fail(f"{path}: line not understood: {line.strip()}")
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
@@ -63,19 +84,29 @@ def main():
     parser.add_argument("--insertion", type=float, required=True)
     parser.add_argument("--skew", type=float, required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--flat", help="folder of the flat timing, whose worst slacks the grounded column must equal")
+    parser.add_argument("--flat-tolerance", type=float, default=0.002)
     args = parser.parse_args()
 
     # read every analysis of every mode and corner
-    tables, clocks, only = [], [], []
-    misses = 0
+    tables, clocks, only, agreement = [], [], [], []
+    misses = disagree = 0
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
             read = {name: read_report(os.path.join(args.folder, f"{name}_{mode}_{corner}.rpt")) for name in ANALYSES}
             ends = {name: read_ends(os.path.join(args.folder, f"{name}_{mode}_{corner}.ends")) for name in ANALYSES}
+            flat = read_flat(args.flat, mode, corner) if args.flat else {}
             for check in CHECKS[corner]:
                 for name in ANALYSES:
                     if check not in read[name][1]:
                         fail(f"no {check} check in the {name} analysis of {mode} at {corner}")
+                if args.flat:
+                    if check not in flat:
+                        fail(f"no {check} line in the flat timing of {mode} at {corner}")
+                    grounded = read["grounded"][1][check]["worst"]
+                    equal = abs(grounded - flat[check]) <= args.flat_tolerance
+                    disagree += 0 if equal else 1
+                    agreement.append((mode, corner, check, grounded, flat[check], equal))
                 misses += read["windows"][1][check]["zero"]
                 kinds = sorted({kind for name in ANALYSES for (side, kind) in read[name][0] if side == check},
                                key=CLASSES.index)
@@ -137,11 +168,21 @@ def main():
             shown = [f"{value:+.3f}" if value is not None else "-" for value in (slack, windows, grounded)]
             write(f"end {mode} {corner} {check} {kind} {' '.join(shown)} {end} {start}")
         write()
-        passed = misses == 0 and beyond == 0
-        write(f"check crosstalk windows below_zero {misses} clock_beyond {beyond} {'PASS' if passed else 'FAIL'}")
+        if args.flat:
+            write(f"# Worst grounded slack against the flat timing in {args.flat}, within {args.flat_tolerance} ns")
+            for mode, corner, check, grounded, flat, equal in agreement:
+                write(f"grounded_flat {mode} {corner} {check} {grounded:+.4f} {flat:+.3f} {'equal' if equal else 'DIFFERENT'}")
+            write()
+        passed = misses == 0 and beyond == 0 and disagree == 0
+        write(f"check crosstalk windows below_zero {misses} clock_beyond {beyond} flat_disagree {disagree} "
+              f"{'PASS' if passed else 'FAIL'}")
 
     print(f"crosstalk report: {args.report}, {len(tables)} class rows, {len(only)} ends below zero in the reference only")
-    print(f"check crosstalk windows below_zero {misses} clock_beyond {beyond} {'PASS' if passed else 'FAIL'}")
+    for mode, corner, check, grounded, flat, equal in agreement:
+        if not equal:
+            print(f"crosstalk report: grounded {mode} {corner} {check} {grounded:+.4f} against flat {flat:+.3f}")
+    print(f"check crosstalk windows below_zero {misses} clock_beyond {beyond} flat_disagree {disagree} "
+          f"{'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 
