@@ -46,7 +46,22 @@ register closest to the mean arrival as the reference pin. Source the SDC
 again after clock tree synthesis, so that the reference pin is found.
 
 Set the drivers, the loads and the case analysis before the port delays,
-because the mean arrival is measured with them in place.
+because the mean arrival is measured with them in place. For the same
+reason, a timing session reads the extracted parasitics before the SDC, as
+sign-off does: read first, the SDC picks its register on wires without
+load. The register also depends on what is loaded. Sign-off's run of the
+top reads the partitions as their timing views and picks
+``u_lateral.cost_1[356]``; a flat session counts the partitions' registers
+too and picks another, so its port slacks differ from sign-off's by tens of
+picoseconds (run record *Port budgets in the timing with switching
+neighbours (xtalk-4)*). The hand-off's SDC files write sign-off's register
+arrival into each port delay, so that they count from the ``clk`` port, and
+the flat port table of ``make top-crosstalk-ports`` reads them.
+
+The layout stages read the SDC on the placement's estimated wires (the top)
+or before the extraction (the partition's repair stage after routing), so
+their repairs may count the port delays from another register than
+sign-off's. Sign-off and every own check read the extracted wires first.
 
 Top level
 ~~~~~~~~~
@@ -251,7 +266,11 @@ Each mode and corner is timed three ways:
 
 The step fails on any end below zero with windows, and on a clock insertion
 over 5.1 ns or a skew over 0.7 ns with windows, both over the flops and SRAM
-clock pins of both levels. The reference fails nothing. Its misses are
+clock pins of both levels. On sign-off's parasitics it also fails where the
+grounded worst slack of a mode, corner and check differs from that of ``make
+top-flat-timing`` by more than 2 ps, since both time the same layout and
+parasitics; ``make top-crosstalk-flat-fails`` confirms that it refuses a
+flat timing 10 ps off. The reference fails nothing. Its misses are
 listed by class. For hold, the ends below the 0.10 ns hold margin are
 counted as well.
 
@@ -279,6 +298,15 @@ ends of each check with windows, with each stage's loss against the same
 path grounded and the largest neighbours of each net with their windows.
 ``make top-crosstalk-fails`` confirms that the step fails once the setup
 uncertainty is raised so far that grounded setup meets by 0.02 ns.
+
+The port paths of the class tables count from the register that the flat
+session picks (section *Port budgets*). ``make top-crosstalk-ports`` times
+each port flat, grounded and with windows, against the hand-off's SDC files
+of the slow and the fast corner, and writes the worst port of each pin
+group into ``build/rpo_top/crosstalk/signoff/ports/``. It stops if no port
+path is timed, which ``make top-crosstalk-ports-fails`` confirms with an
+SDC without port delays. It is a table, not a check: the class tables
+judge every end.
 
 Each level's repair stage after detailed routing uses the same windowed
 timing on its own routed layout and its own extraction, before fill, to name

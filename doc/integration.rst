@@ -18,15 +18,17 @@ below 0.03 ns one delay cell. Both levels are filled (section *Metal fill
 and density*), every other via stack of the band's TopMetal1 straps is held
 off where the lateral stage's buses cross them (section *Supply*), and the
 timing with switching neighbours is an own check of the release (section
-*Couplings at the pins*). The release run is signoff-13, in which ``make
-signoff HANDOFF_RUN=signoff-13`` builds both levels on commit 701bd43 in a
+*Couplings at the pins*). The release run is signoff-15, in which ``make
+signoff HANDOFF_RUN=signoff-15`` builds both levels on commit 4aabb54 in a
 clean clone with an empty build folder, signs them off, runs every own check
 and assembles and checks the hand-off from the final top (*Serandite-RPO
-release notes*, section *Release 1.4*). It rebuilds the layouts of run
-signoff-12 (``make signoff RECORD=1``): both GDS files are the same byte for
-byte, and sign-off's figures, the flat timing, the clock table and the input
-capacitance are equal (run record *Release 1.4 runs (signoff-12,
-signoff-13)*). The figures on this page come from signoff-12 unless another
+release notes*, section *Release 1.4*). It rebuilds the layouts of runs
+signoff-12 (``make signoff RECORD=1``) and signoff-13 (commit 701bd43): the
+GDS files are the same byte for byte, and sign-off's figures, the flat
+timing, the clock table and the input capacitance are equal (run records
+*Release 1.4 runs (signoff-12, signoff-13)* and *Release 1.4 runs on the
+corrected timing with neighbours (signoff-14, signoff-15)*). The figures on
+this page come from signoff-12 unless another
 run is named. A figure marked *estimate* rests on the block's abstract
 timing views and not on its layout. The corners are those of sign-off:
 
@@ -263,40 +265,50 @@ also times both levels flat with switching neighbours, using timing windows
 (*Serandite-RPO constraints*, section *Timing with switching neighbours*),
 and every end meets. A wire of yours beside a pin, or beside the block's
 wire behind it, adds delay to the port path when it switches against it and
-takes delay away when it switches with it. The windowed slack of each port
-path, with the block's own neighbours switching, is the most delay that
-such a wire may add to a setup path or take from a hold path. In run
-signoff-12, in func mode, the worst windowed slacks of each pin group are,
-in ns, with the grounded slack of the same flat timing in parentheses:
+takes delay away when it switches with it. ``make top-crosstalk-ports``
+times each port path flat with the block's own neighbours switching,
+against the hand-off's SDC files of the corner, whose port delays count from
+the clock edge at the ``clk`` pin as yours do. Its windowed slack is the
+most delay that such a wire may add to a setup path or take from a hold
+path. In run signoff-15, in func mode, the worst windowed slack of each pin
+group is, in ns, with the grounded slack of the same port in parentheses:
 
-============== ================================ ===============================
-Pins           Setup, slow                      Hold, fast
-============== ================================ ===============================
-``disp_data``  +0.178 (``disp_data[33]``)       +0.118 (+0.121)
-``prof_ready`` +0.277                           +0.226 (+0.272)
-``scan_in``    over +0.3                        +0.115 (+0.120)
-``rst_n``      over +0.3                        +0.293
-other inputs   over +0.3                        over +0.3
-``prof_data``  over +0.3                        +0.058 (+0.068)
-``scan_out``   over +0.3                        +0.058 (+0.070)
-``prof_valid`` over +0.3                        +0.072 (+0.085)
-``prof_row``   over +0.3                        +0.095 (+0.115)
-``prof_last``  over +0.3                        +0.137 (+0.177)
-``stat_*``     over +0.3                        +0.127 to +0.141 (+0.176 to
-                                                +0.196)
-============== ================================ ===============================
+============== ===================== ===================== =====================
+Pins           Setup, slow           Hold, slow            Hold, fast
+============== ===================== ===================== =====================
+``disp_data``  +0.788 (+0.946)       +0.221 (+0.235)       +0.121 (+0.124)
+``disp_cfg``   +0.983 (+1.136)       +1.150 (+1.866)       +0.513 (+0.714)
+``disp_sof``   +1.242 (+1.361)       +0.980 (+1.655)       +0.470 (+0.665)
+``disp_eol``   +1.415 (+1.536)       +0.888 (+1.497)       +0.454 (+0.622)
+``disp_valid`` +1.340 (+1.468)       +1.093 (+1.683)       +0.633 (+0.779)
+``prof_ready`` +0.523 (+0.682)       +0.465 (+0.634)       +0.229 (+0.275)
+``rst_n``      +2.217 (+2.296)       +0.572 (+0.951)       +0.296 (+0.396)
+``scan_in``    +2.998 (+3.054)       +0.217 (+0.235)       +0.118 (+0.123)
+``prof_data``  +2.351 (+2.537)       +0.401 (+0.439)       +0.128 (+0.138)
+``prof_row``   +2.350 (+2.541)       +0.491 (+0.566)       +0.165 (+0.186)
+``prof_valid`` +2.796 (+2.872)       +0.440 (+0.487)       +0.142 (+0.155)
+``prof_last``  +2.407 (+2.572)       +0.598 (+0.746)       +0.207 (+0.247)
+``stat_busy``  +2.288 (+2.510)       +0.607 (+0.799)       +0.212 (+0.266)
+``stat_done``  +2.319 (+2.549)       +0.585 (+0.760)       +0.203 (+0.251)
+``stat_error`` +0.935 (+1.439)       +0.565 (+0.738)       +0.198 (+0.246)
+``scan_out``   +2.623 (+2.746)       +0.400 (+0.446)       +0.129 (+0.141)
+============== ===================== ===================== =====================
 
-At the slow corner every port path keeps at least +0.217 ns of hold with
-windows. The flat timing gives lower port slacks than sign-off's in section
-*Port timing* (+0.068 against +0.138 ns of hold at ``prof_data[57]`` at the
-fast corner, both grounded), so the table is the smaller margin to work to.
+The grounded slacks are sign-off's in section *Port timing* (+0.138 ns of
+hold at ``prof_data[57]``, +0.123 at ``scan_in[14]`` and +0.682 of setup at
+``prof_ready``). The largest loss to the block's own neighbours is at
+``stat_error[3]``'s setup, 0.50 ns. ``scan_en`` and ``test_mode`` have no
+path in func mode. Run signoff-13, on commit 701bd43, gave a table from a
+flat session that counted the port delays from a register picked on
+unloaded wires; those figures are withdrawn (run record *Port budgets in the timing
+with switching neighbours (xtalk-4)*).
 
 The input and output delays of the hand-off's SDC files are the block's
 whole budget outside its pins. The crosstalk on your side of a port, up to
 its pin, must already be inside the delays that you meet, and only a
 coupling onto the pin and the block's wire from it may take the margins
-above. The hold margins of the outputs, 58 ps at ``prof_data`` and
-``scan_out``, are the smallest. The coupling that the ``clk`` pin takes from
+above. The hold margins at the fast corner, 118 ps at ``scan_in`` and 121
+ps at ``disp_data``, are the smallest. The coupling that the ``clk`` pin takes from
 outside wires was not measured, so keep your aggressors away from it.
 
 Reset
@@ -357,8 +369,8 @@ assembled the hand-off and the file's SHA-256. The top's files come from
 its final layout and its sign-off (``rpo_top-final``), and the partition's
 from the partition and its own sign-off. In run signoff-12 the hand-off held
 35 files with the names of 1.3's, each naming release 1.4 and run
-signoff-12. The release run, signoff-13, writes its own name and commit
-701bd43 into its manifest. The GDS files hold the metal and Activ fill, and
+signoff-12. The release run, signoff-15, writes its own name and commit
+4aabb54 into its manifest. The GDS files hold the metal and Activ fill, and
 the netlists and parasitics hold none of it.
 
 ============================================ ================ ===========================================
@@ -555,7 +567,7 @@ showed that the crosstalk step fails once grounded setup meets by only
 
 The kit's extra DRC rules at the top run on their own
 (``signoff/rpo_top.extra.toml``, ``--only drc``). On run signoff-12's top
-GDS, which signoff-13 rebuilds byte for byte, they passed with 862 rules and
+GDS, which signoff-13 and signoff-15 rebuild byte for byte, they passed with 862 rules and
 no violation, the metal and Activ fill included, with the partitions and
 the kit's SRAMs as black boxes. Two M2.d markers of one deck, which sign-off
 does not count, lie on Via2 pads of the partitions' own wires inside the
@@ -578,8 +590,8 @@ What was not checked
 - Noise pulses on quiet nets, because no tool on the machine computes them.
   The couplings at the pins are margins of delay only, and the ``clk`` pin's
   coupling from outside wires was not measured.
-- Why the flat timing's port slacks lie below sign-off's (section
-  *Couplings at the pins*).
+- Port paths with neighbours in shift mode and at the typical corner; the
+  port table is func mode at the slow and the fast corner.
 - The kit's fill spacings against the keep-off distances of section *Metal
   fill and density*, which were not compared.
 - The Activ density has a margin of only 0.47 points on the merged GDS

@@ -375,7 +375,10 @@ release's layout is also timed flat with switching neighbours, once with
 the layout tool's timing windows, which is an own step of the sign-off run,
 and once in the open timer as a reference with the couplings doubled on the
 late side and dropped on the early side (*Serandite-RPO constraints*,
-section *Timing with switching neighbours*).
+section *Timing with switching neighbours*). Its grounded timing must equal
+the flat timing, and the ports are timed again against the hand-off's
+constraints, whose port delays count from the ``clk`` port, for the
+integrator's table of margins.
 
 On release 1.3's top, the windows took 1.6 ns of setup from paths whose
 grounded timing met. Each loss sat on a slow edge: a weak buffer, inverter

@@ -14,16 +14,19 @@ passed as in 1.3.
 Both levels are laid out again: the partition gains its fill and a repair
 stage, and the top its edge rule, repair stage, fill and grid.
 
-Release 1.4 is commit 701bd43. ``make signoff HANDOFF_RUN=signoff-13``
+Release 1.4 is commit 4aabb54. ``make signoff HANDOFF_RUN=signoff-15``
 from a clean checkout of it with an empty build folder, beside the locked
-limits, testbench and model, passed (run record *Release 1.4 runs
-(signoff-12, signoff-13)*): SIGNOFF PASS at ``rpo_strip`` (30 checks) and
-``rpo_top`` (31), the top with the kit's density rules in, with the lock
-check and the record check passed at both, and every own step of the
-project, the timing with switching neighbours among them. Hand-off 1.4
-holds the files of 1.3, each naming release 1.4, run signoff-13 and commit
-701bd43. The record check compares with the figures that run signoff-12
-wrote, a ``make signoff RECORD=1`` of the same layouts.
+limits, testbench and model, passed (run record *Release 1.4 runs on the
+corrected timing with neighbours (signoff-14, signoff-15)*): SIGNOFF PASS
+at ``rpo_strip`` (30 checks) and ``rpo_top`` (31), the top with the kit's
+density rules in, with the lock check and the record check passed at both,
+and every own step of the project, the timing with switching neighbours
+among them. Hand-off 1.4 holds the files of 1.3, each naming release 1.4,
+run signoff-15 and commit 4aabb54. The record check compares with the
+figures that run signoff-12 wrote, a ``make signoff RECORD=1`` of the same
+layouts. Commit 701bd43 and its run signoff-13 gave the same GDS files;
+4aabb54 corrects only the timing with neighbours, whose port figures
+701bd43 counted from a register picked on unloaded wires.
 
 What changed
 ~~~~~~~~~~~~
@@ -75,6 +78,14 @@ What changed
    * - the partition bench stops top mutant 107
      - the up pass's tail valid held at 1 survived sign-off's bench
      - none on the RTL
+   * - the timing with switching neighbours reads the parasitics before
+       the constraints, holds its grounded column to the flat timing, and
+       times each port against the hand-off's constraints
+     - read first, the constraints picked the register of the port delays
+       on unloaded wires, so the port figures of signoff-13's tables and
+       of the integration guide counted from it (run record *Port budgets
+       in the timing with switching neighbours (xtalk-4)*)
+     - the guide's port table replaced; none on the layout
 
 The plan and the top-level floorplan carry the grid, the clock rule, the
 crosstalk analysis and the fill, and *Serandite-RPO design review*, section
@@ -141,13 +152,17 @@ Listed misses
   the reason.
 - The band's routed utilization is measured in run records and not checked
   on every run, and the partition clock pins are not reached at one latency.
+- The layout stages read the constraints on estimated wires (the top) or
+  before the extraction (the partition's repair stage after routing), so
+  their repairs may count the port delays from another register than
+  sign-off's. Sign-off and every own check read the extracted wires first.
 
 Rebuilding
 ~~~~~~~~~~
 
 .. code-block:: text
 
-   git checkout 701bd43
+   git checkout 4aabb54
    make signoff HANDOFF_RUN=name
 
 Release 1.3 is rebuilt from d33ef99, 1.2 from f597dc2 and 1.1 from 93efee3,

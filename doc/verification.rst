@@ -361,9 +361,10 @@ partition  26 of 30       18 of 20       10, 12 and 93 set aside (scan mode, a
                                          no output
 ========== ============== ============== ========================================
 
-Release 1.4 keeps this RTL. The mutants check of its release run,
-signoff-13, caught the same counts at both levels and left the same
-survivors as the table below.
+Release 1.4 keeps this RTL. The mutants checks of runs signoff-13 and
+signoff-15, the release run, caught the same counts at both levels and
+left the same survivors as the table below (signoff-15 gave the same
+verdict for every mutant as signoff-13).
 
 Every survivor has an own test that stops it or a reason below.
 

@@ -115,3 +115,9 @@ route-5s9,2026-12-24,807dd08,rpo_top,groute,0.467,0.000,0.066,9,not run,621479.2
 route-5s7,2026-12-24,807dd08,rpo_top,groute,0.659,0.000,0.071,9,not run,627486.7,33752,93.23
 route-5s8,2026-12-24,807dd08,rpo_top,groute,0.502,0.000,0.051,6,not run,629342.8,33708,93.26
 route-5s10,2026-12-24,807dd08,rpo_top,groute,0.374,0.000,0.080,13,not run,629306.5,33839,93.26
+xtalk-4a,2026-12-24,c2e09a8,rpo_top,final,0.669,,0.068,,,,,
+xtalk-4b,2026-12-24,4aabb54,rpo_top,final,0.703,,0.072,,,,,
+signoff-14,2026-12-24,c2e09a8,rpo_strip,final,0.952,0.000,0.087,1,0,315455.2,18137,51.79
+signoff-14,2026-12-24,c2e09a8,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32
+signoff-15,2026-12-24,4aabb54,rpo_strip,final,0.952,0.000,0.087,1,0,315455.2,18137,51.79
+signoff-15,2026-12-24,4aabb54,rpo_top,final,0.685,0.000,0.072,38,0,633271.0,33899,93.32

@@ -172,7 +172,12 @@ inside the top      hold   slow   +0.247  +0.217  +0.143    0/0/0  0/0/0
 into the SRAMs      hold   slow   +0.214  +0.053  +0.118    0/0/0  0/12/0
 =================== ====== ====== ======= ======= ========= ====== ===========
 
-The other classes at the slow corner's hold are above +0.29 ns in every
+The rows ``inside the top`` counted the port delays from a register that
+the session picked before it read the parasitics. Run record *Port budgets
+in the timing with switching neighbours (xtalk-4)* gives them again from
+the corrected step (grounded setup +0.703 ns, hold +0.154 ns at the slow
+corner and +0.072 ns at the fast one), and the later release run
+signoff-15 ran the corrected step. The other classes at the slow corner's hold are above +0.29 ns in every
 column. No end is below zero with windows or in the reference, so no path
 fails only in the reference. The clock, over the 16,130 flop and SRAM clock
 pins of both levels, reads 2.160 ns of insertion and 0.384 ns of skew at
