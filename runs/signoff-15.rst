@@ -68,3 +68,6 @@ The port table is in *Serandite-RPO integration guide*, section *Couplings
 at the pins*. The kit's extra DRC rules were not run again: they read only
 the top's GDS, which is the same file as signoff-12's, on which they passed
 (run record *Release 1.4 runs (signoff-12, signoff-13)*).
+
+CI (``.ci/run`` with an empty ``HOME``) passed in 10 minutes on a clean
+clone of commit d72f762, which adds documents and run records to 4aabb54.
