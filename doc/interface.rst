@@ -95,7 +95,11 @@ flag in ``stat_error`` is set.
 Case                                            Flag     Outcome
 =============================================== ======== =====================
 A row ends with fewer than 4 pixel beats         bit 0    the frame in intake is
-                                                          dropped whole
+                                                          dropped whole. A
+                                                          start of frame that
+                                                          also ends its row is
+                                                          a short row: bit 0,
+                                                          the frame is dropped.
 ``disp_sof`` while a frame is in intake          bit 0    the frame in intake is
                                                           dropped whole; the
                                                           start is not accepted
@@ -149,12 +153,15 @@ output has not yet read from frame F, frame F is cut:
 3. the output goes on with row 255 of frame F + 1, the oldest complete
    frame, and ``stat_error`` bit 2 is set.
 
+Bit 2 is set at the cut, no later than the closing beat is first offered.
+
 So ``prof_last`` with a non-zero ``prof_row`` marks an incomplete frame, and
 rows of two frames never go out under one ``prof_last``. At the fastest input
 (1,088 cycles per frame) a frame is overwritten row by row from about
 2,176 cycles after its own rows were written, so the planner may hold
 ``prof_ready`` low for about 2,100 cycles in total over one frame without
-loss.
+loss. The figure is for a planner that keeps up with the frames before and
+after the stall.
 
 Status
 ~~~~~~
@@ -176,6 +183,13 @@ the clear sets its flag again.
 dropped or its last row is written into the profile store, and while any
 earlier frame is still being solved. ``stat_done`` pulses for one cycle when
 the last row (row 0) of a frame is written into the profile store.
+
+``stat_busy`` rises at the second rising edge after the edge that samples an
+accepted start. When nothing else keeps it high, it falls at the second edge
+after the edge that samples a beat that drops the frame, or at the edge that
+ends the ``stat_done`` pulse. ``stat_done`` rises 1,062 to 1,065 edges after
+the edge that samples the frame's last pixel beat, by the phase of the slot
+counter.
 
 Configuration
 -------------
@@ -215,7 +229,7 @@ Where requests meet:
 Registers
 ~~~~~~~~~
 
-Values are unsigned. Unlisted bits are reserved and read as don't care.
+Values are unsigned. Unlisted bits are reserved and ignored.
 
 ===== =========== ============================================== ===========
 ADDR  Bits        Field                                          Reset value
@@ -252,7 +266,7 @@ the same number of stages as ``pix_``, to each partition. The pipelines drive
 the flops' reset pins.
 
 - The minimum reset is ``rst_n`` low for 8 consecutive rising edges of
-  ``clk``. The deepest reset pipeline has 4 stages, so 8 edges reset every
+  ``clk``. The deepest reset pipeline has 3 stages, so 8 edges reset every
   flop and leave the reset asserted everywhere at once for at least 4 cycles,
   which also empties every SRAM access and handshake in flight.
 - While a unit is in reset it accepts nothing: pixel and configuration beats
