@@ -17,17 +17,24 @@ sim=${SIM:-poppy}
 threads=${CHECK_THREADS:-1}
 seed=${CHECK_SEED:-1}
 limit=${CHECK_TIMEOUT_S:-300}
+window=${CHECK_WINDOW:-}
 mkdir -p "$work"
 rm -f "$work/run.log" "$work/status"
 
 # Read the kit models in place
 . "$(dirname "$0")/kit_models.sh"
 
+# Build at another window where one is given
+defines="+define+FUNCTIONAL"
+if [ -n "$window" ]; then
+    defines="$defines +define+RPO_WINDOW=$window"
+fi
+
 # Run in four states from unknown flops under a time limit, showing the bench's progress lines as they come
-echo "sim: $top $plusargs, log $work/run.log"
+echo "sim: $top $plusargs${window:+ at window $window}, log $work/run.log"
 {
     status=0
-    timeout -k 10 "$limit" $sim sim -nospecify +define+FUNCTIONAL -I "$include" --timescale 1ns/1ps \
+    timeout -k 10 "$limit" $sim sim -nospecify $defines -I "$include" --timescale 1ns/1ps \
         --top "$top" --threads "$threads" --build-threads "$threads" --seed "$seed" --stop-after-errors 1 \
         $models "$@" $plusargs 2>&1 || status=$?
     echo "$status" > "$work/status"
