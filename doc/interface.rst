@@ -177,7 +177,10 @@ bit 3          the four partitions' row numbers disagreed at the lateral stage
 
 The flags are sticky. They clear at reset and when a configuration packet
 that sets the clear bit of register 10 is committed. An event in the cycle of
-the clear sets its flag again.
+the clear sets its flag again. Bits 0 and 1 follow the stream. A clear takes
+the flag of every beat before its packet's last word, a beat after that word
+sets its flag again, and both show at the second rising edge after the edge
+that samples their beat.
 
 ``stat_busy`` is high from an accepted start of frame until the frame is
 dropped or its last row is written into the profile store, and while any

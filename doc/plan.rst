@@ -90,20 +90,22 @@ Disparity and confidence
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each strip, ``k*`` is the candidate of least ``T``; the lowest candidate
-wins a tie. With ``a = T(k* - 1)``, ``m = T(k*)`` and ``c = T(k* + 1)``:
+wins a tie. In a no-vote strip-row a tie goes to the candidate nearest
+``floor(W / 2)``, the lower of two equally near, so that a row without votes
+keeps its prior. With ``a = T(k* - 1)``, ``m = T(k*)`` and ``c = T(k* + 1)``:
 
 .. code-block:: text
 
-   if 0 < k* < W - 1:
+   if 0 < k* < W - 1 and not a = m = c:
        num = a - c                      (signed)
-       den = 2 * (a + c - 2 * m)        (at least 2, since a > m)
+       den = 2 * (a + c - 2 * m)        (at least 2, since a, c >= m)
        off = sign(num) * floor(16 * |num| / den)      (-8 to 8)
    else:
        off = 0
    disparity = 16 * (b + k*) + off      (0 to 4,088)
 
-A minimum at either end of the window gets no offset, and so does a flat row,
-whose minimum is candidate 0. The confidence compares the best candidate with
+A minimum at either end of the window gets no offset. The offset is 0 where
+a = m = c. The confidence compares the best candidate with
 the best one that is not its neighbour:
 
 .. code-block:: text

@@ -30,9 +30,7 @@ in every run.
 - An offered beat holds until ``prof_ready`` takes it, and carries no
   unknown bit.
 - ``stat_error`` bits 0 and 1 equal the model's flags two edges after the
-  model sets them, every cycle. The model lets an error reach the flags one
-  edge after a clear committed by the same beat would, so the error of the
-  beat just before a packet's last word survives its clear.
+  model sets them, every cycle.
 - ``stat_busy`` equals the model's intake three edges behind the model,
   or-ed with any complete frame whose ``stat_done`` has not yet come.
 - ``stat_done`` comes exactly 1,063 cycles after a frame's last beat, plus
@@ -278,6 +276,11 @@ Target                       Does
 ``step-assertions-fails``    the shared step with colliding passes and with
                              a dropped stage, both of which must stop on an
                              assertion
+``novote``                   twelve frames with one frame without votes, at
+                             windows 12, 13 and 16, two variants each (see
+                             `Frames without votes`_)
+``novote-fails``             the same on an RTL copy whose no-vote rows give
+                             the tie to candidate 0, each of which must fail
 ============================ ===============================================
 
 The scan targets read ``build/rpo_strip/final/rpo_strip.v`` and
@@ -624,11 +627,38 @@ phases and must pass; ``make step-assertions-fails`` must see the
 assertions stop a run whose down pass starts on the up pass's phase and one
 that drops an up-pass stage.
 
+Frames without votes
+~~~~~~~~~~~~~~~~~~~~
+
+A frame's solution is the prior of the frame two later, so a frame without
+votes must leave the road where it was (*Serandite-RPO plan*, section
+*Disparity and confidence*). ``make novote`` checks this with
+``tests/novote_tb.sv`` at windows 12, 13 and 16. After the minimum reset the
+bench sends twelve frames with the reset configuration, each after 64 quiet
+cycles and of 256 rows of 6 beats without gaps, while ``prof_ready`` stays
+high. Every lane is 64.0 px with up to 3/16 px of noise, except in frame 4,
+which is 0.0 px in the ``blind`` run and 73.0 px, outside every window, in the
+``step`` run. Every entry of every frame must equal the reference model's, and
+every entry of frames 6 to 11 must be 64.0 px (``0x400``). A run also fails on
+a row out of order, a missing frame, an unknown output, any ``stat_error``
+flag or a time-out. A run takes about 20,300 cycles.
+
+``make novote-fails`` runs the same six on an RTL copy with ``centre_first``
+tied to 0 in ``rpo_subbin``, and passes only if each run fails. At window 12
+the error carries on through the even frames: frame 4 solves to 58.0 px,
+frame 6 to 52.0 px and frame 8 to 46.0 px, all with confidence 0. At an odd
+window frame 6's window still reaches the road, so frames 6 to 11 recover and
+only frame 4 shows the fault. The target therefore expects a mismatch in
+frames 6 to 11 at even windows and in frame 4 at window 13.
+
 Not checked, or weak
 --------------------
 
-- Only the built window of 12 is simulated. Windows 13 to 16 and their
-  64-bit banks are not.
+- Sign-off's bench runs the built window of 12 only. Windows 13 and 16 run
+  in the lockstep and no-vote tests, windows 14 and 15 in none.
+- The no-vote test covers whole frames without votes in all four strips,
+  where the totals are level. A no-vote strip beside strips with votes,
+  whose totals the lateral pass tilts, is not in it.
 - The exact cycles of ``stat_done``, ``stat_busy`` and ``stat_error`` are
   those of this RTL. The specification gives only the order of events, so a
   legitimate change of pipeline depth fails the bench until the constants

@@ -150,9 +150,22 @@ package rpo_model_pkg;
         best_k = k;
       end
     end
+    // A no-vote row's tie goes to the candidate nearest W / 2, the lower of two equally near,
+    // so that a row without votes does not move its prior down the window.
+    if (novote) begin
+      best_k = W / 2;
+      for (int distance = 1; distance < W; distance++) begin
+        if (W / 2 - distance >= 0 && total[W / 2 - distance] < total[best_k]) begin
+          best_k = W / 2 - distance;
+        end
+        if (W / 2 + distance < W && total[W / 2 + distance] < total[best_k]) begin
+          best_k = W / 2 + distance;
+        end
+      end
+    end
     centre = total[best_k];
     offset = 0;
-    if (best_k > 0 && best_k < W - 1) begin
+    if (best_k > 0 && best_k < W - 1 && !(total[best_k - 1] == centre && total[best_k + 1] == centre)) begin
       low = total[best_k - 1];
       high = total[best_k + 1];
       numerator = low - high;
@@ -335,6 +348,7 @@ package rpo_model_pkg;
     logic [1:0] fresh_errors;
     logic [1:0] late_errors;
     bit clear_now;
+    bit late_clear;
 
     // Events of the last edges, read by the testbench
     rpo_frame solved[$];
@@ -371,6 +385,7 @@ package rpo_model_pkg;
       fresh_errors = '0;
       late_errors = '0;
       clear_now = 0;
+      late_clear = 0;
       solved.delete();
     endfunction
 
@@ -489,9 +504,7 @@ package rpo_model_pkg;
     endfunction
 
     // Sampled inputs of one rising edge
-    // A framing error reaches the flags one edge after a clear committed by the same beat would,
-    // so the error of the beat just before a packet's last word falls in the cycle of the clear
-    // and survives it.
+    // Framing errors and clears reach the flags one edge after their beats, in stream order.
     function void edge_sample(bit rst_n, bit valid, bit cfg, bit sof, bit eol, logic [47:0] data);
       cycle++;
       if (!rst_n) begin
@@ -500,6 +513,7 @@ package rpo_model_pkg;
       end
       late_errors = fresh_errors;
       fresh_errors = '0;
+      late_clear = clear_now;
       clear_now = 0;
       if (valid && !cfg) begin
         pixel(data, sof, eol);
@@ -512,7 +526,7 @@ package rpo_model_pkg;
           configure(data);
         end
       end
-      errors = (clear_now ? 2'b00 : errors) | late_errors;
+      errors = (late_clear ? 2'b00 : errors) | late_errors;
     endfunction
   endclass
 

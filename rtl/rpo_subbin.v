@@ -71,16 +71,52 @@ module rpo_subbin #(
         end
     endgenerate
 
-    // Least of each group of four, lowest index on a tie
+    // Candidate at each place of the trees' order for a no-vote strip-row: floor(W / 2), one
+    // below, one above, two below and so on. The trees keep the lowest place on a tie, so a row
+    // without votes takes the least total nearest the middle and keeps its prior.
+    localparam [4:0] CENTRE = WINDOW / 2;
+
+    function [3:0] centre_candidate;
+        input [4:0] place;
+        reg   [4:0] distance;
+        begin
+            distance = (place + 5'd1) >> 1;
+            if (place[0]) begin
+                centre_candidate = CENTRE - distance;
+            end else begin
+                centre_candidate = CENTRE + distance;
+            end
+        end
+    endfunction
+
+    wire             centre_first;
+    wire [16*11-1:0] total_centred;
+    wire [16*11-1:0] total_tree;
+
+    assign centre_first = novote_in;
+
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : g_centred
+            if (index < WINDOW) begin : g_candidate
+                assign total_centred[index*11 +: 11] = total_padded[centre_candidate(index)*11 +: 11];
+            end else begin : g_unused
+                assign total_centred[index*11 +: 11] = LARGEST;
+            end
+        end
+    endgenerate
+
+    assign total_tree = centre_first ? total_centred : total_padded;
+
+    // Least of each group of four, lowest place on a tie
     wire [4*11-1:0] group_value_next;
     wire [4*2-1:0]  group_index_next;
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_group
-            wire [10:0] value_0    = total_padded[(4*index)*11 +: 11];
-            wire [10:0] value_1    = total_padded[(4*index+1)*11 +: 11];
-            wire [10:0] value_2    = total_padded[(4*index+2)*11 +: 11];
-            wire [10:0] value_3    = total_padded[(4*index+3)*11 +: 11];
+            wire [10:0] value_0    = total_tree[(4*index)*11 +: 11];
+            wire [10:0] value_1    = total_tree[(4*index+1)*11 +: 11];
+            wire [10:0] value_2    = total_tree[(4*index+2)*11 +: 11];
+            wire [10:0] value_3    = total_tree[(4*index+3)*11 +: 11];
             wire        pick_1     = value_1 < value_0;
             wire        pick_3     = value_3 < value_2;
             wire [10:0] lower      = pick_1 ? value_1 : value_0;
@@ -97,11 +133,13 @@ module rpo_subbin #(
     reg [4*2-1:0]   group_index_1;
     reg [7:0]       base_1;
     reg             novote_1;
+    reg             centre_first_1;
     reg [7:0]       row_1;
     reg [1:0]       strip_1;
 
     always @(posedge stage_clk) begin
         total_1       <= total_padded;
+        centre_first_1 <= centre_first;
         group_value_1 <= group_value_next;
         group_index_1 <= group_index_next;
         base_1        <= base_in;
@@ -121,6 +159,8 @@ module rpo_subbin #(
     wire [10:0] upper_half = pick_d ? value_d : value_c;
     wire        pick_upper = upper_half < lower_half;
     wire [1:0]  group_best = pick_upper ? {1'b1, pick_d} : {1'b0, pick_b};
+    wire [3:0]  best_place = {group_best, group_index_1[group_best*2 +: 2]};
+    wire [3:0]  best_next  = centre_first_1 ? centre_candidate({1'b0, best_place}) : best_place;
 
     // Stage 2: best candidate
     reg [16*11-1:0] total_2;
@@ -134,7 +174,7 @@ module rpo_subbin #(
     always @(posedge stage_clk) begin
         total_2  <= total_1;
         least_2  <= pick_upper ? upper_half : lower_half;
-        best_2   <= {group_best, group_index_1[group_best*2 +: 2]};
+        best_2   <= best_next;
         base_2   <= base_1;
         novote_2 <= novote_1;
         row_2    <= row_1;
@@ -186,10 +226,13 @@ module rpo_subbin #(
 
     // Offset numerator |a - c| and half denominator a + c - 2m. The numerator never
     // exceeds the denominator, so the quotient floor(8 * |a - c| / (a + c - 2m)) is 0 to 8,
-    // and it is 8 exactly when c = m. Outside the inner candidates the offset is zero.
+    // and it is 8 exactly when a = m or c = m but not both. Outside the inner candidates and
+    // where a = m = c the offset is zero.
     wire        rising      = below_3 > above_3;
     wire [10:0] spread_next = rising ? (below_3 - above_3) : (above_3 - below_3);
     wire [11:0] span_next   = {1'b0, below_3} + {1'b0, above_3} - {least_3, 1'b0};
+    wire        level_next  = (below_3 == least_3) && (above_3 == least_3);
+    wire        offset_next = inner_3 && !level_next;
     wire [10:0] masked_low  = least(least(masked_pair_3[0 +: 11], masked_pair_3[11 +: 11]),
                                     least(masked_pair_3[22 +: 11], masked_pair_3[33 +: 11]));
     wire [10:0] masked_high = least(least(masked_pair_3[44 +: 11], masked_pair_3[55 +: 11]),
@@ -209,9 +252,9 @@ module rpo_subbin #(
     reg [1:0]  strip_4;
 
     always @(posedge stage_clk) begin
-        remainder_4   <= inner_3 ? {1'b0, spread_next} : 12'd0;
-        denominator_4 <= inner_3 ? span_next : 12'd1;
-        full_4        <= inner_3 && (above_3 == least_3);
+        remainder_4   <= offset_next ? {1'b0, spread_next} : 12'd0;
+        denominator_4 <= offset_next ? span_next : 12'd1;
+        full_4        <= offset_next && ((above_3 == least_3) || (below_3 == least_3));
         least_4       <= least_3;
         second_low_4  <= masked_low;
         second_high_4 <= masked_high;

@@ -354,13 +354,20 @@ module rpo_top (
     );
 
     // Status
+    // The framing flags take one register more than the clear does, so the clear is delayed for
+    // them as well. It then takes the flags of every beat before its packet's last word.
+    reg framing_clear;
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            stat_busy  <= 1'b0;
-            stat_error <= 4'd0;
+            stat_busy     <= 1'b0;
+            stat_error    <= 4'd0;
+            framing_clear <= 1'b0;
         end else begin
-            stat_busy  <= intake | frame_complete | solving;
-            stat_error <= (clear ? 4'd0 : stat_error) | {mismatch, overrun, stray_error, drop_error};
+            stat_busy       <= intake | frame_complete | solving;
+            stat_error[3:2] <= (clear ? 2'd0 : stat_error[3:2]) | {mismatch, overrun};
+            stat_error[1:0] <= (framing_clear ? 2'd0 : stat_error[1:0]) | {stray_error, drop_error};
+            framing_clear   <= clear;
         end
     end
 

@@ -739,11 +739,11 @@ module rpo_tb;
     clear_errors();
     expect_errors("clear", 4'b0000);
 
-    // The flag of a beat just before a packet's last word lands in the cycle of its clear
+    // A clear takes the flags of every beat before its packet's last word
     $display("[%0d] framing: stray beats next to a clear", model.cycle);
     drive(1, 0, 0, 0, 48'h0);
     send_word(config_word(10, 40'd1, 1));
-    expect_errors("stray beat in the cycle of the clear", 4'b0010);
+    expect_errors("stray beat just before the clear", 4'b0000);
     drive(1, 0, 0, 0, 48'h0);
     idle(1);
     send_word(config_word(10, 40'd1, 1));
@@ -753,7 +753,7 @@ module rpo_tb;
     expect_errors("stray beat right after the clear", 4'b0010);
     clear_errors();
 
-    $display("[%0d] framing: short row in the cycle of a clear", model.cycle);
+    $display("[%0d] framing: short row just before a clear", model.cycle);
     idle(64);
     style = road(10);
     style.short_row = 0;
@@ -761,7 +761,7 @@ module rpo_tb;
     style.last_row = 0;
     send_frame(style, 10);
     send_word(config_word(10, 40'd1, 1));
-    expect_errors("short row in the cycle of the clear", 4'b0001);
+    expect_errors("short row just before the clear", 4'b0000);
     clear_errors();
     idle(64);
     good_frames(2, 70);

@@ -18,7 +18,7 @@ VERIF_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
 
 .PHONY: verif scan-shift scan-shift-strip scan-shift-top scan-shift-fails four-state four-state-fails \
   four-state-netlist four-state-netlist-fails output-checks output-checks-fails hier-sim hier-sim-fails \
-  lockstep lockstep-fails mutant-tests mutant-tests-fails
+  lockstep lockstep-fails mutant-tests mutant-tests-fails novote novote-fails
 
 verif: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -395,3 +395,60 @@ $(call mark,step-assertions-fails):
 	done
 	@touch $@
 .PHONY: step-assertions step-assertions-fails
+
+# frames without votes: after a blind or stepped frame 4 of a steady road, every entry must equal
+# the model and frames 6 to 11 must stay at 64.0 px, at each window
+NOVOTE_BENCH := tests/novote_tb.sv
+NOVOTE_RUN ?= tools/sim/check_bench.sh
+NOVOTE_WINDOWS ?= 12 13 16
+NOVOTE_VARIANTS ?= blind step
+NOVOTE_TIMEOUT_S ?= 120
+NOVOTE_DIR := $(VERIF_DIR)/novote
+NOVOTE_SOURCES := model/rpo_model.sv tb/rpo_tb_pkg.sv $(NOVOTE_BENCH)
+NOVOTE_INPUTS := $(NOVOTE_SOURCES) $(VERIF_SIM)
+NOVOTE_SETTINGS = $(NOVOTE_WINDOWS) $(NOVOTE_VARIANTS) $(NOVOTE_TIMEOUT_S)
+novote_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(NOVOTE_TIMEOUT_S) CHECK_WINDOW=$(3) \
+  $(NOVOTE_RUN) $(1) novote_tb novote "+variant=$(4)" $(2) $(patsubst rtl/%,$(2)/%,$(VERIF_RTL)) $(NOVOTE_SOURCES)
+
+$(eval $(call marked_step,novote,$(VERIF_RTL) $(NOVOTE_INPUTS),$(NOVOTE_SETTINGS)))
+$(call mark,novote):
+	@echo "novote: a frame without votes, windows $(NOVOTE_WINDOWS), variants $(NOVOTE_VARIANTS)"
+	@failed=""; \
+	for window in $(NOVOTE_WINDOWS); do for variant in $(NOVOTE_VARIANTS); do \
+	  run=$(NOVOTE_DIR)/$${window}_$$variant; \
+	  if $(call novote_run,$$run,rtl,$$window,$$variant) \
+	    && grep -q "^novote: PASS window $$window, variant $$variant," $$run/run.log; then :; \
+	  else failed="$$failed $$window:$$variant"; fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "novote: FAIL in runs$$failed (window:variant)"; exit 1; fi
+	@touch $@
+
+# the bench must fail on an RTL copy whose no-vote rows give the tie to candidate 0
+# At an even window the fault carries into frames 6 to 11. At an odd one, frame 6's window still
+# holds the road floor(W / 2) candidates above frame 4's wrong answer, so only frame 4 shows it.
+NOVOTE_BAD := $(VERIF_DIR)/novote_bad
+$(eval $(call marked_step,novote-fails,$(wildcard rtl/*) $(NOVOTE_INPUTS),$(NOVOTE_SETTINGS)))
+$(call mark,novote-fails):
+	@echo "novote: the bench on an RTL copy without the centre-first tie of no-vote rows"
+	@rm -rf $(NOVOTE_BAD)
+	@mkdir -p $(NOVOTE_BAD)/rtl
+	cp rtl/*.v rtl/*.vh $(NOVOTE_BAD)/rtl/
+	sed -i 's/^\( *\)assign centre_first = novote_in;/\1assign centre_first = 1'"'"'b0;/' $(NOVOTE_BAD)/rtl/rpo_subbin.v
+	@if [ $$(grep -c "^ *assign centre_first = 1'b0;" $(NOVOTE_BAD)/rtl/rpo_subbin.v) -ne 1 ] \
+	  || grep -q 'centre_first = novote_in' $(NOVOTE_BAD)/rtl/rpo_subbin.v \
+	  || [ $$(diff -r rtl $(NOVOTE_BAD)/rtl | grep -c '^<') -ne 1 ]; then \
+	  echo "novote: FAIL the sed did not change exactly the one line assign centre_first = novote_in"; exit 1; fi
+	@for window in $(NOVOTE_WINDOWS); do for variant in $(NOVOTE_VARIANTS); do \
+	  run=$(NOVOTE_BAD)/$${window}_$$variant; \
+	  $(call novote_run,$$run,$(NOVOTE_BAD)/rtl,$$window,$$variant) > $$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$((window % 2)) -eq 0 ]; then frames='\(6\|7\|8\|9\|10\|11\)'; else frames=4; fi; \
+	  expect="^novote: mismatch frame $$frames strip [0-3] row [0-9]*: got"; \
+	  if [ $$status -eq 1 ] && grep -q "^novote: FAIL window $$window, variant $$variant," $$run/run.log \
+	    && grep -q "$$expect" $$run/run.log; then \
+	    echo "novote: window $$window, $$variant fails ($$(grep -m1 "$$expect" $$run/run.log | cut -d' ' -f3-)), as it must"; \
+	  else \
+	    tail -n 3 $$run.log; \
+	    echo "novote: FAIL the copy at window $$window, $$variant gave no mismatch in frame $$frames (exit $$status)"; exit 1; fi; \
+	done; done
+	@touch $@
