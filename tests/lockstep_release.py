@@ -15,6 +15,8 @@ parser.add_argument("--design", default="designs/rpo_top.json", help="design fil
 parser.add_argument("--partition", default="designs/rpo_strip.json", help="partition design file at that commit")
 parser.add_argument("--prefix", required=True, help="prefix that replaces rpo_ in module names")
 parser.add_argument("--out", required=True, help="output folder, in the build folder")
+parser.add_argument("--take", action="append", default=[], metavar="PATH@COMMIT",
+                    help="take this source from a later commit, for a rule changed since the release")
 args = parser.parse_args()
 
 KEPT = ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "sg13g2_slgcp_1")
@@ -75,6 +77,14 @@ for folder in design.get("inc", []):
 say(f"{len(sources)} sources and {len(headers)} include files from {args.design}")
 
 texts = {path: git("show", f"{commit}:{path}") for path in sources + headers}
+
+# Take the sources of changed rules from their commits
+for item in args.take:
+    path, _, later = item.partition("@")
+    if path not in sources or not later:
+        fail(f"--take {item} names no source of the release at a commit")
+    texts[path] = git("show", f"{later}:{path}")
+    say(f"{path} taken from commit {later}")
 
 # Collect the modules that the release defines
 defined = {}

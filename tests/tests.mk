@@ -229,12 +229,16 @@ LOCKSTEP_RUN ?= tools/sim/lockstep.sh
 LOCKSTEP_BENCH := tests/lockstep_tb.sv
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_SOURCES := $(LOCKSTEP_BENCH) tests/lockstep.sh tests/lockstep_release.py $(LOCKSTEP_RUN)
-lockstep_release = $(PYTHON) tests/lockstep_release.py --commit $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) --out $(1)
+# The no-vote tie and the framing flags' clear changed after release 1.1, so its copy takes the
+# two sources of that change.
+LOCKSTEP_TAKE ?= rtl/rpo_subbin.v@023eebe rtl/rpo_top.v@023eebe
+lockstep_release = $(PYTHON) tests/lockstep_release.py --commit $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) \
+  $(foreach item,$(LOCKSTEP_TAKE),--take $(item)) --out $(1)
 lockstep_run = SIM=$(SIM) LOCKSTEP_RUN=$(LOCKSTEP_RUN) LOCKSTEP_THREADS=$(VERIF_THREADS) \
   LOCKSTEP_TIMEOUT_S=$(LOCKSTEP_TIMEOUT_S) LOCKSTEP_SEEDS="$(2)" LOCKSTEP_UNKNOWN_SEEDS="$(LOCKSTEP_UNKNOWN_SEEDS)" \
   LOCKSTEP_WINDOW_RUNS="$(6)" LOCKSTEP_FRAMES=$(3) tests/lockstep.sh $(1) $(4) $(LOCKSTEP_DIR)/release/files.f -- $(LOCKSTEP_BENCH) $(5)
 
-LOCKSTEP_SETTINGS = $(LOCKSTEP_RELEASE) $(LOCKSTEP_SEEDS) $(LOCKSTEP_UNKNOWN_SEEDS) $(LOCKSTEP_WINDOW_RUNS) $(LOCKSTEP_FRAMES) $(LOCKSTEP_TIMEOUT_S)
+LOCKSTEP_SETTINGS = $(LOCKSTEP_RELEASE) $(LOCKSTEP_TAKE) $(LOCKSTEP_SEEDS) $(LOCKSTEP_UNKNOWN_SEEDS) $(LOCKSTEP_WINDOW_RUNS) $(LOCKSTEP_FRAMES) $(LOCKSTEP_TIMEOUT_S)
 $(eval $(call marked_step,lockstep,$(VERIF_RTL) $(LOCKSTEP_SOURCES) $(VERIF_SIM),$(LOCKSTEP_SETTINGS)))
 $(call mark,lockstep):
 	@echo "lockstep: the RTL beside release 1.1 ($(LOCKSTEP_RELEASE)), seeds $(LOCKSTEP_SEEDS), window runs $(LOCKSTEP_WINDOW_RUNS)"
