@@ -37,7 +37,20 @@ foreach side {min max} check {hold setup} limit [list $aim 0.0] {
     incr count
   }
 }
+
+# list the setup ends below the aim with every coupling doubled at the slow corner
+# This is the late side of the crosstalk step's reference, which windows do not bound.
+set reference "-"
+if {[info exists ::env(WINDOW_LATE_SPEF)] && [string trim $::env(WINDOW_LATE_SPEF)] ne ""} {
+  set_signoff_aim -off
+  read_spef -corner slow [flow_env WINDOW_LATE_SPEF]
+  set reference [format %.3f [worst_slack -max]]
+  foreach path [find_timing_paths -path_delay max -slack_max $reference_setup_aim -group_path_count 100000 -endpoint_path_count 1] {
+    puts $stream [format "reference %s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr count
+  }
+}
 close $stream
 file rename -force $ends_file.part $ends_file
-puts [format "window ends: grounded setup %.3f hold %.3f, windows setup %.3f hold %.3f, %d ends named" \
-  $grounded_setup $grounded_hold $setup $hold $count]
+puts [format "window ends: grounded setup %.3f hold %.3f, windows setup %.3f hold %.3f, doubled couplings setup %s, %d ends named" \
+  $grounded_setup $grounded_hold $setup $hold $reference $count]
