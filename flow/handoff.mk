@@ -69,7 +69,7 @@ top-views: $(TOP_VIEW_FILES)
 # registers, so each corner has numbers of its own.
 # $(call handoff_sdc,FOLDER,SIGNOFF,WORK,MODE,CORNER)
 define handoff_sdc
-$(1)/$(TOP).$(4).$(5).sdc: $(call stamped,constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl scripts/handoff.py \
+$(1)/$(TOP).$(4).$(5).sdc: $(call stamped,constraints/$(TOP).$(4).sdc scripts/handoff_sdc.tcl scripts/port_numbers.tcl scripts/handoff.py \
   flow/common/session.tcl $(2)/report.json $(2)/layout/final.odb $(2)/parasitics/$(handoff_spef_$(5)).spef)
 	@mkdir -p $$(@D) $(3)
 	@echo "handoff: $(TOP) $(4) constraints at $(5) from $(2)"

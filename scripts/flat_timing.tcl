@@ -3,6 +3,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common/session.tcl
 source $root/scripts/flat_design.tcl
+source $root/scripts/port_numbers.tcl
 set corner [flow_env FLAT_CORNER]
 set mode [flow_env FLAT_MODE]
 set report [flow_env FLAT_REPORT]
@@ -11,6 +12,20 @@ file mkdir [file dirname $report]
 # load the flat design
 set strips [flat_read $corner]
 flat_read_constraints [flow_env FLAT_SDC]
+
+# write the constraints with port delays as numbers, for the timing with neighbours
+# The layout tool counts a delay against a reference pin from another arrival of that pin and
+# may pick another register, so the timing with neighbours reads the delays that this timer holds.
+set numbered [file rootname $report].sdc
+write_sdc -digits 6 [file rootname $report].raw.sdc
+lassign [port_numbers [file rootname $report].raw.sdc] body arrivals converted
+if {$converted == 0} {
+  flow_fail "no port delay against a reference pin in [flow_env FLAT_SDC]"
+}
+port_numbers_write $numbered [list "rpo_top constraints, $mode mode, $corner corner, of the flat design" \
+  "Written by scripts/flat_timing.tcl from [flow_env FLAT_SDC] on both levels' sign-off parasitics." \
+  "Port delays count from the clock edge at the clk port."] $body $arrivals
+puts "flat: $converted port delays as numbers in $numbered"
 
 # check that every endpoint is constrained
 with_output_to_variable text {check_setup -unconstrained_endpoints}

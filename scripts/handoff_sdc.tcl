@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common/session.tcl
+source $root/scripts/port_numbers.tcl
 set corner [flow_env HANDOFF_CORNER]
 set mode [flow_env HANDOFF_MODE]
 set target [flow_env HANDOFF_SDC]
@@ -20,78 +21,10 @@ flow_step "layout [flow_env HANDOFF_ODB], parasitics [flow_env HANDOFF_SPEF]"
 flow_read_built_constraints
 write_sdc -digits 6 $raw
 
-# read the rising clock arrival at a reference pin, early and late
-proc reference_arrival {clock name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    flow_fail "reference pin $name matches [llength $pin] pins"
-  }
-  with_output_to_variable text [list report_arrival -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    flow_fail "no rising arrival of $clock at $name"
-  }
-  return [list $early $late]
-}
-
 # turn each delay against a reference pin into a number from the clock port
-# The timer takes the pin's late arrival for -max and its early one for -min, so an input
-# delay grows by that arrival and an output delay shrinks by it.
-set stream [open $raw r]
-set lines [split [read $stream] "\n"]
-close $stream
-set body {}
-set arrivals [dict create]
-set converted 0
-set started 0
-foreach line $lines {
-  if {!$started} {
-    set started [string match "current_design *" $line]
-    if {!$started} {
-      continue
-    }
-  }
-  if {[string first "-reference_pin" $line] < 0} {
-    lappend body $line
-    continue
-  }
-  if {![regexp {^(set_(input|output)_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command direction value options pin ports]} {
-    flow_fail "a reference pin in a line not understood: $line"
-  }
-  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock] || [string first "-clock_fall" $options] >= 0} {
-    flow_fail "a reference pin without a rising clock: $line"
-  }
-  if {![dict exists $arrivals $pin]} {
-    dict set arrivals $pin [reference_arrival $clock $pin]
-  }
-  lassign [dict get $arrivals $pin] early late
-  set sides [regexp -all -inline {\-(?:min|max)\M} $options]
-  if {[llength $sides] == 0} {
-    set sides {-max -min}
-    set options "$options-max "
-  }
-  foreach side $sides {
-    set arrival [expr {$side eq "-max" ? $late : $early}]
-    set number [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
-    set side_options [regsub {\-(?:min|max)\M} $options $side]
-    lappend body [format "%s %.6f %s%s" $command $number $side_options $ports]
-    incr converted
-  }
-}
-if {!$started} {
-  flow_fail "no current_design in the written constraints $raw"
-}
-
-# write the file with its origin
-set stream [open $target w]
-puts $stream "# rpo_top constraints, $mode mode, $corner corner"
-puts $stream "# Written by scripts/handoff_sdc.tcl from [flow_env FLOW_SDC] on the signed-off layout and"
-puts $stream "# its $corner parasitics. Port delays count from the clock edge at the clk port. The project's"
-puts $stream "# constraints set them against the mean clock arrival at the registers, through a reference pin."
-dict for {pin times} $arrivals {
-  puts $stream [format "# Reference pin %s: arrival %.6f ns early (-min), %.6f ns late (-max)." $pin {*}$times]
-}
-puts $stream [join $body "\n"]
-close $stream
+lassign [port_numbers $raw] body arrivals converted
+port_numbers_write $target [list "rpo_top constraints, $mode mode, $corner corner" \
+  "Written by scripts/handoff_sdc.tcl from [flow_env FLOW_SDC] on the signed-off layout and" \
+  "its $corner parasitics. Port delays count from the clock edge at the clk port. The project's" \
+  "constraints set them against the mean clock arrival at the registers, through a reference pin."] $body $arrivals
 flow_step "wrote $target, $converted port delays turned into numbers"
