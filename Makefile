@@ -416,11 +416,11 @@ ci:
 # is release 1.4: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
   strip-density strip-density-fails \
-  top-flat-timing top-crosstalk top-crosstalk-fails top-crosstalk-flat-fails top-clock-table top-budgets top-budgets-case top-budget-case \
+  top-flat-timing top-crosstalk top-crosstalk-fails top-crosstalk-flat-fails top-clock-table top-budgets top-budgets-case top-budgets-hold-case top-budget-case \
   top-budget-clock-case top-channels top-channels-case top-chains top-chains-case top-flat-case check-hold-share top-hold-share check-hold-share-fails \
   check-floorplan check-floorplan-routed check-floorplan-fails verif output-checks output-checks-fails \
   hier-sim hier-sim-fails four-state-netlist four-state-netlist-fails lockstep lockstep-fails mutant-tests mutant-tests-fails \
-  step-assertions step-assertions-fails top-inputs top-inputs-fails \
+  step-assertions step-assertions-fails novote novote-fails top-inputs top-inputs-fails \
   top-antenna-strict antenna-strict-fails antenna-partition-fails handoff handoff-check handoff-fails handoff-ports \
   handoff-ports-fails top-crosstalk-ports top-crosstalk-ports-fails strip-spares top-spares spares-fails
 $(eval $(call marked_step,top-signoff,$(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds \

@@ -156,10 +156,9 @@ holds in both modes.
 The minimum input delay assumes that no input changes earlier than 0.1 ns
 after the partition's mean clock arrival, at the fast corner. The minimum
 output delay of 0.0 ns asks the partition to hold every output until its own
-mean clock arrival. The partition's sign-off assumes both. Since release 1.3
-the top's hold repair meets the partition's own hold figures from its final
-layout instead (section *Budget views*), which are what the partition's
-registers need.
+mean clock arrival. The partition's sign-off assumes both, and the top's
+hold repair and budget check hold the top to them in all four placements
+(section *Budget views*).
 
 ==================================== ============== ==============
 Partition pins                       Input          Output
@@ -210,15 +209,11 @@ every register is timed as ideal, so the views used before the tree take
 reads the same insertion from the clock tree paths, so it brings the
 partition pins forward by that much.
 
-Since release 1.3 the views used from the tree on move only the setup arcs
-and the late output delays. The input hold and early output tables are the
-partition's own, from the views of its final layout, because the budgets'
-figures cost the top 345 hold cells on paths that met hold under the
-partition's own views on extraction (run record *Hold cells of the top by
-path class (hold-1)*). Setup at the partition pins is still closed against
-the budgets. A partition laid out again gives new views, and the top's
-stages run again on them (*Serandite-RPO plan*, section *Partition
-boundary*).
+The top's hold repair meets these figures at every partition pin, so no
+partition input changes earlier than 0.1 ns after the partition's mean clock
+arrival, whatever the partition's own registers would accept. A partition
+laid out again gives new views, and the top's stages run again on them
+(*Serandite-RPO plan*, section *Partition boundary*).
 
 With these views, a path into or out of a partition misses only if the top
 takes more than the partition's budget. Each stage from the clock tree on
@@ -226,8 +221,11 @@ writes ``budgets.rpt`` with the worst setup and hold slack of every pin group
 of every partition (``pix_*``, ``cfg_*``, ``upr_*``, ``rst_n``, ``scan_in``,
 ``vsum_*`` and ``scan_out``), so all four placements are checked. ``make
 top-budgets`` repeats this on the final layout's extracted wires and fails on
-any miss, and ``make top-budgets-case`` confirms that it fails once the pixel
-registers of ``u_strip3`` stand at the west edge. The sign-off command times
+any miss on either side. ``make top-budgets-case`` confirms that it fails on
+setup once the pixel registers of ``u_strip3`` stand at the west edge, and
+``make top-budgets-hold-case`` that it fails on the minimum side of
+``u_strip3``'s inputs, and not of ``u_strip0``'s, once ``u_strip3``'s clock pin
+hangs on three delay cells of the final layout. The sign-off command times
 the top by the partition's own views, and the flat timing (``make
 top-flat-timing``) times both levels cell by cell.
 

@@ -549,12 +549,10 @@ growth and with the top's spares, and the die grows by whole rows at 2:1
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
-The top closes setup at the partition pins against the partition's port
-budgets (*Serandite-RPO constraints*), so that the partition can be laid
-out again within them. Hold and antennas are closed against the partition as
-laid out. The top's hold repair reads the partition's own earliest output
-changes and input hold from the timing views of its final layout, and the
-top's antenna repair reads the gate and diffusion areas and the partition's
+The top closes setup and hold at the partition pins against the partition's
+port budgets (*Serandite-RPO constraints*), so that the partition can be laid
+out again within them. Antennas are closed against the partition as laid
+out: the top's antenna repair reads the gate and diffusion areas and the partition's
 own metal on each pin, per layer, from its abstract. Each level's views are
 written from its final layout, and a new partition layout gives new views,
 which lay the top out again. Sign-off times the top against the partition's

@@ -99,7 +99,7 @@ top-budget-clock-case: $(TOP_STRIP_VIEWS)/rpo_strip_fast.lib $(TOP_STRIP_CLOCKS)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-place top-spares-stage top-scan-stitch top-detail-place \
   top-cts top-groute top-route top-eco top-fill top-final top-gds top-picture \
-  top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case \
+  top-flat-timing top-clock-table top-flat-case top-budget-case top-budget-clock-case top-budgets top-budgets-case top-budgets-hold-case \
   top-channels top-channels-case top-chains top-chains-case top-early top-record top-clean top-route-columns
 
 # synthesis, the partition a black box
@@ -152,12 +152,17 @@ $(TOP_DIR)/route/extract/$(TOP)_slow.spef: $(call stamped,$(TOP_DIR)/route/$(TOP
 	@echo "extraction: $(TOP) route"
 	FLOW_LEVEL=top FLOW_DEF=$(TOP_DIR)/route/$(TOP).def FLOW_OUT=$(@D) FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	$(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+# the routed wires' slow parasitics with every coupling doubled, as the reference's late side
+TOP_LATE_SPEF := $(TOP_DIR)/route/extract/$(TOP)_slow.late.spef
+$(TOP_LATE_SPEF): $(call stamped,$(TOP_DIR)/route/extract/$(TOP)_slow.spef scripts/coupling_scale.py)
+	$(PYTHON) scripts/coupling_scale.py $(TOP_DIR)/route/extract/$(TOP)_slow.spef $@.part --factor 2
+	mv $@.part $@
 define top_window_ends
 $(TOP_DIR)/eco/ends_$(1).txt: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/extract/$(TOP)_slow.spef \
-  $(WINDOW_ENDS_SCRIPT) $(TOP_FLOW) constraints/$(TOP).$(1).sdc $(call top_budget_libs,built))
+  $(TOP_LATE_SPEF) $(WINDOW_ENDS_SCRIPT) $(TOP_FLOW) constraints/$(TOP).$(1).sdc $(call top_budget_libs,built))
 	@mkdir -p $$(@D)
 	@echo "window ends: $(TOP) route, $(1)"
-	FLOW_LEVEL=top FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_SDC=constraints/$(TOP).$(1).sdc \
+	FLOW_LEVEL=top FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_SDC=constraints/$(TOP).$(1).sdc WINDOW_LATE_SPEF=$(TOP_LATE_SPEF) \
 	FLOW_SPEF_DIR=$(TOP_DIR)/route/extract WINDOW_ENDS=$$@ WINDOW_HOLD_AIM=$(TOP_WINDOW_HOLD_AIM) $$(call top_budget_views,built) \
 	$$(call window_ends_run,$$(@D)/ends_$(1).log)
 	@grep -h '^window ends' $$(@D)/ends_$(1).log
@@ -167,11 +172,11 @@ $(foreach mode,func shift,$(eval $(call top_window_ends,$(mode))))
 TOP_ENDS := $(TOP_DIR)/eco/ends_func.txt $(TOP_DIR)/eco/ends_shift.txt
 
 # named ends mended on the routed layout
-$(TOP_DIR)/eco/$(TOP).odb: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_ENDS) flow/top/eco.tcl $(TOP_FLOW) $(TOP_SDC) \
+$(TOP_DIR)/eco/$(TOP).odb: $(call stamped,$(TOP_DIR)/route/$(TOP).odb $(TOP_ENDS) $(TOP_LATE_SPEF) flow/top/eco.tcl $(TOP_FLOW) $(TOP_SDC) \
   $(TOP_STRIP_LEF) $(call top_budget_libs,built))
 	@mkdir -p $(@D)
 	@echo "layout: $(TOP) eco"
-	FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/route/extract \
+	FLOW_IN=$(TOP_DIR)/route/$(TOP).odb FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) FLOW_SPEF_DIR=$(TOP_DIR)/route/extract FLOW_LATE_SPEF=$(TOP_LATE_SPEF) \
 	FLOW_ENDS="$(TOP_ENDS)" $(call top_budget_views,built) $(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log)
 $(eval $(call top_stage,fill,$(TOP_DIR)/eco/$(TOP).odb,built))
 $(eval $(call top_stage,final,$(TOP_DIR)/fill/$(TOP).odb,built))
@@ -325,7 +330,8 @@ flat_env = FLAT_TOP=$(TOP) FLAT_STRIP=rpo_strip FLAT_CORNER=$(1) \
 TOP_FLAT_INPUTS := $(foreach level,$(TOP_FLAT_TOP) $(TOP_FLAT_STRIP),$(level)/layout/final.v \
   $(foreach corner,slow fast,$(level)/parasitics/$(flat_corner_$(corner)).spef)) scripts/flat_design.tcl flow/common/session.tcl
 
-$(eval $(call marked_step,top-flat-timing,$(TOP_FLAT_INPUTS) scripts/flat_timing.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc,$(TOP_FLAT_DIR)))
+$(eval $(call marked_step,top-flat-timing,$(TOP_FLAT_INPUTS) scripts/flat_timing.tcl scripts/port_numbers.tcl constraints/$(TOP).func.sdc \
+  constraints/$(TOP).shift.sdc,$(TOP_FLAT_DIR)))
 $(call mark,top-flat-timing):
 	@mkdir -p $(TOP_FLAT_DIR)
 	@failed=0; \
@@ -364,6 +370,8 @@ $(call mark,top-budgets):
 	@touch $@
 
 # the budget check must fail with u_strip3's pixel registers at the west edge
+# The case passes only on a setup miss of u_strip3's pixel pins, so that a miss of another kind
+# can't stand in for it.
 $(eval $(call marked_step,top-budgets-case,$(TOP_DIR)/cts/$(TOP).odb scripts/check_budgets.tcl tests/cases/budget_far.tcl \
   $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,built) flow/top.mk))
 $(call mark,top-budgets-case):
@@ -373,9 +381,34 @@ $(call mark,top-budgets-case):
 	@if FLOW_IN=$(TOP_DIR)/budget_case/$(TOP).odb FLOW_SDC=$(TOP_SDC) FLOW_REPORT=$(TOP_DIR)/budget_case/budgets.rpt \
 	  $(call top_budget_views,built) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init scripts/check_budgets.tcl > $(TOP_DIR)/budget_case/check.log 2>&1; then \
 	  echo "budgets: FAIL the check passed the far pixel registers"; exit 1; \
-	else \
+	elif grep -q '^budget u_strip3 pix_\* *max .* MISS ' $(TOP_DIR)/budget_case/budgets.rpt; then \
 	  grep -h 'MISS' $(TOP_DIR)/budget_case/budgets.rpt; echo "budgets: the check failed on the far pixel registers, as it must"; \
+	else \
+	  tail -n 5 $(TOP_DIR)/budget_case/check.log; echo "budgets: FAIL the check failed without a setup miss of u_strip3's pixel pins"; exit 1; \
 	fi
+	@touch $@
+
+# the budget check must fail on the minimum side with u_strip3's clock pin late
+# The final layout meets every budget, so the case starts from it. It passes only if u_strip3's
+# inputs miss on the minimum side and u_strip0's meet, so that the late clock alone fails it.
+TOP_BUDGET_HOLD_CASE := $(TOP_DIR)/budget_hold_case
+$(eval $(call marked_step,top-budgets-hold-case,$(TOP_DIR)/final/$(TOP).odb scripts/check_budgets.tcl tests/cases/budget_late_clock.tcl \
+  $(TOP_FLOW) $(TOP_SDC) $(TOP_STRIP_LEF) $(call top_budget_libs,built) flow/top.mk))
+$(call mark,top-budgets-hold-case):
+	@mkdir -p $(TOP_BUDGET_HOLD_CASE)
+	FLOW_IN=$(TOP_DIR)/final/$(TOP).odb FLOW_OUT=$(TOP_BUDGET_HOLD_CASE) FLOW_SDC=$(TOP_SDC) $(call top_budget_views,built) \
+	$(call pnr_run,tests/cases/budget_late_clock.tcl,$(TOP_BUDGET_HOLD_CASE)/delay.log)
+	@if FLOW_IN=$(TOP_BUDGET_HOLD_CASE)/$(TOP).odb FLOW_SDC=$(TOP_SDC) FLOW_REPORT=$(TOP_BUDGET_HOLD_CASE)/budgets.rpt \
+	  $(call top_budget_views,built) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init scripts/check_budgets.tcl > $(TOP_BUDGET_HOLD_CASE)/check.log 2>&1; then \
+	  echo "budgets: FAIL the check passed the late clock of u_strip3"; exit 1; \
+	fi
+	@report=$(TOP_BUDGET_HOLD_CASE)/budgets.rpt; \
+	late=$$(grep -c '^budget u_strip3 \(pix_\|cfg_\|upr_\|rst_n\|scan_in\).* min .* MISS ' $$report); \
+	early=$$(grep -c '^budget u_strip0 \(pix_\|cfg_\|upr_\|rst_n\|scan_in\).* min .* met ' $$report); \
+	grep -h '^budget u_strip[03] .* min ' $$report; \
+	if [ "$$late" -eq 5 ] && [ "$$early" -eq 5 ]; then \
+	  echo "budgets: the check failed on the minimum side of u_strip3's 5 input groups, as it must"; \
+	else echo "budgets: FAIL u_strip3 missed in $$late of 5 input groups on the minimum side and u_strip0 met in $$early of 5"; exit 1; fi
 	@touch $@
 
 # both checks must fail on partitions whose wires load ten times as much
@@ -626,11 +659,14 @@ top-crosstalk-reference: $(call stamped,$(XTALK_REFERENCE_INPUTS))
 
 # windowed timing of both modes, the reference, and the tables by class
 # On sign-off's parasitics the grounded column is the flat timing's, which the report holds it to.
+# The layout tool reads the flat timing's constraints with the port delays as numbers, because it
+# counts a delay against a reference pin from another arrival of the pin than the open timer.
 XTALK_FLAT_REPORTS := $(foreach run,func_slow func_fast shift_slow shift_fast,$(TOP_FLAT_DIR)/$(run).rpt)
-$(XTALK_FLAT_REPORTS): $(call mark,top-flat-timing) ;
+XTALK_FLAT_SDCS := $(foreach run,func_slow func_fast shift_slow shift_fast,$(TOP_FLAT_DIR)/$(run).sdc)
+$(XTALK_FLAT_REPORTS) $(XTALK_FLAT_SDCS): $(call mark,top-flat-timing) ;
 xtalk_flat = $(if $(filter signoff,$(XTALK_PARASITICS)),$(1))
 $(eval $(call marked_step,top-crosstalk,$(XTALK_WINDOW_INPUTS) $(XTALK_REFERENCE_INPUTS) scripts/crosstalk_report.py \
-  $(call xtalk_flat,$(XTALK_FLAT_REPORTS)),$(XTALK_SETTINGS)))
+  $(XTALK_FLAT_SDCS) $(call xtalk_flat,$(XTALK_FLAT_REPORTS)),$(XTALK_SETTINGS)))
 $(call mark,top-crosstalk):
 	@mkdir -p $(XTALK_OUT)
 	@failed=0; \
@@ -639,7 +675,7 @@ $(call mark,top-crosstalk):
 	  echo "crosstalk: $$mode at $$corner, grounded and with timing windows ($(XTALK_PARASITICS) parasitics)"; \
 	  if [ $$corner = slow ]; then checks="$(xtalk_checks_slow)"; else checks="$(xtalk_checks_fast)"; fi; \
 	  rm -f $(XTALK_OUT)/grounded_$${mode}_$$corner.* $(XTALK_OUT)/windows_$${mode}_$$corner.*; \
-	  $(call xtalk_env,$$mode,$$corner,constraints/$(TOP).$$mode.sdc,$(XTALK_OUT)) XTALK_CHECKS="$$checks" \
+	  $(call xtalk_env,$$mode,$$corner,$(TOP_FLAT_DIR)/$${mode}_$$corner.sdc,$(XTALK_OUT)) XTALK_CHECKS="$$checks" \
 	    $(call xtalk_run,$(XTALK_OUT)/windows_$${mode}_$$corner.log); \
 	  grep -h '^check\|^clock\|timed in' $(XTALK_OUT)/windows_$${mode}_$$corner.log \
 	    || { tail -5 $(XTALK_OUT)/windows_$${mode}_$$corner.log; failed=1; }; \

@@ -127,7 +127,7 @@ proc flow_read_window_ends {files check} {
       flow_fail "$file is no list of ends with timing windows"
     }
     foreach line [lrange $lines 1 end] {
-      if {[llength $line] != 3 || [lindex $line 0] ni {setup hold} || ![string is double -strict [lindex $line 2]]} {
+      if {[llength $line] != 3 || [lindex $line 0] ni {setup hold reference} || ![string is double -strict [lindex $line 2]]} {
         flow_fail "unread line in $file: $line"
       }
       lassign $line kind pin slack
@@ -141,18 +141,50 @@ proc flow_read_window_ends {files check} {
 
 # put a delay cell ahead of each hold end that the timing windows named, and route the patch
 # Each end gets the smallest cell whose hold at the fast corner covers its shortfall. No repair is
-# written for setup, so a named setup end stops the stage.
-proc flow_mend_window_ends {files aim cells out} {
+# written for setup with windows, so a named setup end stops the stage. Setup ends below the aim
+# with every coupling doubled get their cells sized up on the doubled wires, where a late
+# parasitics file is given.
+proc flow_mend_window_ends {files aim cells out {late_spef ""} {reference_aim 0.0}} {
   set setup_ends [flow_read_window_ends $files setup]
   if {[dict size $setup_ends] > 0} {
     flow_fail "setup ends below zero with windows: [join [dict keys $setup_ends] {, }]"
   }
   set hold_ends [flow_read_window_ends $files hold]
   flow_step "[dict size $hold_ends] hold ends below $aim ns with windows"
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # size up the cells of the ends that doubled couplings take below the aim
+  set reference_ends [flow_read_window_ends $files reference]
+  set resized {}
+  if {[dict size $reference_ends] > 0} {
+    if {$late_spef eq ""} {
+      flow_fail "[dict size $reference_ends] setup ends below $reference_aim ns with doubled couplings, and no late parasitics"
+    }
+    read_spef -corner slow $late_spef
+    dict for {pin slack} $reference_ends {
+      flow_step [format "%s: %.3f ns with doubled couplings" $pin $slack]
+    }
+    repair_timing -setup -setup_margin $reference_aim -sequence size -skip_last_gasp
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+      }
+    }
+    dict for {pin slack} $reference_ends {
+      flow_step [format "%s: %.3f ns with doubled couplings after sizing" $pin \
+        [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]]
+    }
+    flow_wires extracted $::corners
+    flow_step "[llength $resized] cells sized up for doubled couplings"
+  }
 
   # insert the cells
-  set block [ord::get_db_block]
-  set before [lmap inst [$block getInsts] {$inst getName}]
+  set before [dict keys $masters]
   dict for {pin slack} $hold_ends {
     set need [expr {$aim - $slack}]
     set chosen ""
@@ -173,7 +205,7 @@ proc flow_mend_window_ends {files aim cells out} {
   # place the new cells alone
   set fixed {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] in $before && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getName] in $before && [$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
     }
@@ -186,7 +218,7 @@ proc flow_mend_window_ends {files aim cells out} {
   global_connect
 
   # route the changed nets
-  if {[dict size $hold_ends] > 0} {
+  if {[dict size $hold_ends] > 0 || [llength $resized] > 0} {
     set_thread_count $::route_threads
     flow_route_patch
   }
@@ -202,6 +234,7 @@ proc flow_mend_window_ends {files aim cells out} {
   puts $stream "drc $violations"
   puts $stream "antenna $antennas"
   puts $stream "window_ends [dict size $hold_ends]"
+  puts $stream "reference_sized [llength $resized]"
   close $stream
   flow_step "router violations $violations, antenna violations $antennas"
 }

@@ -117,23 +117,14 @@ proc shift_table {text value} {
 
 # rewrite one table of the boundary arcs
 proc rewrite {text} {
-  global pin kind early table stage insertion_min insertion_max counts view_has_tree strip_hold_from_view
-  set own_hold [expr {$stage eq "built" && $strip_hold_from_view && ($kind eq "hold_rising" || ($kind eq "rising_edge" && $early))}]
+  global pin kind early table stage insertion_min insertion_max counts view_has_tree
   if {$kind in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}} {
     dict incr counts $kind
-    if {$own_hold} {
-      dict incr counts kept
-      return $text
-    }
     return [shift_table $text [figure $pin $kind $early]]
   }
   if {$kind eq "rising_edge" && $table in {cell_rise cell_fall}} {
     dict incr counts $kind
     dict incr counts [expr {$early ? "early" : "late"}]
-    if {$own_hold} {
-      dict incr counts kept
-      return $text
-    }
     return [shift_table $text [figure $pin $kind $early]]
   }
   if {$stage eq "built" && !$view_has_tree && $kind in {min_clock_tree_path max_clock_tree_path} && $table in {cell_rise cell_fall}} {
@@ -152,7 +143,7 @@ set kind ""
 set early 0
 set table ""
 set gathered {}
-set counts [dict create setup_rising 0 hold_rising 0 rising_edge 0 early 0 late 0 clock_tree_path 0 kept 0]
+set counts [dict create setup_rising 0 hold_rising 0 rising_edge 0 early 0 late 0 clock_tree_path 0]
 foreach line $lines {
   if {[llength $gathered] > 0 || [regexp {^\s*values\(} $line]} {
     lappend gathered $line
@@ -192,6 +183,6 @@ file mkdir [file dirname $target]
 set stream [open $target w]
 puts $stream [join $output "\n"]
 close $stream
-puts [format "budget: wrote %s, tables read: setup %d, hold %d, output %d, clock tree %d, hold tables kept from the view %d" \
+puts [format "budget: wrote %s, tables read: setup %d, hold %d, output %d, clock tree %d" \
   $target [dict get $counts setup_rising] [dict get $counts hold_rising] [dict get $counts rising_edge] \
-  [dict get $counts clock_tree_path] [dict get $counts kept]]
+  [dict get $counts clock_tree_path]]

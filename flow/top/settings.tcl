@@ -51,10 +51,6 @@ set strip_scan_budget 3.7
 set strip_scan_pins {scan_in* scan_out*}
 set strip_input_hold 0.1
 set strip_output_hold 0.0
-# Once the top's tree is built, the budget views keep the partition's own input hold and earliest
-# output change from its final layout. The budgets' figures cost the boundary 345 hold cells that
-# the partition's own views on extraction do not need (run hold-1).
-set strip_hold_from_view 1
 
 # power grid
 set rail_width 0.44
@@ -149,6 +145,11 @@ set drive_slew 0.35
 # cell each, as in the partition.
 set window_hold_aim 0.03
 set window_hold_cells {sg13g2_dlygate4sd1_1 0.05 sg13g2_dlygate4sd2_1 0.09 sg13g2_dlygate4sd3_1 0.22}
+# Setup ends below 0.1 ns with every coupling doubled get their cells sized up on the routed
+# layout. Windows left 0.29 ns on the first release 1.5 layout with the mended RTL, but the
+# crosstalk step's reference took the active set's clock gate enable to -0.11 ns, through long
+# band nets whose load doubled.
+set reference_setup_aim 0.1
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
