@@ -245,7 +245,13 @@ pairs of nets and grounds the rest.
 
 Each mode and corner is timed three ways:
 
-- Grounded, by the layout tool, as sign-off does.
+- Grounded, by the layout tool, as sign-off does. The layout tool reads
+  the flat timing's constraints of that mode and corner, written by ``make
+  top-flat-timing`` with every port delay turned into a number from the
+  clock port. Read against the reference pin, the layout tool would count
+  a ``-max`` delay from the pin's early arrival and a ``-min`` delay from
+  its late one, the reverse of the open timer and sign-off, and might pick
+  another register.
 - With timing windows, by the layout tool. A late edge is delayed by its
   net's share of coupling and by the neighbours whose timing windows meet
   its own. An early edge is hastened by that share alone, so hold takes
@@ -298,7 +304,8 @@ path grounded and the largest neighbours of each net with their windows.
 uncertainty is raised so far that grounded setup meets by 0.02 ns.
 
 The port paths of the class tables count from the register that the flat
-session picks (section *Port budgets*). ``make top-crosstalk-ports`` times
+timing picks (section *Port budgets*), at the arrival that it holds there
+grounded. The windows do not move that arrival. ``make top-crosstalk-ports`` times
 each port flat, grounded and with windows, against the hand-off's SDC files
 of the slow and the fast corner, and writes the worst port of each pin
 group into ``build/rpo_top/crosstalk/signoff/ports/``. It stops if no port
@@ -309,7 +316,10 @@ judge every end.
 Each level's repair stage after detailed routing uses the same windowed
 timing on its own routed layout and its own extraction, before fill, to name
 the hold ends below 0.03 ns. It mends them with the ordinary grounded timing,
-so no repair pays the crosstalk margin twice. The aim of 0.03 ns stands above
+so no repair pays the crosstalk margin twice. At the top the same stage
+also reads its routed slow wires with every coupling doubled, as the
+reference's late side, names the setup ends below 0.1 ns there, and sizes up
+cells on those doubled wires until they reach it. The aim of 0.03 ns stands above
 the sign-off limit of zero because the stage reads the layout tool's
 extraction of the routed layout, not sign-off's extraction of the final one. The 0.10 ns margin of
 the tables is only a count, the same as in the grounded hold tables, and no
