@@ -267,8 +267,8 @@ Target                       Does
 ``lockstep``                 the RTL beside release 1.1, every output in
                              every cycle, at both levels (see `Lockstep
                              with release 1.1`_)
-``lockstep-fails``           the same on two copies one cycle late, both of
-                             which must fail
+``lockstep-fails``           the same on two copies one cycle late and on
+                             top mutant 5, each of which must fail
 ``mutant-tests``             the partition bench of both passes
 ``mutant-tests-fails``       the same on six mutated copies, each of which
                              must fail
@@ -406,9 +406,11 @@ Mutants
 Sign-off draws 30 mutants over all modules, of which 26 must be caught, and
 20 in control logic, of which 14 must be caught. A mutant that a proof shows
 to change no output, or that only touches a RAM's idle pins, is replaced by
-another draw. The draws below were made on the release 1.3 RTL, which is
-release 1.2's, by sign-off 1.6d's mutants check run alone at each level on
-commit ``a66491c``:
+another draw. The partition's draw below was made on the release 1.3 RTL,
+which is release 1.2's and still the partition's, by sign-off 1.6d's
+mutants check run alone on commit ``a66491c``. The top's was made on the RTL
+with the no-vote tie and the framing flags' clear mended (commit 023eebe),
+run alone in the same way, and the release runs give the same verdicts:
 
 .. code-block:: text
 
@@ -418,18 +420,16 @@ commit ``a66491c``:
 ========== ============== ============== ========================================
 Level      All            Control        Replaced
 ========== ============== ============== ========================================
-top        28 of 30       19 of 20       9 and 23 set aside (a RAM's idle pins
-                                         and word order), 27, 29, 33 and 34
+top        27 of 30       19 of 20       9 and 23 set aside (a RAM's idle pins
+                                         and word order), 26, 28, 32 and 33
                                          proved to change no output
 partition  26 of 30       18 of 20       10, 12 and 93 set aside (scan mode, a
                                          RAM's idle pins), 94 proved to change
                                          no output
 ========== ============== ============== ========================================
 
-Release 1.4 keeps this RTL. The mutants checks of runs signoff-13 and
-signoff-15, the release run, caught the same counts at both levels and
-left the same survivors as the table below (signoff-15 gave the same
-verdict for every mutant as signoff-13).
+The changed top RTL changed the top's draw. Mutant 5 is new among its
+survivors, and the lockstep test stops it.
 
 Every survivor has an own test that stops it or a reason below.
 
@@ -439,6 +439,9 @@ Level     Mutant Change                             Answer
 top       2      ``rpo_strip_config.v:125``,        reason below
                  ``u_strip3.u_config.committed``
                  never reset
+top       5      ``rpo_lateral_step.v:62``, bit 2   ``lateral_cap`` copy of
+                 of candidate -1's normalised term  ``lockstep-fails``
+                 held at 0 in ``u_lateral.u_east``
 top       24     ``rpo_output.v:102``, the index    reason below, and the
                  compare of ``flight_killed[0]``    assertion of `Output cut`_
                  stuck at 0
@@ -580,7 +583,11 @@ any of these did not happen in it:
 
 ``make lockstep-fails`` runs seed 1 on two copies of the RTL, one with an
 extra register on ``stat_done`` and one with the partition's ``vsum_`` bus
-one cycle late, and passes only if both fail at their first mismatch.
+one cycle late, and passes only if both fail at their first mismatch. It
+then runs seed 8 on a copy with top mutant 5
+(``tests/cases/lateral_cap_mutant.py``), which must fail on ``prof_data``.
+The mutant shows only where the windows of neighbouring strips stand apart,
+which sign-off's bench never makes; seed 8 first shows it at cycle 71,586.
 
 Partition bench of both passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

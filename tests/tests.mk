@@ -250,7 +250,11 @@ $(call mark,lockstep):
 LOCKSTEP_BAD := $(BUILD)/lockstep_bad
 LOCKSTEP_BAD_SEED ?= 1
 LOCKSTEP_BAD_FRAMES ?= 2
-$(eval $(call marked_step,lockstep-fails,$(wildcard rtl/*) $(LOCKSTEP_SOURCES) $(VERIF_SIM),$(LOCKSTEP_SETTINGS) $(LOCKSTEP_BAD_SEED) $(LOCKSTEP_BAD_FRAMES)))
+# Top mutant 5 shows where neighbouring strips' windows stand apart, first in seed 8 of the
+# random streams.
+LOCKSTEP_MUTANT_SEED ?= 8
+$(eval $(call marked_step,lockstep-fails,$(wildcard rtl/*) $(LOCKSTEP_SOURCES) $(VERIF_SIM) tests/cases/lateral_cap_mutant.py,$(LOCKSTEP_SETTINGS) \
+  $(LOCKSTEP_BAD_SEED) $(LOCKSTEP_BAD_FRAMES) $(LOCKSTEP_MUTANT_SEED)))
 $(call mark,lockstep-fails):
 	@echo "lockstep: the test on RTL copies with one extra register on stat_done and on the partition's vsum_ bus"
 	@$(call lockstep_release,$(LOCKSTEP_DIR)/release)
@@ -285,6 +289,20 @@ $(call mark,lockstep-fails):
 	    tail -n 3 $(LOCKSTEP_BAD)/$$name.log; \
 	    echo "lockstep: FAIL the $$name copy did not fail on $$level $$port (exit $$status)"; exit 1; fi; \
 	done
+	@echo "lockstep: top mutant 5, which survives sign-off's bench, at seed $(LOCKSTEP_MUTANT_SEED)"
+	@rm -rf $(LOCKSTEP_BAD)/lateral_cap
+	@mkdir -p $(LOCKSTEP_BAD)/lateral_cap
+	cp rtl/*.v rtl/*.vh $(LOCKSTEP_BAD)/lateral_cap/
+	$(PYTHON) tests/cases/lateral_cap_mutant.py $(LOCKSTEP_BAD)/lateral_cap
+	@$(call lockstep_run,$(LOCKSTEP_BAD)/lateral_cap/run,$(LOCKSTEP_MUTANT_SEED),$(LOCKSTEP_FRAMES),$(LOCKSTEP_BAD)/lateral_cap,$(patsubst rtl/%,$(LOCKSTEP_BAD)/lateral_cap/%,$(VERIF_RTL))) \
+	  > $(LOCKSTEP_BAD)/lateral_cap.log 2>&1; \
+	status=$$?; \
+	expect="first mismatch rpo_top prof_data at cycle [0-9]*"; \
+	if [ $$status -eq 1 ] && grep -q "^lockstep: FAIL in seeds.*$$expect" $(LOCKSTEP_BAD)/lateral_cap.log; then \
+	  echo "lockstep: the lateral_cap copy fails ($$(grep -m1 -o "$$expect" $(LOCKSTEP_BAD)/lateral_cap.log)), as it must"; \
+	else \
+	  tail -n 3 $(LOCKSTEP_BAD)/lateral_cap.log; \
+	  echo "lockstep: FAIL the lateral_cap copy did not fail on rpo_top prof_data (exit $$status)"; exit 1; fi
 	@touch $@
 
 # partition bench of both vertical passes: bank words and vsum beats against a reference of the
