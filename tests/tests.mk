@@ -90,9 +90,9 @@ $(call mark,four-state-fails):
 	@echo "four-state: the check on RTL without the reset of stat_busy and of the slot counters"
 	cp rtl/*.v rtl/*.vh $(FOUR_STATE_BAD)/busy/
 	cp rtl/*.v rtl/*.vh $(FOUR_STATE_BAD)/slot/
-	sed -i 's/stat_busy  <= 1.b0;/stat_busy  <= stat_busy;/' $(FOUR_STATE_BAD)/busy/rpo_top.v
+	sed -i 's/stat_busy \( *\)<= 1.b0;/stat_busy\1<= stat_busy;/' $(FOUR_STATE_BAD)/busy/rpo_top.v
 	sed -i 's/phase <= 2.d0;/phase <= phase;/' $(FOUR_STATE_BAD)/slot/rpo_slot_counter.v
-	grep -q 'stat_busy  <= stat_busy;' $(FOUR_STATE_BAD)/busy/rpo_top.v
+	grep -q 'stat_busy *<= stat_busy;' $(FOUR_STATE_BAD)/busy/rpo_top.v
 	grep -q 'phase <= phase;' $(FOUR_STATE_BAD)/slot/rpo_slot_counter.v
 	@for name in busy slot; do \
 	  $(FOUR_STATE_RUN) $(FOUR_STATE_BAD)/$$name/run $(FOUR_STATE_BAD)/$$name tests/four_state_tb.sv \
