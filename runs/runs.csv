@@ -133,3 +133,5 @@ spares-1s9,2026-12-25,3f40d45,rpo_top,groute,0.413,0.000,0.075,4,not run,638024.
 spares-1s10,2026-12-25,3f40d45,rpo_top,groute,0.144,0.000,0.090,1,not run,616348.1,33375,89.08
 signoff-17,2026-12-25,a2db3e5,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
 signoff-17,2026-12-25,a2db3e5,rpo_top,final,0.712,0.000,0.062,8,0,636591.3,33502,89.41
+signoff-18,2026-12-25,d2670ee,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
+signoff-18,2026-12-25,d2670ee,rpo_top,final,0.676,0.000,0.064,5,0,632911.7,34252,88.96
