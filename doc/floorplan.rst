@@ -77,29 +77,30 @@ and the die stays 6.021 mm2.
 Release 1.5 derives the band again. The growth is measured on 1.4's routed
 top, 633,271 / 501,050 - 1 = 26.4%, so it holds the edge rule's cells, and
 the top's spare groups (section *Spare cells*) are added as they are placed,
-without growth:
+without growth. The synthesized and swapped cells of 1.5's RTL, with the
+no-vote tie and the framing flags' clear mended, take 503,872 um2:
 
 .. code-block:: text
 
-   cells as routed          501,050 x 1.264 = 633,327 um2
+   cells as routed          503,872 x 1.264 = 636,894 um2
    spare groups             50 x 210.47 = 10,524 um2
-   band height = ((633,327 + 10,524) / 0.665 + 195,517) / 3,427.20 = 339.55 um
+   band height = ((636,894 + 10,524) / 0.665 + 195,517) / 3,427.20 = 341.12 um
 
-The band takes 90 rows (340.20 um), and the die grows to 469 rows:
+The band takes 91 rows (343.98 um), and the die grows to 470 rows:
 
 ======================================= ============================ ===========
-Size                                    Derivation                   1.5, planned
+Size                                    Derivation                   1.5
 ======================================= ============================ ===========
-die height                              2 x 11.34 + 1,402.38 + 7.56  1,772.82 um
-                                        + 340.20
-die                                     2:1                          3,545.64 x
-                                                                     1,772.82 um
-die area                                against the goal of 6.5 mm2  6.286 mm2
+die height                              2 x 11.34 + 1,402.38 + 7.56  1,776.60 um
+                                        + 343.98
+die                                     2:1                          3,553.20 x
+                                                                     1,776.60 um
+die area                                against the goal of 6.5 mm2  6.313 mm2
                                         (476 rows at most)
-partitions' west edge                   (3,545.64 - 3,407.04) / 2,   69.12 um
+partitions' west edge                   (3,553.20 - 3,407.04) / 2,   72.96 um
                                         to the nearest 0.48 um
-partitions' south edge                  11.34 + 340.20 + 7.56        359.10 um
-band top                                                             351.54 um
+partitions' south edge                  11.34 + 343.98 + 7.56        362.88 um
+band top                                                             355.32 um
 ======================================= ============================ ===========
 
 The band is wider than 3,427.20 um on a grown die, so the routed cells and
@@ -253,9 +254,10 @@ east of the west edge of ``u_strip2``, and from half a row under the 38th
 rail below the band's top to half a row above the band's top, so that no
 rail lies on its edge. On 1.4's die this gives x = 860.76 to 2,030.88 um and
 y = 168.21 to 315.63 um, which holds the same 97 stacks as 1.4's setting.
-On 1.5's planned die, with the partitions at x = 69.12, 925.92, 1,782.72
-and 2,639.52 um, it gives x = 898.20 to 2,068.32 um and y = 206.01 to
-353.43 um, five straps of each net and 39 rails as on 1.4's die. The grid stage writes the area it
+On 1.5's die, with the partitions at x = 72.96, 929.76, 1,786.56 and
+2,643.36 um, it gives x = 902.04 to 2,072.16 um and y = 209.79 to
+357.21 um, where the grid stage held 97 stacks, five straps of each net and
+39 rails as on 1.4's die. The grid stage writes the area it
 used into its log, and the ten placement seeds of 1.4's run record
 *Global route of the release 1.4 top over ten seeds (route-5)* are run
 again on 1.5's layout and judged against 1.4's mean of 10.9 and worst of 38

@@ -9,28 +9,30 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-This guide describes release 1.4. It keeps release 1.3's RTL, constraints,
-floorplan and pins, and lays out both levels again. The top's repairs hold
-every edge to 0.35 ns, which takes the top from 29,193 to 33,899 cells and
-its cell area up by 13%. After detailed routing, a repair stage at each
-level gives every hold end that the timing with switching neighbours puts
-below 0.03 ns one delay cell. Both levels are filled (section *Metal fill
-and density*), every other via stack of the band's TopMetal1 straps is held
-off where the lateral stage's buses cross them (section *Supply*), and the
-timing with switching neighbours is an own check of the release (section
-*Couplings at the pins*). The release run is signoff-15, in which ``make
-signoff HANDOFF_RUN=signoff-15`` builds both levels on commit 4aabb54 in a
-clean clone with an empty build folder, signs them off, runs every own check
-and assembles and checks the hand-off from the final top (*Serandite-RPO
-release notes*, section *Release 1.4*). It rebuilds the layouts of runs
-signoff-12 (``make signoff RECORD=1``) and signoff-13 (commit 701bd43): the
-GDS files are the same byte for byte, and sign-off's figures, the flat
-timing, the clock table and the input capacitance are equal (run records
-*Release 1.4 runs (signoff-12, signoff-13)* and *Release 1.4 runs on the
-corrected timing with neighbours (signoff-14, signoff-15)*). The figures on
-this page come from signoff-12 unless another
-run is named. A figure marked *estimate* rests on the block's abstract
-timing views and not on its layout. The corners are those of sign-off:
+This guide describes release 1.5, commit 344d28e. It keeps release 1.4's
+constraints and the partition's RTL, and places spare cells in both levels,
+so that a later change can be made in metal only (section *Spare cells*).
+The top's band is derived again for 1.4's grown cells and the spares, so the
+die grows to 3,553.20 x 1,776.60 um and the pins and supply pins move. The
+release also mends three faults of 1.4. A strip-row without votes now gives
+its tie to the candidate nearest ``floor(W / 2)`` (``rpo_subbin``). A clear
+of ``stat_error`` now also takes the framing flag of the beat just before
+the clearing packet's last word, so bits 0 and 1 follow the stream
+(``rpo_top``, *Serandite-RPO interface*, section *Status*). The top now
+delivers every partition input at least 0.1 ns after the partition's mean
+clock arrival in all four placements (section *Hand-off files*). The release
+run is signoff-19, in which ``make signoff HANDOFF_RUN=signoff-19`` builds
+both levels on commit 344d28e in a clean clone with an empty build folder,
+signs them off, runs every own check and assembles and checks hand-off 1.5
+(*Serandite-RPO release notes*, section *Release 1.5*). Its layouts are byte
+for byte those of run signoff-18, a ``make top-signoff RECORD=1`` that wrote
+sign-off's figures (run record *Release 1.5 runs (signoff-18, signoff-19)*).
+The figures on this page come from the layouts of signoff-18 and signoff-19,
+with sign-off's figures as signoff-18 recorded them, unless another run or
+release is named. The hand-off and its port checks were run on the same
+layouts with ``HANDOFF_RUN=signoff-18``. A figure marked *estimate* rests on
+the block's abstract timing views and not on its layout. The corners are
+those of sign-off:
 
 ============ ===================== ==============================
 Corner       Cells and parasitics  SRAM models
@@ -46,25 +48,27 @@ against -40 °C for the cells.
 Outline and orientation
 -----------------------
 
-The block is 3,470.04 x 1,735.02 um (LEF ``CLASS BLOCK``, origin at its
-lower left corner), as in 1.3, against 3,477.60 x 1,738.80 um in 1.2. As
-drawn (R0), the four partitions, each 836.64 x 1,402.38 um with its south
-edge at y = 321.30 um, stand side by side across the northern part. The
-block's own logic fills a band along the south edge, with the two store
-SRAMs in the east half of the band. Only R0 was timed and checked, and the
-figures below hold for it.
+The block is 3,553.20 x 1,776.60 um (6.313 mm2, LEF ``CLASS BLOCK``, origin
+at its lower left corner), against 3,470.04 x 1,735.02 um in 1.3 and 1.4.
+As drawn (R0), the four partitions, each 836.64 x 1,402.38 um with its south
+edge at y = 362.88 um, stand side by side across the northern part, their
+west edges at x = 72.96, 929.76, 1,786.56 and 2,643.36 um. The block's own
+logic fills a band along the south edge, from y = 11.34 to 355.32 um, with
+the two store SRAMs in the east half of the band. Only R0 was timed and
+checked, and the figures below hold for it.
 
-Releases 1.2 to 1.4 have no ECO. Release 1.1's block was the routed
+Releases 1.2 to 1.5 have no ECO. Release 1.1's block was the routed
 layout of release 1.0 with ECO 1, which placed 36 buffers beside its
 heaviest inputs. In 1.3 the top was placed and routed anew around 1.2's
 partition, so the outline, the pins on the east and south edges, the band's
-vertical straps and the clock tree moved. In 1.4 both levels are laid out
-again on 1.3's floorplan, so the outline, the pins and the supply pins stay
-where 1.3 put them, while the cells, wires and clock tree inside the block
-change. Release 1.3's layout is rebuilt from commit d33ef99, release 1.2's
-from commit f597dc2, and release 1.1's layout and its ECO from commit
-93efee3 (*Serandite-RPO release notes*, sections *Release 1.3*, *Release
-1.2* and *Release 1.1*).
+vertical straps and the clock tree moved. In 1.4 both levels were laid out
+again on 1.3's floorplan. In 1.5 the band takes 91 rows in place of 80, so
+the outline, the pins, the supply pins and the band's straps move, and the
+cells, wires and clock tree of both levels change. Release 1.4's layout is
+rebuilt from commit 4aabb54, release 1.3's from commit d33ef99, release
+1.2's from commit f597dc2, and release 1.1's layout and its ECO from commit
+93efee3 (*Serandite-RPO release notes*, sections *Release 1.4* to *Release
+1.1*).
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -80,66 +84,70 @@ centre of the first pin to that of the last.
 ====== ======== ==================== =============================================
 Edge   Layer    Span                 Ports
 ====== ======== ==================== =============================================
-west   Metal3   y = 242.34-303.66 um ``disp_data[47:0]``, ``disp_valid``,
+west   Metal3   y = 283.50-344.82 um ``disp_data[47:0]``, ``disp_valid``,
                                      ``disp_sof``, ``disp_eol``, ``disp_cfg``,
                                      ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-east   Metal3   y = 160.86-244.86 um ``prof_data[63:0]``, ``prof_row[7:0]``,
+east   Metal3   y = 168.42-252.42 um ``prof_data[63:0]``, ``prof_row[7:0]``,
                                      ``prof_valid``, ``prof_last``,
                                      ``prof_ready`` (input), ``stat_busy``,
                                      ``stat_done``, ``stat_error[3:0]``,
                                      ``scan_out[19:0]``
-south  Metal4   x = 1,675.68 um      ``rst_n``
-south  Metal4   x = 1,794.72 um      ``clk``
+south  Metal4   x = 1,835.04 um      ``clk``
+south  Metal4   x = 1,836.00 um      ``rst_n``
 ====== ======== ==================== =============================================
 
 The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
+Note that ``rst_n`` now stands 0.96 um east of ``clk``, where 1.4 put it
+119 um west of it.
 
 Every input other than ``clk`` presents at most 20 fF at the slow corner.
 Each drives one ``sg13g2_buf_4`` centred within 25 um of its pin, which the
 top's flow places at detailed placement and holds against repair, and the
 buffer drives the wire into the band (*Serandite-RPO top-level floorplan*,
 section *Input registers and port buffers*). On sign-off's parasitics at the
-slow corner the 76 inputs present 5.05 to 9.14 fF, the largest on
-``disp_sof``, against 5.04 to 9.61 fF in 1.3, 5.11 to 9.05 fF in 1.2 and
-3.28 to 18.13 fF in 1.1. The timing views give 5.0 to 9.1 fF at slow and 5.2
-to 8.4 fF at fast, where 1.3's gave 5.0 to 9.6 and 5.2 to 8.8 fF. In release
-1.0, 26 inputs presented over 0.2 pF, up to 0.447 pF on ``disp_data[9]``.
-Sign-off assumes ``sg13g2_buf_4`` on every input and ``sg13g2_buf_8`` on
-``clk``, and a load of 20 fF on every output. Drive the inputs at least that
-strongly.
+slow corner the 76 inputs present 5.04 to 8.76 fF, the largest on
+``disp_data[3]`` (``make top-inputs``), against 5.05 to 9.14 fF in 1.4,
+5.04 to 9.61 fF in 1.3 and 3.28 to 18.13 fF in 1.1. The timing views give
+5.0 to 8.8 fF at slow and 5.2 to 8.1 fF at fast, where 1.4's gave 5.0 to 9.1
+and 5.2 to 8.4 fF. In release 1.0, 26 inputs presented over 0.2 pF, up to
+0.447 pF on ``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every
+input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
+Drive the inputs at least that strongly.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 10 um wide that
-run across the whole width of the block, from x = 0 to 3,470.04 um. Each net
+run across the whole width of the block, from x = 0 to 3,553.20 um. Each net
 has a strap every 90 um, and the two nets alternate 45 um apart:
 
 ====== ======= ============================ ============================
 Net    Straps  First                        Last
 ====== ======= ============================ ============================
-VSS    19      y = 28.84-38.84 um           y = 1,648.84-1,658.84 um
+VSS    20      y = 28.84-38.84 um           y = 1,738.84-1,748.84 um
 VDD    19      y = 73.84-83.84 um           y = 1,693.84-1,703.84 um
 ====== ======= ============================ ============================
 
-Release 1.1 had a twentieth ``VSS`` strap at the north edge of its taller
-die. Connect every strap at both the west and the east edge with TopMetal2
-of your grid. Inside the block the straps feed the partitions' own supply
-pins and the band's vertical TopMetal1 straps, which are 5 um wide with one
-``VDD`` and ``VSS`` pair every 285.6 um, as in 1.2 (``VDD`` centred at x =
-16.60 um and every 285.6 um after it, ``VSS`` 10 um east of each). The pairs
-in the three channels between the partitions run on up to the partitions'
-north edge, and the westmost ``VDD`` and eastmost ``VSS`` straps run up
-beside the outer partitions to the core's north edge. Since 1.4, in the
-band's upper rows from x = 860 to 2,030 um, every other via stack from these
-straps down to the rails is left out where the lateral stage's buses cross
-them, so a rail there is fed every 571.2 um instead of every 285.6 um.
+The taller die of 1.5 has a twentieth ``VSS`` strap at its north edge, as
+1.1's had. Connect every strap at both the west and the east edge with
+TopMetal2 of your grid. Inside the block the straps feed the partitions' own
+supply pins and the band's vertical TopMetal1 straps, which are 5 um wide
+with one ``VDD`` and ``VSS`` pair every 285.6 um, as in 1.2 (``VDD``
+centred at x = 57.88 um and every 285.6 um after it, ``VSS`` 10 um east of
+each). The pairs in the three channels between the partitions run on up to
+the partitions' north edge, and the westmost ``VDD`` and eastmost ``VSS``
+straps run up beside the outer partitions to the core's north edge. As in
+1.4, every other via stack from these straps down to the rails is left out
+in the band's upper rows where the lateral stage's buses cross them, from
+x = 902 to 2,072 um in 1.5, so a rail there is fed every 571.2 um instead of
+every 285.6 um. The grid stage held 97 stacks and left no rail without a via
+to a strap.
 
 With the supply held at these pins, sign-off measured a static drop of
-0.600% (7.20 mV) in the top's grid and 0.079% (0.95 mV) in the partition's,
-at its workload power of 164.0 mW in functional mode at the typical corner,
-of which 124.3 mW are in the partitions and the store SRAMs:
+0.522% (6.27 mV) in the top's grid and 0.063% (0.76 mV) in the partition's,
+at its workload power of 160.8 mW in functional mode at the typical corner,
+of which 123.2 mW are in the partitions and the store SRAMs:
 
 ======== ================= ========== ===========================
 Release  Top's static drop Power      Top's grid
@@ -148,6 +156,7 @@ Release  Top's static drop Power      Top's grid
 1.2      0.360%, 4.32 mV   161.7 mW   straps every 285.6 um
 1.3      0.444%, 5.33 mV   161.2 mW   as 1.2
 1.4      0.600%, 7.20 mV   164.0 mW   as 1.2, stacks held off
+1.5      0.522%, 6.27 mV   160.8 mW   as 1.4
 ======== ================= ========== ===========================
 
 The top's drop rose in 1.2 because its band straps stand twice as far apart
@@ -155,52 +164,53 @@ as in 1.1 (*Serandite-RPO top-level floorplan*, section *Power grid*). With
 the stacks held off on 1.3's cells it was 0.507% (run record *Band grid with
 held via stacks on the release layout (route-4)*), worst in the held rows at
 the band's north edge. The rises in 1.3 and from 0.507% to 0.600% with
-1.4's cells were not traced. *Serandite-RPO plan*, section *Power*,
-allows 1.5% for each of the two levels. Sign-off holds every strap at the
-supply over its whole length, so the drop along the straps from your
-connections is yours to count.
+1.4's cells were not traced, and neither was the fall to 0.522% in 1.5.
+*Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
+levels. Sign-off holds every strap at the supply over its whole length, so
+the drop along the straps from your connections is yours to count.
 
 Clock
 -----
 
 ``clk`` enters at the south pin. The block's own tree drives the four
 partition clock pins, the top's registers and clock gates and the two store
-SRAMs, and each partition drives its own registers and SRAMs. The pin
-presents 0.053 pF at slow and 0.048 pF at fast (estimate), against 0.070
-and 0.061 pF in 1.3.
+SRAMs, and each partition drives its own registers and SRAMs. The spare
+flops (section *Spare cells*) are on no tree. The pin presents 0.039 pF at
+slow and 0.037 pF at fast (estimate), against 0.053 and 0.048 pF in 1.4.
 
-The flat clock table times both levels cell by cell on sign-off's
-parasitics. Its arrivals from the ``clk`` pin are, in ns:
+The flat clock table (``make top-clock-table``) times both levels cell by
+cell on sign-off's parasitics and leaves out the 162 spare flops. Its
+arrivals from the ``clk`` pin are, in ns:
 
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock ports, first cell, early       0.591-0.663     0.264-0.321
-partition clock ports, first cell, late        0.653-0.733     0.291-0.355
-store SRAM clock pins, late                    1.756, 1.757    0.749, 0.749
-partition SRAM clock pins, late                1.758-1.857     0.748-0.844
-top flops (5,184), midway                      1.791-2.057     0.758-0.872
-partition flops (2,732 each), midway           1.689-1.884     0.712-0.849
-store SRAM clock pins, midway                  1.673           0.713
-partition SRAM clock pins, midway              1.674-1.769     0.713-0.804
-insertion, latest arrival at any sink          2.159           0.915
-spread over flops and SRAM pins                0.384           0.160
+partition clock ports, first cell, early       0.600-0.670     0.263-0.321
+partition clock ports, first cell, late        0.663-0.740     0.291-0.355
+store SRAM clock pins, late                    1.456, 1.457    0.610, 0.611
+partition SRAM clock pins, late                1.510-1.629     0.673-0.771
+top flops (5,186), midway                      1.491-1.658     0.628-0.713
+partition flops (2,732 each), midway           1.453-1.622     0.625-0.766
+store SRAM clock pins, midway                  1.387           0.581
+partition SRAM clock pins, midway              1.438-1.551     0.641-0.734
+insertion, latest arrival at any sink          1.741           0.805
+spread over flops and SRAM pins                0.271           0.185
 ============================================== =============== ===============
 
 A midway row gives the least and the most of the sinks' arrivals taken
-midway between early and late. Release 1.3 had an insertion of 2.143 ns and
-a spread of 0.314 ns at slow, and 0.942 and 0.154 ns at fast, and release
-1.2 2.262 and 0.358 ns at slow and 0.982 and 0.171 ns at fast.
+midway between early and late. Release 1.4 had an insertion of 2.159 ns and
+a spread of 0.384 ns at slow, and 0.915 and 0.160 ns at fast, and release
+1.3 2.143 and 0.314 ns at slow and 0.942 and 0.154 ns at fast.
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
-1.887 ns at slow, 1.200 ns at typical and 0.807 ns at fast (1.934, 1.228
-and 0.830 ns in 1.3).
+1.566 ns at slow, 0.996 ns at typical and 0.667 ns at fast (1.887, 1.200
+and 0.807 ns in 1.4).
 
 If your tree balances the block's clock pin against your own registers,
 take the block's insertion from its timing view, which gives the clock tree
-paths from the pin. At zero input slew, for a rising edge, they are 1.613
-to 1.997 ns at slow, 1.023 to 1.273 ns at typical and 0.695 to 0.854 ns at
+paths from the pin. At zero input slew, for a rising edge, they are 1.340
+to 1.611 ns at slow, 0.848 to 1.065 ns at typical and 0.567 to 0.759 ns at
 fast (estimate).
 
 Port timing
@@ -230,10 +240,10 @@ that arrival:
 ====== ============== ============== ==============================================
 Corner Early arrival  Late arrival   Example, func
 ====== ============== ============== ==============================================
-slow   1.793 ns       1.981 ns       ``disp_*`` input -max 5.281, -min 1.893 ns;
-                                     outputs -max 1.719, -min -1.793 ns
-typ    1.140 ns       1.260 ns       ``disp_*`` input -max 4.560, -min 1.240 ns
-fast   0.767 ns       0.847 ns       ``disp_*`` input -max 4.147, -min 0.867 ns
+slow   1.488 ns       1.645 ns       ``disp_*`` input -max 4.945, -min 1.588 ns;
+                                     outputs -max 2.055, -min -1.488 ns
+typ    0.946 ns       1.046 ns       ``disp_*`` input -max 4.346, -min 1.046 ns
+fast   0.634 ns       0.701 ns       ``disp_*`` input -max 4.001, -min 0.734 ns
 ====== ============== ============== ==============================================
 
 If your clock reaches the block's ``clk`` pin at the same time as it reaches
@@ -241,21 +251,24 @@ the registers that launch and capture these ports, the files apply as they
 stand. If not, add the difference to the delays.
 
 With these budgets, the block's own side of its ports had this worst slack
-in sign-off of run signoff-12, in func mode:
+in sign-off of run signoff-18, in func mode:
 
 ====== ========================= ============================ =========================
 Corner Input setup               Input hold                   Output setup, hold
 ====== ========================= ============================ =========================
-slow   0.682 ns (``prof_ready``) 0.236 ns (``scan_in[14]``)   1.439 ns, 0.438 ns
-typ    1.621 ns (``prof_ready``) 0.168 ns (``scan_in[14]``)   2.259 ns, 0.241 ns
-fast   2.158 ns (``prof_ready``) 0.123 ns (``scan_in[14]``)   2.732 ns, 0.138 ns
+slow   0.866 ns (``prof_ready``) 0.179 ns (``scan_in[15]``)   2.450 ns, 0.476 ns
+typ    1.758 ns (``prof_ready``) 0.146 ns (``scan_in[15]``)   2.859 ns, 0.277 ns
+fast   2.268 ns (``prof_ready``) 0.114 ns (``scan_in[18]``)   3.085 ns, 0.172 ns
 ====== ========================= ============================ =========================
 
-The input setup at ``prof_ready`` is the top's worst setup slack in
-sign-off. Release 1.3 had 0.948 ns of input setup slack at slow and 0.139 ns
-of input hold slack at fast, release 1.2 0.798 and 0.138 ns, and release 1.1
-0.280 and 0.098 ns. Sign-off counts every coupling as grounded. Section
-*Couplings at the pins* gives what is left with switching neighbours.
+Several ``scan_in`` ports share the worst input hold at slow and typical.
+The input setup at ``prof_ready`` is the least setup slack of any port, but
+no longer the top's worst in sign-off, which is +0.676 ns on a path inside
+the block. Release 1.4 had 0.682 ns of input setup slack at slow and
+0.123 ns of input hold slack at fast, release 1.3 0.948 and 0.139 ns,
+release 1.2 0.798 and 0.138 ns, and release 1.1 0.280 and 0.098 ns.
+Sign-off counts every coupling as grounded. Section *Couplings at the pins*
+gives what is left with switching neighbours.
 
 Couplings at the pins
 ---------------------
@@ -270,46 +283,47 @@ times each port path flat with the block's own neighbours switching,
 against the hand-off's SDC files of the corner, whose port delays count from
 the clock edge at the ``clk`` pin as yours do. Its windowed slack is the
 most delay that such a wire may add to a setup path or take from a hold
-path. In run signoff-15, in func mode, the worst windowed slack of each pin
-group is, in ns, with the grounded slack of the same port in parentheses:
+path. On the release layouts, in func mode, the worst windowed slack of each
+pin group is, in ns, with the grounded slack of the same port in
+parentheses:
 
 ============== ===================== ===================== =====================
 Pins           Setup, slow           Hold, slow            Hold, fast
 ============== ===================== ===================== =====================
-``disp_data``  +0.788 (+0.946)       +0.221 (+0.235)       +0.121 (+0.124)
-``disp_cfg``   +0.983 (+1.136)       +1.150 (+1.866)       +0.513 (+0.714)
-``disp_sof``   +1.242 (+1.361)       +0.980 (+1.655)       +0.470 (+0.665)
-``disp_eol``   +1.415 (+1.536)       +0.888 (+1.497)       +0.454 (+0.622)
-``disp_valid`` +1.340 (+1.468)       +1.093 (+1.683)       +0.633 (+0.779)
-``prof_ready`` +0.523 (+0.682)       +0.465 (+0.634)       +0.229 (+0.275)
-``rst_n``      +2.217 (+2.296)       +0.572 (+0.951)       +0.296 (+0.396)
-``scan_in``    +2.998 (+3.054)       +0.217 (+0.235)       +0.118 (+0.123)
-``prof_data``  +2.351 (+2.537)       +0.401 (+0.439)       +0.128 (+0.138)
-``prof_row``   +2.350 (+2.541)       +0.491 (+0.566)       +0.165 (+0.186)
-``prof_valid`` +2.796 (+2.872)       +0.440 (+0.487)       +0.142 (+0.155)
-``prof_last``  +2.407 (+2.572)       +0.598 (+0.746)       +0.207 (+0.247)
-``stat_busy``  +2.288 (+2.510)       +0.607 (+0.799)       +0.212 (+0.266)
-``stat_done``  +2.319 (+2.549)       +0.585 (+0.760)       +0.203 (+0.251)
-``stat_error`` +0.935 (+1.439)       +0.565 (+0.738)       +0.198 (+0.246)
-``scan_out``   +2.623 (+2.746)       +0.400 (+0.446)       +0.129 (+0.141)
+``disp_data``  +0.797 (+1.063)       +0.166 (+0.184)       +0.118 (+0.123)
+``disp_cfg``   +1.650 (+1.855)       +0.781 (+1.521)       +0.357 (+0.583)
+``disp_sof``   +2.064 (+2.160)       +0.629 (+1.078)       +0.345 (+0.461)
+``disp_eol``   +2.065 (+2.162)       +0.610 (+1.065)       +0.348 (+0.461)
+``disp_valid`` +3.196 (+3.235)       +0.195 (+0.246)       +0.134 (+0.149)
+``prof_ready`` +0.770 (+0.866)       +0.439 (+0.522)       +0.203 (+0.225)
+``rst_n``      +3.080 (+3.111)       +0.227 (+0.342)       +0.132 (+0.165)
+``scan_in``    +3.212 (+3.251)       +0.166 (+0.180)       +0.107 (+0.114)
+``prof_data``  +2.369 (+2.528)       +0.441 (+0.476)       +0.162 (+0.172)
+``prof_row``   +2.276 (+2.476)       +0.595 (+0.739)       +0.223 (+0.262)
+``prof_valid`` +2.691 (+2.821)       +0.470 (+0.534)       +0.172 (+0.189)
+``prof_last``  +2.271 (+2.481)       +0.637 (+0.822)       +0.237 (+0.287)
+``stat_busy``  +2.229 (+2.450)       +0.651 (+0.854)       +0.247 (+0.302)
+``stat_done``  +2.280 (+2.496)       +0.629 (+0.814)       +0.232 (+0.285)
+``stat_error`` +2.343 (+2.529)       +0.590 (+0.706)       +0.220 (+0.253)
+``scan_out``   +2.680 (+2.792)       +0.438 (+0.486)       +0.162 (+0.175)
 ============== ===================== ===================== =====================
 
-The grounded slacks are sign-off's in section *Port timing* (+0.138 ns of
-hold at ``prof_data[57]``, +0.123 at ``scan_in[14]`` and +0.682 of setup at
-``prof_ready``). The largest loss to the block's own neighbours is at
-``stat_error[3]``'s setup, 0.50 ns. ``scan_en`` and ``test_mode`` have no
-path in func mode. Run signoff-13, on commit 701bd43, gave a table from a
-flat session that counted the port delays from a register picked on
-unloaded wires; those figures are withdrawn (run record *Port budgets in the timing
-with switching neighbours (xtalk-4)*).
+The grounded slacks are sign-off's in section *Port timing* (+0.114 ns of
+hold at ``scan_in[18]`` and +0.172 ns at ``prof_data[6]`` at fast, and
++0.866 ns of setup at ``prof_ready``). The largest loss to the block's own
+neighbours is at ``disp_cfg``'s hold at slow, 0.74 ns, and the largest loss
+of setup is at ``disp_data[38]``, 0.27 ns. ``scan_en`` and ``test_mode``
+have no path in func mode.
 
 The input and output delays of the hand-off's SDC files are the block's
 whole budget outside its pins. The crosstalk on your side of a port, up to
 its pin, must already be inside the delays that you meet, and only a
 coupling onto the pin and the block's wire from it may take the margins
-above. The hold margins at the fast corner, 118 ps at ``scan_in`` and 121
-ps at ``disp_data``, are the smallest. The coupling that the ``clk`` pin takes from
-outside wires was not measured, so keep your aggressors away from it.
+above. The hold margins at the fast corner, 107 ps at ``scan_in`` and 118 ps
+at ``disp_data``, are the smallest. The coupling that the ``clk`` pin takes
+from outside wires was not measured, so keep your aggressors away from it.
+Your ``rst_n`` wire reaches its pin 0.96 um from ``clk``, so part it from
+the clock wire as close to the block as you can.
 
 Reset
 -----
@@ -339,18 +353,19 @@ chain starts and ends at a top register beside its port. The hand-off's
 from ``scan_in`` to ``scan_out``, with the partition chain that it passes
 through, and ``rpo_strip.chains.rpt`` lists the registers of the
 partition's four chains. The shift test traced them on the signed-off
-netlists and shifted every bit through every chain with no wrong bit:
+netlists of the release layouts and shifted every bit through every chain
+with no wrong bit:
 
 ============== ============== ================ ============
 Chains         Top flops      Partition flops  Length
 ============== ============== ================ ============
-0 to 11        123            683              806
-12 to 15       122            683              805
+0 to 13        123            683              806
+14 and 15      122            683              805
 16 to 19       805            none             805
 ============== ============== ================ ============
 
-The chains hold 16,112 flops, and a pattern takes 806 shift cycles, as in
-1.2, where 1.1 took 857.
+The chains hold 16,114 flops, and a pattern takes 806 shift cycles, as in
+1.2 to 1.4, where 1.1 took 857. The 162 spare flops are in no chain.
 
 The constraints cover functional operation (``func``) and shift
 (``shift``). Capture with ``test_mode`` high and ``scan_en`` low is timed by
@@ -360,38 +375,38 @@ capture.
 Spare cells
 -----------
 
-This section describes release 1.5, which is in progress and not yet
-released (*Serandite-RPO release notes*, section *Release 1.5 (in
-progress)*); the rest of this guide describes release 1.4, which holds no
-spare cell. From release 1.5 both levels hold spare cells for a later change
-in metal only. They are no part of the function and are counted apart from its cells.
-Every spare instance and every net that only spares use begins with
-``spare_``. A group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an
-``sg13g2_and2_1``, an ``sg13g2_or2_1``, two ``sg13g2_inv_1``, an
-``sg13g2_mux2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_buf_2``, an
-``sg13g2_dlygate4sd3_1`` for hold delay, an ``sg13g2_sdfrbpq_1`` and five tie
-cells, 210.47 um2 in two rows 37.44 um wide.
+Both levels hold spare cells for a later change in metal only. They are no
+part of the function and are counted apart from its cells. Every spare
+instance and every net that only spares use begins with ``spare_``. A group
+holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_and2_1``,
+an ``sg13g2_or2_1``, two ``sg13g2_inv_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_a21oi_1``, an ``sg13g2_buf_2``, an ``sg13g2_dlygate4sd3_1`` for
+hold delay, an ``sg13g2_sdfrbpq_1`` and five tie cells, 210.47 um2 in two
+rows 37.44 um wide.
 
-================ =========================================== ===========
-Level            Grid                                        Groups
-================ =========================================== ===========
-``rpo_strip``    4 x 7 over the core, 207 x 199 um apart;    28 in each
+================ =========================================== =========== ===================
+Level            Grid                                        Groups      Spare and tie cells
+================ =========================================== =========== ===================
+``rpo_strip``    4 x 7 over the core, 207 x 199 um apart;    28 in each  504, 5,893 um2
                  points on the bank column moved into the    partition
                  channels between the banks and side gaps
-``rpo_top``      25 x 2 over the band, 141 x 170 um apart;   50
+``rpo_top``      25 x 2 over the band, 141 x 172 um apart;   50          900, 10,524 um2
                  column 13 of the lower row moved west and
                  columns 14 to 24 north of the store SRAMs
-================ =========================================== ===========
+================ =========================================== =========== ===================
 
-In run signoff-16 every register of the partition lies within 200 um of a
-group (Manhattan, cell centre to group centre) and every register of the
-top within 152 um.
-Across the top's subbin stage (``u_lateral.u_subbin``, whose cells span x =
-1,799 to 2,541 um from 10% to 90% in run signoff-16) stand the groups of
-columns 12 to 17, 12 groups with 72 two-input gates, and its confidence
-register ``novote_4`` lies 74 um from group 16 and 105 um from group 17. Hand-off 1.5 lists every spare with its cell, place and orientation in
-``rpo_top.spares.txt`` and ``rpo_strip.spares.txt`` (run signoff-17, not a
-release).
+The spares and ties take 1.87% of the area of the partition's function
+cells and 1.69% of the top's. On the release layouts the spare reports
+(``make strip-spares`` and ``make top-spares``) find every register of the
+partition within 199.8 um of a group, against a limit of 210 um, and every
+register of the top within 155.1 um, against 160 um (Manhattan, cell centre
+to group centre). The registers of the top's subbin stage
+(``u_lateral.u_subbin``) span x = 1,610 to 2,283 um from 10% to 90% in the
+final layout. Across them stand the groups of columns 11 to 15, 10 groups
+with 60 two-input gates, and its confidence register ``novote_4`` lies
+54 um from group 14 and 99 um from group 15. Hand-off 1.5 lists every spare
+and tie cell with its cell, lower left corner and orientation in
+``rpo_top.spares.txt`` and ``rpo_strip.spares.txt``.
 
 Each spare input is tied to its gate's non-controlling value by a tie cell
 of its group, on a routed wire: the inputs of ``nand2`` and ``and2`` high,
@@ -401,29 +416,31 @@ the flop's five. The flop's clock, reset, data, scan data and scan enable
 are tied low: it is in no clock tree and no scan chain, and its output is 0.
 Every spare output carries a Via1 and a Metal2 stub on a net of its own,
 every tied input a Via1 of its own, and no spare net has a Metal1 wire, as
-each level's spare report checks on the final layout. A change can
-therefore cut ties and join stubs on Metal2 and above and leave the base
-layers, Metal1 and Via1 as they are. At the top a function net can reach a
-pin on Metal1, so a change must cut each function net where it runs on
-Metal2 or above. A change that uses the flop must join its clock to a leaf
-of the tree behind the same clock gate as the registers it works with and
-time that leaf again, and a spare taken into the function is renamed out of
-the prefix.
+each level's spare report checks on the final layout. On the release
+layouts both reports found no spare pin without its Via1 and no spare net
+with a Metal1 wire. A change can therefore cut ties and join stubs on Metal2
+and above and leave the base layers, Metal1 and Via1 as they are. At the top
+a function net can reach a pin on Metal1, so a change must cut each function
+net where it runs on Metal2 or above. A change that uses the flop must join
+its clock to a leaf of the tree behind the same clock gate as the registers
+it works with and time that leaf again, and a spare taken into the function
+is renamed out of the prefix.
 
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.4 into
+``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.5 into
 ``build/handoff``, from the final top, and ``make signoff`` passes the
 run's name on. Its ``manifest.csv`` lists every file with its level, kind,
 corner and mode, the step and sign-off run that made it, the file's date,
 the release and the run that made the release, the commit of the tree that
 assembled the hand-off and the file's SHA-256. The top's files come from
 its final layout and its sign-off (``rpo_top-final``), and the partition's
-from the partition and its own sign-off. In run signoff-12 the hand-off held
-35 files with the names of 1.3's, each naming release 1.4 and run
-signoff-12. The release run, signoff-15, writes its own name and commit
-4aabb54 into its manifest. The GDS files hold the metal and Activ fill, and
+from the partition and its own sign-off. Built from the layouts of run
+signoff-18 with ``HANDOFF_RUN=signoff-18``, the hand-off held 37 files, the
+35 of 1.4 and the two spare lists, each naming release 1.5 and run
+signoff-18. The release run, signoff-19, writes its own name and commit
+344d28e into its manifest. The GDS files hold the metal and Activ fill, and
 the netlists and parasitics hold none of it.
 
 ============================================ ================ ===========================================
@@ -441,10 +458,12 @@ File                                         Corner, mode     Use
 ``rpo_top.chains.rpt``                       shift            scan chains of the top, naming the
                                                               partition chains
 ``rpo_strip.chains.rpt``                     shift            the partition's four chains
+``rpo_top.spares.txt``,                      all              every spare and tie cell of the level with
+``rpo_strip.spares.txt``                                      its cell, lower left corner and orientation
 ``rpo_strip.*`` (GDS, LEF, .v, .lib, .spef)  as for the top   the partition, for hierarchical checks
 ``rpo_strip.budgets.tcl``                    func, shift      the partition's port budgets by pin group
-                                                              (3.7 ns on every group), for a flow that
-                                                              rebuilds the top
+                                                              (0.1 and 3.7 ns on every input group), for
+                                                              a flow that rebuilds the top
 ``budget/ideal/``, ``budget/built/``         slow, fast; func budget views of the partition that the
                                                               top's flow times against, before and
                                                               after the top's clock tree
@@ -453,6 +472,18 @@ File                                         Corner, mode     Use
 The partition's timing views and budget views matter only if you rebuild or
 re-time the top at its own level. For the chip, ``rpo_top``'s files are
 enough.
+
+The budget views carry the budget's own figures on both sides, where 1.4's
+kept the partition's own input hold tables, so a top timed against them
+must change every partition input no earlier than 0.1 ns after the
+partition's mean clock arrival, the minimum input delay on which the
+partition is signed off. Release 1.5's top meets that in all four
+placements, the closest input being ``u_strip2/pix_data[10]`` with 0.078 ns
+to spare at the worse of the slow and fast corners (run record *Partition
+input hold budget in all four placements (budget-1)*). Laid out against the
+partition's own tables, as in 1.4, the same flow left eight input groups
+changing up to 0.074 ns early. If you rebuild the top, ``make top-budgets``
+judges both sides and fails on a miss.
 
 Antennas at the partition pins
 ------------------------------
@@ -485,8 +516,10 @@ Before you sign off a top of your own, you must check two things:
   kit's deck passes, and passing the same input once a diode stands at the
   pin.
 
-In run signoff-12 the top held 2 diodes, against 42 in release 1.3 and 960
-in 1.2, and sign-off's antenna check and the stricter deck found no marker.
+The release 1.5 top holds no diode, against 2 in 1.4, 42 in 1.3 and 960 in
+1.2. Sign-off's antenna check found no violation in run signoff-18, and the
+stricter deck on the merged GDS is one of the own checks that run
+signoff-19 passed.
 
 Metal fill and density
 ----------------------
@@ -497,38 +530,41 @@ edges and TopMetal2 over the whole block. The metal fill is floating, is
 drawn on datatype 22 in each level's top cell, and is part of the routed
 database, so that it is streamed with the wires. The top also draws Activ
 fill (datatype 22) into the merged GDS where no cell, partition or SRAM
-lies, because the cells alone give 32.80% Activ against the kit's 35%.
-GatPoly is not filled.
+lies, because the drawn Activ alone gives 32.05% of the die against the
+kit's 35%. GatPoly is not filled.
 
 Global density of each layer, in percent of the outline, is given below
 with sign-off's density rules. The filled figures come from the GDS files of
-run signoff-12, the block's from the merged GDS. The unfilled figures come
-from the same layouts streamed ahead of the fill stage (``make
-density-unfilled``), and were read for the metal layers only.
+the release layouts, the partition's from its density check (``make
+strip-density``) and the block's from the top's sign-off on the merged GDS.
+The block's unfilled Activ is the drawn Activ before the top's Activ fill.
+The other unfilled figures are release 1.4's, from its layouts streamed
+ahead of the fill stage (``make density-unfilled``, run signoff-12), which
+was not run on 1.5's layouts and was read for the metal layers only.
 
 ========== ========== =========== =========== =========== ===========
 Layer      Limits     Partition,  Partition,  Block,      Block,
                       unfilled    filled      unfilled    filled
+                      (1.4)                   (1.4)
 ========== ========== =========== =========== =========== ===========
-Activ      35 to 55               33.46       32.80       35.47
-GatPoly    15 min                 25.18                   23.11
-Metal1     35 to 60   26.12       43.56       26.55       43.41
-Metal2     35 to 60   13.75       38.71       13.62       37.07
-Metal3     35 to 60   16.22       38.86       17.77       38.16
-Metal4     35 to 60   16.70       45.53       16.16       43.86
-Metal5     35 to 60   6.56        51.35       9.61        49.45
-TopMetal1  25 to 70   12.55       42.36       11.56       41.33
-TopMetal2  25 to 70   none        none        21.90       47.21
+Activ      35 to 55               33.52       32.05 (1.5) 36.32
+GatPoly    15 min                 25.07                   22.87
+Metal1     35 to 60   26.12       43.50       26.55       43.81
+Metal2     35 to 60   13.75       38.55       13.62       37.88
+Metal3     35 to 60   16.22       38.90       17.77       38.65
+Metal4     35 to 60   16.70       45.57       16.16       45.38
+Metal5     35 to 60   6.56        51.06       9.61        49.93
+TopMetal1  25 to 70   12.55       42.36       11.56       41.64
+TopMetal2  25 to 70   none        none        21.90       47.07
 ========== ========== =========== =========== =========== ===========
 
-The block's unfilled Activ is the drawn Activ before the top's Activ fill.
 The partition owns Metal1 to TopMetal1 inside its outline, and its Activ and
 GatPoly are its cells'. Its Activ is under 35% on its own and is met only in
 the block, which is where the kit's density rules are judged. The top's
 sign-off judges them on the merged GDS and found every rule met, Activ with
-a margin of 0.47 points. The partition's worst 800 um windows are 32.45%
-(Metal2) and 55.73% (Metal5), within 25 to 75%, and the block's windows gave
-no marker in the top's sign-off.
+a margin of 1.32 points. The partition's worst windows are 32.27% (Metal2)
+and 55.24% (Metal5), within 25 to 75%, and the block's windows gave no
+marker in the top's sign-off.
 
 Keep every shape of yours off the block's outline, fill included, on every
 layer from Activ to TopMetal2. The block's metal fill stays 0.6 um from its
@@ -539,10 +575,11 @@ density.
 
 Sign-off's extraction does not read the fill. A copy of the layouts with
 every fill shape joined to ``VSS`` (``make fill-load``) bounds its load on
-the timing, in run signoff-12:
+the timing. It was not run on 1.5's layouts, and the figures below are
+release 1.4's, from run signoff-12:
 
 ======================================== =========== ==================
-Figure                                   Sign-off    Fill joined to VSS
+Figure, release 1.4                      Sign-off    Fill joined to VSS
 ======================================== =========== ==================
 flat setup slack, slow                   +0.703 ns   +0.659 ns
 flat hold slack, fast                    +0.072 ns   +0.070 ns
@@ -551,13 +588,13 @@ clock insertion, slow                    2.159 ns    2.237 ns
 clock skew, slow                         0.384 ns    0.391 ns
 ======================================== =========== ==================
 
-Every check stays met. The fill adds 3.2% to the capacitance of the top's
-nets at the slow corner (707.4 to 730.2 pF) and 11.7% to that of the
-partition's. The largest changes on single nets of the top, in fF at the
+In 1.4 every check stayed met. The fill added 3.2% to the capacitance of the
+top's nets at the slow corner (707.4 to 730.2 pF) and 11.7% to that of the
+partition's. The largest changes on single nets of 1.4's top, in fF at the
 slow corner:
 
 ================================================== ========== ==========
-Net                                                Sign-off   Fill to VSS
+Net, release 1.4                                   Sign-off   Fill to VSS
 ================================================== ========== ==========
 to the store SRAM's ``A_DIN[47]`` (``net7418``)    134.72     154.99
 ``clk``                                            37.00      44.09
@@ -578,6 +615,8 @@ written, or if a file does not pass its check:
 - every GDS and partition view is the file that sign-off passed, by its
   SHA-256 in sign-off's record, the top's DEF is the one that its sign-off
   read, and the partition's and the top's sign-off gave PASS;
+- the spare lists are written from the final layouts that each level's
+  sign-off passed;
 - the LEF of each level has the same signal pins and directions as its three
   timing views, ``VDD`` and ``VSS`` pins on its top layer and obstructions on
   every metal layer;
@@ -587,45 +626,54 @@ written, or if a file does not pass its check:
 - the flat clock table meets both its limits at both corners.
 
 ``make handoff-check`` then timed the block with the hand-off's SDC files.
-In run signoff-12, on the signed-off layout with its parasitics, every port
-gave sign-off's slack within 1 ps in both modes at all three corners.
-Through ``rpo_top.lef`` and the timing views alone, as you would load them,
-the block's worst boundary slack came within 7 ps of sign-off's at every
-corner (estimate), in func mode:
+On the layouts of run signoff-18 with their parasitics, every port gave
+sign-off's slack within 1 ps in both modes at all three corners. Through
+``rpo_top.lef`` and the timing views alone, as you would load them, the
+block's worst boundary slack came within 6 ps of sign-off's at every corner
+(estimate), in func mode:
 
 ====== ============================== ==============================
 Corner Setup, views against sign-off  Hold, views against sign-off
 ====== ============================== ==============================
-slow   0.688 against 0.682 ns         0.229 against 0.236 ns
-typ    1.626 against 1.621 ns         0.162 against 0.168 ns
-fast   2.161 against 2.158 ns         0.119 against 0.123 ns
+slow   0.871 against 0.866 ns         0.173 against 0.179 ns
+typ    1.763 against 1.758 ns         0.141 against 0.146 ns
+fast   2.270 against 2.268 ns         0.111 against 0.114 ns
 ====== ============================== ==============================
 
 The worst setup is at ``prof_ready`` in both at every corner, and the worst
-hold at ``scan_in[14]``. ``make handoff-ports`` compares every port
-alone, setup and hold, at the three corners. In run signoff-12 none of the
-174 differs from sign-off by more than 20 ps at slow, typical or fast, and
-the largest difference is 9 ps (``prof_data[59]``, setup, and
-``disp_data[3]``, hold, both at slow). Release 1.0's views, checked the same
-way, had 26 ports beyond 20 ps at slow (setup and hold) and 25 and 22 at
-fast, up to 0.178 ns on ``disp_data[9]``, because they held each long input
-wire as a lumped load on your driver. ``make handoff-fails`` showed that
-these checks refuse a bad input.
+hold at ``scan_in[15]`` at slow and typical and at ``scan_in[18]`` at fast.
+``make handoff-ports`` compares every port alone, setup and hold, at the
+three corners. On the same layouts none of the 174 differs from sign-off by
+more than 20 ps at slow, typical or fast, and the largest difference is 7 ps
+(``prof_data[47]``, setup, and ``disp_data[37]``, hold, both at slow).
+Release 1.0's views, checked the same way, had 26 ports beyond 20 ps at slow
+(setup and hold) and 25 and 22 at fast, up to 0.178 ns on ``disp_data[9]``,
+because they held each long input wire as a lumped load on your driver.
+``make handoff-fails`` showed that these checks refuse a bad input.
+
+``make top-budgets`` times every partition input and output of all four
+placements against the partition's budget on the final top's parasitics, on
+both sides, and met every group on the release layouts (section *Hand-off
+files*). ``make top-budgets-hold-case`` delays one partition's clock on the
+final layout, and the check then fails on the minimum side (run record
+*Partition input hold budget in all four placements (budget-1)*).
 
 The top's sign-off judges the kit's density rules on the merged GDS, with
 the fill, and the release run times the block flat with switching
 neighbours (section *Couplings at the pins*). ``make top-crosstalk-fails``
 showed that the crosstalk step fails once grounded setup meets by only
-0.02 ns.
+0.02 ns. Each level's spare report checks its groups, ties, vias and the
+distance from every register to a group on the final layout, and ``make
+spares-fails`` runs it on copies with bad spares, each of which it must
+refuse.
 
 The kit's extra DRC rules at the top run on their own
-(``signoff/rpo_top.extra.toml``, ``--only drc``). On run signoff-12's top
-GDS, which signoff-13 and signoff-15 rebuild byte for byte, they passed with 862 rules and
+(``signoff/rpo_top.extra.toml``, ``--only drc``). On the top GDS of the
+release layouts (SHA-256 ``83616e7a...``), they passed with 862 rules and
 no violation, the metal and Activ fill included, with the partitions and
-the kit's SRAMs as black boxes. Two M2.d markers of one deck, which sign-off
-does not count, lie on Via2 pads of the partitions' own wires inside the
-black boxes of ``u_strip1`` and ``u_strip3``. In run signoff-12 a stricter copy of the
-kit's antenna deck found no marker in the top's merged GDS.
+the kit's SRAMs as black boxes. One M2.d marker of one deck, which sign-off
+does not count, lies 0.7 um inside the south edge of ``u_strip0``, within
+its black box.
 
 What was not checked
 --------------------
@@ -637,19 +685,24 @@ What was not checked
 - Capture in test mode, which neither SDC times.
 - The flat clock table at the typical corner, which was not made.
 - Crosstalk through the floating fill, which no extractor on the machine
-  reads. The fill's load was bounded only with the fill grounded.
+  reads. The fill's load was bounded only with the fill grounded, and only
+  on 1.4's layouts.
+- The unfilled density of 1.5's layouts, other than the top's drawn Activ.
 - Couplings between a top wire and a partition wire across the partition's
   outline, which neither level's parasitics hold.
 - Noise pulses on quiet nets, because no tool on the machine computes them.
   The couplings at the pins are margins of delay only, and the ``clk`` pin's
   coupling from outside wires was not measured.
-- Port paths with neighbours in shift mode and at the typical corner; the
+- Port paths with neighbours in shift mode and at the typical corner. The
   port table is func mode at the slow and the fast corner.
 - The kit's fill spacings against the keep-off distances of section *Metal
   fill and density*, which were not compared.
-- The Activ density has a margin of only 0.47 points on the merged GDS
-  (35.47% against 35%), and the partition's own Activ (33.46%) is met only
-  in the block.
+- The Activ density has a margin of 1.32 points on the merged GDS (36.32%
+  against 35%), and the partition's own Activ (33.52%) is met only in the
+  block.
+- A change made through the spare cells. No such change has been made, and
+  the spare reports judge places, ties and vias, not the timing of a net
+  that a change would join.
 - Inside the kit's SRAMs, which every deck takes as a black box. The top's
   extra rules took the partitions as black boxes too, and the partition's
   own sign-off ran them inside it.

@@ -1,30 +1,43 @@
 Serandite-RPO release notes
 ===========================
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
 
 Release 1.5 places spare cells in both levels, so that a later change can
-be made in metal only, and derives the top's band again. The RTL, the
-constraints and the locked testbench and reference model are release 1.4's,
-and the design is cycle-identical to 1.4 at every port: sign-off's
-equivalence and RTL checks and the whole-hierarchy gate-level runs pass on
-the netlists with their spares, every spare output unloaded. Both levels
-are laid out again, and the die grows to hold the top's cells as 1.4 routed
-them.
+be made in metal only, and derives the top's band again. It mends three
+faults of release 1.4 and the earlier releases:
 
-Release 1.5 is not yet released. Both levels of commit e8d3e97 pass
-sign-off with the record written (run signoff-16, SIGNOFF PASS at
-``rpo_strip`` and ``rpo_top``), and a ``make signoff HANDOFF_RUN=signoff-17``
-from a clean checkout of commit a2db3e5 with an empty build folder gives the
-same GDS files byte for byte and passes 58 of its 60 steps, hand-off 1.5
-among them (run record *Release 1.5 run (signoff-17)*). The own step of the
-timing with switching neighbours fails there, on two
-findings: its grounded column leaves the flat timing by 0.136 ns on an output
-port's shift setup, where the layout tool and the open timer count the
-output delay from different arrivals of the reference register, and the
-reference with doubled couplings has one end 0.041 ns below zero. Until both
-are mended, release 1.4 (commit 4aabb54) is the signed-off release.
+- A strip-row without votes has level totals, and its tie went to
+  candidate 0, ``floor(W / 2)`` candidates below its prior. Its solution
+  became the prior of frame N + 2, whose window then missed the road, so one
+  blind frame walked every later frame of its parity off the road until a
+  reset. The tie of a no-vote row now goes to the candidate nearest
+  ``floor(W / 2)``, the lower of two equally near (*Serandite-RPO plan*,
+  section *Disparity and confidence*).
+- The clear of ``stat_error`` reached the flags one edge before a framing
+  error of the same beat, so the error of the beat just before a clearing
+  packet's last word survived its clear. Bits 0 and 1 now follow the stream
+  (*Serandite-RPO interface*, section *Status*).
+- The top's budget views kept the partition's own input hold tables, so the
+  top was never held to the 0.1 ns minimum input delay that the partition
+  is signed off on. Eight input groups came up to 0.074 ns early. The top
+  now meets the budget on both sides in all four placements (run record
+  *Partition input hold budget in all four placements (budget-1)*).
+
+The partition's RTL and constraints are 1.4's, and its layout is the spare
+layout of run signoff-16. The top's RTL changes in ``rpo_subbin`` and
+``rpo_top`` only, and the locked testbench and reference model hold the new
+rules. The solve latency stays 1,068 cycles.
+
+Release 1.5 is commit 344d28e. ``make signoff HANDOFF_RUN=signoff-19``
+from a clean checkout of it with an empty build folder, beside the locked
+limits, testbench and model, passed every step (run record *Release 1.5
+runs (signoff-18, signoff-19)*): SIGNOFF PASS at ``rpo_strip`` (30 checks)
+and ``rpo_top`` (31, the density rules in) with the lock and record checks,
+every own step, and hand-off 1.5 built. The record check compares with the
+figures of run signoff-18, a ``make top-signoff RECORD=1`` of the same
+layouts.
 
 What changed
 ~~~~~~~~~~~~
@@ -36,36 +49,58 @@ What changed
    * - Change
      - Cause and measurement
      - Effect
+   * - a no-vote strip-row's candidates enter the minimum trees in the order
+       ``floor(W / 2)``, one below, one above, and so on, and the winner is
+       mapped back; the offset is 0 where a = m = c and -8 where a = m < c
+     - one frame without votes moved every later frame of its parity off
+       the road (``make novote``: 52.0, 46.0 and 40.0 px in frames 6, 8 and
+       10 at window 12)
+     - frames 6 to 11 solve to 64.0 px at windows 12, 13 and 16; stage depth
+       and latency kept
+   * - the framing flags take the clear through one more register
+     - the flag of the beat just before a clear's last word survived it
+     - the locked bench's two new framing cases pass
+   * - the budget views carry the budget's hold figures on both sides, and
+       ``make top-budgets-hold-case`` fails on a late partition clock
+     - the top met the partition's own hold tables, not the handed-off
+       0.1 ns (8 groups missed, worst -0.074 ns)
+     - every group met, worst +0.078 ns; 493 hold cells at the top (0.79%)
+   * - the timing with neighbours reads the flat timing's constraints with
+       the port delays as numbers
+     - the layout tool counts a delay against a reference pin from the
+       other arrival of the pin than the open timer (0.136 ns on an output
+       port in signoff-17)
+     - the grounded timing equals the flat timing in every mode, corner and
+       check
+   * - the top's repair stage after routing sizes up the cells of setup ends
+       below 0.1 ns with every coupling doubled
+     - the reference with doubled couplings took the active set's clock gate
+       enable to -0.11 ns through long band nets
+     - 18 cells sized up; no end below zero in the reference
    * - a spare stage after global placement puts 28 groups into the
        partition and 50 into the top, each 13 spares and 5 ties
      - a handed-off block is changed in metal only, and 1.4 held no spare
        cell (*Serandite-RPO plan*, section *Spare cells*)
-     - 504 and 900 spare and tie cells, 1.87% and 1.68% of the function's
-       area
+     - 504 and 900 spare and tie cells
    * - every spare output carries a Via1 and a Metal2 stub, every tied
        input its own Via1, and no spare net Metal1 wire
      - a first connection to a bare output would need a new Via1
      - a change can leave Metal1 and Via1 as they are
    * - the top's band is derived with 1.4's growth (26.4%) and the spares
      - 1.4's routed cells filled about 74.7% of a band sized for 11%
-     - band 80 to 90 rows, die 6.021 to 6.286 mm2
-   * - the held via area follows the band's top and the partitions' places
-     - the partitions rise and move east with the die
-     - 98 stacks held, every rail fed
-   * - the rows east of the store SRAMs are removed
-     - no band strap crosses them on the grown die (review finding G2)
-     - none
+     - band 80 to 91 rows, die 6.021 to 6.313 mm2
+   * - the held via area follows the band's top and the partitions' places,
+       and the rows east of the store SRAMs are removed
+     - the partitions rise and move east with the die, and no band strap
+       crosses those rows (review finding G2)
+     - 97 stacks held, every rail fed
    * - every layout stage reads the constraints again after its wires
-       change, and logs the register its port delays count from
-     - stages read them before the wires, so their repairs could count
-       from another register than sign-off's (run record *Port budgets in
-       the timing with switching neighbours (xtalk-4)*)
+       change; the top's placement seed is a make variable
+     - stages read them before the wires (run record *Port budgets in the
+       timing with switching neighbours (xtalk-4)*)
      - the stages on extracted wires take a register whose arrival is
        sign-off's within 0.1 ps (run record *Constraint order of the layout
        stages (order-1)*)
-   * - the top's placement seed is a make variable, ``TOP_PLACE_SEED``
-     - ten one-line trial files set it
-     - none
 
 The plan and the top-level floorplan gave the spares, the band and the held
 area before they were built, and *Serandite-RPO design review*, section
@@ -74,32 +109,14 @@ area before they were built, and *Serandite-RPO design review*, section
 Targets
 ~~~~~~~
 
-These figures are those of run signoff-16 and of the own checks on its
-layouts in the main build, which signoff-17 rebuilt byte for byte. Setup
-slack is +0.926 ns at the partition and +0.775 ns at the top (+0.953 and
-+0.682 in 1.4), and flat +0.775 ns at the slow corner. Flat hold is
-+0.062 ns at the fast corner and +0.223 ns at the slow
-one. Over the flops and SRAM pins of both levels the clock's insertion is
-1.828 ns and its skew 0.359 ns at the slow corner (2.159 and 0.384 in
-1.4). The static IR drop is 0.063% in the partition and 0.607% at the top
-(0.079% and 0.600% in 1.4), hold cells are 2.18% and 0.56% of the cell
-area, and the partition is 52.29% as routed. Solve latency (1,068 cycles),
-frame interval (1,088), channels, the die areas (1.173 and 6.286 mm2 against
-goals of 1.3 and 6.5), input capacitance and the ports' agreement with
-sign-off are met.
-
-With switching neighbours, flat setup is +0.233 ns and flat hold
-+0.031 ns at the fast corner and +0.077 ns at the slow
-one. No end is below zero with windows, and one is in the reference (listed
-below). The smallest setup margin with windows is +0.233 ns (+0.888 ns
-grounded), on the path from ``u_config.u_solve.value[58]`` to
-``u_lateral.u_west.smooth[74]`` (``make top-crosstalk-paths`` on the main
-build of commit b857a6b, run signoff-16's layouts). Its largest coupled stage
-is the repair buffer ``fanout13982`` driving net ``net13932``, which loses
-0.078 ns with 1.83 of its 15.38 fF coupled, the largest part to net
-``_12749_`` (0.41 fF). The next stages are the setup buffers
-``rebuffer2729`` (0.073 ns, 2.44 fF to ``net9450``) and ``rebuffer2730``
-(0.041 ns).
+The README's targets table gives the figures of runs signoff-18 and
+signoff-19. Against 1.4, setup slack is +0.926 ns at the partition and
++0.676 ns at the top (+0.953 and +0.682), flat hold +0.064 ns at the fast
+corner (+0.072), the clock's insertion 1.741 ns and its skew 0.271 ns at
+the slow corner (2.159 and 0.384), the top's static drop 0.522% (0.600%) and
+its power 160.8 mW (164.0). With switching neighbours, flat setup is
++0.291 ns and flat hold +0.026 ns at the fast corner and +0.077 ns at the
+slow one, and the reference's worst setup end is +0.157 ns.
 
 The spares, from each level's spare report on the final layout:
 
@@ -109,51 +126,48 @@ Figure                         Partition            Top
 groups                         28                   50
 spare and tie cells            504 (364 and 140)    900 (650 and 250)
 area                           5,893 um2            10,524 um2
-share of the function's area   1.87%                1.68%
-farthest register              199.8 um             151.8 um
+share of the function's area   1.87%                1.69%
+farthest register              199.8 um             155.1 um
                                (limit 210)          (limit 160)
-function's cells, 1.4 and 1.5  18,137 and 18,061    33,899 and 33,502
+function's cells, 1.4 and 1.5  18,137 and 18,061    33,899 and 34,252
 spare pins without a Via1      0                    0
 spare nets with Metal1 wire    0                    0
 ============================== ==================== ====================
 
-The design holds 105,746 cells of the function as placed, 4 x 18,061 +
-33,502, against 106,447 in 1.4, and 2,916 spare and tie cells besides. With
-the same workload activity, sign-off's power of the top is 162.1 mW, against
-164.0 mW in 1.4. The four partitions take 120.2 mW of it (30.05 mW each,
-from the partition's own run), 74%, against 121.3 mW (30.32 mW each) in 1.4.
+The design holds 106,496 cells of the function as placed, 4 x 18,061 +
+34,252, against 106,447 in 1.4, and 2,916 spare and tie cells besides. The
+four partitions take 120.2 mW of the top's 160.8 mW (30.05 mW each, from
+the partition's own run), 75%.
 
 Listed misses
 ~~~~~~~~~~~~~
 
-- The top's global route ends 8 tracks over at the release's seed.
-  Over ten placement seeds the release's flow ends 7.1 tracks over on
-  average, 4.5 at the median and 21 at worst, against 10.9, 9 and 38 for
-  1.4 (run record *Spare cells and the band of release 1.5 (spares-1)*). No
-  overflow stays an aim missed.
+- The top's global route ends 5 tracks over at the release's seed. Over ten
+  placement seeds the flow of commit 3f40d45, on 1.4's RTL, ended 7.1 tracks
+  over on average, 4.5 at the median and 21 at worst, against 10.9, 9 and 38
+  for 1.4 (run record *Spare cells and the band of release 1.5
+  (spares-1)*); the seeds were not run again on 1.5's RTL. No overflow stays
+  an aim missed.
 - At the top a function net can reach a pin on Metal1, so a change that
   cuts one must show that it cuts the net on Metal2 or above. Routing the
   top from Metal2 left the global route 21.2 tracks over on average, so the
   top keeps Metal1 (review finding G1, partly fixed).
-- The design is 29% above the planned 82,000 cells without its spares: the
-  partition 6.2% above 17,000, and the top 139% above 14,000.
-- The top's static drop is 0.607%, within its share of 1.5%; the held
+- The design is 30% above the planned 82,000 cells without its spares: the
+  partition 6.2% above 17,000, and the top 145% above 14,000.
+- The top's static drop is 0.522%, within its share of 1.5%; the held
   rails' current density and the kept stacks' electromigration were not
   judged.
 - Crosstalk through the floating fill, couplings between top and partition
   wires across the partition's outline, noise pulses and the typical corner
-  were not timed. The fill's load on a capture clock alone was not bounded.
+  were not timed.
 - Mutant 95 of the partition survives every test; the pending list gives
   the reason.
 - The partition's placement checks were run by hand on a case with an
   unchained flop beside spare flops; no make target holds that case.
-- The timing with switching neighbours fails its agreement with the flat
-  timing on an output port's shift setup (+27.259 against +27.395 ns), and
-  its reference with doubled couplings puts ``u_front_end.pix_prior[7]``
-  0.041 ns below zero at the slow corner (+0.233 ns with windows).
-- The layout stages on extracted wires count the port delays from another
-  register than sign-off's, whose arrival is sign-off's within 0.1 ps (run
-  record *Constraint order of the layout stages (order-1)*).
+- The layout stages count a port delay against a reference pin from the
+  layout tool's reading of the pin's arrivals, the reverse of sign-off's,
+  and from a register whose arrival is sign-off's within 0.1 ps (run record
+  *Constraint order of the layout stages (order-1)*).
 
 Release 1.4 is still rebuilt from 4aabb54 (section *Release 1.4*).
 

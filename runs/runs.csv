@@ -135,3 +135,5 @@ signoff-17,2026-12-25,a2db3e5,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,180
 signoff-17,2026-12-25,a2db3e5,rpo_top,final,0.712,0.000,0.062,8,0,636591.3,33502,89.41
 signoff-18,2026-12-25,d2670ee,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
 signoff-18,2026-12-25,d2670ee,rpo_top,final,0.676,0.000,0.064,5,0,632911.7,34252,88.96
+signoff-19,2026-12-25,344d28e,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
+signoff-19,2026-12-25,344d28e,rpo_top,final,0.676,0.000,0.064,5,0,632911.7,34252,88.96
