@@ -258,7 +258,8 @@ ADDR  Bits        Field                                          Reset value
 ===== =========== ============================================== ===========
 
 The reset value of cost map entry i is 63 - 4i. Register 10 is a command, not
-a setting: its clear acts once, in the cycle of the commit.
+a setting: its clear acts once, when the packet commits (section
+*Status*).
 
 Reset
 -----
