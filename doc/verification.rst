@@ -669,10 +669,9 @@ Not checked, or weak
 - The no-vote test covers whole frames without votes in all four strips,
   where the totals are level. A no-vote strip beside strips with votes,
   whose totals the lateral pass tilts, is not in it.
-- The exact cycles of ``stat_done``, ``stat_busy`` and ``stat_error`` are
-  those of this RTL. The specification gives only the order of events, so a
-  legitimate change of pipeline depth fails the bench until the constants
-  follow it.
+- The cycles of ``stat_done``, ``stat_busy`` and ``stat_error`` bits 0 and 1
+  are the interface's (*Serandite-RPO interface*, section *Status*), so a
+  change of pipeline depth changes the interface and the bench together.
 - Bit 2 of ``stat_error`` is checked when the scoreboard sees an overrun,
   not to the cycle. Bit 3 is never provoked, because the partitions can't be
   made to disagree from the ports.
