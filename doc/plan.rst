@@ -89,10 +89,10 @@ most 1,083 (12 bits).
 Disparity and confidence
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each strip, ``k*`` is the candidate of least ``T``; the lowest candidate
-wins a tie. In a no-vote strip-row a tie goes to the candidate nearest
-``floor(W / 2)``, the lower of two equally near, so that a row without votes
-keeps its prior. With ``a = T(k* - 1)``, ``m = T(k*)`` and ``c = T(k* + 1)``:
+For each strip, ``k*`` is the candidate of least ``T``. A tie goes to the
+candidate nearest ``floor(W / 2)``, the lower of two equally near, so that a
+row whose totals are level, with votes or without, keeps its prior. With
+``a = T(k* - 1)``, ``m = T(k*)`` and ``c = T(k* + 1)``:
 
 .. code-block:: text
 

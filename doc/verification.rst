@@ -276,11 +276,13 @@ Target                       Does
 ``step-assertions-fails``    the shared step with colliding passes and with
                              a dropped stage, both of which must stop on an
                              assertion
-``novote``                   twelve frames with one frame without votes, at
-                             windows 12, 13 and 16, two variants each (see
-                             `Frames without votes`_)
-``novote-fails``             the same on an RTL copy whose no-vote rows give
-                             the tie to candidate 0, each of which must fail
+``novote``                   twelve frames with one frame without votes or
+                             with level totals, at windows 12, 13 and 16,
+                             four variants each (see `Frames without votes`_)
+``novote-fails``             the same on an RTL copy whose trees keep the
+                             lowest candidate, and the two variants with
+                             votes on release 1.5's strip-row stage, each of
+                             which must fail
 ============================ ===============================================
 
 The scan targets read ``build/rpo_strip/final/rpo_strip.v`` and
@@ -640,35 +642,55 @@ that drops an up-pass stage.
 Frames without votes
 ~~~~~~~~~~~~~~~~~~~~
 
-A frame's solution is the prior of the frame two later, so a frame without
-votes must leave the road where it was (*Serandite-RPO plan*, section
-*Disparity and confidence*). ``make novote`` checks this with
-``tests/novote_tb.sv`` at windows 12, 13 and 16. After the minimum reset the
-bench sends twelve frames with the reset configuration, each after 64 quiet
-cycles and of 256 rows of 6 beats without gaps, while ``prof_ready`` stays
-high. Every lane is 64.0 px with up to 3/16 px of noise, except in frame 4,
-which is 0.0 px in the ``blind`` run and 73.0 px, outside every window, in the
-``step`` run. Every entry of every frame must equal the reference model's, and
-every entry of frames 6 to 11 must be 64.0 px (``0x400``). A run also fails on
+A frame's solution is the prior of the frame two later, so a frame whose
+strip-rows have no votes, or votes too few to change a cost, must leave the
+road where it was (*Serandite-RPO plan*, section *Disparity and confidence*).
+``make novote`` checks this with ``tests/novote_tb.sv`` at windows 12, 13 and
+16. After the minimum reset the bench sends twelve frames, each after 64
+quiet cycles and of 256 rows of 6 beats without gaps, while ``prof_ready``
+stays high. Every lane is 64.0 px with up to 3/16 px of noise, except in
+frame 4, which differs by variant:
+
+============ ================================================================
+Variant      Configuration and frame 4
+============ ================================================================
+``blind``    reset values; every lane 0.0 px, so no row has a vote
+``step``     reset values; every lane 73.0 px, outside every window
+``level``    one packet writing register 0 with ``vote_shift`` 2 and the
+             other fields at reset; the first three beats of each row carry
+             the road and the rest 0.0 px, so each strip-row has 3 votes,
+             3 >> 2 = 0, and every cost is cost map entry 0
+``map``      one packet writing register 1 with the cost map entries 63, 63,
+             55, 51, 47 and 43, which lower a cost only from two votes on;
+             the first beat of each row carries the road and the rest 0.0 px
+============ ================================================================
+
+In every variant each strip-row of frame 4 has level totals. Every entry of
+every frame must equal the reference model's, every entry of frame 4 must
+keep its prior, ``0x0400`` (64.0 px, confidence 0), and every entry of
+frames 6 to 11 must be 64.0 px with a confidence above 0. A run also fails on
 a row out of order, a missing frame, an unknown output, any ``stat_error``
 flag or a time-out. A run takes about 20,300 cycles.
 
-``make novote-fails`` runs the same six on an RTL copy with ``centre_first``
-tied to 0 in ``rpo_subbin``, and passes only if each run fails. At window 12
-the error carries on through the even frames: frame 4 solves to 58.0 px,
-frame 6 to 52.0 px and frame 8 to 46.0 px, all with confidence 0. At an odd
-window frame 6's window still reaches the road, so frames 6 to 11 recover and
-only frame 4 shows the fault. The target therefore expects a mismatch in
-frames 6 to 11 at even windows and in frame 4 at window 13.
+``make novote-fails`` runs the bench on two RTL copies and passes only if
+each run fails with a mismatch in frame 4. The first has the trees' centre
+order taken out of ``rpo_subbin``, so every tie goes to the lowest
+candidate; all twelve runs must fail. The second has release 1.5's
+``rpo_subbin.v`` (commit 344d28e), whose trees order the candidates from
+``floor(W / 2)`` only in rows without votes; the ``level`` and ``map`` runs
+must fail. On that copy frame 4 solves to 58.0 px at windows 12 and 13 and to
+56.0 px at 16, and at the even windows frames 6, 8 and 10 keep that value,
+since their windows miss the road and their rows get no vote. At window 13
+frame 6's window still reaches the road, so only frame 4 shows the fault.
 
 Not checked, or weak
 --------------------
 
 - Sign-off's bench runs the built window of 12 only. Windows 13 and 16 run
   in the lockstep and no-vote tests, windows 14 and 15 in none.
-- The no-vote test covers whole frames without votes in all four strips,
-  where the totals are level. A no-vote strip beside strips with votes,
-  whose totals the lateral pass tilts, is not in it.
+- The no-vote test covers whole frames whose strip-rows have level totals
+  in all four strips. A level strip beside strips with votes, whose totals
+  the lateral pass tilts, is not in it.
 - The cycles of ``stat_done``, ``stat_busy`` and ``stat_error`` bits 0 and 1
   are the interface's (*Serandite-RPO interface*, section *Status*), so a
   change of pipeline depth changes the interface and the bench together.

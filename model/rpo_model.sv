@@ -144,23 +144,15 @@ package rpo_model_pkg;
     int second;
     int disparity;
     int confidence;
-    best_k = 0;
-    for (int k = 1; k < W; k++) begin
-      if (total[k] < total[best_k]) begin
-        best_k = k;
+    // A tie goes to the candidate nearest W / 2, the lower of two equally near, so that a row
+    // whose totals are level, with votes or without, does not move its prior down the window.
+    best_k = W / 2;
+    for (int distance = 1; distance < W; distance++) begin
+      if (W / 2 - distance >= 0 && total[W / 2 - distance] < total[best_k]) begin
+        best_k = W / 2 - distance;
       end
-    end
-    // A no-vote row's tie goes to the candidate nearest W / 2, the lower of two equally near,
-    // so that a row without votes does not move its prior down the window.
-    if (novote) begin
-      best_k = W / 2;
-      for (int distance = 1; distance < W; distance++) begin
-        if (W / 2 - distance >= 0 && total[W / 2 - distance] < total[best_k]) begin
-          best_k = W / 2 - distance;
-        end
-        if (W / 2 + distance < W && total[W / 2 + distance] < total[best_k]) begin
-          best_k = W / 2 + distance;
-        end
+      if (W / 2 + distance < W && total[W / 2 + distance] < total[best_k]) begin
+        best_k = W / 2 + distance;
       end
     end
     centre = total[best_k];

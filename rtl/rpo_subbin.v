@@ -71,9 +71,9 @@ module rpo_subbin #(
         end
     endgenerate
 
-    // Candidate at each place of the trees' order for a no-vote strip-row: floor(W / 2), one
-    // below, one above, two below and so on. The trees keep the lowest place on a tie, so a row
-    // without votes takes the least total nearest the middle and keeps its prior.
+    // Candidate at each place of the trees' order: floor(W / 2), one below, one above, two
+    // below and so on. The trees keep the lowest place on a tie, so a row whose totals are
+    // level, with votes or without, takes the least total nearest the middle and keeps its prior.
     localparam [4:0] CENTRE = WINDOW / 2;
 
     function [3:0] centre_candidate;
@@ -89,23 +89,17 @@ module rpo_subbin #(
         end
     endfunction
 
-    wire             centre_first;
-    wire [16*11-1:0] total_centred;
     wire [16*11-1:0] total_tree;
-
-    assign centre_first = novote_in;
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : g_centred
             if (index < WINDOW) begin : g_candidate
-                assign total_centred[index*11 +: 11] = total_padded[centre_candidate(index)*11 +: 11];
+                assign total_tree[index*11 +: 11] = total_padded[centre_candidate(index)*11 +: 11];
             end else begin : g_unused
-                assign total_centred[index*11 +: 11] = LARGEST;
+                assign total_tree[index*11 +: 11] = LARGEST;
             end
         end
     endgenerate
-
-    assign total_tree = centre_first ? total_centred : total_padded;
 
     // Least of each group of four, lowest place on a tie
     wire [4*11-1:0] group_value_next;
@@ -133,13 +127,11 @@ module rpo_subbin #(
     reg [4*2-1:0]   group_index_1;
     reg [7:0]       base_1;
     reg             novote_1;
-    reg             centre_first_1;
     reg [7:0]       row_1;
     reg [1:0]       strip_1;
 
     always @(posedge stage_clk) begin
         total_1       <= total_padded;
-        centre_first_1 <= centre_first;
         group_value_1 <= group_value_next;
         group_index_1 <= group_index_next;
         base_1        <= base_in;
@@ -160,7 +152,7 @@ module rpo_subbin #(
     wire        pick_upper = upper_half < lower_half;
     wire [1:0]  group_best = pick_upper ? {1'b1, pick_d} : {1'b0, pick_b};
     wire [3:0]  best_place = {group_best, group_index_1[group_best*2 +: 2]};
-    wire [3:0]  best_next  = centre_first_1 ? centre_candidate({1'b0, best_place}) : best_place;
+    wire [3:0]  best_next  = centre_candidate({1'b0, best_place});
 
     // Stage 2: best candidate
     reg [16*11-1:0] total_2;

@@ -1,4 +1,4 @@
-// No-vote frame bench
+// Bench of a frame whose strip-rows have no votes, or too few to change a cost
 `timescale 1ns / 1ps
 
 module novote_tb;
@@ -13,10 +13,12 @@ module novote_tb;
   localparam int QUIET_CYCLES = 64;
   localparam int RESET_EDGES = 8;
   localparam logic [11:0] ROAD = 12'h400;
+  localparam logic [15:0] PRIOR = {4'd0, ROAD};
   localparam int NOISE = 3;
   localparam int SHOWN = 4;
   localparam int ENTRIES = FRAMES * ROWS * STRIPS;
   localparam int ROAD_ENTRIES = (FRAMES - FIRST_ROAD) * ROWS * STRIPS;
+  localparam int PRIOR_ENTRIES = ROWS * STRIPS;
 
   logic clk;
   logic rst_n;
@@ -58,6 +60,9 @@ module novote_tb;
   rpo_random noise;
   string variant;
   logic [11:0] novote_pixel;
+  int road_beats;
+  logic [47:0] config_word;
+  bit configured;
   int seed;
   longint cycle_limit;
   longint cycle;
@@ -76,6 +81,9 @@ module novote_tb;
   int off_road;
   int off_model;
   int model_off_road;
+  int prior_checked;
+  int off_prior;
+  int model_off_prior;
   int mismatches;
   string first_mismatch;
   int problems;
@@ -87,6 +95,10 @@ module novote_tb;
   endfunction
 
   function automatic string pixels(int frame);
+    if (frame == NOVOTE_FRAME && road_beats > 0) begin
+      return $sformatf("beats 0 to %0d of each row 0x%03h to 0x%03h, the others 0x%03h (%s)", road_beats - 1,
+                       ROAD - NOISE, ROAD + NOISE, novote_pixel, variant);
+    end
     if (frame == NOVOTE_FRAME) begin
       return $sformatf("every lane 0x%03h (%s)", novote_pixel, variant);
     end
@@ -104,35 +116,57 @@ module novote_tb;
     end
   endfunction
 
-  // Compare one entry with the model, and from frame 6 on with the road too
+  // Compare one entry with the model, frame 4 with the prior it must keep, and from frame 6 on
+  // with the road at a confidence above 0
   // Every frame is held to the model, because at an odd window frame 6 still has the road inside
-  // its window and recovers, so only frame 4 shows a wrong no-vote tie.
+  // its window and recovers, so only frame 4 shows a wrong tie.
+  function automatic bit off_target(logic [15:0] entry, bit road, bit prior);
+    if (prior) begin
+      return entry !== PRIOR;
+    end
+    return road && (entry[11:0] !== ROAD || entry[15:12] === 4'd0);
+  endfunction
+
   function automatic void check_entry(int frame, int strip, int row, logic [15:0] entry);
     logic [15:0] expected;
     bit road;
+    bit prior;
+    bit off;
     string text;
     expected = solved[frame].solution[row][16 * strip +: 16];
     road = frame >= FIRST_ROAD;
+    prior = frame == NOVOTE_FRAME;
     checked++;
     if (road) begin
       road_checked++;
-      if (expected[11:0] !== ROAD) begin
+    end
+    if (prior) begin
+      prior_checked++;
+    end
+    if (off_target(expected, road, prior)) begin
+      if (road) begin
         model_off_road++;
-        if (model_off_road == 1) begin
-          problem($sformatf("the model gives frame %0d strip %0d row %0d %s, not 0x%03h", frame, strip, row,
-                            show(expected), ROAD));
-        end
+      end else begin
+        model_off_prior++;
       end
-      if (entry[11:0] !== ROAD) begin
-        off_road++;
-        frame_off_road++;
+      if (model_off_road + model_off_prior == 1) begin
+        problem($sformatf("the model gives frame %0d strip %0d row %0d %s, not %s", frame, strip, row,
+                          show(expected), prior ? show(PRIOR) : $sformatf("0x%03h at a confidence above 0", ROAD)));
       end
+    end
+    off = off_target(entry, road, prior);
+    if (off && road) begin
+      off_road++;
+      frame_off_road++;
+    end
+    if (off && prior) begin
+      off_prior++;
     end
     if (entry !== expected) begin
       off_model++;
       frame_off_model++;
     end
-    if (entry !== expected || (road && entry[11:0] !== ROAD)) begin
+    if (entry !== expected || off) begin
       mismatches++;
       frame_mismatches++;
       text = $sformatf("frame %0d strip %0d row %0d: got %s, expected %s", frame, strip, row, show(entry), show(expected));
@@ -176,7 +210,7 @@ module novote_tb;
       end
       $display("novote: cycle %0d: frame %0d out, disparity %0.2f to %0.2f px, %0d entries off the model%s", cycle,
                frames_out, frame_low / 16.0, frame_high / 16.0, frame_off_model,
-               (frames_out >= FIRST_ROAD) ? $sformatf(", %0d off 0x%03h", frame_off_road, ROAD) : "");
+               (frames_out >= FIRST_ROAD) ? $sformatf(", %0d off 0x%03h or at confidence 0", frame_off_road, ROAD) : "");
       frames_out++;
       next_row = ROWS - 1;
       frame_low = 4096;
@@ -233,7 +267,8 @@ module novote_tb;
     for (int row = 0; row < ROWS; row++) begin
       for (int beat = 0; beat < ROW_BEATS; beat++) begin
         for (int strip = 0; strip < STRIPS; strip++) begin
-          data[12 * strip +: 12] = (frame == NOVOTE_FRAME) ? novote_pixel : 12'(int'(ROAD) + noise.range(-NOISE, NOISE));
+          data[12 * strip +: 12] = (frame == NOVOTE_FRAME && beat >= road_beats) ? novote_pixel
+                                   : 12'(int'(ROAD) + noise.range(-NOISE, NOISE));
         end
         drive(1, row == 0 && beat == 0, beat == ROW_BEATS - 1, data);
       end
@@ -253,18 +288,20 @@ module novote_tb;
     if (frames_out != FRAMES) begin
       faults = {faults, $sformatf(", %0d of %0d frames out", frames_out, FRAMES)};
     end
-    if (checked != ENTRIES || road_checked != ROAD_ENTRIES) begin
-      faults = {faults, $sformatf(", %0d of %0d entries checked, %0d of %0d on the road", checked, ENTRIES,
-                                  road_checked, ROAD_ENTRIES)};
+    if (checked != ENTRIES || road_checked != ROAD_ENTRIES || prior_checked != PRIOR_ENTRIES) begin
+      faults = {faults, $sformatf(", %0d of %0d entries checked, %0d of %0d on the road, %0d of %0d of frame %0d",
+                                  checked, ENTRIES, road_checked, ROAD_ENTRIES, prior_checked, PRIOR_ENTRIES,
+                                  NOVOTE_FRAME)};
     end
     if (problems > 0) begin
       faults = {faults, $sformatf(", %0d other faults (first: %s)", problems, first_problem)};
     end
-    $display("novote: %0d entries checked, %0d off the model, and of frames %0d to %0d %0d checked, %0d off 0x%03h, %0d of the model's off 0x%03h",
-             checked, off_model, FIRST_ROAD, FRAMES - 1, road_checked, off_road, ROAD, model_off_road, ROAD);
+    $display("novote: %0d entries checked, %0d off the model; of frame %0d %0d checked, %0d off %s, %0d of the model's; of frames %0d to %0d %0d checked, %0d off 0x%03h or at confidence 0, %0d of the model's",
+             checked, off_model, NOVOTE_FRAME, prior_checked, off_prior, show(PRIOR), model_off_prior, FIRST_ROAD,
+             FRAMES - 1, road_checked, off_road, ROAD, model_off_road);
     if (faults == "") begin
-      $display("novote: PASS %s, every entry equal to the model and every entry of frames %0d to %0d at 0x%03h", head,
-               FIRST_ROAD, FRAMES - 1, ROAD);
+      $display("novote: PASS %s, every entry equal to the model, frame %0d at 0x%04h and frames %0d to %0d at 0x%03h with confidence",
+               head, NOVOTE_FRAME, PRIOR, FIRST_ROAD, FRAMES - 1, ROAD);
     end else begin
       $display("novote: FAIL %s%s", head, faults);
     end
@@ -296,16 +333,26 @@ module novote_tb;
     disp_eol = 1'b0;
     disp_data = '0;
 
+    // blind and step: no pixel of frame 4 inside any window, so no strip-row has a vote.
+    // level: vote_shift 2, and three road beats per row give 3 >> 2 = 0, so every cost is entry 0.
+    // map: a cost map that needs two votes to lower a cost, and one road beat per row.
+    // In the last two every strip-row has votes and level totals.
+    novote_pixel = 12'h000;
+    road_beats = 0;
+    config_word = '0;
     case (variant)
-      "blind": novote_pixel = 12'h000;
+      "blind": ;
       "step": novote_pixel = 12'h490;
+      "level": {road_beats, config_word} = {32'd3, 48'h8022_3008_2004};
+      "map": {road_beats, config_word} = {32'd1, 48'h810a_efcf_7fff};
       default: begin
-        $display("novote: FAIL unknown variant %s, give +variant=blind or +variant=step", variant);
+        $display("novote: FAIL unknown variant %s, give +variant=blind, step, level or map", variant);
         $finish;
       end
     endcase
-    $display("novote: window %0d, variant %s, seed %0d, %0d frames of %0d-beat rows, frame %0d at 0x%03h", W, variant,
-             seed, FRAMES, ROW_BEATS, NOVOTE_FRAME, novote_pixel);
+    configured = config_word != '0;
+    $display("novote: window %0d, variant %s, seed %0d, %0d frames of %0d-beat rows, frame %0d: %s", W, variant,
+             seed, FRAMES, ROW_BEATS, NOVOTE_FRAME, pixels(NOVOTE_FRAME));
 
     // Reset for the minimum length
     // The first edge at time zero already samples rst_n low, so seven more follow.
@@ -314,6 +361,15 @@ module novote_tb;
     rst_n = 1'b1;
     released = 1;
     $display("novote: cycle %0d: reset released after %0d edges", cycle, RESET_EDGES);
+
+    // One configuration packet of one word
+    if (configured) begin
+      @(negedge clk);
+      disp_valid = 1'b1;
+      disp_cfg = 1'b1;
+      disp_data = config_word;
+      $display("novote: cycle %0d: configuration word 0x%012h", cycle, config_word);
+    end
 
     for (int frame = 0; frame < FRAMES; frame++) begin
       send_frame(frame);

@@ -418,23 +418,28 @@ $(call mark,step-assertions-fails):
 	@touch $@
 .PHONY: step-assertions step-assertions-fails
 
-# frames without votes: after a blind or stepped frame 4 of a steady road, every entry must equal
-# the model and frames 6 to 11 must stay at 64.0 px, at each window
+# frames whose strip-rows have no votes, or votes too few to change a cost: after such a frame 4
+# of a steady road, every entry must equal the model, frame 4 must keep its prior 0x0400 and
+# frames 6 to 11 must stay at 64.0 px with a confidence above 0, at each window
 NOVOTE_BENCH := tests/novote_tb.sv
 NOVOTE_RUN ?= tools/sim/check_bench.sh
 NOVOTE_WINDOWS ?= 12 13 16
-NOVOTE_VARIANTS ?= blind step
+NOVOTE_VARIANTS ?= blind step level map
+# the variants whose rows have votes and level totals
+NOVOTE_LEVEL_VARIANTS ?= level map
+# release 1.5, whose trees order the candidates from floor(W / 2) only in rows without votes
+NOVOTE_RELEASE ?= 344d28e
 NOVOTE_TIMEOUT_S ?= 120
 NOVOTE_DIR := $(VERIF_DIR)/novote
 NOVOTE_SOURCES := model/rpo_model.sv tb/rpo_tb_pkg.sv $(NOVOTE_BENCH)
 NOVOTE_INPUTS := $(NOVOTE_SOURCES) $(VERIF_SIM)
-NOVOTE_SETTINGS = $(NOVOTE_WINDOWS) $(NOVOTE_VARIANTS) $(NOVOTE_TIMEOUT_S)
+NOVOTE_SETTINGS = $(NOVOTE_WINDOWS) $(NOVOTE_VARIANTS) $(NOVOTE_LEVEL_VARIANTS) $(NOVOTE_RELEASE) $(NOVOTE_TIMEOUT_S)
 novote_run = SIM=$(SIM) CHECK_THREADS=$(VERIF_THREADS) CHECK_TIMEOUT_S=$(NOVOTE_TIMEOUT_S) CHECK_WINDOW=$(3) \
   $(NOVOTE_RUN) $(1) novote_tb novote "+variant=$(4)" $(2) $(patsubst rtl/%,$(2)/%,$(VERIF_RTL)) $(NOVOTE_SOURCES)
 
 $(eval $(call marked_step,novote,$(VERIF_RTL) $(NOVOTE_INPUTS),$(NOVOTE_SETTINGS)))
 $(call mark,novote):
-	@echo "novote: a frame without votes, windows $(NOVOTE_WINDOWS), variants $(NOVOTE_VARIANTS)"
+	@echo "novote: a frame without votes or with level totals, windows $(NOVOTE_WINDOWS), variants $(NOVOTE_VARIANTS)"
 	@failed=""; \
 	for window in $(NOVOTE_WINDOWS); do for variant in $(NOVOTE_VARIANTS); do \
 	  run=$(NOVOTE_DIR)/$${window}_$$variant; \
@@ -445,32 +450,40 @@ $(call mark,novote):
 	if [ -n "$$failed" ]; then echo "novote: FAIL in runs$$failed (window:variant)"; exit 1; fi
 	@touch $@
 
-# the bench must fail on an RTL copy whose no-vote rows give the tie to candidate 0
-# At an even window the fault carries into frames 6 to 11. At an odd one, frame 6's window still
-# holds the road floor(W / 2) candidates above frame 4's wrong answer, so only frame 4 shows it.
+# the bench must fail on two RTL copies: one whose trees keep the lowest candidate on every tie,
+# in every variant, and one with the strip-row stage of release 1.5, in the variants whose rows
+# have votes and level totals
+# Each must show a mismatch in frame 4, which takes candidate 0 in place of keeping its prior.
 NOVOTE_BAD := $(VERIF_DIR)/novote_bad
 $(eval $(call marked_step,novote-fails,$(wildcard rtl/*) $(NOVOTE_INPUTS),$(NOVOTE_SETTINGS)))
 $(call mark,novote-fails):
-	@echo "novote: the bench on an RTL copy without the centre-first tie of no-vote rows"
+	@echo "novote: the bench on an RTL copy whose trees keep the lowest candidate, and on release $(NOVOTE_RELEASE)'s strip-row stage"
 	@rm -rf $(NOVOTE_BAD)
-	@mkdir -p $(NOVOTE_BAD)/rtl
-	cp rtl/*.v rtl/*.vh $(NOVOTE_BAD)/rtl/
-	sed -i 's/^\( *\)assign centre_first = novote_in;/\1assign centre_first = 1'"'"'b0;/' $(NOVOTE_BAD)/rtl/rpo_subbin.v
-	@if [ $$(grep -c "^ *assign centre_first = 1'b0;" $(NOVOTE_BAD)/rtl/rpo_subbin.v) -ne 1 ] \
-	  || grep -q 'centre_first = novote_in' $(NOVOTE_BAD)/rtl/rpo_subbin.v \
-	  || [ $$(diff -r rtl $(NOVOTE_BAD)/rtl | grep -c '^<') -ne 1 ]; then \
-	  echo "novote: FAIL the sed did not change exactly the one line assign centre_first = novote_in"; exit 1; fi
-	@for window in $(NOVOTE_WINDOWS); do for variant in $(NOVOTE_VARIANTS); do \
-	  run=$(NOVOTE_BAD)/$${window}_$$variant; \
-	  $(call novote_run,$$run,$(NOVOTE_BAD)/rtl,$$window,$$variant) > $$run.log 2>&1; \
+	@mkdir -p $(NOVOTE_BAD)/lowest/rtl $(NOVOTE_BAD)/release/rtl
+	cp rtl/*.v rtl/*.vh $(NOVOTE_BAD)/lowest/rtl/
+	cp rtl/*.v rtl/*.vh $(NOVOTE_BAD)/release/rtl/
+	sed -i -e 's/^\( *assign total_tree\[index\*11 +: 11\] = total_padded\[\)centre_candidate(index)\*11\( +: 11\];\)$$/\1index*11\2/' \
+	  -e 's/^\( *wire \[3:0\]  best_next  = \)centre_candidate({1.b0, best_place});$$/\1best_place;/' \
+	  $(NOVOTE_BAD)/lowest/rtl/rpo_subbin.v
+	@if [ $$(diff rtl/rpo_subbin.v $(NOVOTE_BAD)/lowest/rtl/rpo_subbin.v | grep -c '^<') -ne 2 ] \
+	  || [ $$(diff -r rtl $(NOVOTE_BAD)/lowest/rtl | grep -c '^<') -ne 2 ]; then \
+	  echo "novote: FAIL the sed did not change exactly the two lines of the trees' order"; exit 1; fi
+	git show $(NOVOTE_RELEASE):rtl/rpo_subbin.v > $(NOVOTE_BAD)/release/rtl/rpo_subbin.v
+	@if cmp -s rtl/rpo_subbin.v $(NOVOTE_BAD)/release/rtl/rpo_subbin.v \
+	  || [ $$(diff -r rtl $(NOVOTE_BAD)/release/rtl | grep -c '^diff') -ne 1 ]; then \
+	  echo "novote: FAIL release $(NOVOTE_RELEASE)'s rpo_subbin.v is not the one difference from the RTL"; exit 1; fi
+	@for copy in lowest release; do \
+	  if [ $$copy = lowest ]; then variants="$(NOVOTE_VARIANTS)"; else variants="$(NOVOTE_LEVEL_VARIANTS)"; fi; \
+	  for window in $(NOVOTE_WINDOWS); do for variant in $$variants; do \
+	  run=$(NOVOTE_BAD)/$$copy/$${window}_$$variant; \
+	  $(call novote_run,$$run,$(NOVOTE_BAD)/$$copy/rtl,$$window,$$variant) > $$run.log 2>&1; \
 	  status=$$?; \
-	  if [ $$((window % 2)) -eq 0 ]; then frames='\(6\|7\|8\|9\|10\|11\)'; else frames=4; fi; \
-	  expect="^novote: mismatch frame $$frames strip [0-3] row [0-9]*: got"; \
+	  expect="^novote: mismatch frame 4 strip [0-3] row [0-9]*: got"; \
 	  if [ $$status -eq 1 ] && grep -q "^novote: FAIL window $$window, variant $$variant," $$run/run.log \
 	    && grep -q "$$expect" $$run/run.log; then \
-	    echo "novote: window $$window, $$variant fails ($$(grep -m1 "$$expect" $$run/run.log | cut -d' ' -f3-)), as it must"; \
+	    echo "novote: $$copy copy, window $$window, $$variant fails ($$(grep -m1 "$$expect" $$run/run.log | cut -d' ' -f3-)), as it must"; \
 	  else \
 	    tail -n 3 $$run.log; \
-	    echo "novote: FAIL the copy at window $$window, $$variant gave no mismatch in frame $$frames (exit $$status)"; exit 1; fi; \
-	done; done
+	    echo "novote: FAIL the $$copy copy at window $$window, $$variant gave no mismatch in frame 4 (exit $$status)"; exit 1; fi; \
+	done; done; done
 	@touch $@
