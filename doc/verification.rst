@@ -562,10 +562,10 @@ Lockstep with release 1.1
 ``make lockstep`` takes release 1.1's RTL out of commit 93efee3
 (``tests/lockstep_release.py``), renames its modules with the prefix
 ``rpo11_``, and simulates it beside the present RTL
-(``tests/lockstep_tb.sv``). The rules of a no-vote strip-row's tie and of
-the framing flags' clear changed after release 1.1, so ``rpo_subbin.v`` and
-``rpo_top.v`` come from commit 023eebe, which made that change and nothing
-else in them (``LOCKSTEP_TAKE``). Both tops get the same stream, both partitions
+(``tests/lockstep_tb.sv``). The rules of a strip-row's tie and of the
+framing flags' clear changed after release 1.1, so ``rpo_subbin.v`` comes
+from commit a3afcc1 and ``rpo_top.v`` from commit 023eebe, which made those
+changes and nothing else in them (``LOCKSTEP_TAKE``). Both tops get the same stream, both partitions
 the inputs that the 1.1 top gives its partition of one strip, and every
 output of both levels, ``scan_out`` included, is compared with ``!==`` in
 every cycle from time 0. Ten seeds run about 125,000 cycles each: eight at

@@ -229,9 +229,9 @@ LOCKSTEP_RUN ?= tools/sim/lockstep.sh
 LOCKSTEP_BENCH := tests/lockstep_tb.sv
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_SOURCES := $(LOCKSTEP_BENCH) tests/lockstep.sh tests/lockstep_release.py $(LOCKSTEP_RUN)
-# The no-vote tie and the framing flags' clear changed after release 1.1, so its copy takes the
-# two sources of that change.
-LOCKSTEP_TAKE ?= rtl/rpo_subbin.v@023eebe rtl/rpo_top.v@023eebe
+# The strip-row tie and the framing flags' clear changed after release 1.1, so its copy takes the
+# two sources of those changes.
+LOCKSTEP_TAKE ?= rtl/rpo_subbin.v@a3afcc1 rtl/rpo_top.v@023eebe
 lockstep_release = $(PYTHON) tests/lockstep_release.py --commit $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) \
   $(foreach item,$(LOCKSTEP_TAKE),--take $(item)) --out $(1)
 lockstep_run = SIM=$(SIM) LOCKSTEP_RUN=$(LOCKSTEP_RUN) LOCKSTEP_THREADS=$(VERIF_THREADS) \
