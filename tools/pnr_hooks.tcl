@@ -28,3 +28,14 @@ proc hook_route_violations {report} {
 proc hook_route_patch {} {
   repair_routed_timing -rounds 1 -skip_design -setup_margin 0.0 -hold_margin 0.0
 }
+
+# timing with the neighbours' switching windows, as in the crosstalk step, on or off
+# The aim's fitted terms and its virtual clocks that follow the tree stay off there too.
+proc hook_window_timing {on} {
+  if {$on} {
+    set_signoff_aim -coupling 2
+    set_signoff_parts -fitted_terms 0 -follow_tree 0
+  } else {
+    set_signoff_aim -off
+  }
+}
