@@ -139,27 +139,57 @@ proc flow_read_window_ends {files check} {
   return $ends
 }
 
+# timing with the neighbours' switching windows, on or off
+# Only the layout tool can time with windows, so a tool without that fails here.
+proc flow_window_timing {on} {
+  if {[info procs ::hook_window_timing] eq ""} {
+    flow_fail "the layout tool has no timing with switching windows"
+  }
+  ::hook_window_timing $on
+}
+
 # put a delay cell ahead of each hold end that the timing windows named, and route the patch
-# Each end gets the smallest cell whose hold at the fast corner covers its shortfall. No repair is
-# written for setup with windows, so a named setup end stops the stage. Setup ends below the aim
-# with every coupling doubled get their cells sized up on the doubled wires, where a late
-# parasitics file is given.
-proc flow_mend_window_ends {files aim cells out {late_spef ""} {reference_aim 0.0}} {
+# Each end gets the smallest cell whose hold at the fast corner covers its shortfall. Where a
+# window setup aim is given, the cells of the setup ends that windows take below zero are sized
+# up with windows on, to that aim; without one, a named setup end stops the stage. Setup ends
+# below the aim with every coupling doubled get their cells sized up on the doubled wires, where
+# a late parasitics file is given.
+proc flow_mend_window_ends {files aim cells out {late_spef ""} {reference_aim 0.0} {window_setup_aim ""}} {
   set setup_ends [flow_read_window_ends $files setup]
-  if {[dict size $setup_ends] > 0} {
+  if {[dict size $setup_ends] > 0 && $window_setup_aim eq ""} {
     flow_fail "setup ends below zero with windows: [join [dict keys $setup_ends] {, }]"
   }
-  set hold_ends [flow_read_window_ends $files hold]
-  flow_step "[dict size $hold_ends] hold ends below $aim ns with windows"
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # size up the cells of the setup ends that windows take below zero
+  if {[dict size $setup_ends] > 0} {
+    flow_window_timing 1
+    dict for {pin slack} $setup_ends {
+      flow_step [format "%s: %.3f ns with windows" $pin $slack]
+    }
+    repair_timing -setup -setup_margin $window_setup_aim -sequence size -skip_last_gasp
+    set missed {}
+    dict for {pin slack} $setup_ends {
+      set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]
+      flow_step [format "%s: %.3f ns with windows after sizing" $pin $after]
+      if {$after < 0.0} {
+        lappend missed $pin
+      }
+    }
+    flow_window_timing 0
+    if {[llength $missed] > 0} {
+      flow_fail "setup ends still below zero with windows after sizing: [join $missed {, }]"
+    }
+  }
+  set hold_ends [flow_read_window_ends $files hold]
+  flow_step "[dict size $hold_ends] hold ends below $aim ns with windows"
+
   # size up the cells of the ends that doubled couplings take below the aim
   set reference_ends [flow_read_window_ends $files reference]
-  set resized {}
   if {[dict size $reference_ends] > 0} {
     if {$late_spef eq ""} {
       flow_fail "[dict size $reference_ends] setup ends below $reference_aim ns with doubled couplings, and no late parasitics"
@@ -169,19 +199,20 @@ proc flow_mend_window_ends {files aim cells out {late_spef ""} {reference_aim 0.
       flow_step [format "%s: %.3f ns with doubled couplings" $pin $slack]
     }
     repair_timing -setup -setup_margin $reference_aim -sequence size -skip_last_gasp
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend resized $name
-      }
-    }
     dict for {pin slack} $reference_ends {
       flow_step [format "%s: %.3f ns with doubled couplings after sizing" $pin \
         [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]]
     }
     flow_wires extracted $::corners
-    flow_step "[llength $resized] cells sized up for doubled couplings"
   }
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+  }
+  flow_step "[llength $resized] cells sized up for windows and doubled couplings"
 
   # insert the cells
   set before [dict keys $masters]
@@ -234,7 +265,7 @@ proc flow_mend_window_ends {files aim cells out {late_spef ""} {reference_aim 0.
   puts $stream "drc $violations"
   puts $stream "antenna $antennas"
   puts $stream "window_ends [dict size $hold_ends]"
-  puts $stream "reference_sized [llength $resized]"
+  puts $stream "sized [llength $resized]"
   close $stream
   flow_step "router violations $violations, antenna violations $antennas"
 }

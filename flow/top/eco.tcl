@@ -11,6 +11,7 @@ file mkdir $out
 set_dont_use $dont_use
 flow_wires extracted $corners
 
-# mend the hold ends that switching neighbours take below the aim
-flow_mend_window_ends [flow_env FLOW_ENDS] $window_hold_aim $window_hold_cells $out [flow_env FLOW_LATE_SPEF] $reference_setup_aim
+# mend the ends that switching neighbours take below the aims
+flow_mend_window_ends [flow_env FLOW_ENDS] $window_hold_aim $window_hold_cells $out [flow_env FLOW_LATE_SPEF] $reference_setup_aim \
+  $window_setup_aim
 flow_save eco

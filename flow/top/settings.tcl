@@ -146,10 +146,13 @@ set drive_slew 0.35
 set window_hold_aim 0.03
 set window_hold_cells {sg13g2_dlygate4sd1_1 0.05 sg13g2_dlygate4sd2_1 0.09 sg13g2_dlygate4sd3_1 0.22}
 # Setup ends below 0.1 ns with every coupling doubled get their cells sized up on the routed
-# layout. Windows left 0.29 ns on the first release 1.5 layout with the mended RTL, but the
-# crosstalk step's reference took the active set's clock gate enable to -0.11 ns, through long
-# band nets whose load doubled.
+# layout: the crosstalk step's reference took the active set's clock gate enable to -0.11 ns on
+# a layout whose windows left 0.29 ns, through long band nets whose load doubled.
 set reference_setup_aim 0.1
+# Setup ends that windows take below zero get their cells sized up with windows on, to 0.1 ns.
+# Windows cost the lateral stage's long select paths up to 0.93 ns where the grounded timing met
+# with 0.77 ns (run tie-1).
+set window_setup_aim 0.1
 
 # global route and antennas
 # The detailed router filled up to 80% of the band's Metal3 tracks without a violation (run top-r6),
