@@ -413,7 +413,7 @@ ci:
 
 # every level from the RTL to GDS, their sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails at the end if any did. The hand-off
-# is release 1.4: make signoff HANDOFF_RUN=name
+# of release HANDOFF_RELEASE comes from: make signoff HANDOFF_RUN=name
 SIGNOFF_STEPS = strip-final strip-gds strip-views strip-pictures strip-signoff top-final top-gds top-picture top-signoff \
   strip-density strip-density-fails \
   top-flat-timing top-crosstalk top-crosstalk-fails top-crosstalk-flat-fails top-clock-table top-budgets top-budgets-case top-budgets-hold-case top-budget-case \

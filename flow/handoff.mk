@@ -2,8 +2,8 @@
 
 # This file is read after the main settings and the top's rules, whose variables it uses.
 
-# release 1.4: both levels as the flow builds them
-HANDOFF_RELEASE ?= 1.5
+# the release: both levels as the flow builds them
+HANDOFF_RELEASE ?= 1.6
 HANDOFF_RUN ?=
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LAYOUT_DIR ?= $(TOP_DIR)/final
