@@ -15,18 +15,18 @@ rpo_strip,timed_endpoints,14376
 rpo_strip,wire_length_um,1.08362e+06
 rpo_top,bench_frame_cycles,1088
 rpo_top,bench_solve_latency_cycles,1068
-rpo_top,cell_area_um2,632912
-rpo_top,core_area_um2,1.21521e+06
-rpo_top,die_area_um2,6.31262e+06
+rpo_top,cell_area_um2,622952
+rpo_top,core_area_um2,1.19925e+06
+rpo_top,die_area_um2,6.28578e+06
 rpo_top,excepted_endpoints,0
 rpo_top,exceptions,4
-rpo_top,hold_slack_ns,0.063758
+rpo_top,hold_slack_ns,0.077815
 rpo_top,period_ns,7.407
-rpo_top,power_mw,160.758
-rpo_top,setup_slack_ns,0.676143
-rpo_top,synth_cells,24277
-rpo_top,timed_endpoints,22565
-rpo_top,wire_length_um,3.04075e+06
+rpo_top,power_mw,161.346
+rpo_top,setup_slack_ns,0.594945
+rpo_top,synth_cells,23893
+rpo_top,timed_endpoints,22561
+rpo_top,wire_length_um,3.21629e+06
 rpo_top-eco1,bench_frame_cycles,1088
 rpo_top-eco1,bench_solve_latency_cycles,1068
 rpo_top-eco1,cell_area_um2,576457
