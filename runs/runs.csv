@@ -137,3 +137,5 @@ signoff-18,2026-12-25,d2670ee,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,180
 signoff-18,2026-12-25,d2670ee,rpo_top,final,0.676,0.000,0.064,5,0,632911.7,34252,88.96
 signoff-19,2026-12-25,344d28e,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
 signoff-19,2026-12-25,344d28e,rpo_top,final,0.676,0.000,0.064,5,0,632911.7,34252,88.96
+signoff-21,2026-12-25,7223a9d,rpo_strip,final,0.926,0.000,0.091,1,0,321203.2,18061,52.29
+signoff-21,2026-12-25,7223a9d,rpo_top,final,0.595,0.000,0.066,4,0,622952.5,33887,89.19
