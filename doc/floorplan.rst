@@ -9,8 +9,10 @@ netlists, the partition's abstract and the store SRAM's LEF, with the margins
 in ``flow/strip/settings.tcl`` and ``flow/top/settings.tcl``. The figures on
 this page are those of release 1.4's run signoff-12, at a window of 12, with
 the partition at 836.64 x 1,402.38 um (run record *Release 1.4 runs
-(signoff-12, signoff-13)*). Release 1.4 keeps 1.3's die, outline, partition
-positions and pins, so the sizes derived below are 1.3's.
+(signoff-12, signoff-13)*), unless a later release is named. Release 1.4
+keeps 1.3's die, outline, partition positions and pins, so the sizes derived
+below are 1.3's. Section *Die and band* also derives the die of the current
+release, 1.6.
 
 Die and band
 ------------
@@ -74,33 +76,37 @@ takes its cells from 29,193 to 33,899 and its cell area from 559,628 to
 74.7% of those rows. The band's rule was not derived again for 1.4's cells,
 and the die stays 6.021 mm2.
 
-Release 1.5 derives the band again. The growth is measured on 1.4's routed
-top, 633,271 / 501,050 - 1 = 26.4%, so it holds the edge rule's cells, and
-the top's spare groups (section *Spare cells*) are added as they are placed,
-without growth. The synthesized and swapped cells of 1.5's RTL, with the
-no-vote tie and the framing flags' clear mended, take 503,872 um2:
+Since release 1.5 the band is derived again for each release's RTL. The
+growth is measured on 1.4's routed top, 633,271 / 501,050 - 1 = 26.4%, so it
+holds the edge rule's cells, and the top's spare groups (section *Spare
+cells*) are added as they are placed, without growth. The synthesized and
+swapped cells of 1.6's RTL, with every strip-row's tie mended, take
+500,397 um2, against 503,872 um2 in 1.5 (floorplan stage of run
+signoff-22):
 
 .. code-block:: text
 
-   cells as routed          503,872 x 1.264 = 636,894 um2
+   cells as routed          500,397 x 1.264 = 632,502 um2
    spare groups             50 x 210.47 = 10,524 um2
-   band height = ((636,894 + 10,524) / 0.665 + 195,517) / 3,427.20 = 341.12 um
+   band height = ((632,502 + 10,524) / 0.665 + 195,517) / 3,427.20 = 339.19 um
 
-The band takes 91 rows (343.98 um), and the die grows to 470 rows:
+The band takes 90 rows (340.20 um), one row fewer than 1.5's 91, and the die
+grows to 469 rows:
 
 ======================================= ============================ ===========
-Size                                    Derivation                   1.5
+Size                                    Derivation                   1.6
 ======================================= ============================ ===========
-die height                              2 x 11.34 + 1,402.38 + 7.56  1,776.60 um
-                                        + 343.98
-die                                     2:1                          3,553.20 x
-                                                                     1,776.60 um
-die area                                against the goal of 6.5 mm2  6.313 mm2
-                                        (476 rows at most)
-partitions' west edge                   (3,553.20 - 3,407.04) / 2,   72.96 um
+die height                              2 x 11.34 + 1,402.38 + 7.56  1,772.82 um
+                                        + 340.20
+die                                     2:1                          3,545.64 x
+                                                                     1,772.82 um
+die area                                against the goal of 6.5 mm2  6.286 mm2
+                                        (476 rows at most), 1.5:
+                                        6.313 mm2
+partitions' west edge                   (3,545.64 - 3,407.04) / 2,   69.12 um
                                         to the nearest 0.48 um
-partitions' south edge                  11.34 + 343.98 + 7.56        362.88 um
-band top                                                             355.32 um
+partitions' south edge                  11.34 + 340.20 + 7.56        359.10 um
+band top                                                             351.54 um
 ======================================= ============================ ===========
 
 The band is wider than 3,427.20 um on a grown die, so the routed cells and
@@ -255,10 +261,18 @@ rail below the band's top to half a row above the band's top, so that no
 rail lies on its edge. On 1.4's die this gives x = 860.76 to 2,030.88 um and
 y = 168.21 to 315.63 um, which holds the same 97 stacks as 1.4's setting.
 On 1.5's die, with the partitions at x = 72.96, 929.76, 1,786.56 and
-2,643.36 um, it gives x = 902.04 to 2,072.16 um and y = 209.79 to
+2,643.36 um, it gave x = 902.04 to 2,072.16 um and y = 209.79 to
 357.21 um, where the grid stage held 97 stacks, five straps of each net and
-39 rails as on 1.4's die. The grid stage writes the area it
-used into its log, and the ten placement seeds of 1.4's run record
+39 rails as on 1.4's die. On 1.6's die, with the partitions at x = 69.12,
+925.92, 1,782.72 and 2,639.52 um, it gives x = 898.20 to 2,068.32 um and
+y = 206.01 to 353.43 um, again over five straps of each net and 39 rails,
+where the grid stage held 98 stacks, 50 on ``VSS`` and 48 on ``VDD`` (run
+signoff-22). The stage counts straps and rails from the
+core's edges, not from the area's, so on this die the held stacks of
+``VDD`` are those where i + j is even, one more than where it is odd. Every
+rail there still reaches every second strap, and none is left without a
+via. The grid stage writes the area it used into its log, and the ten
+placement seeds of 1.4's run record
 *Global route of the release 1.4 top over ten seeds (route-5)* are run
 again on 1.5's layout and judged against 1.4's mean of 10.9 and worst of 38
 tracks.
@@ -270,7 +284,10 @@ is fed every 571.2 um instead of every 285.6 um. On 1.3's cells the drop
 then rose to 0.507% on ``VDD`` and 0.472% on ``VSS`` (run route-4), worst in
 those rows at the band's north edge. On release 1.4's layout it is 0.600%
 (run signoff-12), still within the share of 1.5%. The rise from 0.507% with
-1.4's cells was not traced.
+1.4's cells was not traced. On 1.6's layout it is 0.843% on ``VDD`` and
+0.599% on ``VSS`` (runs signoff-21 and signoff-22), worst on ``VDD`` at
+x = 1,471 um, y = 347 um, in the held rows at the band's north edge. That
+rise from 1.5's 0.522% was not traced either.
 
 Spare cells
 -----------
@@ -344,11 +361,15 @@ Release  Insertion, slow  Spread, slow  Insertion, fast  Spread, fast
 1.2      2.262 ns         0.358 ns      0.982 ns         0.171 ns
 1.3      2.143 ns         0.314 ns      0.942 ns         0.154 ns
 1.4      2.159 ns         0.384 ns      0.915 ns         0.160 ns
+1.5      1.741 ns         0.271 ns      0.805 ns         0.185 ns
+1.6      1.957 ns         0.331 ns      0.903 ns         0.192 ns
 ======== ================ ============= ================ =============
 
-Release 1.2's figures are from run signoff-8, 1.3's from signoff-9 and
-1.4's from signoff-12. The four partition clock pins are reached between
-0.591 and 0.663 ns (early, slow), not at one latency. The clock nets keep
+Release 1.2's figures are from run signoff-8, 1.3's from signoff-9,
+1.4's from signoff-12, 1.5's from signoff-19 and 1.6's from runs signoff-21
+and signoff-22. The four partition clock pins are not reached at one
+latency. In 1.4 they were reached between 0.591 and 0.663 ns (early, slow),
+and in 1.6 between 0.841 and 0.872 ns. The clock nets keep
 1.3's routing rule, and the timing with switching neighbours gives the same
 insertion and spread as grounded.
 

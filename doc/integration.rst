@@ -9,30 +9,34 @@ already merged into the block's GDS. This guide tells you how to place,
 supply, clock, reset, constrain and test the block. What the ports carry is
 in *Serandite-RPO interface*.
 
-This guide describes release 1.5, commit 344d28e. It keeps release 1.4's
-constraints and the partition's RTL, and places spare cells in both levels,
-so that a later change can be made in metal only (section *Spare cells*).
-The top's band is derived again for 1.4's grown cells and the spares, so the
-die grows to 3,553.20 x 1,776.60 um and the pins and supply pins move. The
-release also mends three faults of 1.4. A strip-row without votes now gives
-its tie to the candidate nearest ``floor(W / 2)`` (``rpo_subbin``). A clear
-of ``stat_error`` now also takes the framing flag of the beat just before
-the clearing packet's last word, so bits 0 and 1 follow the stream
-(``rpo_top``, *Serandite-RPO interface*, section *Status*). The top now
-delivers every partition input at least 0.1 ns after the partition's mean
-clock arrival in all four placements (section *Hand-off files*). The release
-run is signoff-19, in which ``make signoff HANDOFF_RUN=signoff-19`` builds
-both levels on commit 344d28e in a clean clone with an empty build folder,
-signs them off, runs every own check and assembles and checks hand-off 1.5
-(*Serandite-RPO release notes*, section *Release 1.5*). Its layouts are byte
-for byte those of run signoff-18, a ``make top-signoff RECORD=1`` that wrote
-sign-off's figures (run record *Release 1.5 runs (signoff-18, signoff-19)*).
-The figures on this page come from the layouts of signoff-18 and signoff-19,
-with sign-off's figures as signoff-18 recorded them, unless another run or
-release is named. The hand-off and its port checks were run on the same
-layouts with ``HANDOFF_RUN=signoff-18``. A figure marked *estimate* rests on
-the block's abstract timing views and not on its layout. The corners are
-those of sign-off:
+This guide describes release 1.6, commit fed38bf. The release mends one
+fault of 1.5, in which only a strip-row without votes gave its tie to the
+candidate nearest ``floor(W / 2)``. Every strip-row's tie now goes to that
+candidate, the lower of two equally near, so that a row whose totals are
+level, with votes or without, keeps its prior (``rpo_subbin``,
+*Serandite-RPO plan*, section *Disparity and confidence*). Only the top's
+RTL changes. Release 1.6 keeps 1.5's constraints, the partition's RTL and
+layout, and the spare cells in both levels, so that a later change can be
+made in metal only (section *Spare cells*). It also keeps 1.5's other mends:
+a clear of ``stat_error`` takes the framing flag of the beat just before the
+clearing packet's last word, so bits 0 and 1 follow the stream
+(*Serandite-RPO interface*, section *Status*), and the top delivers every
+partition input at least 0.1 ns after the partition's mean clock arrival in
+all four placements (section *Hand-off files*). The top was laid out again,
+and its repair after routing now also sizes up the cells of setup ends that
+switching windows take below zero. Its synthesized cells shrank a little, so
+the band takes one row fewer, the die shrinks to 3,545.64 x 1,772.82 um, and
+the partitions, pins and supply pins move. The release run is signoff-22, in
+which ``make signoff HANDOFF_RUN=signoff-22`` builds both levels on commit
+fed38bf in a clean clone with an empty build folder, signs them off, runs
+every own check and assembles and checks hand-off 1.6 (*Serandite-RPO
+release notes*, section *Release 1.6*). Its layouts are byte for byte those
+of run signoff-21, a ``make top-signoff RECORD=1`` that wrote sign-off's
+figures (run record *Release 1.6 runs (signoff-20 to signoff-22)*). The
+figures on this page come from the layouts of signoff-21 and signoff-22,
+with sign-off's figures as signoff-21 recorded them, unless another run or
+release is named. A figure marked *estimate* rests on the block's abstract
+timing views and not on its layout. The corners are those of sign-off:
 
 ============ ===================== ==============================
 Corner       Cells and parasitics  SRAM models
@@ -48,27 +52,31 @@ against -40 °C for the cells.
 Outline and orientation
 -----------------------
 
-The block is 3,553.20 x 1,776.60 um (6.313 mm2, LEF ``CLASS BLOCK``, origin
-at its lower left corner), against 3,470.04 x 1,735.02 um in 1.3 and 1.4.
-As drawn (R0), the four partitions, each 836.64 x 1,402.38 um with its south
-edge at y = 362.88 um, stand side by side across the northern part, their
-west edges at x = 72.96, 929.76, 1,786.56 and 2,643.36 um. The block's own
-logic fills a band along the south edge, from y = 11.34 to 355.32 um, with
+The block is 3,545.64 x 1,772.82 um (6.286 mm2, LEF ``CLASS BLOCK``, origin
+at its lower left corner), against 3,553.20 x 1,776.60 um in 1.5 and
+3,470.04 x 1,735.02 um in 1.3 and 1.4. As drawn (R0), the four partitions,
+each 836.64 x 1,402.38 um with its south edge at y = 359.10 um, stand side
+by side across the northern part, their west edges at x = 69.12, 925.92,
+1,782.72 and 2,639.52 um. The block's own logic fills a band along the south
+edge, from y = 11.34 to 351.54 um, with
 the two store SRAMs in the east half of the band. Only R0 was timed and
 checked, and the figures below hold for it.
 
-Releases 1.2 to 1.5 have no ECO. Release 1.1's block was the routed
+Releases 1.2 to 1.6 have no ECO. Release 1.1's block was the routed
 layout of release 1.0 with ECO 1, which placed 36 buffers beside its
 heaviest inputs. In 1.3 the top was placed and routed anew around 1.2's
 partition, so the outline, the pins on the east and south edges, the band's
 vertical straps and the clock tree moved. In 1.4 both levels were laid out
 again on 1.3's floorplan. In 1.5 the band takes 91 rows in place of 80, so
 the outline, the pins, the supply pins and the band's straps move, and the
-cells, wires and clock tree of both levels change. Release 1.4's layout is
-rebuilt from commit 4aabb54, release 1.3's from commit d33ef99, release
-1.2's from commit f597dc2, and release 1.1's layout and its ECO from commit
-93efee3 (*Serandite-RPO release notes*, sections *Release 1.4* to *Release
-1.1*).
+cells, wires and clock tree of both levels change. In 1.6 the band takes 90
+rows, so the outline, the pins, the supply pins and the band's straps move
+again, and the top's cells, wires and clock tree change, while the
+partition keeps 1.5's layout. Release 1.5's layout is rebuilt from commit
+344d28e, release 1.4's from commit 4aabb54, release 1.3's from commit
+d33ef99, release 1.2's from commit f597dc2, and release 1.1's layout and
+its ECO from commit 93efee3 (*Serandite-RPO release notes*, sections
+*Release 1.5* to *Release 1.1*).
 
 The LEF obstructs every metal layer from Metal1 to TopMetal2 over the whole
 outline. No wire of yours may cross the block, and you connect to it only
@@ -84,42 +92,43 @@ centre of the first pin to that of the last.
 ====== ======== ==================== =============================================
 Edge   Layer    Span                 Ports
 ====== ======== ==================== =============================================
-west   Metal3   y = 283.50-344.82 um ``disp_data[47:0]``, ``disp_valid``,
+west   Metal3   y = 280.14-341.46 um ``disp_data[47:0]``, ``disp_valid``,
                                      ``disp_sof``, ``disp_eol``, ``disp_cfg``,
                                      ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-east   Metal3   y = 168.42-252.42 um ``prof_data[63:0]``, ``prof_row[7:0]``,
+east   Metal3   y = 179.34-263.34 um ``prof_data[63:0]``, ``prof_row[7:0]``,
                                      ``prof_valid``, ``prof_last``,
                                      ``prof_ready`` (input), ``stat_busy``,
                                      ``stat_done``, ``stat_error[3:0]``,
                                      ``scan_out[19:0]``
-south  Metal4   x = 1,835.04 um      ``clk``
-south  Metal4   x = 1,836.00 um      ``rst_n``
+south  Metal4   x = 1,832.16 um      ``clk``
+south  Metal4   x = 1,713.12 um      ``rst_n``
 ====== ======== ==================== =============================================
 
 The side pins are 0.72 x 0.20 um and the south pins 0.20 x 0.72 um. The scan
 ports lie among the others, each with a register of its own chain beside it.
-Note that ``rst_n`` now stands 0.96 um east of ``clk``, where 1.4 put it
-119 um west of it.
+Note that ``rst_n`` now stands 119.04 um west of ``clk``, as in 1.4, where
+1.5 put it 0.96 um east of it.
 
 Every input other than ``clk`` presents at most 20 fF at the slow corner.
-Each drives one ``sg13g2_buf_4`` centred within 25 um of its pin, which the
-top's flow places at detailed placement and holds against repair, and the
-buffer drives the wire into the band (*Serandite-RPO top-level floorplan*,
-section *Input registers and port buffers*). On sign-off's parasitics at the
-slow corner the 76 inputs present 5.04 to 8.76 fF, the largest on
-``disp_data[3]`` (``make top-inputs``), against 5.05 to 9.14 fF in 1.4,
-5.04 to 9.61 fF in 1.3 and 3.28 to 18.13 fF in 1.1. The timing views give
-5.0 to 8.8 fF at slow and 5.2 to 8.1 fF at fast, where 1.4's gave 5.0 to 9.1
-and 5.2 to 8.4 fF. In release 1.0, 26 inputs presented over 0.2 pF, up to
-0.447 pF on ``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every
-input and ``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
+Each drives one ``sg13g2_buf_4`` centred beside its pin, at most 25.3 um
+from it (``disp_data[3]``), which the top's flow places at detailed
+placement and holds against repair, and the buffer drives the wire into the
+band (*Serandite-RPO top-level floorplan*, section *Input registers and port
+buffers*). On sign-off's parasitics at the slow corner the 76 inputs present
+5.04 to 8.97 fF, the largest on ``disp_data[3]`` (``make top-inputs``),
+against 5.04 to 8.76 fF in 1.5, 5.05 to 9.14 fF in 1.4, 5.04 to 9.61 fF in
+1.3 and 3.28 to 18.13 fF in 1.1. The timing views give 5.0 to 9.0 fF at slow
+and 5.2 to 8.3 fF at fast, where 1.5's gave 5.0 to 8.8 and 5.2 to 8.1 fF.
+In release 1.0, 26 inputs presented over 0.2 pF, up to 0.447 pF on
+``disp_data[9]``. Sign-off assumes ``sg13g2_buf_4`` on every input and
+``sg13g2_buf_8`` on ``clk``, and a load of 20 fF on every output.
 Drive the inputs at least that strongly.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 10 um wide that
-run across the whole width of the block, from x = 0 to 3,553.20 um. Each net
+run across the whole width of the block, from x = 0 to 3,545.64 um. Each net
 has a strap every 90 um, and the two nets alternate 45 um apart:
 
 ====== ======= ============================ ============================
@@ -129,24 +138,24 @@ VSS    20      y = 28.84-38.84 um           y = 1,738.84-1,748.84 um
 VDD    19      y = 73.84-83.84 um           y = 1,693.84-1,703.84 um
 ====== ======= ============================ ============================
 
-The taller die of 1.5 has a twentieth ``VSS`` strap at its north edge, as
-1.1's had. Connect every strap at both the west and the east edge with
-TopMetal2 of your grid. Inside the block the straps feed the partitions' own
-supply pins and the band's vertical TopMetal1 straps, which are 5 um wide
-with one ``VDD`` and ``VSS`` pair every 285.6 um, as in 1.2 (``VDD``
-centred at x = 57.88 um and every 285.6 um after it, ``VSS`` 10 um east of
-each). The pairs in the three channels between the partitions run on up to
-the partitions' north edge, and the westmost ``VDD`` and eastmost ``VSS``
-straps run up beside the outer partitions to the core's north edge. As in
-1.4, every other via stack from these straps down to the rails is left out
-in the band's upper rows where the lateral stage's buses cross them, from
-x = 902 to 2,072 um in 1.5, so a rail there is fed every 571.2 um instead of
-every 285.6 um. The grid stage held 97 stacks and left no rail without a via
-to a strap.
+The taller dies of 1.5 and 1.6 have a twentieth ``VSS`` strap at their north
+edge, as 1.1's had. Connect every strap at both the west and the east edge
+with TopMetal2 of your grid. Inside the block the straps feed the
+partitions' own supply pins and the band's vertical TopMetal1 straps, which
+are 5 um wide with one ``VDD`` and ``VSS`` pair every 285.6 um, as in 1.2
+(``VDD`` centred at x = 54.04 um and every 285.6 um after it, ``VSS`` 10 um
+east of each). The pairs in the three channels between the partitions run on
+up to the partitions' north edge, and the westmost ``VDD`` and eastmost
+``VSS`` straps run up beside the outer partitions to the core's north edge.
+As in 1.4, every other via stack from these straps down to the rails is left
+out in the band's upper rows where the lateral stage's buses cross them,
+from x = 898 to 2,068 um in 1.6, so a rail there is fed every 571.2 um
+instead of every 285.6 um. The grid stage held 98 stacks and left no rail
+without a via to a strap.
 
 With the supply held at these pins, sign-off measured a static drop of
-0.522% (6.27 mV) in the top's grid and 0.063% (0.76 mV) in the partition's,
-at its workload power of 160.8 mW in functional mode at the typical corner,
+0.843% (10.11 mV) in the top's grid and 0.063% (0.76 mV) in the partition's,
+at its workload power of 161.3 mW in functional mode at the typical corner,
 of which 123.2 mW are in the partitions and the store SRAMs:
 
 ======== ================= ========== ===========================
@@ -157,14 +166,17 @@ Release  Top's static drop Power      Top's grid
 1.3      0.444%, 5.33 mV   161.2 mW   as 1.2
 1.4      0.600%, 7.20 mV   164.0 mW   as 1.2, stacks held off
 1.5      0.522%, 6.27 mV   160.8 mW   as 1.4
+1.6      0.843%, 10.11 mV  161.3 mW   as 1.4
 ======== ================= ========== ===========================
 
 The top's drop rose in 1.2 because its band straps stand twice as far apart
 as in 1.1 (*Serandite-RPO top-level floorplan*, section *Power grid*). With
 the stacks held off on 1.3's cells it was 0.507% (run record *Band grid with
 held via stacks on the release layout (route-4)*), worst in the held rows at
-the band's north edge. The rises in 1.3 and from 0.507% to 0.600% with
-1.4's cells were not traced, and neither was the fall to 0.522% in 1.5.
+the band's north edge. In 1.6 the worst drop, on ``VDD``, also lies in the
+held rows at the band's north edge (x = 1,471 um, y = 347 um). The rises in
+1.3, from 0.507% to 0.600% with 1.4's cells and from 0.522% to 0.843% in
+1.6 were not traced, and neither was the fall to 0.522% in 1.5.
 *Serandite-RPO plan*, section *Power*, allows 1.5% for each of the two
 levels. Sign-off holds every strap at the supply over its whole length, so
 the drop along the straps from your connections is yours to count.
@@ -175,8 +187,9 @@ Clock
 ``clk`` enters at the south pin. The block's own tree drives the four
 partition clock pins, the top's registers and clock gates and the two store
 SRAMs, and each partition drives its own registers and SRAMs. The spare
-flops (section *Spare cells*) are on no tree. The pin presents 0.039 pF at
-slow and 0.037 pF at fast (estimate), against 0.053 and 0.048 pF in 1.4.
+flops (section *Spare cells*) are on no tree. The pin presents 0.076 pF at
+slow and 0.065 pF at fast (estimate), against 0.039 and 0.037 pF in 1.5 and
+0.053 and 0.048 pF in 1.4.
 
 The flat clock table (``make top-clock-table``) times both levels cell by
 cell on sign-off's parasitics and leaves out the 162 spare flops. Its
@@ -185,32 +198,33 @@ arrivals from the ``clk`` pin are, in ns:
 ============================================== =============== ===============
 Point                                          slow            fast
 ============================================== =============== ===============
-partition clock ports, first cell, early       0.600-0.670     0.263-0.321
-partition clock ports, first cell, late        0.663-0.740     0.291-0.355
-store SRAM clock pins, late                    1.456, 1.457    0.610, 0.611
-partition SRAM clock pins, late                1.510-1.629     0.673-0.771
-top flops (5,186), midway                      1.491-1.658     0.628-0.713
-partition flops (2,732 each), midway           1.453-1.622     0.625-0.766
-store SRAM clock pins, midway                  1.387           0.581
-partition SRAM clock pins, midway              1.438-1.551     0.641-0.734
-insertion, latest arrival at any sink          1.741           0.805
-spread over flops and SRAM pins                0.271           0.185
+partition clock ports, first cell, early       0.841-0.872     0.388-0.410
+partition clock ports, first cell, late        0.929-0.964     0.429-0.453
+store SRAM clock pins, late                    1.610, 1.609    0.702, 0.702
+partition SRAM clock pins, late                1.776-1.851     0.810-0.869
+top flops (5,185), midway                      1.691-1.863     0.720-0.845
+partition flops (2,732 each), midway           1.707-1.834     0.756-0.860
+store SRAM clock pins, midway                  1.533           0.668
+partition SRAM clock pins, midway              1.691-1.763     0.772-0.828
+insertion, latest arrival at any sink          1.957           0.903
+spread over flops and SRAM pins                0.331           0.192
 ============================================== =============== ===============
 
 A midway row gives the least and the most of the sinks' arrivals taken
-midway between early and late. Release 1.4 had an insertion of 2.159 ns and
-a spread of 0.384 ns at slow, and 0.915 and 0.160 ns at fast, and release
-1.3 2.143 and 0.314 ns at slow and 0.942 and 0.154 ns at fast.
+midway between early and late. Release 1.5 had an insertion of 1.741 ns and
+a spread of 0.271 ns at slow, and 0.805 and 0.185 ns at fast, release 1.4
+2.159 and 0.384 ns at slow and 0.915 and 0.160 ns at fast, and release 1.3
+2.143 and 0.314 ns at slow and 0.942 and 0.154 ns at fast.
 
 The block's targets are 5.1 ns of insertion and 0.7 ns of spread. The mean
 arrival at the top's registers, from which its port budgets count, is
-1.566 ns at slow, 0.996 ns at typical and 0.667 ns at fast (1.887, 1.200
-and 0.807 ns in 1.4).
+1.779 ns at slow, 1.135 ns at typical and 0.768 ns at fast (1.566, 0.996
+and 0.667 ns in 1.5).
 
 If your tree balances the block's clock pin against your own registers,
 take the block's insertion from its timing view, which gives the clock tree
-paths from the pin. At zero input slew, for a rising edge, they are 1.340
-to 1.611 ns at slow, 0.848 to 1.065 ns at typical and 0.567 to 0.759 ns at
+paths from the pin. At zero input slew, for a rising edge, they are 1.455
+to 1.787 ns at slow, 0.937 to 1.186 ns at typical and 0.648 to 0.846 ns at
 fast (estimate).
 
 Port timing
@@ -240,10 +254,10 @@ that arrival:
 ====== ============== ============== ==============================================
 Corner Early arrival  Late arrival   Example, func
 ====== ============== ============== ==============================================
-slow   1.488 ns       1.645 ns       ``disp_*`` input -max 4.945, -min 1.588 ns;
-                                     outputs -max 2.055, -min -1.488 ns
-typ    0.946 ns       1.046 ns       ``disp_*`` input -max 4.346, -min 1.046 ns
-fast   0.634 ns       0.701 ns       ``disp_*`` input -max 4.001, -min 0.734 ns
+slow   1.690 ns       1.868 ns       ``disp_*`` input -max 5.168, -min 1.790 ns;
+                                     outputs -max 1.832, -min -1.690 ns
+typ    1.078 ns       1.191 ns       ``disp_*`` input -max 4.491, -min 1.178 ns
+fast   0.729 ns       0.806 ns       ``disp_*`` input -max 4.106, -min 0.829 ns
 ====== ============== ============== ==============================================
 
 If your clock reaches the block's ``clk`` pin at the same time as it reaches
@@ -251,21 +265,22 @@ the registers that launch and capture these ports, the files apply as they
 stand. If not, add the difference to the delays.
 
 With these budgets, the block's own side of its ports had this worst slack
-in sign-off of run signoff-18, in func mode:
+in sign-off of run signoff-21, in func mode:
 
 ====== ========================= ============================ =========================
 Corner Input setup               Input hold                   Output setup, hold
 ====== ========================= ============================ =========================
-slow   0.866 ns (``prof_ready``) 0.179 ns (``scan_in[15]``)   2.450 ns, 0.476 ns
-typ    1.758 ns (``prof_ready``) 0.146 ns (``scan_in[15]``)   2.859 ns, 0.277 ns
-fast   2.268 ns (``prof_ready``) 0.114 ns (``scan_in[18]``)   3.085 ns, 0.172 ns
+slow   0.684 ns (``prof_ready``) 0.207 ns (``scan_in[12]``)   2.424 ns, 0.474 ns
+typ    1.633 ns (``prof_ready``) 0.159 ns (``scan_in[12]``)   2.859 ns, 0.267 ns
+fast   2.168 ns (``prof_ready``) 0.123 ns (``scan_in[12]``)   3.099 ns, 0.153 ns
 ====== ========================= ============================ =========================
 
-Several ``scan_in`` ports share the worst input hold at slow and typical.
-The input setup at ``prof_ready`` is the least setup slack of any port, but
-no longer the top's worst in sign-off, which is +0.676 ns on a path inside
-the block. Release 1.4 had 0.682 ns of input setup slack at slow and
-0.123 ns of input hold slack at fast, release 1.3 0.948 and 0.139 ns,
+``scan_in[8]`` shares the worst input hold with ``scan_in[12]`` to the
+picosecond at every corner. The input setup at ``prof_ready`` is the least
+setup slack of any port, but not the top's worst in sign-off, which is
++0.595 ns on a path inside the block. Release 1.5 had 0.866 ns of input
+setup slack at slow and 0.114 ns of input hold slack at fast, release 1.4
+0.682 and 0.123 ns, release 1.3 0.948 and 0.139 ns,
 release 1.2 0.798 and 0.138 ns, and release 1.1 0.280 and 0.098 ns.
 Sign-off counts every coupling as grounded. Section *Couplings at the pins*
 gives what is left with switching neighbours.
@@ -290,40 +305,41 @@ parentheses:
 ============== ===================== ===================== =====================
 Pins           Setup, slow           Hold, slow            Hold, fast
 ============== ===================== ===================== =====================
-``disp_data``  +0.797 (+1.063)       +0.166 (+0.184)       +0.118 (+0.123)
-``disp_cfg``   +1.650 (+1.855)       +0.781 (+1.521)       +0.357 (+0.583)
-``disp_sof``   +2.064 (+2.160)       +0.629 (+1.078)       +0.345 (+0.461)
-``disp_eol``   +2.065 (+2.162)       +0.610 (+1.065)       +0.348 (+0.461)
-``disp_valid`` +3.196 (+3.235)       +0.195 (+0.246)       +0.134 (+0.149)
-``prof_ready`` +0.770 (+0.866)       +0.439 (+0.522)       +0.203 (+0.225)
-``rst_n``      +3.080 (+3.111)       +0.227 (+0.342)       +0.132 (+0.165)
-``scan_in``    +3.212 (+3.251)       +0.166 (+0.180)       +0.107 (+0.114)
-``prof_data``  +2.369 (+2.528)       +0.441 (+0.476)       +0.162 (+0.172)
-``prof_row``   +2.276 (+2.476)       +0.595 (+0.739)       +0.223 (+0.262)
-``prof_valid`` +2.691 (+2.821)       +0.470 (+0.534)       +0.172 (+0.189)
-``prof_last``  +2.271 (+2.481)       +0.637 (+0.822)       +0.237 (+0.287)
-``stat_busy``  +2.229 (+2.450)       +0.651 (+0.854)       +0.247 (+0.302)
-``stat_done``  +2.280 (+2.496)       +0.629 (+0.814)       +0.232 (+0.285)
-``stat_error`` +2.343 (+2.529)       +0.590 (+0.706)       +0.220 (+0.253)
-``scan_out``   +2.680 (+2.792)       +0.438 (+0.486)       +0.162 (+0.175)
+``disp_data``  +0.677 (+0.928)       +0.195 (+0.216)       +0.121 (+0.128)
+``disp_cfg``   +1.655 (+1.789)       +0.784 (+1.330)       +0.411 (+0.553)
+``disp_sof``   +1.750 (+1.854)       +0.735 (+1.294)       +0.385 (+0.528)
+``disp_eol``   +1.763 (+1.865)       +0.754 (+1.292)       +0.397 (+0.533)
+``disp_valid`` +1.977 (+2.119)       +0.644 (+1.064)       +0.344 (+0.456)
+``prof_ready`` +0.554 (+0.684)       +0.424 (+0.530)       +0.218 (+0.249)
+``rst_n``      +3.013 (+3.054)       +0.245 (+0.359)       +0.146 (+0.179)
+``scan_in``    +3.197 (+3.227)       +0.195 (+0.211)       +0.120 (+0.124)
+``prof_data``  +2.276 (+2.478)       +0.442 (+0.476)       +0.145 (+0.154)
+``prof_row``   +2.307 (+2.512)       +0.506 (+0.595)       +0.167 (+0.191)
+``prof_valid`` +2.668 (+2.757)       +0.530 (+0.595)       +0.176 (+0.194)
+``prof_last``  +2.451 (+2.644)       +0.544 (+0.645)       +0.180 (+0.206)
+``stat_busy``  +2.336 (+2.527)       +0.580 (+0.758)       +0.200 (+0.251)
+``stat_done``  +2.233 (+2.461)       +0.617 (+0.812)       +0.215 (+0.269)
+``stat_error`` +2.175 (+2.424)       +0.498 (+0.589)       +0.175 (+0.200)
+``scan_out``   +2.620 (+2.726)       +0.443 (+0.474)       +0.144 (+0.153)
 ============== ===================== ===================== =====================
 
-The grounded slacks are sign-off's in section *Port timing* (+0.114 ns of
-hold at ``scan_in[18]`` and +0.172 ns at ``prof_data[6]`` at fast, and
-+0.866 ns of setup at ``prof_ready``). The largest loss to the block's own
-neighbours is at ``disp_cfg``'s hold at slow, 0.74 ns, and the largest loss
-of setup is at ``disp_data[38]``, 0.27 ns. ``scan_en`` and ``test_mode``
-have no path in func mode.
+The grounded slacks agree with sign-off's (section *Port timing*), among
+them +0.684 ns of setup at ``prof_ready``. Of the ports in the table, the
+largest loss to the block's own neighbours is at ``disp_sof``'s hold at
+slow, 0.56 ns, and the largest loss of setup is at ``disp_data[43]``,
+0.25 ns, which is also the largest of any port. Over every port, hold at
+slow loses up to 0.94 ns, at ``disp_data[39]``, which keeps +1.179 ns.
+``scan_en`` and ``test_mode`` have no path in func mode.
 
 The input and output delays of the hand-off's SDC files are the block's
 whole budget outside its pins. The crosstalk on your side of a port, up to
 its pin, must already be inside the delays that you meet, and only a
 coupling onto the pin and the block's wire from it may take the margins
-above. The hold margins at the fast corner, 107 ps at ``scan_in`` and 118 ps
+above. The hold margins at the fast corner, 120 ps at ``scan_in`` and 121 ps
 at ``disp_data``, are the smallest. The coupling that the ``clk`` pin takes
 from outside wires was not measured, so keep your aggressors away from it.
-Your ``rst_n`` wire reaches its pin 0.96 um from ``clk``, so part it from
-the clock wire as close to the block as you can.
+Your ``rst_n`` wire reaches its pin 119.04 um west of ``clk`` (0.96 um east
+of it in 1.5), so keep the two wires apart as they approach the block.
 
 Reset
 -----
@@ -359,13 +375,13 @@ with no wrong bit:
 ============== ============== ================ ============
 Chains         Top flops      Partition flops  Length
 ============== ============== ================ ============
-0 to 13        123            683              806
-14 and 15      122            683              805
+0 to 12        123            683              806
+13 to 15       122            683              805
 16 to 19       805            none             805
 ============== ============== ================ ============
 
-The chains hold 16,114 flops, and a pattern takes 806 shift cycles, as in
-1.2 to 1.4, where 1.1 took 857. The 162 spare flops are in no chain.
+The chains hold 16,113 flops, and a pattern takes 806 shift cycles, as in
+1.2 to 1.5, where 1.1 took 857. The 162 spare flops are in no chain.
 
 The constraints cover functional operation (``func``) and shift
 (``shift``). Capture with ``test_mode`` high and ``scan_en`` low is timed by
@@ -390,21 +406,21 @@ Level            Grid                                        Groups      Spare a
 ``rpo_strip``    4 x 7 over the core, 207 x 199 um apart;    28 in each  504, 5,893 um2
                  points on the bank column moved into the    partition
                  channels between the banks and side gaps
-``rpo_top``      25 x 2 over the band, 141 x 172 um apart;   50          900, 10,524 um2
+``rpo_top``      25 x 2 over the band, 141 x 170 um apart;   50          900, 10,524 um2
                  column 13 of the lower row moved west and
                  columns 14 to 24 north of the store SRAMs
 ================ =========================================== =========== ===================
 
 The spares and ties take 1.87% of the area of the partition's function
-cells and 1.69% of the top's. On the release layouts the spare reports
+cells and 1.72% of the top's. On the release layouts the spare reports
 (``make strip-spares`` and ``make top-spares``) find every register of the
 partition within 199.8 um of a group, against a limit of 210 um, and every
-register of the top within 155.1 um, against 160 um (Manhattan, cell centre
+register of the top within 154.4 um, against 160 um (Manhattan, cell centre
 to group centre). The registers of the top's subbin stage
-(``u_lateral.u_subbin``) span x = 1,610 to 2,283 um from 10% to 90% in the
-final layout. Across them stand the groups of columns 11 to 15, 10 groups
-with 60 two-input gates, and its confidence register ``novote_4`` lies
-54 um from group 14 and 99 um from group 15. Hand-off 1.5 lists every spare
+(``u_lateral.u_subbin``) span x = 1,648 to 2,279 um from 10% to 90% in the
+final layout. Across them stand the groups of columns 12 to 15, 8 groups
+with 48 two-input gates, and its confidence register ``novote_4`` lies
+93 um from group 39 and 97 um from group 14. Hand-off 1.6 lists every spare
 and tie cell with its cell, lower left corner and orientation in
 ``rpo_top.spares.txt`` and ``rpo_strip.spares.txt``.
 
@@ -429,19 +445,19 @@ is renamed out of the prefix.
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.5 into
-``build/handoff``, from the final top, and ``make signoff`` passes the
-run's name on. Its ``manifest.csv`` lists every file with its level, kind,
-corner and mode, the step and sign-off run that made it, the file's date,
-the release and the run that made the release, the commit of the tree that
-assembled the hand-off and the file's SHA-256. The top's files come from
-its final layout and its sign-off (``rpo_top-final``), and the partition's
-from the partition and its own sign-off. Built from the layouts of run
-signoff-18 with ``HANDOFF_RUN=signoff-18``, the hand-off held 37 files, the
-35 of 1.4 and the two spare lists, each naming release 1.5 and run
-signoff-18. The release run, signoff-19, writes its own name and commit
-344d28e into its manifest. The GDS files hold the metal and Activ fill, and
-the netlists and parasitics hold none of it.
+``make handoff HANDOFF_RUN=name`` writes the hand-off of release 1.6 into
+``build/handoff``, from the final top, and ``make signoff`` passes the run's
+name on. Its ``manifest.csv`` lists every file with its level, kind, corner
+and mode, the step and sign-off run that made it, the file's date, the
+release and the run that made the release, the commit of the tree that
+assembled the hand-off and the file's SHA-256. The top's files come from its
+final layout and its sign-off (``rpo_top-final``), and the partition's from
+the partition and its own sign-off. Built from the layouts of run signoff-21
+with ``HANDOFF_RUN=signoff-21``, the hand-off held 37 files, the same files
+as hand-off 1.5, each naming release 1.6 and run signoff-21. The release
+run, signoff-22, writes its own name and commit fed38bf into its manifest.
+The GDS files hold the metal and Activ fill, and the netlists and parasitics
+hold none of it.
 
 ============================================ ================ ===========================================
 File                                         Corner, mode     Use
@@ -477,10 +493,11 @@ The budget views carry the budget's own figures on both sides, where 1.4's
 kept the partition's own input hold tables, so a top timed against them
 must change every partition input no earlier than 0.1 ns after the
 partition's mean clock arrival, the minimum input delay on which the
-partition is signed off. Release 1.5's top meets that in all four
-placements, the closest input being ``u_strip2/pix_data[10]`` with 0.078 ns
-to spare at the worse of the slow and fast corners (run record *Partition
-input hold budget in all four placements (budget-1)*). Laid out against the
+partition is signed off. Release 1.6's top meets that in all four
+placements, the closest input being ``u_strip2/pix_keep`` with 0.066 ns to
+spare at the worse of the slow and fast corners, where 1.5's closest was
+``u_strip2/pix_data[10]`` with 0.078 ns (run record *Partition input hold
+budget in all four placements (budget-1)*). Laid out against the
 partition's own tables, as in 1.4, the same flow left eight input groups
 changing up to 0.074 ns early. If you rebuild the top, ``make top-budgets``
 judges both sides and fails on a miss.
@@ -516,10 +533,10 @@ Before you sign off a top of your own, you must check two things:
   kit's deck passes, and passing the same input once a diode stands at the
   pin.
 
-The release 1.5 top holds no diode, against 2 in 1.4, 42 in 1.3 and 960 in
-1.2. Sign-off's antenna check found no violation in run signoff-18, and the
-stricter deck on the merged GDS is one of the own checks that run
-signoff-19 passed.
+The release 1.6 top holds no diode, as 1.5's, against 2 in 1.4, 42 in 1.3
+and 960 in 1.2. Sign-off's antenna check found no violation in run
+signoff-21, and the stricter deck on the merged GDS is one of the own checks
+that run signoff-22 passed.
 
 Metal fill and density
 ----------------------
@@ -530,7 +547,7 @@ edges and TopMetal2 over the whole block. The metal fill is floating, is
 drawn on datatype 22 in each level's top cell, and is part of the routed
 database, so that it is streamed with the wires. The top also draws Activ
 fill (datatype 22) into the merged GDS where no cell, partition or SRAM
-lies, because the drawn Activ alone gives 32.05% of the die against the
+lies, because the drawn Activ alone gives 32.07% of the die against the
 kit's 35%. GatPoly is not filled.
 
 Global density of each layer, in percent of the outline, is given below
@@ -540,29 +557,30 @@ strip-density``) and the block's from the top's sign-off on the merged GDS.
 The block's unfilled Activ is the drawn Activ before the top's Activ fill.
 The other unfilled figures are release 1.4's, from its layouts streamed
 ahead of the fill stage (``make density-unfilled``, run signoff-12), which
-was not run on 1.5's layouts and was read for the metal layers only.
+was not run on 1.5's or 1.6's layouts and was read for the metal layers
+only.
 
 ========== ========== =========== =========== =========== ===========
 Layer      Limits     Partition,  Partition,  Block,      Block,
                       unfilled    filled      unfilled    filled
                       (1.4)                   (1.4)
 ========== ========== =========== =========== =========== ===========
-Activ      35 to 55               33.52       32.05 (1.5) 36.32
-GatPoly    15 min                 25.07                   22.87
-Metal1     35 to 60   26.12       43.50       26.55       43.81
-Metal2     35 to 60   13.75       38.55       13.62       37.88
-Metal3     35 to 60   16.22       38.90       17.77       38.65
-Metal4     35 to 60   16.70       45.57       16.16       45.38
-Metal5     35 to 60   6.56        51.06       9.61        49.93
-TopMetal1  25 to 70   12.55       42.36       11.56       41.64
-TopMetal2  25 to 70   none        none        21.90       47.07
+Activ      35 to 55               33.52       32.07 (1.6) 36.24
+GatPoly    15 min                 25.07                   22.89
+Metal1     35 to 60   26.12       43.50       26.55       43.70
+Metal2     35 to 60   13.75       38.55       13.62       37.71
+Metal3     35 to 60   16.22       38.90       17.77       38.60
+Metal4     35 to 60   16.70       45.57       16.16       45.04
+Metal5     35 to 60   6.56        51.06       9.61        49.85
+TopMetal1  25 to 70   12.55       42.36       11.56       41.60
+TopMetal2  25 to 70   none        none        21.90       47.22
 ========== ========== =========== =========== =========== ===========
 
 The partition owns Metal1 to TopMetal1 inside its outline, and its Activ and
 GatPoly are its cells'. Its Activ is under 35% on its own and is met only in
 the block, which is where the kit's density rules are judged. The top's
 sign-off judges them on the merged GDS and found every rule met, Activ with
-a margin of 1.32 points. The partition's worst windows are 32.27% (Metal2)
+a margin of 1.24 points. The partition's worst windows are 32.27% (Metal2)
 and 55.24% (Metal5), within 25 to 75%, and the block's windows gave no
 marker in the top's sign-off.
 
@@ -575,8 +593,8 @@ density.
 
 Sign-off's extraction does not read the fill. A copy of the layouts with
 every fill shape joined to ``VSS`` (``make fill-load``) bounds its load on
-the timing. It was not run on 1.5's layouts, and the figures below are
-release 1.4's, from run signoff-12:
+the timing. It was not run on 1.5's or 1.6's layouts, and the figures below
+are release 1.4's, from run signoff-12:
 
 ======================================== =========== ==================
 Figure, release 1.4                      Sign-off    Fill joined to VSS
@@ -626,26 +644,26 @@ written, or if a file does not pass its check:
 - the flat clock table meets both its limits at both corners.
 
 ``make handoff-check`` then timed the block with the hand-off's SDC files.
-On the layouts of run signoff-18 with their parasitics, every port gave
+On the layouts of run signoff-21 with their parasitics, every port gave
 sign-off's slack within 1 ps in both modes at all three corners. Through
 ``rpo_top.lef`` and the timing views alone, as you would load them, the
-block's worst boundary slack came within 6 ps of sign-off's at every corner
+block's worst boundary slack came within 12 ps of sign-off's at every corner
 (estimate), in func mode:
 
 ====== ============================== ==============================
 Corner Setup, views against sign-off  Hold, views against sign-off
 ====== ============================== ==============================
-slow   0.871 against 0.866 ns         0.173 against 0.179 ns
-typ    1.763 against 1.758 ns         0.141 against 0.146 ns
-fast   2.270 against 2.268 ns         0.111 against 0.114 ns
+slow   0.694 against 0.684 ns         0.195 against 0.207 ns
+typ    1.643 against 1.633 ns         0.149 against 0.159 ns
+fast   2.175 against 2.168 ns         0.115 against 0.123 ns
 ====== ============================== ==============================
 
-The worst setup is at ``prof_ready`` in both at every corner, and the worst
-hold at ``scan_in[15]`` at slow and typical and at ``scan_in[18]`` at fast.
-``make handoff-ports`` compares every port alone, setup and hold, at the
-three corners. On the same layouts none of the 174 differs from sign-off by
-more than 20 ps at slow, typical or fast, and the largest difference is 7 ps
-(``prof_data[47]``, setup, and ``disp_data[37]``, hold, both at slow).
+The worst setup is at ``prof_ready`` and the worst hold at ``scan_in[12]``,
+in both at every corner. ``make handoff-ports`` compares every port alone,
+setup and hold, at the three corners. On the same layouts none of the 174
+differs from sign-off by more than 20 ps at slow, typical or fast, and the
+largest differences are 14 ps in setup at ``prof_data[6]`` and 13 ps in hold
+at ``disp_data[43]``, both at slow, where 1.5's views came within 7 ps.
 Release 1.0's views, checked the same way, had 26 ports beyond 20 ps at slow
 (setup and hold) and 25 and 22 at fast, up to 0.178 ns on ``disp_data[9]``,
 because they held each long input wire as a lumped load on your driver.
@@ -669,11 +687,11 @@ refuse.
 
 The kit's extra DRC rules at the top run on their own
 (``signoff/rpo_top.extra.toml``, ``--only drc``). On the top GDS of the
-release layouts (SHA-256 ``83616e7a...``), they passed with 862 rules and
+release layouts (SHA-256 ``c07513e6...``), they passed with 862 rules and
 no violation, the metal and Activ fill included, with the partitions and
-the kit's SRAMs as black boxes. One M2.d marker of one deck, which sign-off
-does not count, lies 0.7 um inside the south edge of ``u_strip0``, within
-its black box.
+the kit's SRAMs as black boxes, and no deck gave a marker. On 1.5's top GDS
+one M2.d marker of one deck, which sign-off does not count, lay 0.7 um
+inside the south edge of ``u_strip0``, within its black box.
 
 What was not checked
 --------------------
@@ -687,7 +705,7 @@ What was not checked
 - Crosstalk through the floating fill, which no extractor on the machine
   reads. The fill's load was bounded only with the fill grounded, and only
   on 1.4's layouts.
-- The unfilled density of 1.5's layouts, other than the top's drawn Activ.
+- The unfilled density of 1.6's layouts, other than the top's drawn Activ.
 - Couplings between a top wire and a partition wire across the partition's
   outline, which neither level's parasitics hold.
 - Noise pulses on quiet nets, because no tool on the machine computes them.
@@ -697,7 +715,7 @@ What was not checked
   port table is func mode at the slow and the fast corner.
 - The kit's fill spacings against the keep-off distances of section *Metal
   fill and density*, which were not compared.
-- The Activ density has a margin of 1.32 points on the merged GDS (36.32%
+- The Activ density has a margin of 1.24 points on the merged GDS (36.24%
   against 35%), and the partition's own Activ (33.52%) is met only in the
   block.
 - A change made through the spare cells. No such change has been made, and

@@ -694,7 +694,7 @@ for pin access.
 ================================ ================= ===================
 Figure                           Partition         Top
 ================================ ================= ===================
-placement area                   828.96 x 1,394.82 band, 91 rows, the
+placement area                   828.96 x 1,394.82 band, 90 rows, the
                                  um core           core's width
 grid                             4 x 7             25 x 2
 pitch                            207.24 x 199.26   about 141 x 170 um

@@ -1,6 +1,90 @@
 Serandite-RPO release notes
 ===========================
 
+Release 1.6
+-----------
+
+Release 1.6 mends the tie of a strip-row whose votes are too few to change
+a cost. Such a row has level totals, as a row without votes does, but its
+tie went to candidate 0, ``floor(W / 2)`` candidates below its prior. One
+frame of poor texture, legal under the interface (``vote_shift`` 2 with
+three votes a row, or a cost map that asks for two votes), then moved every
+later frame of its parity off the road until a reset. Every strip-row's tie
+now goes to the candidate nearest ``floor(W / 2)``, the lower of two
+equally near (*Serandite-RPO plan*, section *Disparity and confidence*).
+
+Only the top's RTL changes, in ``rpo_subbin``, and the locked reference
+model holds the new rule. The stage's depth and the solve latency of 1,068
+cycles stay. The partition's RTL, constraints and layout are 1.5's (GDS
+SHA-256 ``e891dc4d...``). The top is laid out again by the flow, which now
+also sizes up the cells of setup ends that switching windows take below
+zero (run record *Top layout with the strip-row tie mended (tie-1)*).
+
+Release 1.6 is commit fed38bf. ``make signoff HANDOFF_RUN=signoff-22``
+from a clean checkout of it with an empty build folder, beside the locked
+limits, testbench and model, passed every step (run record *Release 1.6
+runs (signoff-20 to signoff-22)*): SIGNOFF PASS at ``rpo_strip`` (30
+checks) and ``rpo_top`` (31, the density rules in) with the lock and record
+checks, every own step, and hand-off 1.6 built. The record check compares
+with the figures of run signoff-21, a ``make top-signoff RECORD=1`` of the
+same layouts.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - every strip-row's candidates enter the minimum trees in the order
+       ``floor(W / 2)``, one below, one above, and so on, and the winner is
+       mapped back; the offset and confidence keep their rules
+     - a frame whose rows had votes but level totals solved to 58.0 px at
+       window 12 and held frames 6, 8 and 10 there (``make novote``,
+       variants ``level`` and ``map``)
+     - frame 4 keeps 64.0 px and frames 6 to 11 solve to 64.0 px with
+       confidence at windows 12, 13 and 16
+   * - the top's repair stage after routing sizes up the cells of setup
+       ends that switching windows take below zero, to 0.1 ns
+     - the new layout met setup with 0.595 ns grounded, but windows took 15
+       ends of the lateral stage to -0.165 ns
+     - 46 cells sized in all; flat setup with windows +0.169 ns
+
+Targets
+~~~~~~~
+
+The README's targets table gives the figures of runs signoff-21 and
+signoff-22. Against 1.5, setup slack is +0.926 ns at the partition and
++0.595 ns at the top (+0.926 and +0.676), flat hold +0.078 ns at the fast
+corner (+0.064), the clock's insertion 1.957 ns and its skew 0.331 ns at
+the slow corner (1.741 and 0.271), the top's static drop 0.843% (0.522%) and
+its power 161.3 mW (160.8). The drop's worst point lies, as in 1.5, in the
+band's top rows in the middle of the area whose strap vias are held off the
+lateral stage's bus crossings.
+With switching neighbours, flat setup is +0.169 ns (+0.291), flat hold
++0.010 ns at the fast corner and +0.077 ns at the slow one (+0.026 and
++0.077), and the reference's worst setup end is +0.074 ns (+0.157). The
+top's band is one row shorter (90 rows), so the die is 6.286 mm2 (6.313),
+and its global route ends 4 tracks over (5). The top's routed wire length
+rose 5.8%, past the 2% that sign-off's record check allows, so the
+record was written again in run signoff-21. The design holds 106,131 cells
+of the function as placed, 4 x 18,061 + 33,887 (106,496 in 1.5), and 2,916
+spare and tie cells besides.
+
+Listed misses
+~~~~~~~~~~~~~
+
+1.5's misses stand, with the top's overflow now at 4 tracks, and these
+change:
+
+- The no-vote test holds whole frames whose strip-rows have level totals in
+  all four strips. A level strip beside strips with votes is not in it.
+- With switching windows, the fast corner's worst hold end keeps 0.010 ns,
+  against 0.026 ns in 1.5.
+
+Release 1.5 is still rebuilt from 344d28e (section *Release 1.5*).
+
+
 Release 1.5
 -----------
 

@@ -411,8 +411,9 @@ to change no output, or that only touches a RAM's idle pins, is replaced by
 another draw. The partition's draw below was made on the release 1.3 RTL,
 which is release 1.2's and still the partition's, by sign-off 1.6d's
 mutants check run alone on commit ``a66491c``. The top's was made on the RTL
-with the no-vote tie and the framing flags' clear mended (commit 023eebe),
-run alone in the same way, and the release runs give the same verdicts:
+with every strip-row's tie mended (commit a3afcc1), by the same check run
+with only the function checks beside it, and the release runs give the same
+verdicts:
 
 .. code-block:: text
 
@@ -430,8 +431,9 @@ partition  26 of 30       18 of 20       10, 12 and 93 set aside (scan mode, a
                                          no output
 ========== ============== ============== ========================================
 
-The changed top RTL changed the top's draw. Mutant 5 is new among its
-survivors, and the lockstep test stops it.
+The top's draw changed with the no-vote tie and the framing flags' clear
+(commit 023eebe), which made mutant 5 a survivor, and the lockstep test stops
+it. The mend of every row's tie left the draw and its verdicts as they were.
 
 Every survivor has an own test that stops it or a reason below.
 
