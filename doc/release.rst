@@ -82,6 +82,9 @@ change:
 - With switching windows, the fast corner's worst hold end keeps 0.010 ns,
   against 0.026 ns in 1.5.
 
+ECO 1's files, which release 1.2 took out of main, are kept again in
+``eco/``, outside the build and CI; they run at commit 93efee3.
+
 Release 1.5 is still rebuilt from 344d28e (section *Release 1.5*).
 
 
